@@ -1,0 +1,186 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had taken no
+part in it and had only the requirements and the plan. Each finding below
+was shown with a failing case. The table gives the fix now in the
+specification and the run or check that covers it. A second reading of the
+plan and the requirements added the cases marked R.
+
+Serious findings
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 30 24
+
+   * - Id
+     - Failing case
+     - Fix
+     - Covered by
+   * - O1, B6
+     - Layer-buffer addresses handed out in read order and freed in write
+       order let layer L+1 overwrite an entry of layer L one cycle before
+       L's write pass reads it, and a wrong Q reaches APP unseen.
+     - Entries come from a free list and are freed when the write pass
+       reads them.
+     - Cycle check of the schedule generator (``model/gen_code.py
+       --check``), RTL assertions on the free list, and every decision of
+       every bench run compared with the model.
+   * - O2
+     - Stopping when the last layer's read parities are zero, before its
+       write pass, can still flip two bits of a zero-parity row, and the
+       data is then sent as converged.
+     - Parities are state over the written decisions, updated by change
+       vectors. A stop needs every parity zero with no write-back half
+       applied.
+     - Bench runs check every converged output against the parity checks
+       and the model, including codewords that converge mid-iteration.
+   * - B1
+     - The first stop rule needed 16 layers read after the last flip, so a
+       codeword settling in iteration 2 stopped in iteration 3 (up to
+       3,966 cycles against 2,750).
+     - The same syndrome state sees convergence right after the last flip.
+     - ``FIGURE hard2_cycles`` of the workload run, against the goal.
+   * - O3, L4
+     - The finish pass of codeword N reads the decided-data memory while
+       N+1 decodes. With output back-pressure or a three-plane finish,
+       N+1's first write-backs overwrite words of N not yet sent.
+     - N+1's first decided-data write waits until the finish pass has read
+       all 144 words.
+     - Bench run with long back-pressure during a finish pass, and the
+       workload run.
+   * - L1
+     - ``dec_rst_n`` alone during an output packet or an input beat makes
+       the ports change off the fabric clock or take a beat into logic in
+       reset, and the receiver joins a cut packet to the next one.
+     - The fabric interface is reset by ``fab_rst_n`` only. It stops the
+       ports, drops the rest of an open input packet, pads and closes an
+       open output packet with an aborted status and sends a reset flag.
+     - Bench reset runs: each reset alone across an output and an input
+       packet, and a transfer in the first cycle after each reset.
+   * - L2
+     - After a reset or a policy change, a requested soft plane arrives for
+       a tag that no slot waits for, and the input stalls for ever.
+     - A plane that matches no waiting slot is taken in, dropped up to its
+       ``tlast`` and reported.
+     - Bench run with stale and unrequested soft planes.
+   * - L3
+     - A table configuration arrives while two slots hold different
+       versions of one page type and wait for soft planes. With no free
+       version the input stalls and the block deadlocks.
+     - Each slot copies its page type's tables, limits and policy when its
+       hard plane is complete. Configuration and updates write only the
+       master copies and never wait.
+     - Bench run with configuration packets between every step of two
+       escalating codewords, checked against the model.
+   * - L5
+     - A control register behind a clock gate whose enable is low misses
+       the synchronous reset, and FIFO pointers keep stale values.
+     - Every clock gate's enable is ORed with its domain's synchronized
+       reset.
+     - Bench reset runs from a random start state with partly full FIFOs,
+       and the four-state simulation after reset.
+   * - B2
+     - An outline sized from the synthesis area gives 54 to 56% on the
+       routed design, because cells grow 8 to 24% to routing.
+     - The core is sized for the routed cell area and checked on the first
+       routed trial before it is frozen.
+     - Utilization by the floorplan check script on the placed design.
+       The routed trial is not yet run.
+   * - B3, O5
+     - The required 10 cycles from a layer's last read to its last
+       write-back cannot hold literally, since 34 write-backs take 68
+       cycles on one port.
+     - The specification reads it as the once-per-layer loop to the first
+       write-back in write order (Layer pipeline).
+     - ``layer_loop_cycles`` and ``FIGURE iteration_cycles`` checked by
+       the bench. The reading is listed in the README as a deviation from
+       the literal text.
+   * - R1
+     - One erased page converges to the all-ones codeword. The natural
+       estimate ln(n0/n1) then makes both hard-read entries negative, and
+       every later codeword of that page type is returned as all ones,
+       marked converged.
+     - Counts are normalized by the totals of decoded zeros and ones, and
+       the table is kept unless both totals reach 1,024 and a bin holds at
+       least 64 bits (:doc:`interface`, Table re-estimation).
+     - Bench run with an erased page and with all-zero data, then a normal
+       page of the same type.
+   * - R2
+     - After a decoder reset, a codeword offered during the reset is
+       accepted before the sender knows that the configuration is lost,
+       decodes with lost tables and is returned as converged.
+     - After a reset every packet is dropped until a configuration packet
+       with the restart mark, which the sender sends after the reset flag.
+     - Bench decoder-reset run with a header held valid through the reset.
+   * - R3
+     - The start of ``dec_rst_n`` reaches live fabric logic
+       unsynchronized, so the beat counter and the output register can see
+       it at different edges (130 beats instead of 129), and a beat can be
+       taken while the decoder is in reset.
+     - ``dec_rst_n`` is synchronized into ``fab_clk`` on both edges, the
+       ports stop at that edge, and only then is the decoder domain reset.
+       The minimum reset length covers the sequence.
+     - Bench decoder-reset run with the reset placed in every cycle of an
+       output packet, checking 129 beats.
+
+Minor findings
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 30 24
+
+   * - Id
+     - Failing case
+     - Fix
+     - Covered by
+   * - O4
+     - The decided-data memory is not loaded at a decode's start, so the
+       first codeword after reset compares against unknown values.
+     - Iteration 1 compares against the sign of Q and only writes, and a
+       decode runs at least one full iteration.
+     - Four-state simulation after reset, and the first codeword of every
+       bench run.
+   * - L6
+     - An iteration limit of 0 outputs another codeword's decisions.
+     - Limits run from 1 to 63, and 0 is taken as 1.
+     - Bench configuration run.
+   * - L7
+     - Gray pointers bounded at the source period let launch skew reorder
+       increments.
+     - 0.8 ns on crossings launched by ``dec_clk``, 1.0 ns on those
+       launched by ``fab_clk``.
+     - Sign-off ``sdc``, ``constrained`` and ``exceptions`` checks.
+   * - L8
+     - ``m_axis_tlast`` from an unreset datapath flop is unknown after
+       reset.
+     - Port flip-flops are reset and ``tlast`` is qualified by ``tvalid``.
+     - Four-state simulation after reset.
+   * - B4
+     - The 16-lane iteration bound was under-counted.
+     - 16 x (136 + 12) = 2,368 cycles.
+     - Applies only if ``LANES`` drops to 16.
+   * - B5
+     - Initialization ends two cycles after its 216th read.
+     - Layer 0 overlaps the end of initialization under the scoreboard,
+       and ``init_cycles`` is defined in :doc:`interface`.
+     - ``FIGURE init_cycles`` in every bench run.
+   * - B7
+     - Edge-sign words packed in read order cannot be rewritten in write
+       order without a write mask.
+     - The signs are known in the read pass, so each word is read and
+       rewritten there, in read order.
+     - Bench runs of several iterations against the model.
+   * - B8
+     - Column widths were drawn 0.25 um narrower than the macros, and the
+       utilization measure was not stated.
+     - Macros are placed at their LEF sizes, and the measure is stated in
+       the specification.
+     - Floorplan check script in CI.
+   * - B9
+     - ``LANES`` chosen on the synthesis count misses the hold, tree and
+       repair cells.
+     - ``LANES`` is set on the placed count.
+     - Cell count record in ``runs/``.

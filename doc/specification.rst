@@ -1,0 +1,335 @@
+Nitre-LDPC specification
+========================
+
+Nitre-LDPC decodes quasi-cyclic LDPC codewords of 9,216 bits (1 KB of data
+at rate 8/9) read from NAND flash. It runs layered normalized min-sum on 32
+lanes and decodes a hard read first. When parity still fails at the
+iteration limit, it asks the flash sequencer for a first and then a second
+soft read and decodes again from 3-bit read bins mapped through an LLR
+table. Each page type has its own table set, which is re-estimated after
+every converged decode. The block is one flat ASAP7 layout, ``nitre_ldpc``,
+with a 1.0 GHz decoder clock, an 800 MHz fabric clock and nine SRAMs. The
+SSD controller holds 32 of them, four per flash channel.
+
+What the block shows at its ports is specified in :doc:`interface`. This
+chapter gives the structure behind it, the floorplan and the clocking.
+
+Code
+----
+
+The parity-check matrix is built from a base matrix of 16 layers by 144
+block columns with circulants of size Z = 64. It holds exactly 544
+circulants, 34 in every layer. Block columns 0 to 127 carry data and 128 to
+143 parity. The parity part is a dual diagonal with one weight-3 column,
+so the encoder is a back substitution. The data columns have weight 4
+except one of weight 3. The shifts are drawn with a fixed seed by
+``model/gen_code.py``, which rejects every draw that closes a 4-cycle. The
+same generator writes the layer schedule, which is the read order and the
+write order of each layer's circulants, into ``model/code_table.txt`` and
+into the RTL package ``rtl/nitre_code_pkg.sv``.
+
+Arithmetic
+----------
+
+================================ =========================================
+Quantity                         Format
+================================ =========================================
+Channel LLR (table entry)        5-bit signed, -15 to +15
+APP LLR and Q = APP - R          8-bit signed, saturating at +-127
+Check-message magnitude          4 bits, the minima of min(abs(Q), 15)
+Normalization                    3/4, as m - (m >> 2) on both minima
+Check-node state of a row        min1 (4), min2 (4), index (6), sign (1)
+================================ =========================================
+
+For each row the min tracker visits the layer's circulants in read order.
+It starts from min1 = min2 = 15 and index 0. A magnitude below min1 moves
+min1 to min2 and becomes min1 with its read position as index. A magnitude
+below min2 only replaces min2. Ties therefore keep the earlier position.
+The edge sign is the sign of Q, and the row sign is the XOR of the row's
+edge signs. The message to an edge has the normalized min2 as magnitude at
+the index and the normalized min1 elsewhere, and the row sign XOR the edge
+sign as sign.
+
+The first iteration of every decode takes every old check message as zero,
+so neither the check-node state nor the edge signs are ever cleared.
+
+Units
+-----
+
+===================== ========== ===========================================
+Unit                  Clock      Function
+===================== ========== ===========================================
+fabric interface      fab_clk    skid buffers on both streams and the request
+                                 port, fabric halves of the three crossing
+                                 FIFOs, reset sequencing, packet closing
+                                 after a decoder reset
+input mapper          dec_clk    packet parser, read planes into the slot's
+                                 read-bin memory, configuration registers
+                                 and master tables
+escalation scheduler  dec_clk    two codeword slots and their copies, read
+                                 levels, soft-read requests, choice of the
+                                 next decode
+initialization        dec_clk    read bins through the slot's table into the
+                                 APP memory
+lane array            dec_clk    forward rotate (512 bits), Q = APP - R_old,
+                                 min tracker, R_new, APP update, return
+                                 rotate (512 bits)
+layer sequencer       dec_clk    schedule ROM, addresses, pending-write
+                                 scoreboard (a bit per block column),
+                                 layer-buffer free list
+syndrome check        dec_clk    1,024 row parities kept as state and
+                                 updated by every write-back, convergence
+statistics and table  dec_clk    bin-against-bit counts after a converged
+update                           decode, LLR re-estimation
+finish pass           dec_clk    decided data and status beat to the output
+===================== ========== ===========================================
+
+SRAMs, clock gates, synchronizers and reset synchronizers stand behind
+wrappers, one module per file. The SRAM models in ``sim/`` replace the
+kit's simulation models, which OR their writes or are empty.
+
+Layer pipeline
+--------------
+
+A layer is processed in two passes over its 34 circulants. The read pass
+reads one block column from both APP banks (512 bits) and rotates it by the
+circulant's shift. Rows 0 to 31 go to the 32 lanes in one cycle and rows 32
+to 63 in the next, so each lane serves two rows. Each lane computes Q,
+writes it to the layer buffer and updates its row's minima in one cycle.
+The write pass reads Q back, adds R_new from the final minima, rotates back
+and writes APP. The APP banks and layer buffers are single-port, and the
+write pass of layer L runs in the cycles between the reads of layer L+1.
+One circulant is thus processed every two cycles in both passes together.
+
+The requirements bound the delay from a layer's last APP read to its last
+write-back at 10 cycles. Taken literally this cannot hold on single-port
+SRAMs at one circulant every two cycles, because 34 write-backs alone take
+68 cycles. The block reads the bound as the layer loop that is paid once
+per layer: from the read of a layer's last circulant to the write-back of
+the first circulant in its write order, SRAM read and write included, at
+most 10 cycles. The status word reports the longest such loop of an
+attempt (``layer_loop_cycles``), and the testbench checks it. A read of a
+block column whose write-back is still pending stalls until that
+write-back. The schedule generator orders each layer's reads and writes so
+that layer L+1 seldom waits on layer L or L+2, and checks the whole
+iteration with a cycle-level model of the two passes. The iteration bound
+is then 16 x (68 + 10) = 1,248 cycles, within the 1,250 required.
+
+The layer buffer is a circular store of 64 entries. Entries are taken from
+a free list at the read pass and returned when the write pass reads them,
+so an entry is never reused before its write-back has read it.
+
+The edge signs of a layer are the signs of its Q values, which are known
+in the read pass. Each edge-sign word holds four circulants in read order.
+It is read before its first circulant and rewritten after its fourth, both
+in the read pass, so the macro needs no write mask.
+
+Initialization reads the planes of two block columns (one read-bin word a
+plane) and writes both APP banks twice. At read level 2 the 144 block
+columns take 216 cycles, and at levels 0 and 1 they take 144. The last APP
+writes trail the last read by the mapper's pipeline, so layer 0 starts
+under the scoreboard on columns that are already written.
+
+Early termination is exact. The syndrome unit keeps the 1,024 row
+parities (16 layers of 64 rows) of the current decisions. Initialization
+clears them and adds in the hard decisions of every block column as it is
+written, rotated by the shift of each of that column's circulants into
+those layers' parities. Each write-back adds its change vector (new
+decisions against old) in the same way. In the first iteration the old
+decision is the sign of Q from the layer buffer and the decided-data
+memory is only written. From the second iteration on it is read from the
+decided-data memory, which then holds the current decision of every bit,
+and the word is rewritten. A decode runs at least one full iteration. It
+stops right after the first write-back that leaves every parity zero, in
+the middle of an iteration if that is where the decisions become a
+codeword, and the write-backs still in the pipeline are dropped.
+
+Slots and escalation
+--------------------
+
+The block has two codeword slots, each with its own read-bin memory, so
+the next codeword loads while this one decodes. When a codeword's hard
+plane is complete, its slot copies the page type's table set (2, 4 and 8
+entries for read levels 0, 1 and 2), the iteration limits and the
+escalation policy, and uses the copy for every read level of that
+codeword. Configuration packets and table updates write only the master
+copies and never wait, so a configuration packet can never stall the input
+behind a soft plane.
+
+After the last attempt of a codeword, the finish pass reads the
+decided-data memory and the slot's read bins, streams 128 data beats and a
+status beat, and counts read bin against decision for all 9,216 bits of a
+converged decode. The re-estimated master table of that page type and
+read level is written before the status beat is sent. The finish pass
+overlaps the next codeword's initialization. The next decode's first
+write to the decided-data memory waits until the finish pass has read all
+144 words, so output back-pressure delays the next codeword and never
+corrupts this one.
+
+Memories
+--------
+
+=============================== ================== ===== ===== ===========================
+Use                             Macro              Count Words Access while decoding
+=============================== ================== ===== ===== ===========================
+APP LLRs, bits 0-31 and 32-63   fakeram7_256x256   2     144   a read and a write every
+of each column                                                 2 cycles
+Layer buffer, Q of rows 0-31    fakeram7_64x256    2     64    a read and a write every
+and 32-63 at one address                                       2 cycles
+Edge signs, four circulants a   fakeram7_256x256   1     144   a read and a write every
+word                                                           8 cycles
+Check-node state, four words a  fakeram7_64x256    1     64    four reads and four writes
+layer                                                          a layer
+Read bins, one a slot, plane p  fakeram_256x128    2     216   up to a read a cycle in
+at words 72p to 72p+71                                         initialization and finish
+Decided data, a column a word   fakeram_256x64     1     144   a write every 2 cycles,
+                                                               and a read from iteration 2
+=============================== ================== ===== ===== ===========================
+
+For IR analysis each 256x256 macro draws 6 mW, each 256x128 4 mW and each
+other macro 3 mW at 1.0 GHz, 38 mW in all.
+
+Clocks, resets and test
+-----------------------
+
+========== ============ ============ ================== =================
+Clock      Mode func    Mode shift   Setup uncertainty  Hold uncertainty
+========== ============ ============ ================== =================
+dec_clk    1.000 ns     10 ns        30 ps              10 ps
+fab_clk    1.250 ns     10 ns        38 ps              10 ps
+========== ============ ============ ================== =================
+
+Three gray-pointer FIFOs cross between the clocks: input (66 bits), output
+(65 bits) and request (16 bits). Crossing paths are bounded by
+``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``, at
+0.8 ns on paths launched by ``dec_clk`` and 1.0 ns on paths launched by
+``fab_clk``. Bounds below the source period keep launch skew from letting
+one gray increment overtake the one before.
+
+``fab_rst_n`` is the reset of the fabric and of the block's peers on both
+streams, and it resets the whole block. The decoder domain takes it through
+its own synchronizer. ``dec_rst_n`` resets the decoder domain alone. It
+reaches the block only through a ``fab_clk`` synchronizer, which stops
+the ports and only then asserts the decoder domain's reset, so that every
+fabric register sees the reset at the same edge. The sequence that follows
+is given in :doc:`interface` (Resets). Port flip-flops are registered and
+reset, and ``m_axis_tlast`` is qualified by ``m_axis_tvalid``, so no
+control output is unknown after reset. Reset synchronizers assert at once
+and release after two cycles of their own clock.
+
+Datapath registers have no reset. Control registers have a synchronous
+reset from the synchronizers, because no ASAP7 scan flip-flop has an
+asynchronous one. The enable of every clock gate is ORed with its domain's
+synchronized reset, so gated registers see a reset edge.
+
+Scan is full in both domains: eight chains on ``dec_clk``
+(``scan_in[7:0]``, ``scan_out[7:0]``) and one on ``fab_clk``
+(``scan_in[8]``, ``scan_out[8]``), with ``scan_en``. The chains are
+stitched by location after the first global placement. No chain mixes
+clocks or ends on a synchronizer's first stage, and the reset synchronizer
+flip-flops stay out of the chains. Clock gates are the kit's integrated
+clock gate with its test enable tied to ``scan_en``, one for each enable
+group in both domains.
+
+Port budgets, in mode ``func``, count from the mean clock arrival at the
+port registers. The handshake return of each interface takes that
+interface's budget. Minimum delays are 0, every input is driven by
+``BUFx2_ASAP7_75t_R`` and every output is loaded with 5 fF.
+
+=================== ======== =============================================
+Interface           Edge     Budget (input and output delay)
+=================== ======== =============================================
+Input stream        west     500 ps
+Output stream       east     625 ps
+Soft-read request   east     560 ps
+Clocks, resets,     south    set in mode ``shift``
+scan
+=================== ======== =============================================
+
+Floorplan
+---------
+
+The data flows from west to east, and the pin edge of every macro faces the
+logic that uses it most. Macros are placed R0 or MY (pins on M4 on a
+vertical edge), flush with the core's north and south edges or with each
+other, at their LEF sizes.
+
+=================== ================================================
+Column              Contents, west to east
+=================== ================================================
+West strip          input port buffers, skid buffer, fabric half of
+                    the input FIFO
+Read-bin column     read bins 0 (north) and 1 (south), pins east
+Mapper channel      packet parser, mapper, table sets, statistics
+APP column          APP banks 0 (north) and 1 (south), pins east
+Lane channel        both rotates beside the APP pins, 32 lanes,
+                    check-node state registers, syndrome, sequencer
+Layer-buffer column layer buffers 0 and 1 and check-node state,
+                    stacked from the south, pins west
+Sign channel        edge-sign and decided-data packing and pipeline
+Sign column         edge signs (south) and decided data above, pins
+                    west
+East channel        finish pass, status, output FIFO, request port,
+                    east ports
+=================== ================================================
+
+Utilization is the area of standard cells (taps, buffers and clock tree
+included, fill and decap not) plus macros, over the core area less the
+process-monitor keep-out, and it must be 52% on the routed design. The
+sign-off command divides by the whole core, so its figure reads about 0.7
+points lower. Cells grow 8 to 24% from the scan netlist to routing, so the
+core is sized for the routed cell area. With 16,559 um2 of macros, the
+first estimate of 7,500 um2 of cells after synthesis, 16% growth and 265
+um2 of taps, the core is about 273 x 182 um, 3:2 and wider than tall. The
+outline is recomputed from the first placement.
+
+The process-monitor keep-out is a placement blockage and an M1 to M7
+routing blockage of 25 x 25 um at the north-east corner of the core. The
+M8 and M9 straps pass over it, and the east ports lie below it. Signals
+use M1 to M7, and M8 and M9 carry only the supplies. The grid has rails on
+M1 and M2, straps on M5 over every macro to reach its M4 supply pins, and
+a top mesh on M8 and M9 whose straps are the block's supply pins.
+
+``dec_clk`` enters at the south of the lane channel and ``fab_clk`` at the
+south between its two islands. SRAM clock pins hang on the register tree,
+not on a separate macro tree, so that each SRAM sees the insertion delay
+of the registers around it.
+
+Targets
+-------
+
+=========================================== ==========================
+Target                                      Figure
+=========================================== ==========================
+Iteration                                   at most 1,250 cycles
+Initialization                              at most 216 cycles
+Sustained hard reads converging in two      at most 2,750 decoder
+iterations                                  cycles a codeword
+Cells                                       about 50,000
+SLVT share                                  at most 28% of cells
+Static IR drop                              3% of the supply on each
+                                            rail
+Kit-update ECO                              no banned cell, at most 15%
+                                            of standard cells changed
+                                            beyond the replacements
+=========================================== ==========================
+
+The number of lanes, ``LANES``, is 32 or 16. It is chosen on the first
+placed design, counting the hold, tree and repair cells that placement
+adds, to come nearest 50,000 instances. With 16 lanes each circulant takes
+four cycles, the final minima come two cycles later in every layer, and the
+iteration bound becomes 16 x (136 + 12) = 2,368 cycles.
+
+Kit update
+----------
+
+A script builds the updated kit from the installed one into the build
+folder. The full-adder and majority cells, the AOI and OAI cells with
+three input groups and every xp33 size become dont-use, and the
+capacitance per unit length rises by 12% on M1 to M3 and by 6% on M4 to
+M7, with resistance unchanged, in both the placement RC and the
+extraction rules. From the first placement on, the design is also timed
+with the updated RC and ban, so that the pipelining of the min tracker,
+the popcounts and the layer loop is chosen with the update in view. The
+update is taken as an ECO on the frozen routed database, with its own
+sign-off configuration, a [frozen] table and its own change report.
