@@ -1,0 +1,10 @@
+Nitre-LDPC
+==========
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   integration
+   design_review
