@@ -1,0 +1,204 @@
+#!/usr/bin/env python3
+import os
+import sys
+import unittest
+from pathlib import Path
+
+os.environ.setdefault("OPENBLAS_NUM_THREADS", "1")
+import numpy as np
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import gen_code
+import nitre_model as model
+
+# NITRE_MODEL_PLANT=<test name> feeds that test a bad input, to show that it fails
+PLANT = os.environ.get("NITRE_MODEL_PLANT", "")
+
+
+def planted(name):
+    return PLANT == name
+
+
+def random_data(seed):
+    rng = np.random.default_rng(seed)
+    return [int(v) for v in rng.integers(0, 1 << 62, model.DATA_COLUMNS, dtype=np.uint64) << np.uint64(2)]
+
+
+class CodeTest(unittest.TestCase):
+    def test_structure(self):
+        code = gen_code.build_code()
+        if planted("structure"):
+            code.shifts[3][code.layer_columns(3)[0]] = None
+        self.assertEqual(gen_code.verify_structure(code), [])
+
+    def test_generated_files(self):
+        code = gen_code.build_code()
+        table = gen_code.table_text(code)
+        if planted("generated_files"):
+            table = table.replace("layer 0 read", "layer 0 reads")
+        self.assertEqual(gen_code.TABLE_PATH.read_text(), table)
+        self.assertEqual(gen_code.PACKAGE_PATH.read_text(), gen_code.package_text(code))
+
+    def test_schedule(self):
+        code = gen_code.build_code()
+        if planted("schedule"):
+            code = gen_code.bad_order(code)
+        result = gen_code.simulate(code, 3, 216)
+        self.assertLessEqual(max(result["iteration_cycles"]), gen_code.ITERATION_BOUND)
+        self.assertLess(result["layer_buffer_peak"], gen_code.LAYER_BUFFER_ENTRIES)
+
+
+class ArithmeticTest(unittest.TestCase):
+    def test_encoder(self):
+        for seed in range(4):
+            codeword = model.encode(random_data(seed))
+            if planted("encoder"):
+                codeword[130] ^= 1 << 5
+            self.assertTrue(model.is_codeword(codeword))
+
+    def test_clean_codeword(self):
+        codeword = model.encode(random_data(7))
+        planes = [codeword, [0] * model.COLUMNS, [0] * model.COLUMNS]
+        if planted("clean_codeword"):
+            planes[0] = list(codeword)
+            planes[0][3] ^= model.MASK64
+        result = model.decode(planes, 0, model.reset_table(), 20)
+        self.assertTrue(result.converged)
+        self.assertEqual(result.iterations, 1)
+        self.assertEqual(result.decisions, codeword)
+
+    def test_tie_rule(self):
+        magnitudes = [9, 4, 15, 4, 6]
+        if planted("tie_rule"):
+            magnitudes = [9, 4, 15, 3, 6]
+        self.assertEqual(model.track_minima(magnitudes), (4, 4, 1))
+        self.assertEqual(model.track_minima([15] * 34), (15, 15, 0))
+        self.assertEqual(model.check_messages([-5, 2, 2, 9]), [2, -2, -2, -2])
+
+    def test_vector_update(self):
+        rng = np.random.default_rng(3)
+        q = rng.integers(-20, 21, (model.LAYER_DEGREE, model.Z)).astype(np.int16)
+        q[:, 0] = 3
+        q[5, 1] = q[9, 1] = -1
+        messages = model._layer_update(q)
+        if planted("vector_update"):
+            messages[0, 0] += 1
+        for row in range(model.Z):
+            self.assertEqual(messages[:, row].tolist(), model.check_messages(q[:, row].tolist()))
+
+    def test_saturation(self):
+        self.assertEqual(model.saturate(200), 127)
+        self.assertEqual(model.saturate(-128), -127)
+        self.assertEqual(model.normalize(15), 12)
+        self.assertEqual(model.normalize(3), 3)
+        values = np.full((model.LAYER_DEGREE, model.Z), 120, dtype=np.int16)
+        values[:, 1] = -120
+        old_messages = np.full((model.LAYER_DEGREE, model.Z), -12, dtype=np.int16)
+        old_messages[:, 1] = 12
+        q, messages, updated = model.layer_step(values, old_messages)
+        if planted("saturation"):
+            updated[0, 1] = -128
+        self.assertEqual(q[:, 0].tolist(), [127] * model.LAYER_DEGREE)
+        self.assertEqual(q[:, 1].tolist(), [-127] * model.LAYER_DEGREE)
+        self.assertEqual(updated[:, 0].tolist(), [127] * model.LAYER_DEGREE)
+        self.assertEqual(updated[:, 1].tolist(), [-127] * model.LAYER_DEGREE)
+
+    def test_app_range(self):
+        # APP stays the channel LLR plus at most four messages of 12, so 8 bits never saturate
+        codeword = model.make_codeword(5, 0.03)
+        trace = []
+        model.decode(codeword.planes, 0, [15, -15] + [0] * 14, 6, trace)
+        values = [v for entry in trace for v in entry[3]]
+        if planted("app_range"):
+            values.append(64)
+        self.assertLessEqual(max(abs(v) for v in values), 15 + 4 * 12)
+
+
+class ReestimateTest(unittest.TestCase):
+    def test_log_eighths(self):
+        values = [model.log_eighths(x) for x in (0, 1, 2, 3, 9, 15, 1024)]
+        if planted("log_eighths"):
+            values[4] = 24
+        self.assertEqual(values, [0, 0, 8, 12, 25, 31, 80])
+
+    def test_erased_page(self):
+        codeword = [model.MASK64] * model.COLUMNS
+        codeword[17] &= ~0b11111
+        planes = model.read_planes(codeword, 1, 0.005)
+        decisions = list(codeword)
+        if planted("erased_page"):
+            decisions = [model.MASK64 ^ 0xFFFF] * model.COLUMNS
+        self.assertEqual(model.reestimate(model.reset_table(), 0, planes, decisions), model.reset_table())
+
+    def test_all_zero_data(self):
+        codeword = model.encode([0] * model.DATA_COLUMNS)
+        self.assertEqual(codeword, [0] * model.COLUMNS)
+        planes = model.read_planes(codeword, 2, 0.005)
+        decisions = list(codeword)
+        if planted("all_zero_data"):
+            decisions = [model.MASK64 if c % 2 else 0 for c in range(model.COLUMNS)]
+        for level in range(3):
+            self.assertEqual(model.reestimate(model.reset_table(), level, planes, decisions),
+                             model.reset_table())
+
+    def test_normal_page(self):
+        codeword = model.make_codeword(11, 0.005)
+        decisions = codeword.codeword
+        if planted("normal_page"):
+            decisions = [0] * model.COLUMNS
+        table = model.reestimate(model.reset_table(), 0, codeword.planes, decisions)
+        self.assertNotEqual(table, model.reset_table())
+        self.assertEqual(table[2:], model.reset_table()[2:])
+        counts = model.bin_counts(codeword.planes, 0, decisions)
+        zeros = counts[0][0] + counts[1][0]
+        ones = counts[0][1] + counts[1][1]
+        expected = (model.log_eighths(counts[0][0]) - model.log_eighths(counts[0][1])
+                    - model.log_eighths(zeros) + model.log_eighths(ones) + 4) // 8
+        self.assertEqual(table[0], max(-15, min(15, expected)))
+
+
+class BlockTest(unittest.TestCase):
+    def test_one_codeword(self):
+        block = model.Block()
+        codeword = model.make_codeword(21, 0.002)
+        outputs = block.send(model.plane_packet(5, 1, 0, codeword.planes[0]))
+        self.assertEqual(model.status_fields(outputs[0][1][0])["event"], model.EVENT_BEFORE_RESTART)
+        self.assertEqual(block.send(model.config_packet([(0x101, 9)], restart=True)), [])
+        beats = model.plane_packet(5, 1, 0, codeword.planes[0])
+        if planted("one_codeword"):
+            beats = beats[:-2] + [(beats[-1][0], 0, 1)]
+        outputs = block.send(beats)
+        self.assertEqual(len(outputs), 1)
+        kind, words = outputs[0]
+        self.assertEqual(kind, "packet")
+        self.assertEqual(words[:model.DATA_COLUMNS], codeword.data)
+        fields = model.status_fields(words[-1])
+        self.assertEqual((fields["tag"], fields["page"], fields["level"], fields["converged"],
+                          fields["event"]), (5, 1, 0, True, model.EVENT_DECODED))
+
+    def test_escalation(self):
+        raw_ber = 0.016
+        table = model.soft_table(raw_ber)
+        codeword = model.search(model.converges_at(2), raw_ber, table, seeds=20)[0]
+        block = model.Block()
+        writes = model.table_writes(2, table) + [(model.ADDRESS_POLICY, 2)]
+        block.send(model.config_packet(writes, restart=True))
+        outputs = block.send(model.plane_packet(9, 2, 0, codeword.planes[0]))
+        self.assertEqual(outputs, [("request", model.request_word(9, 2, 1))])
+        self.assertEqual(model.status_fields(block.send(model.plane_packet(9, 2, 2, codeword.planes[2]))[0][1][0])["event"],
+                         model.EVENT_NO_SLOT_WAITS)
+        outputs = block.send(model.plane_packet(9, 2, 1, codeword.planes[1]))
+        self.assertEqual(outputs, [("request", model.request_word(9, 2, 2))])
+        outputs = block.send(model.plane_packet(9, 2, 2, codeword.planes[2]))
+        words = outputs[0][1]
+        if planted("escalation"):
+            words = words[:-1] + [words[-1] ^ (1 << 14)]
+        fields = model.status_fields(words[-1])
+        self.assertEqual((fields["level"], fields["converged"]), (2, True))
+        self.assertEqual(words[:model.DATA_COLUMNS], codeword.data)
+        self.assertEqual(block.tables[2], table)
+
+
+if __name__ == "__main__":
+    unittest.main(verbosity=2)
