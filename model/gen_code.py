@@ -146,6 +146,12 @@ def four_cycles(shifts):
 
 # schedule
 
+# reads that a layer makes before the first column it shares with the layer
+# before it: the first write-back of that layer lands 5 read slots into this
+# layer, and one more slot leaves margin for a longer loop
+LEAD_READS = 6
+
+
 def schedule(shifts):
     columns = [[c for c in range(COLUMNS) if shifts[layer][c] is not None]
                for layer in range(LAYERS)]
@@ -162,8 +168,8 @@ def schedule(shifts):
         rest = [c for c in columns[layer] if c not in next_set and c not in after_set]
         write_columns.append(shared + second + rest)
 
-    # read order: own columns first, then the previous layer's shared columns
-    # in its write order, then the rest
+    # read order: a lead of columns that the previous layer lacks, then the
+    # columns shared with it in its write order, then the rest
     read_columns = []
     for layer in range(LAYERS):
         previous = (layer - 1) % LAYERS
@@ -177,12 +183,6 @@ def schedule(shifts):
     write_order = [[read_columns[layer].index(c) for c in write_columns[layer]]
                    for layer in range(LAYERS)]
     return read_order, write_order
-
-
-# reads that a layer makes before the first column it shares with the layer
-# before it: the first write-back of that layer lands 5 read slots into this
-# layer, and one more slot covers a loop that runs a cycle long
-LEAD_READS = 6
 
 
 def build_code(seed=SEED):
@@ -211,8 +211,6 @@ def verify_structure(code):
         errors.append("data column weights are wrong")
     if weights[DATA_COLUMNS] != 3 or any(w != 2 for w in weights[DATA_COLUMNS + 1:]):
         errors.append("parity column weights are wrong")
-    if 127 * 4 + 3 + 3 + 15 * 2 != CIRCULANTS:
-        errors.append("weight count does not add up to %d" % CIRCULANTS)
     for cycle in four_cycles(code.shifts):
         errors.append("4-cycle between layers %d, %d and columns %d, %d" % cycle)
     return errors
@@ -220,7 +218,7 @@ def verify_structure(code):
 
 # cycle-level schedule check
 
-def simulate(code, iterations, init_cycles):
+def simulate(code, iterations, init_cycles, loop=LOOP):
     pending = [True] * COLUMNS
     init_writes = {}
     for column in range(COLUMNS):
@@ -247,6 +245,7 @@ def simulate(code, iterations, init_cycles):
     last_write_cycle = None
     cycle = init_cycles + (init_cycles & 1)
     first_write_allowed = None
+    layer_loop = 0
 
     for column in [c for step in sorted(init_writes) if step < cycle for c in init_writes[step]]:
         pending[column] = False
@@ -273,7 +272,7 @@ def simulate(code, iterations, init_cycles):
 
         if cycle % 2 == 1 and last_read[next_write_layer] is not None:
             if next_write_index == 0:
-                first_write_allowed = last_read[next_write_layer] + LOOP
+                first_write_allowed = last_read[next_write_layer] + loop
             if cycle >= first_write_allowed:
                 layer = next_write_layer % LAYERS
                 position = code.write_order[layer][next_write_index]
@@ -281,6 +280,8 @@ def simulate(code, iterations, init_cycles):
                 pending[column] = False
                 free_entries += 1
                 last_write_cycle = cycle
+                if next_write_index == 0:
+                    layer_loop = max(layer_loop, cycle - last_read[next_write_layer])
                 next_write_index += 1
                 if next_write_index == LAYER_DEGREE:
                     next_write_index = 0
@@ -296,15 +297,15 @@ def simulate(code, iterations, init_cycles):
         "layer_buffer_peak": peak,
         "stalls": stalls,
         "first_read": iteration_start[0],
+        "layer_loop": layer_loop,
     }
 
 
 def check(code, iterations=4):
     failed = False
-    for errors in [verify_structure(code)]:
-        for error in errors:
-            print("error: " + error)
-            failed = True
+    for error in verify_structure(code):
+        print("error: " + error)
+        failed = True
     if not failed:
         print("structure: 544 circulants, 34 per layer, column weights 4 (127), 3 (1 data, 1 parity), 2 (15), no 4-cycles")
     for init_cycles in (144, 216):
@@ -312,8 +313,8 @@ def check(code, iterations=4):
         lengths = result["iteration_cycles"]
         print("init %d cycles, %d iterations: first read at cycle %d, iteration cycles %s, longest %d"
               % (init_cycles, iterations, result["first_read"], lengths, max(lengths)))
-        print("  layer buffer peak %d of %d entries, %d stalled read slots"
-              % (result["layer_buffer_peak"], LAYER_BUFFER_ENTRIES, len(result["stalls"])))
+        print("  layer loop %d cycles from last read to first write-back, layer buffer peak %d of %d entries, %d stalled read slots"
+              % (result["layer_loop"], result["layer_buffer_peak"], LAYER_BUFFER_ENTRIES, len(result["stalls"])))
         for cycle, iteration, layer, position, column, cause in result["stalls"][:8]:
             print("  stall at cycle %d: iteration %d layer %d position %d column %d (%s)"
                   % (cycle, iteration + 1, layer, position, column, cause))
@@ -325,6 +326,12 @@ def check(code, iterations=4):
         if result["layer_buffer_peak"] >= LAYER_BUFFER_ENTRIES:
             print("error: layer buffer full, reads stalled on free entries")
             failed = True
+
+    # margin: the longest loop that still costs no stall
+    margin = LOOP
+    while not simulate(code, iterations, 216, margin + 1)["stalls"] and margin < 40:
+        margin += 1
+    print("no stall for any loop up to %d cycles" % margin)
     return not failed
 
 
@@ -433,7 +440,7 @@ def main():
     parser.add_argument("--write", action="store_true")
     parser.add_argument("--check", action="store_true")
     parser.add_argument("--bad-order", action="store_true")
-    parser.add_argument("--iterations", type=int, default=4)
+    parser.add_argument("--iterations", type=int, default=6)
     args = parser.parse_args()
     if not (args.write or args.check):
         parser.error("give --write or --check")

@@ -1,6 +1,6 @@
 import os
 import statistics
-from collections import namedtuple
+from collections import deque, namedtuple
 
 # pinned so that a decode takes one core
 os.environ.setdefault("OPENBLAS_NUM_THREADS", "1")
@@ -411,6 +411,10 @@ def request_word(tag, page, level):
     return tag | (page << 12) | (level << 14)
 
 
+def request_fields(word):
+    return {"tag": word & 0xFFF, "page": (word >> 12) & 3, "level": (word >> 14) & 3}
+
+
 class Slot:
     def __init__(self, tag, page, table, limits, highest_level, reestimate_enabled):
         self.tag = tag
@@ -547,3 +551,19 @@ class Block:
         self.slots[number] = None
         status = status_word(slot.tag, slot.page, level, result.iterations, result.converged)
         return [("packet", result.decisions[:DATA_COLUMNS] + [status])]
+
+
+# the sender answers each request with the soft plane at once, ahead of the
+# packets still queued
+def run(packets, soft_planes, block=None):
+    block = Block() if block is None else block
+    queue = deque(packets)
+    outputs = []
+    while queue:
+        for output in block.send(queue.popleft()):
+            outputs.append(output)
+            if output[0] == "request":
+                fields = request_fields(output[1])
+                columns = soft_planes[(fields["tag"], fields["level"])]
+                queue.appendleft(plane_packet(fields["tag"], fields["page"], fields["level"], columns))
+    return outputs

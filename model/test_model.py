@@ -199,6 +199,68 @@ class BlockTest(unittest.TestCase):
         self.assertEqual(words[:model.DATA_COLUMNS], codeword.data)
         self.assertEqual(block.tables[2], table)
 
+    def test_errors(self):
+        block = model.Block()
+        block.send(model.config_packet([(0x100, 0), (0x110, 7), (0x21, 0x10)], restart=True))
+        self.assertEqual((block.limits[0], block.highest_level, block.reestimate_enabled), (0, 2, True))
+        self.assertEqual(block.tables[2][1], -15)
+
+        first = model.make_codeword(1, 0.016)
+        second = model.make_codeword(2, 0.016)
+        third = model.make_codeword(3, 0.016)
+
+        def events(beats):
+            return [(kind, model.status_fields(words[-1])["event"] if kind == "packet" else words)
+                    for kind, words in block.send(beats)]
+
+        self.assertEqual(events(model.plane_packet(7, 3, 0, first.planes[0])),
+                         [("request", model.request_word(7, 3, 1))])
+        self.assertEqual(events(model.plane_packet(8, 1, 0, second.planes[0])),
+                         [("request", model.request_word(8, 1, 1))])
+        beats = model.plane_packet(9, 2, 0, third.planes[0])
+        if planted("errors"):
+            beats = model.plane_packet(7, 3, 1, first.planes[1])
+        outputs = block.send(beats)
+        self.assertEqual(outputs, [("packet", [model.status_word(9, 2, 0, status_only=True,
+                                                                 event=model.EVENT_NO_FREE_SLOT)])])
+        self.assertEqual(events(model.plane_packet(7, 3, 2, first.planes[2])),
+                         [("packet", model.EVENT_NO_SLOT_WAITS)])
+        self.assertEqual(events(model.plane_packet(7, 3, 3, first.planes[2])),
+                         [("packet", model.EVENT_MALFORMED)])
+        self.assertEqual(events(model.plane_packet(7, 3, 1, first.planes[1])[:-5] + [(0, 0, 1)]),
+                         [("packet", model.EVENT_MALFORMED)])
+        self.assertEqual(events([(5 << 60, 1, 0), (0, 0, 1)]), [("packet", model.EVENT_MALFORMED)])
+        self.assertEqual(events([(0, 0, 0), (0, 0, 1)]), [("packet", model.EVENT_MALFORMED)])
+        self.assertEqual(events([(model.KIND_CONFIG << 60, 1, 0), (model.KIND_CONFIG << 60, 1, 1)]),
+                         [("packet", model.EVENT_MALFORMED)])
+
+        block.send(model.plane_packet(7, 3, 1, first.planes[1])[:20])
+        self.assertEqual(block.reset_decoder(), [("packet", [model.status_word(status_only=True,
+                                                                               event=model.EVENT_DECODER_RESET)])])
+        self.assertEqual(block.send(model.plane_packet(7, 3, 1, first.planes[1])[20:]), [])
+        self.assertEqual(block.tables[2], model.reset_table())
+        self.assertEqual(events(model.config_packet([(0x100, 1)])), [("packet", model.EVENT_BEFORE_RESTART)])
+        self.assertEqual(block.send(model.plane_packet(8, 1, 1, second.planes[1])),
+                         [("packet", [model.status_word(8, 1, 1, status_only=True,
+                                                        event=model.EVENT_BEFORE_RESTART)])])
+
+    def test_run(self):
+        raw_ber = 0.016
+        table = model.soft_table(raw_ber)
+        escalating = model.search(model.converges_at(1), raw_ber, table, seeds=20)[0]
+        hard = model.make_codeword(3, 0.001)
+        packets = [model.config_packet(model.table_writes(0, table) + [(model.ADDRESS_POLICY, 2)], restart=True),
+                   model.plane_packet(1, 0, 0, escalating.planes[0]),
+                   model.plane_packet(2, 0, 0, hard.planes[0])]
+        soft_planes = {(1, 1): escalating.planes[1], (1, 2): escalating.planes[2]}
+        if planted("run"):
+            soft_planes[(1, 1)] = escalating.planes[2]
+        outputs = model.run(packets, soft_planes)
+        self.assertEqual([kind for kind, _ in outputs], ["request", "packet", "packet"])
+        self.assertEqual(outputs[1][1][:model.DATA_COLUMNS], escalating.data)
+        self.assertEqual(model.status_fields(outputs[1][1][-1])["level"], 1)
+        self.assertEqual(outputs[2][1][:model.DATA_COLUMNS], hard.data)
+
 
 if __name__ == "__main__":
     unittest.main(verbosity=2)
