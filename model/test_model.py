@@ -25,6 +25,40 @@ def random_data(seed):
     return [int(v) for v in rng.integers(0, 1 << 62, model.DATA_COLUMNS, dtype=np.uint64) << np.uint64(2)]
 
 
+# row by row, with the parity checks recomputed after every write-back
+def reference_decode(planes, level, table, limit):
+    bits = [[[(planes[p][c] >> j) & 1 for p in range(level + 1)] for j in range(model.Z)]
+            for c in range(model.COLUMNS)]
+    app = [[table[model.LEVEL_BASE[level] + sum(b << p for p, b in enumerate(bits[c][j]))]
+            for j in range(model.Z)] for c in range(model.COLUMNS)]
+    checks = {}
+
+    def decisions():
+        return [sum((1 << j) for j in range(model.Z) if app[c][j] < 0) for c in range(model.COLUMNS)]
+
+    for iteration in range(1, limit + 1):
+        for layer in range(model.LAYERS):
+            order = model.CODE.read_order[layer]
+            q = [[0] * model.Z for _ in order]
+            for row in range(model.Z):
+                values = []
+                for edge, (column, shift) in enumerate(order):
+                    old = checks.get((layer, edge, row), 0)
+                    values.append(model.saturate(app[column][(row + shift) % model.Z] - old))
+                messages = model.check_messages(values)
+                for edge, (column, shift) in enumerate(order):
+                    checks[(layer, edge, row)] = messages[edge]
+                    q[edge][row] = model.saturate(values[edge] + messages[edge])
+            for count, position in enumerate(model.CODE.write_order[layer]):
+                column, shift = order[position]
+                for row in range(model.Z):
+                    app[column][(row + shift) % model.Z] = q[position][row]
+                final = layer == model.LAYERS - 1 and count == model.LAYER_DEGREE - 1
+                if (iteration > 1 or final) and model.is_codeword(decisions()):
+                    return model.DecodeResult(decisions(), True, iteration, level)
+    return model.DecodeResult(decisions(), False, limit, level)
+
+
 class CodeTest(unittest.TestCase):
     def test_structure(self):
         code = gen_code.build_code()
@@ -86,6 +120,15 @@ class ArithmeticTest(unittest.TestCase):
             messages[0, 0] += 1
         for row in range(model.Z):
             self.assertEqual(messages[:, row].tolist(), model.check_messages(q[:, row].tolist()))
+
+    def test_against_reference(self):
+        cases = [(model.make_codeword(0, 0.004), 0, model.reset_table(), 4),
+                 (model.make_codeword(3, 0.016), 2, model.soft_table(0.016), 2)]
+        for codeword, level, table, limit in cases:
+            result = model.decode(codeword.planes, level, table, limit)
+            if planted("against_reference"):
+                table = model.reset_table()
+            self.assertEqual(result, reference_decode(codeword.planes, level, table, limit))
 
     def test_saturation(self):
         self.assertEqual(model.saturate(200), 127)
