@@ -328,10 +328,11 @@ def check(code, iterations=4):
             failed = True
 
     # margin: the longest loop that still costs no stall
-    margin = LOOP
-    while not simulate(code, iterations, 216, margin + 1)["stalls"] and margin < 40:
-        margin += 1
-    print("no stall for any loop up to %d cycles" % margin)
+    if not failed and not simulate(code, iterations, 216)["stalls"]:
+        margin = LOOP
+        while not simulate(code, iterations, 216, margin + 1)["stalls"] and margin < 40:
+            margin += 1
+        print("no stall for any loop up to %d cycles" % margin)
     return not failed
 
 
