@@ -465,7 +465,7 @@ class Block:
                     continue
             if user:
                 if self.open_packet is not None:
-                    outputs += self.packet(self.open_packet, True)
+                    outputs += self.packet(self.open_packet, self.open_malformed, True)
                 self.open_packet = [data]
                 self.open_malformed = False
             elif self.open_packet is None:
@@ -478,31 +478,43 @@ class Block:
                 malformed = self.open_malformed
                 self.open_packet = None
                 self.open_malformed = False
-                outputs += self.packet(packet, malformed)
+                outputs += self.packet(packet, malformed, False)
         return outputs
 
-    def packet(self, beats, malformed):
+    # the fate of a packet is decided at its header; only a packet that was
+    # taken is then held to its length, and configuration writes apply beat
+    # by beat, so a cut configuration packet keeps the writes before the cut
+    def packet(self, beats, headless, cut):
         header = beats[0]
         kind = header >> 60
         plane_fields = {}
-        if kind == KIND_PLANE and not malformed:
+        if kind == KIND_PLANE and not headless:
             plane_fields = dict(tag=header & 0xFFF, page=(header >> 12) & 3, level=(header >> 16) & 3)
 
         if not self.restarted:
-            if kind == KIND_CONFIG and not malformed and header & 1:
+            if kind == KIND_CONFIG and not headless and header & 1:
                 self.restarted = True
                 self.configure(beats[1:])
-                return []
+                return [self.status_only(EVENT_MALFORMED)] if cut else []
             return [self.status_only(EVENT_BEFORE_RESTART, **plane_fields)]
 
-        if malformed or kind not in (KIND_PLANE, KIND_CONFIG):
+        if headless or kind not in (KIND_PLANE, KIND_CONFIG):
             return [self.status_only(EVENT_MALFORMED)]
         if kind == KIND_CONFIG:
             self.configure(beats[1:])
-            return []
-        if len(beats) != 1 + COLUMNS or plane_fields["level"] == 3:
+            return [self.status_only(EVENT_MALFORMED)] if cut else []
+        tag = plane_fields["tag"]
+        page = plane_fields["page"]
+        plane = plane_fields["level"]
+        if plane == 3:
             return [self.status_only(EVENT_MALFORMED)]
-        return self.plane(plane_fields["tag"], plane_fields["page"], plane_fields["level"], beats[1:])
+        number = self.taking_slot(tag, plane)
+        if number is None:
+            event = EVENT_NO_FREE_SLOT if plane == 0 else EVENT_NO_SLOT_WAITS
+            return [self.status_only(event, tag, page, plane)]
+        if cut or len(beats) != 1 + COLUMNS:
+            return [self.status_only(EVENT_MALFORMED)]
+        return self.plane(number, tag, page, plane, beats[1:])
 
     def status_only(self, event, tag=0, page=0, level=0):
         return ("packet", [status_word(tag, page, level, status_only=True, event=event)])
@@ -521,23 +533,26 @@ class Block:
                 self.highest_level = min(value & 3, 2)
                 self.reestimate_enabled = bool((value >> 2) & 1)
 
-    def plane(self, tag, page, plane, columns):
-        if plane == 0:
-            for number, slot in enumerate(self.slots):
-                if slot is None:
-                    slot = Slot(tag, page, list(self.tables[page]),
-                                [max(1, limit) for limit in self.limits],
-                                self.highest_level, self.reestimate_enabled)
-                    slot.planes[0] = list(columns)
-                    self.slots[number] = slot
-                    return self.attempt(number, 0)
-            return [self.status_only(EVENT_NO_FREE_SLOT, tag, page, plane)]
+    def taking_slot(self, tag, plane):
         for number, slot in enumerate(self.slots):
-            if slot is not None and slot.waiting_level == plane and slot.tag == tag:
-                slot.planes[plane] = list(columns)
-                slot.waiting_level = None
-                return self.attempt(number, plane)
-        return [self.status_only(EVENT_NO_SLOT_WAITS, tag, page, plane)]
+            if plane == 0 and slot is None:
+                return number
+            if plane != 0 and slot is not None and slot.waiting_level == plane and slot.tag == tag:
+                return number
+        return None
+
+    def plane(self, number, tag, page, plane, columns):
+        if plane == 0:
+            slot = Slot(tag, page, list(self.tables[page]),
+                        [max(1, limit) for limit in self.limits],
+                        self.highest_level, self.reestimate_enabled)
+            slot.planes[0] = list(columns)
+            self.slots[number] = slot
+            return self.attempt(number, 0)
+        slot = self.slots[number]
+        slot.planes[plane] = list(columns)
+        slot.waiting_level = None
+        return self.attempt(number, plane)
 
     def attempt(self, number, level):
         slot = self.slots[number]
