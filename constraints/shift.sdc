@@ -1,0 +1,72 @@
+# times in ps, capacitance in fF
+
+# clocks
+create_clock -name dec_clk -period 10000 [get_ports dec_clk]
+create_clock -name fab_clk -period 10000 [get_ports fab_clk]
+set_clock_uncertainty -setup 30 [get_clocks dec_clk]
+set_clock_uncertainty -setup 38 [get_clocks fab_clk]
+set_clock_uncertainty -hold 10 [get_clocks {dec_clk fab_clk}]
+
+# scan shift mode holds the scan multiplexers and clock gates open
+set_case_analysis 1 [get_ports scan_en]
+
+# port electrical
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM views exist at one corner only, so their own delays get a wider derate.
+foreach macro {fakeram7_256x256 fakeram7_64x256 fakeram_256x128 fakeram_256x64} {
+  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
+  set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
+}
+
+source /opt/signoff/sdc.tcl
+set fabric [at_mean_arrival fab_clk]
+set decoder [at_mean_arrival dec_clk]
+
+# input stream
+set input_stream [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast s_axis_tuser}]
+set_input_delay {*}$fabric -max 500 $input_stream
+set_input_delay {*}$fabric -min 0 $input_stream
+set_output_delay {*}$fabric -max 500 [get_ports s_axis_tready]
+set_output_delay {*}$fabric -min 0 [get_ports s_axis_tready]
+
+# output stream
+set output_stream [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast}]
+set_output_delay {*}$fabric -max 625 $output_stream
+set_output_delay {*}$fabric -min 0 $output_stream
+set_input_delay {*}$fabric -max 625 [get_ports m_axis_tready]
+set_input_delay {*}$fabric -min 0 [get_ports m_axis_tready]
+
+# soft-read request
+set request [get_ports {sr_data[*] sr_valid}]
+set_output_delay {*}$fabric -max 560 $request
+set_output_delay {*}$fabric -min 0 $request
+set_input_delay {*}$fabric -max 560 [get_ports sr_ready]
+set_input_delay {*}$fabric -min 0 [get_ports sr_ready]
+
+# The tester drives scan inputs and strobes scan outputs 4 ns after the edge, so every chain has
+# 6 ns for its first and last hops at the south edge.
+set decoder_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set decoder_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay {*}$decoder -max 4000 $decoder_scan_in
+set_input_delay {*}$decoder -min 0 $decoder_scan_in
+set_output_delay {*}$decoder -max 4000 $decoder_scan_out
+set_output_delay {*}$decoder -min 0 $decoder_scan_out
+set_input_delay {*}$fabric -max 4000 [get_ports {scan_in[8]}]
+set_input_delay {*}$fabric -min 0 [get_ports {scan_in[8]}]
+set_output_delay {*}$fabric -max 4000 [get_ports {scan_out[8]}]
+set_output_delay {*}$fabric -min 0 [get_ports {scan_out[8]}]
+
+set resets [get_ports {dec_rst_n fab_rst_n}]
+# Both resets are asserted asynchronously and enter reset synchronizers only, so their release
+# is bounded to one decoder cycle instead of being timed to a clock.
+set_max_delay 1000 -ignore_clock_latency -from $resets
+# the synchronizers take the release two cycles later, so hold has no meaning here
+set_false_path -hold -from $resets
