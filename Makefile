@@ -1,0 +1,112 @@
+FLOW_BUILD ?= build/flow
+FLOW_THREADS ?= 4
+DESIGN_JSON ?= design.json
+KIT_DIR ?= build/kit
+export FLOW_BUILD FLOW_THREADS
+
+include tools/tools.mk
+
+RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+STAGE = flow/stage.sh
+FLOW_COMMON = flow/settings.tcl flow/setup.tcl
+STAMPS = $(FLOW_BUILD)/stamps
+NETLIST = $(FLOW_BUILD)/synth/nitre_ldpc.v
+
+.PHONY: help
+help:
+	@echo "flow: synth floorplan pdn swap gplace place reports kit kit-reports picture"
+	@echo "checks: ci-flow flow-checks equivalence early check-floorplan check-floorplan-test"
+
+# flow stages; each reruns only when the contents of its inputs change
+
+.PHONY: synth floorplan pdn swap gplace place
+
+synth:
+	$(STAGE) synth $(NETLIST) "$(DESIGN_JSON) $(RTL_FILES) constraints/func.sdc tools/synth.tcl" -- \
+	  $(SYNTHESIZE) $(FLOW_BUILD)/synth constraints/func.sdc $(RTL_FILES)
+
+floorplan: synth
+	FLOW_NETLIST=$(NETLIST) FLOW_SDC=constraints/func.sdc \
+	$(STAGE) floorplan $(FLOW_BUILD)/floorplan.odb "$(STAMPS)/synth flow/floorplan.tcl $(FLOW_COMMON) constraints/func.sdc" -- \
+	  $(PNR) flow/floorplan.tcl
+
+pdn: floorplan
+	$(STAGE) pdn $(FLOW_BUILD)/pdn.odb "$(STAMPS)/floorplan flow/pdn.tcl $(FLOW_COMMON)" -- \
+	  $(PNR) flow/pdn.tcl
+
+swap: pdn
+	$(STAGE) swap $(FLOW_BUILD)/swap.odb "$(STAMPS)/pdn flow/swap.tcl flow/scan.tcl $(FLOW_COMMON)" -- \
+	  $(PNR) flow/swap.tcl
+
+gplace: swap
+	FLOW_STEP=global FLOW_SDC=constraints/func.sdc \
+	$(STAGE) gplace $(FLOW_BUILD)/gplace.odb "$(STAMPS)/swap flow/place.tcl flow/scan.tcl $(FLOW_COMMON) constraints/func.sdc" -- \
+	  $(PNR) flow/place.tcl
+
+place: gplace
+	FLOW_STEP=detail FLOW_SDC=constraints/func.sdc \
+	$(STAGE) place $(FLOW_BUILD)/place.odb "$(STAMPS)/gplace flow/place.tcl $(FLOW_COMMON) constraints/func.sdc" -- \
+	  $(PNR) flow/place.tcl
+
+# timing of the placed design in both modes, and with the updated kit
+
+.PHONY: reports kit kit-reports
+
+reports: place
+	for mode in func shift; do \
+	  FLOW_STAGE=place FLOW_MODE=$$mode FLOW_SDC=constraints/$$mode.sdc \
+	  $(STAGE) report_place_$$mode $(FLOW_BUILD)/reports/place_$$mode.summary \
+	    "$(STAMPS)/place flow/report.tcl $(FLOW_COMMON) constraints/$$mode.sdc" -- $(PNR) flow/report.tcl || exit 1; \
+	done
+
+kit:
+	$(STAGE) kit $(KIT_DIR)/dont_use.txt "eco/kit_update.py" -- python3 eco/kit_update.py $(KIT_DIR)
+
+kit-reports: place kit
+	FLOW_STAGE=place FLOW_MODE=func FLOW_SDC=constraints/func.sdc FLOW_KIT=$(KIT_DIR) \
+	$(STAGE) report_place_func_kit $(FLOW_BUILD)/reports/place_func_kit.summary \
+	  "$(STAMPS)/place $(STAMPS)/kit flow/report.tcl $(FLOW_COMMON) constraints/func.sdc" -- $(PNR) flow/report.tcl
+
+# checks that CI runs on the flow through global placement
+
+.PHONY: ci-flow flow-checks equivalence early check-floorplan check-floorplan-test
+
+ci-flow: gplace
+	$(MAKE) flow-checks
+	$(MAKE) equivalence
+	$(MAKE) early
+	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-test
+
+flow-checks: gplace
+	for mode in func shift; do \
+	  FLOW_STAGE=gplace FLOW_MODE=$$mode FLOW_SDC=constraints/$$mode.sdc $(PNR) flow/checks.tcl || exit 1; \
+	done
+
+equivalence: gplace
+	$(EQUIVALENCE) $(FLOW_BUILD)/gplace.v $(FLOW_BUILD)/synth/stages $(FLOW_BUILD)/equivalence $(RTL_FILES)
+
+early: gplace
+	signoff run signoff/nitre_ldpc.toml --early $(FLOW_BUILD)/gplace.def
+
+check-floorplan: gplace
+	CHECK_DEF=$(FLOW_BUILD)/gplace.def CHECK_KEPT=$(FLOW_BUILD)/scan_kept.txt \
+	  openroad -exit -no_splash -threads $(FLOW_THREADS) scripts/check_floorplan.tcl
+
+# the check must report each fault of the damaged copy
+check-floorplan-test: gplace
+	mkdir -p $(FLOW_BUILD)/logs
+	CHECK_DEF=$(FLOW_BUILD)/gplace.def CHECK_KEPT=$(FLOW_BUILD)/scan_kept.txt CHECK_CHANGES=tests/cases/floorplan/bad_layout.tcl \
+	  openroad -exit -no_splash -threads $(FLOW_THREADS) scripts/check_floorplan.tcl > $(FLOW_BUILD)/logs/check_floorplan_test.log 2>&1; \
+	  echo "exit $$?" >> $(FLOW_BUILD)/logs/check_floorplan_test.log
+	grep -q "^exit 1$$" $(FLOW_BUILD)/logs/check_floorplan_test.log
+	grep "^FAIL.*u_app_bank0.*turned R180" $(FLOW_BUILD)/logs/check_floorplan_test.log
+	grep "^FAIL.*lies in the keep-out" $(FLOW_BUILD)/logs/check_floorplan_test.log
+	grep "^FAIL pin m_axis_tvalid" $(FLOW_BUILD)/logs/check_floorplan_test.log
+	grep "^FAIL chain 3 does not reach" $(FLOW_BUILD)/logs/check_floorplan_test.log
+
+# layout picture
+
+.PHONY: picture
+picture: place
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl

@@ -1,0 +1,40 @@
+source [file dirname [info script]]/setup.tcl
+set step $::env(FLOW_STEP)
+
+if {$step eq "global"} {
+  load_stage swap
+  read_constraints
+  set_wire_values
+  set_cell_limits
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+
+  global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+  set scan_step stitch
+  source [file dirname [info script]]/scan.tcl
+  global_connect
+
+  save_stage gplace
+  write_verilog -remove_cells [list $tap_master] $build_dir/gplace.v
+}
+
+if {$step eq "detail"} {
+  load_stage gplace
+  read_constraints
+  set_wire_values
+  set_cell_limits
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  estimate_parasitics -placement
+
+  # scan_en is under case analysis in this mode and needs its buffer tree all the same
+  repair_design -case_ports
+  detailed_placement
+
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin $setup_margin
+  detailed_placement
+  check_placement
+
+  save_stage place
+  write_verilog -remove_cells [list $tap_master] $build_dir/place.v
+}

@@ -1,0 +1,196 @@
+# Walks back from a clock pin through buffers, inverters and clock gates to the clock port.
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+        break
+      }
+    }
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    set next ""
+    foreach input {CLK A} {
+      set pin [$inst findITerm $input]
+      if {$pin ne "NULL"} {
+        set next [$pin getNet]
+        break
+      }
+    }
+    if {$next eq ""} break
+    set net $next
+  }
+  return ""
+}
+
+proc scan_flops {block} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc driver_flop {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 8} {incr depth} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isSequential]} {
+      return $inst
+    }
+    if {![string match BUF* $master] && ![string match INV* $master] && ![string match HB* $master]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+set block [ord::get_db_block]
+set scan_enable [$block findNet scan_en]
+
+if {$scan_step eq "swap"} {
+  set swapped 0
+  set kept {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock]} continue
+    set name [$master getName]
+    if {[string match ICG* $name]} continue
+    if {![regexp {^([A-Za-z0-9]+)_ASAP7_75t_(\w+)$} $name -> base vt] || ![dict exists $scan_pairs $base]} {
+      lappend kept "[$inst getName] $name"
+      continue
+    }
+    set twin [[ord::get_db] findMaster [dict get $scan_pairs $base]_ASAP7_75t_$vt]
+    # The scan twin has two more pins, which swapMaster refuses, so the flop is made anew
+    # under its own name.
+    set inst_name [$inst getName]
+    set connections {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    set inst [odb::dbInst_create $block $twin $inst_name]
+    foreach {pin net} $connections {
+      [$inst findITerm $pin] connect $net
+    }
+    [$inst findITerm SE] connect $scan_enable
+    incr swapped
+  }
+  puts "scan: $swapped flops swapped, [llength $kept] kept out of the chains"
+  set handle [open $build_dir/scan_kept.txt w]
+  puts $handle [join $kept \n]
+  close $handle
+}
+
+if {$scan_step eq "stitch"} {
+  set dbu [$block getDefUnits]
+  set core [$block getCoreArea]
+  set band [expr {round($scan_band * $dbu)}]
+
+  # serpentine order, upward in even bands and downward in odd ones, falling-edge flops first
+  set domain(dec_clk) {}
+  set domain(fab_clk) {}
+  foreach inst [scan_flops $block] {
+    set root [clock_root [$inst findITerm CLK]]
+    if {![info exists domain($root)]} {
+      error "scan: [$inst getName] is clocked from '$root'"
+    }
+    lassign [$inst getLocation] x y
+    set column [expr {($x - [$core xMin]) / $band}]
+    set key [expr {$column % 2 ? -$y : $y}]
+    set falling [string match SDFL* [[$inst getMaster] getName]]
+    lappend domain($root) [list [expr {1 - $falling}] $column $key $inst]
+  }
+
+  set chains {}
+  foreach {clock count first_port} [list dec_clk $decoder_chains 0 fab_clk 1 $decoder_chains] {
+    set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $domain($clock)]]] { lindex $entry 3 }]
+    set total [llength $ordered]
+    for {set chain 0} {$chain < $count} {incr chain} {
+      set start [expr {$chain * $total / $count}]
+      set end [expr {($chain + 1) * $total / $count - 1}]
+      lappend chains [expr {$first_port + $chain}] $clock [lrange $ordered $start $end]
+    }
+  }
+
+  set handle [open $build_dir/scan_chains.txt w]
+  set tied_nets {}
+  foreach {port clock flops} $chains {
+    # A chain must not end on the first stage of a synchronizer, so such a flop trades places
+    # with the one before it.
+    set last [lindex $flops end]
+    set source [driver_flop [$last findITerm D]]
+    set crossing [expr {$source ne "" && [clock_root [$source findITerm CLK]] ne $clock}]
+    if {$crossing || [string match $first_stage_pattern [$last getName]]} {
+      set flops [lreplace $flops end-1 end [lindex $flops end] [lindex $flops end-1]]
+    }
+
+    set input [$block findBTerm "scan_in\[$port\]"]
+    set previous [$input getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_in_$port"]
+      $input connect $previous
+    }
+    foreach inst $flops {
+      [$inst findITerm SI] connect $previous
+      set previous [[$inst findITerm QN] getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "scan_chain_[$inst getName]"]
+        [$inst findITerm QN] connect $previous
+      }
+    }
+
+    # The RTL ties the scan outputs low, so the port moves to the last flop and the tie goes.
+    set output [$block findBTerm "scan_out\[$port\]"]
+    set tied [$output getNet]
+    $output connect $previous
+    lappend tied_nets [$tied getName]
+    puts $handle "chain $port $clock [llength $flops] [[lindex $flops 0] getName] [[lindex $flops end] getName]"
+  }
+  close $handle
+
+  # ties and buffers that drove only the scan outputs
+  while {[llength $tied_nets]} {
+    set net [$block findNet [lindex $tied_nets 0]]
+    set tied_nets [lrange $tied_nets 1 end]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+    set loads 0
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads || [llength [lsearch -all -inline -not -regexp [lmap inst $drivers { [$inst getMaster] getName }] {^(TIE|BUF|HB)}]]} continue
+    foreach inst $drivers {
+      set input [$inst findITerm A]
+      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        lappend tied_nets [[$input getNet] getName]
+      }
+      odb::dbInst_destroy $inst
+    }
+    odb::dbNet_destroy $net
+  }
+}

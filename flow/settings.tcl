@@ -1,0 +1,75 @@
+# kit
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set corner SS
+set thresholds {R L SL}
+set macro_masters {fakeram7_256x256 fakeram7_64x256 fakeram_256x128 fakeram_256x64}
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+set dont_use_cells {DFFHQx4_* DFFLQx4_* *x1p*_ASAP7*}
+set signal_layers M1-M7
+set clock_layers M4-M7
+
+# floorplan
+set target_utilization 0.52
+set cell_growth 1.16
+set aspect_ratio 1.5
+set core_margin 2.16
+set height_step 2.16
+set macro_x_step 0.432
+set keepout_size 25.0
+set macro_halo 1.08
+set tap_distance 25
+set least_core_height [expr {2 * 84.0 + 13.0}]
+
+# channels from west to east, as widths in um of the first-cut 273 um core; they scale with the core
+set channel_widths {west 10.0 mapper 25.28 lane 66.75 sign 10.75 east 43.75}
+set column_order {west read_bins mapper app lane layer_buffers sign signs east}
+
+# macros by instance name ending and master, column and place in the column
+set macro_plan {
+  u_bins0/u_ram        fakeram_256x128  read_bins     north  MY
+  u_bins1/u_ram        fakeram_256x128  read_bins     south  MY
+  u_app_bank0/u_ram    fakeram7_256x256 app           north  MY
+  u_app_bank1/u_ram    fakeram7_256x256 app           south  MY
+  u_layer_buf0/u_ram   fakeram7_64x256  layer_buffers stack0 R0
+  u_layer_buf1/u_ram   fakeram7_64x256  layer_buffers stack1 R0
+  u_cns_ram/u_ram      fakeram7_64x256  layer_buffers stack2 R0
+  u_sign_ram/u_ram     fakeram7_256x256 signs         stack0 R0
+  u_dec_ram/u_ram      fakeram_256x64   signs         stack1 R0
+}
+
+# pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_keepout_gap 2.0
+
+# power grid
+set rail_width 0.018
+set core_strap_width 0.12
+set core_strap_pitch 10.8
+set core_strap_offset 5.4
+set macro_strap_width 0.12
+set macro_strap_pitch 2.16
+set mesh_width 1.6
+set mesh_pitch 10.8
+set mesh_offset 2.7
+
+# scan
+set decoder_chains 8
+set scan_pairs {
+  DFFHQNx1 SDFHx1
+  DFFHQNx2 SDFHx2
+  DFFHQNx3 SDFHx3
+  DFFLQNx1 SDFLx1
+  DFFLQNx2 SDFLx2
+  DFFLQNx3 SDFLx3
+}
+set scan_band 10.8
+set first_stage_pattern {*sync*stage1*}
+
+# placement
+set place_density 0.60
+set place_seed 1
+set hold_margin 20
+set setup_margin 0
