@@ -1,0 +1,13 @@
+SYNTH_TOOL ?= gatesyn
+PNR_TOOL ?= laypnr
+SIM_TOOL ?= poppy
+EQUIV_TOOL ?= eqcheck
+
+# synthesis: tools/synth.tcl OUT_DIR SDC FILES
+SYNTHESIZE = $(SYNTH_TOOL) tools/synth.tcl
+
+# place and route: one Tcl file of OpenROAD commands per call
+PNR = $(PNR_TOOL) -threads $(FLOW_THREADS) -exit -no_splash
+
+# equivalence of a flow netlist with the RTL: tools/equivalence.sh NETLIST STAGES WORK FILES
+EQUIVALENCE = tools/equivalence.sh
