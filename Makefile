@@ -2,7 +2,8 @@ FLOW_BUILD ?= build/flow
 FLOW_THREADS ?= 4
 DESIGN_JSON ?= design.json
 KIT_DIR ?= build/kit
-export FLOW_BUILD FLOW_THREADS
+FLOW_KIT ?=
+export FLOW_BUILD FLOW_THREADS FLOW_KIT
 
 include tools/tools.mk
 
@@ -22,7 +23,7 @@ help:
 .PHONY: synth floorplan pdn swap gplace place
 
 synth:
-	$(STAGE) synth $(NETLIST) "$(DESIGN_JSON) $(RTL_FILES) constraints/func.sdc tools/synth.tcl" -- \
+	$(STAGE) synth $(NETLIST) "$(DESIGN_JSON) $(RTL_FILES) constraints/func.sdc tools/synth.tcl $(if $(FLOW_KIT),$(FLOW_KIT)/dont_use.txt)" -- \
 	  $(SYNTHESIZE) $(FLOW_BUILD)/synth constraints/func.sdc $(RTL_FILES)
 
 floorplan: synth

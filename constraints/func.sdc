@@ -58,9 +58,9 @@ set_input_delay {*}$decoder -max 400 $decoder_scan_in
 set_input_delay {*}$decoder -min 0 $decoder_scan_in
 set_output_delay {*}$decoder -max 400 $decoder_scan_out
 set_output_delay {*}$decoder -min 0 $decoder_scan_out
-set_input_delay {*}$fabric -max 500 [get_ports {scan_in[8]}]
+set_input_delay {*}$fabric -max 400 [get_ports {scan_in[8]}]
 set_input_delay {*}$fabric -min 0 [get_ports {scan_in[8]}]
-set_output_delay {*}$fabric -max 500 [get_ports {scan_out[8]}]
+set_output_delay {*}$fabric -max 400 [get_ports {scan_out[8]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[8]}]
 
 set resets [get_ports {dec_rst_n fab_rst_n}]

@@ -13,15 +13,59 @@ estimate_parasitics -placement
 
 set handle [open $prefix.summary w]
 foreach clock {dec_clk fab_clk} {
-  set paths [find_timing_paths -path_group $clock -sort_by_slack -group_path_count 1]
-  set worst [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
   set total 0.0
+  set failing 0
   foreach path [find_timing_paths -path_group $clock -sort_by_slack -group_path_count 100000 -slack_max 0] {
     set total [expr {$total + [get_property $path slack]}]
+    incr failing
   }
-  puts $handle "setup $clock wns $worst tns $total"
+  set worst [find_timing_paths -path_group $clock -sort_by_slack -group_path_count 5 -endpoint_path_count 1]
+  set wns [expr {[llength $worst] ? [get_property [lindex $worst 0] slack] : "none"}]
+  puts $handle [format "setup %s wns %s tns %.1f failing %d" $clock $wns $total $failing]
+  foreach path $worst {
+    puts $handle [format "  path %8.1f %s -> %s" [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
 }
-puts $handle "hold worst [sta::worst_slack_cmd min]"
+puts $handle [format "hold worst %.1f" [worst_slack -min]]
+
+# cells by kind and threshold
+set block [ord::get_db_block]
+set counts [dict create cells 0 flops 0 buffers 0 taps 0 macros 0 SL 0 L 0 R 0 banned 0]
+set banned {}
+if {$kit_dir ne ""} {
+  set file [open $kit_dir/dont_use.txt]
+  set banned [read $file]
+  close $file
+}
+set area 0.0
+set dbu [$block getDefUnits]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[$master isBlock]} {
+    dict incr counts macros
+    continue
+  }
+  if {[string match TAPCELL* $name]} {
+    dict incr counts taps
+    continue
+  }
+  dict incr counts cells
+  set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isSequential]} { dict incr counts flops }
+  if {[regexp {^(BUF|HB|INV)} $name]} { dict incr counts buffers }
+  if {[regexp {_ASAP7_75t_(SL|L|R)$} $name -> vt]} { dict incr counts $vt }
+  if {$name in $banned} { dict incr counts banned }
+}
+set cells [dict get $counts cells]
+puts $handle [format "cells %d (flops %d, buffers and inverters %d), taps and endcaps %d, macros %d, cell area %.1f um2" \
+  $cells [dict get $counts flops] [dict get $counts buffers] [dict get $counts taps] [dict get $counts macros] $area]
+puts $handle [format "thresholds SLVT %.1f %%, LVT %.1f %%, RVT %.1f %%" \
+  [expr {100.0 * [dict get $counts SL] / $cells}] [expr {100.0 * [dict get $counts L] / $cells}] [expr {100.0 * [dict get $counts R] / $cells}]]
+if {$kit_dir ne ""} {
+  puts $handle "banned instances [dict get $counts banned]"
+}
 close $handle
 
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} > $prefix.paths
