@@ -28,7 +28,13 @@ foreach macro {fakeram7_256x256 fakeram7_64x256 fakeram_256x128 fakeram_256x64} 
 }
 
 # Flops without a scan twin are barred, and scan flops come in later by swap.
-set_dont_use {DFFHQx4_* DFFLQx4_* SDF*}
+set barred {DFFHQx4_* DFFLQx4_* SDF*}
+if {[info exists env(FLOW_KIT)] && $env(FLOW_KIT) ne ""} {
+  set handle [open $env(FLOW_KIT)/dont_use.txt]
+  lappend barred {*}[read $handle]
+  close $handle
+}
+set_dont_use $barred
 
 # registers as written, stored in their own polarity
 set_register_policy keep
