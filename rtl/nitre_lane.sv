@@ -1,0 +1,118 @@
+module nitre_lane (
+  input  logic        clk,
+
+  // old message
+  input  logic        old_enable,
+  input  logic        old_half,
+  input  logic [5:0]  old_position,
+  input  logic        old_zero,
+  input  logic [14:0] old_state_low,
+  input  logic [14:0] old_state_high,
+  input  logic        old_sign_low,
+  input  logic        old_sign_high,
+
+  // q = app - r_old
+  input  logic        q_enable,
+  input  logic        q_half,
+  input  logic [7:0]  app_low,
+  input  logic [7:0]  app_high,
+  output logic [7:0]  q,
+  output logic [7:0]  q_hold,
+
+  // min tracker
+  input  logic        track_enable,
+  input  logic        track_first,
+  input  logic [5:0]  track_position,
+  output logic [14:0] track_next
+);
+
+  function automatic logic [3:0] normalize(input logic [3:0] magnitude);
+    return magnitude - {2'b00, magnitude[3:2]};
+  endfunction
+
+  // old message, signed
+  logic [14:0] old_state;
+  logic        old_sign;
+  logic [3:0]  old_magnitude;
+  logic [4:0]  old_message;
+  logic [4:0]  r_old;
+
+  assign old_state = old_half ? old_state_high : old_state_low;
+  assign old_sign = old_half ? old_sign_high : old_sign_low;
+  assign old_magnitude = normalize(old_state[13:8] == old_position ? old_state[7:4] : old_state[3:0]);
+
+  always_comb begin
+    if (old_zero) begin
+      old_message = 5'd0;
+    end else if (old_state[14] ^ old_sign) begin
+      old_message = 5'd0 - {1'b0, old_magnitude};
+    end else begin
+      old_message = {1'b0, old_magnitude};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (old_enable) begin
+      r_old <= old_message;
+    end
+  end
+
+  // saturating subtract
+  logic [7:0]        app;
+  logic signed [8:0] difference;
+  logic [7:0]        q_next;
+
+  assign app = q_half ? app_high : app_low;
+  assign difference = $signed({app[7], app}) - $signed({{4{r_old[4]}}, r_old});
+
+  always_comb begin
+    if (difference < -9'sd127) begin
+      q_next = 8'h81;
+    end else if (difference > 9'sd127) begin
+      q_next = 8'h7f;
+    end else begin
+      q_next = difference[7:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (q_enable) begin
+      q <= q_next;
+    end
+    if (q_enable && q_half) begin
+      q_hold <= q;
+    end
+  end
+
+  // min tracker, two rows in a pair of registers that swap on every update
+  logic [14:0] track_current;
+  logic [14:0] track_other;
+  logic [14:0] track_base;
+  logic [6:0]  q_absolute;
+  logic [3:0]  magnitude;
+
+  assign q_absolute = q[7] ? 7'd0 - q[6:0] : q[6:0];
+  assign magnitude = q_absolute[6:4] != 3'd0 ? 4'd15 : q_absolute[3:0];
+
+  assign track_base = track_first ? {1'b0, 6'd0, 4'd15, 4'd15} : track_other;
+
+  always_comb begin
+    track_next = track_base;
+    track_next[14] = track_base[14] ^ q[7];
+    if (magnitude < track_base[3:0]) begin
+      track_next[3:0] = magnitude;
+      track_next[7:4] = track_base[3:0];
+      track_next[13:8] = track_position;
+    end else if (magnitude < track_base[7:4]) begin
+      track_next[7:4] = magnitude;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (track_enable) begin
+      track_current <= track_next;
+      track_other <= track_current;
+    end
+  end
+
+endmodule
