@@ -70,3 +70,14 @@ set resets [get_ports {dec_rst_n fab_rst_n}]
 set_max_delay 1000 -ignore_clock_latency -from $resets
 # the synchronizers take the release two cycles later, so hold has no meaning here
 set_false_path -hold -from $resets
+
+# Gray pointers and synchronizer inputs launched by the decoder. The bound is shorter than either
+# period, so launch skew cannot let one pointer increment overtake the one before it.
+set_max_delay 800 -ignore_clock_latency -from [get_clocks dec_clk] -to [get_clocks fab_clk]
+# the receiving synchronizer resolves any hold window
+set_false_path -hold -from [get_clocks dec_clk] -to [get_clocks fab_clk]
+
+# Gray pointers and synchronizer inputs launched by the fabric, bounded for the same reason.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks dec_clk]
+# the receiving synchronizer resolves any hold window
+set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks dec_clk]

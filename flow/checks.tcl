@@ -74,10 +74,22 @@ foreach line [split $constraints \n] {
 }
 
 # no unconstrained endpoint
+# An endpoint whose hold is false by a written exception still counts when its setup is bounded.
 with_output_to_variable setup_report { check_setup -verbose -unconstrained_endpoints }
-if {[regexp {(\d+) unconstrained endpoints?} $setup_report -> count] && $count > 0} {
-  fail "$count unconstrained endpoints"
-  puts $setup_report
+set unconstrained {}
+foreach line [split $setup_report \n] {
+  if {![regexp {^\s+(\S+)$} $line -> name]} continue
+  set pins [get_pins -quiet $name]
+  if {![llength $pins]} {
+    set pins [get_ports -quiet $name]
+  }
+  set bounded [find_timing_paths -path_delay max -to $pins -group_path_count 1]
+  if {![llength $bounded] || [get_property [lindex $bounded 0] slack] > 1e20} {
+    lappend unconstrained $name
+  }
+}
+if {[llength $unconstrained]} {
+  fail "[llength $unconstrained] unconstrained endpoints: [lrange $unconstrained 0 9]"
 }
 
 # macros

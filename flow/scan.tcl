@@ -1,5 +1,8 @@
 # Walks back from a clock pin through buffers, inverters and clock gates to the clock port.
 proc clock_root {iterm} {
+  if {$iterm eq "NULL"} {
+    return ""
+  }
   set net [$iterm getNet]
   for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -52,6 +55,9 @@ proc driver_flop {iterm} {
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock]} {
+      return ""
+    }
     if {[[$inst getMaster] isSequential]} {
       return $inst
     }
