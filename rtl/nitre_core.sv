@@ -88,7 +88,6 @@ module nitre_core #(
   logic         writeback_load;
   logic [5:0]   return_shift;
   logic         writeback_iteration_one;
-  logic         init_capture;
   logic         init_load;
   logic         syndrome_clear;
   logic         syndrome_lookup;
@@ -121,7 +120,6 @@ module nitre_core #(
     .layer_loop_cycles       (layer_loop_cycles),
     .init_valid              (init_valid),
     .init_column             (init_column),
-    .init_capture            (init_capture),
     .init_load               (init_load),
     .app_ce                  (app_ce),
     .app_we                  (app_we),
@@ -245,7 +243,6 @@ module nitre_core #(
     .writeback_load (writeback_load),
     .return_shift   (return_shift),
     .iteration_one  (writeback_iteration_one),
-    .init_capture   (init_capture),
     .init_llr       (init_llr),
     .init_load      (init_load),
     .app_wdata      (app_wdata),

@@ -14,8 +14,7 @@ module nitre_lane (
   // q = app - r_old
   input  logic        q_enable,
   input  logic        q_half,
-  input  logic [7:0]  app_low,
-  input  logic [7:0]  app_high,
+  input  logic [7:0]  app,
   output logic [7:0]  q,
   output logic [7:0]  q_hold,
 
@@ -58,11 +57,9 @@ module nitre_lane (
   end
 
   // saturating subtract
-  logic [7:0]        app;
   logic signed [8:0] difference;
   logic [7:0]        q_next;
 
-  assign app = q_half ? app_high : app_low;
   assign difference = $signed({app[7], app}) - $signed({{4{r_old[4]}}, r_old});
 
   always_comb begin
@@ -88,11 +85,12 @@ module nitre_lane (
   logic [14:0] track_current;
   logic [14:0] track_other;
   logic [14:0] track_base;
-  logic [6:0]  q_absolute;
+  // min(|q|, 15) without a full negation: q never reaches -128
+  logic        q_large;
   logic [3:0]  magnitude;
 
-  assign q_absolute = q[7] ? 7'd0 - q[6:0] : q[6:0];
-  assign magnitude = q_absolute[6:4] != 3'd0 ? 4'd15 : q_absolute[3:0];
+  assign q_large = q[7] ? q[6:4] != 3'b111 || q[3:0] == 4'd0 : q[6:4] != 3'd0;
+  assign magnitude = q_large ? 4'd15 : q[7] ? 4'd0 - q[3:0] : q[3:0];
 
   assign track_base = track_first ? {1'b0, 6'd0, 4'd15, 4'd15} : track_other;
 

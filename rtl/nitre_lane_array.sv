@@ -30,7 +30,8 @@ module nitre_lane_array (
   // column as read, then in row order
   logic [511:0] app_read;
   logic [511:0] rotated_next;
-  logic [511:0] rotated;
+  logic [255:0] rotated_high;
+  logic [255:0] lane_app;
 
   always_ff @(posedge clk) begin
     app_read <= app_rdata;
@@ -42,9 +43,13 @@ module nitre_lane_array (
     .data_out (rotated_next)
   );
 
+  // rows 0-31 go to the lanes at once, rows 32-63 wait a cycle
   always_ff @(posedge clk) begin
     if (rotate_enable) begin
-      rotated <= rotated_next;
+      rotated_high <= rotated_next[511:256];
+      lane_app <= rotated_next[255:0];
+    end else if (old_half) begin
+      lane_app <= rotated_high;
     end
   end
 
@@ -65,8 +70,7 @@ module nitre_lane_array (
       .old_sign_high  (old_signs[lane+32]),
       .q_enable       (q_enable),
       .q_half         (q_half),
-      .app_low        (rotated[8*lane +: 8]),
-      .app_high       (rotated[8*(lane+32) +: 8]),
+      .app            (lane_app[8*lane +: 8]),
       .q              (q),
       .q_hold         (q_hold),
       .track_enable   (track_enable),

@@ -18,7 +18,6 @@ module nitre_layer_sequencer
   // initialization columns
   input  logic        init_valid,
   input  logic [7:0]  init_column,
-  output logic        init_capture,
   output logic        init_load,
 
   // memory ports
@@ -132,11 +131,9 @@ module nitre_layer_sequencer
 
   // initialization
   logic       init_stage;
-  logic [7:0] init_stage_column;
   logic [7:0] init_count;
   logic       init_received;
 
-  assign init_capture = init_valid;
   assign init_load = init_stage;
   assign init_received = init_count == 8'(NUM_COLUMNS);
 
@@ -146,7 +143,6 @@ module nitre_layer_sequencer
     end else begin
       init_stage <= init_valid;
     end
-    init_stage_column <= init_column;
   end
 
   // read descriptor
@@ -220,17 +216,19 @@ module nitre_layer_sequencer
   assign last_read_allowed = read_position != 6'(LAST)
       || layers_unwritten == 2'd0
       || (layers_unwritten == 2'd1 && write_count >= 6'(LAST - 1));
-  // layer 0 starts once the last column has arrived, so that only the
-  // trailing app writes of initialization overlap it
-  assign read_go = running && phase && init_received && !reads_done && !column_pending
-      && free_any && last_read_allowed && !init_stage;
+  // Layer 0 starts once the last column has arrived, so that only the
+  // trailing app writes of initialization overlap it. It also waits for the
+  // finish pass to release the decided data, which holds the first decision
+  // write without stretching a measured iteration or layer loop.
+  assign read_go = running && phase && init_received && !fin_hold && !reads_done
+      && !column_pending && free_any && last_read_allowed && !init_stage;
 
   // write issue
   logic       write_go;
   logic [5:0] write_entry;
 
   assign write_entry = entry_map[write_layer[0]][write_position];
-  assign write_go = running && phase && !fin_hold
+  assign write_go = running && phase
       && layers_unwritten != 2'd0 && (write_count != 6'd0 || write_start_ready);
 
   // read pipeline, stage n holds the circulant read n cycles ago
@@ -241,9 +239,9 @@ module nitre_layer_sequencer
   logic [LAST_STAGES-1:0] read_last;
   logic [5:0] read_stage_position [READ_STAGES];
   logic [3:0] read_stage_layer [LAST_STAGES];
-  logic [5:0] read_stage_shift [3];
+  logic [5:0] read_stage_shift [2];
   logic [5:0] read_stage_entry [5];
-  logic       read_stage_zero [4];
+  logic       read_stage_zero [3];
   logic       read_stage_parity;
 
   always_ff @(posedge clk) begin
@@ -269,39 +267,58 @@ module nitre_layer_sequencer
     for (int stage = 1; stage < LAST_STAGES; stage++) begin
       read_stage_layer[stage] <= read_stage_layer[stage-1];
     end
-    for (int stage = 1; stage < 3; stage++) begin
-      read_stage_shift[stage] <= read_stage_shift[stage-1];
-    end
+    read_stage_shift[1] <= read_stage_shift[0];
     for (int stage = 1; stage < 5; stage++) begin
       read_stage_entry[stage] <= read_stage_entry[stage-1];
     end
-    for (int stage = 1; stage < 4; stage++) begin
+    for (int stage = 1; stage < 3; stage++) begin
       read_stage_zero[stage] <= read_stage_zero[stage-1];
     end
   end
 
-  // lanes
-  assign rotate_enable = read_valid[2];
-  assign rotate_shift = read_stage_shift[2];
-  assign old_enable = read_valid[2] || read_valid[3];
-  assign old_half = read_valid[3];
-  assign old_position = read_valid[3] ? read_stage_position[3] : read_stage_position[2];
-  assign old_zero = read_valid[3] ? read_stage_zero[3] : read_stage_zero[2];
+  // lane controls, registered from the stage before so that they leave
+  // flops ahead of their fanout
+  always_ff @(posedge clk) begin
+    if (rst || !running) begin
+      rotate_enable <= 1'b0;
+      old_enable <= 1'b0;
+      old_half <= 1'b0;
+      q_enable <= 1'b0;
+      q_half <= 1'b0;
+      track_enable <= 1'b0;
+      new_sign_load <= 1'b0;
+    end else begin
+      rotate_enable <= read_valid[1];
+      old_enable <= read_valid[1] || read_valid[2];
+      old_half <= read_valid[2];
+      q_enable <= read_valid[2] || read_valid[3];
+      q_half <= read_valid[3];
+      track_enable <= read_valid[3] || read_valid[4];
+      new_sign_load <= read_valid[4];
+    end
+    rotate_shift <= read_stage_shift[1];
+    old_position <= read_valid[2] ? read_stage_position[2] : read_stage_position[1];
+    old_zero <= read_valid[2] ? read_stage_zero[2] : read_stage_zero[1];
+    track_position <= read_valid[4] ? read_stage_position[4] : read_stage_position[3];
+    track_first <= (read_valid[4] ? read_stage_position[4] : read_stage_position[3]) == 6'd0;
+    new_sign_slot <= read_stage_position[4][1:0];
+  end
+
   assign old_sign_load = read_valid[1] && read_stage_position[1][1:0] == 2'd0;
   assign old_sign_slot = old_position[1:0];
-  assign q_enable = read_valid[3] || read_valid[4];
-  assign q_half = read_valid[4];
-  assign track_enable = read_valid[4] || read_valid[5];
-  assign track_position = read_valid[5] ? read_stage_position[5] : read_stage_position[4];
-  assign track_first = track_position == 6'd0;
-  assign new_sign_load = read_valid[5];
-  assign new_sign_slot = read_stage_position[5][1:0];
   assign final_load_low = read_last[4];
   assign final_load_high = read_last[5];
 
   // check-node state of the next layer: word 0 is staged after the read of
   // position 32, words 1 to 3 follow the last read
-  assign stage_load = read_valid[2] && read_stage_position[2] == 6'(LAST - 1);
+  always_ff @(posedge clk) begin
+    if (rst || !running) begin
+      stage_load <= 1'b0;
+    end else begin
+      stage_load <= read_valid[1] && read_stage_position[1] == 6'(LAST - 1);
+    end
+  end
+
   assign old_load_low = read_last[2];
   assign old_load_middle = read_last[3];
   assign old_load_high = read_last[4];
@@ -364,7 +381,12 @@ module nitre_layer_sequencer
 
   assign commit_next = write_valid[4] || init_stage;
   assign syndrome_lookup = commit_next;
-  assign syndrome_column = write_valid[4] ? write_stage_column[4] : init_stage_column;
+
+  // the column of the next commit has its own register, so that the
+  // syndrome's column table sees no select in front of it
+  always_ff @(posedge clk) begin
+    syndrome_column <= write_valid[3] ? write_stage_column[3] : init_column;
+  end
   assign syndrome_apply = apply;
   assign syndrome_clear = begin_attempt;
 
@@ -736,6 +758,8 @@ module nitre_layer_sequencer
       !(write_valid[4] && init_stage));
   a_no_write_after_stop: assert property (@(posedge clk) disable iff (rst)
       !stray_write);
+  a_decisions_released: assert property (@(posedge clk) disable iff (rst)
+      !(fin_hold && dec_ce && dec_we));
   a_start_when_idle: assert property (@(posedge clk) disable iff (rst)
       !(start && busy));
   a_one_layer_loop: assert property (@(posedge clk) disable iff (rst)

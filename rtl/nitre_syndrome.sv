@@ -4,18 +4,17 @@ module nitre_syndrome
   input  logic       clk,
   input  logic       clear,
 
-  // column about to be written, and its change vector
+  // column about to be written
   input  logic       lookup,
   input  logic [7:0] column,
-  input  logic [63:0] change,
 
-  // applied together with the column's app write
+  // its change vector, applied together with the column's app write
+  input  logic [63:0] change,
   input  logic       apply,
   output logic       parity_zero
 );
 
   // circulants of the column
-  logic [63:0] change_held;
   logic [5:0]  shift [MAX_COLUMN_WEIGHT];
   logic [15:0] layer_hit [MAX_COLUMN_WEIGHT];
   logic [2:0]  weight;
@@ -39,18 +38,12 @@ module nitre_syndrome
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (lookup) begin
-      change_held <= change;
-    end
-  end
-
   // change rotated into each circulant's layer
   logic [63:0] rotated [MAX_COLUMN_WEIGHT];
 
   for (genvar k = 0; k < MAX_COLUMN_WEIGHT; k++) begin : g_rotate
     nitre_rotate #(.ELEMENT_BITS(1)) u_rotate (
-      .data_in  (change_held),
+      .data_in  (change),
       .amount   (shift[k]),
       .data_out (rotated[k])
     );

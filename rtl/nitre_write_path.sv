@@ -20,7 +20,6 @@ module nitre_write_path (
   input  logic         iteration_one,
 
   // channel llrs from initialization
-  input  logic         init_capture,
   input  logic [319:0] init_llr,
   input  logic         init_load,
 
@@ -88,50 +87,42 @@ module nitre_write_path (
   // initialization
   logic [319:0] llr;
   logic [511:0] llr_extended;
-  logic [63:0]  llr_signs;
 
   always_ff @(posedge clk) begin
-    if (init_capture) begin
-      llr <= init_llr;
-    end
+    llr <= init_llr;
   end
 
   for (genvar bit_index = 0; bit_index < 64; bit_index++) begin : g_bit
     assign llr_extended[8*bit_index +: 8] = {{3{llr[5*bit_index+4]}}, llr[5*bit_index +: 5]};
-    assign llr_signs[bit_index] = llr[5*bit_index+4];
   end
 
   // column to write, and its change vector for the syndrome
   logic [511:0] column_values;
-  logic [63:0]  new_signs;
   logic [63:0]  old_signs;
 
   for (genvar bit_index = 0; bit_index < 64; bit_index++) begin : g_column
     assign column_values[8*bit_index +: 8] = column_next[9*bit_index +: 8];
-    assign new_signs[bit_index] = column_next[9*bit_index+7];
     assign old_signs[bit_index] = column_next[9*bit_index+8];
   end
 
-  always_comb begin
-    if (init_load) begin
-      change = llr_signs;
-    end else if (iteration_one) begin
-      change = new_signs ^ old_signs;
-    end else begin
-      change = new_signs ^ old_decisions;
-    end
-  end
+  // the change vector is formed in the write cycle from registers, and an
+  // initialization column counts against all-zero decisions
+  logic [63:0] replaced;
 
   always_ff @(posedge clk) begin
     if (writeback_load) begin
       app_wdata <= column_values;
+      replaced <= iteration_one ? old_signs : old_decisions;
     end else if (init_load) begin
       app_wdata <= llr_extended;
+      replaced <= '0;
     end
   end
 
   for (genvar bit_index = 0; bit_index < 64; bit_index++) begin : g_decision
     assign dec_wdata[bit_index] = app_wdata[8*bit_index+7];
   end
+
+  assign change = dec_wdata ^ replaced;
 
 endmodule
