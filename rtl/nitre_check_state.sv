@@ -1,31 +1,31 @@
-module nitre_check_state (
-  input  logic         clk,
-  input  logic         rst,
-  input  logic         scan_en,
+module nitre_check_state #(
+  parameter int LANES = 32,
+  localparam int GROUPS = 64 / LANES
+) (
+  input  logic                clk,
+  input  logic                rst,
+  input  logic                scan_en,
 
   // old state of the layer being read, from the check-node memory; bit 15
   // of every row is written as 0 and never read
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [255:0] cns_rdata,
+  input  logic [255:0]        cns_rdata,
+  input  logic                stage_load,
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic         stage_load,
-  input  logic         old_load_low,
-  input  logic         old_load_middle,
-  input  logic         old_load_high,
-  output logic [959:0] old_state,
+  input  logic [3:0]          old_load,
+  output logic [959:0]        old_state,
 
   // final minima of the layer being written back
-  input  logic [479:0] track_next,
-  input  logic         final_load_low,
-  input  logic         final_load_high,
-  input  logic [1:0]   cns_word,
-  output logic [255:0] cns_wdata,
+  input  logic [15*LANES-1:0] track_next,
+  input  logic [GROUPS-1:0]   final_load,
+  input  logic [1:0]          cns_word,
+  output logic [255:0]        cns_wdata,
 
   // new messages
-  input  logic         new_enable,
-  input  logic [5:0]   new_position,
-  input  logic [63:0]  q_signs,
-  output logic [319:0] r_new
+  input  logic                new_enable,
+  input  logic [5:0]          new_position,
+  input  logic [63:0]         q_signs,
+  output logic [319:0]        r_new
 );
 
   function automatic logic [3:0] normalize(input logic [3:0] magnitude);
@@ -39,101 +39,76 @@ module nitre_check_state (
     assign rdata_rows[15*row +: 15] = cns_rdata[16*row +: 15];
   end
 
-  // clock gates
-  logic stage_clk;
-  logic old_low_clk;
-  logic old_middle_clk;
-  logic old_high_clk;
-  logic final_low_clk;
-  logic final_high_clk;
+  // old state, one memory word of 16 rows at a time; with 32 lanes rows
+  // 0-15 come through a staging word, because four words must reach the
+  // rows in three cycles at the layer boundary
+  logic [239:0] word_source [4];
 
-  nitre_clock_gate u_stage_gate (
-    .clk     (clk),
-    .enable  (stage_load),
-    .reset   (rst),
-    .scan_en (scan_en),
-    .gclk    (stage_clk)
-  );
+  if (LANES == 32) begin : g_stage
+    logic stage_clk;
+    logic [239:0] stage;
 
-  nitre_clock_gate u_old_low_gate (
-    .clk     (clk),
-    .enable  (old_load_low),
-    .reset   (rst),
-    .scan_en (scan_en),
-    .gclk    (old_low_clk)
-  );
+    nitre_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (stage_load),
+      .reset   (rst),
+      .scan_en (scan_en),
+      .gclk    (stage_clk)
+    );
 
-  nitre_clock_gate u_old_middle_gate (
-    .clk     (clk),
-    .enable  (old_load_middle),
-    .reset   (rst),
-    .scan_en (scan_en),
-    .gclk    (old_middle_clk)
-  );
+    always_ff @(posedge stage_clk) begin
+      stage <= rdata_rows;
+    end
 
-  nitre_clock_gate u_old_high_gate (
-    .clk     (clk),
-    .enable  (old_load_high),
-    .reset   (rst),
-    .scan_en (scan_en),
-    .gclk    (old_high_clk)
-  );
-
-  nitre_clock_gate u_final_low_gate (
-    .clk     (clk),
-    .enable  (final_load_low),
-    .reset   (rst),
-    .scan_en (scan_en),
-    .gclk    (final_low_clk)
-  );
-
-  nitre_clock_gate u_final_high_gate (
-    .clk     (clk),
-    .enable  (final_load_high),
-    .reset   (rst),
-    .scan_en (scan_en),
-    .gclk    (final_high_clk)
-  );
-
-  // old state, rows 0-15 come through the staging word because four words
-  // must reach the layer's rows in three cycles at the layer boundary
-  logic [239:0] stage;
-  logic [479:0] old_low;
-  logic [239:0] old_middle;
-  logic [239:0] old_high;
-
-  always_ff @(posedge stage_clk) begin
-    stage <= rdata_rows;
+    assign word_source[0] = stage;
+  end else begin : g_direct
+    assign word_source[0] = rdata_rows;
   end
 
-  always_ff @(posedge old_low_clk) begin
-    old_low <= {rdata_rows, stage};
+  for (genvar word = 0; word < 4; word++) begin : g_old
+    logic word_clk;
+    logic [239:0] rows;
+
+    if (word > 0) begin : g_source
+      assign word_source[word] = rdata_rows;
+    end
+
+    nitre_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (old_load[word]),
+      .reset   (rst),
+      .scan_en (scan_en),
+      .gclk    (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      rows <= word_source[word];
+    end
+
+    assign old_state[240*word +: 240] = rows;
   end
 
-  always_ff @(posedge old_middle_clk) begin
-    old_middle <= rdata_rows;
-  end
-
-  always_ff @(posedge old_high_clk) begin
-    old_high <= rdata_rows;
-  end
-
-  assign old_state = {old_high, old_middle, old_low};
-
-  // final state
-  logic [479:0] final_low;
-  logic [479:0] final_high;
+  // final state, one row group at a time
   logic [959:0] final_state;
 
-  always_ff @(posedge final_low_clk) begin
-    final_low <= track_next;
-  end
+  for (genvar group = 0; group < GROUPS; group++) begin : g_final
+    logic group_clk;
+    logic [15*LANES-1:0] rows;
 
-  always_ff @(posedge final_high_clk) begin
-    final_high <= track_next;
-  end
+    nitre_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (final_load[group]),
+      .reset   (rst),
+      .scan_en (scan_en),
+      .gclk    (group_clk)
+    );
 
-  assign final_state = {final_high, final_low};
+    always_ff @(posedge group_clk) begin
+      rows <= track_next;
+    end
+
+    assign final_state[15*LANES*group +: 15*LANES] = rows;
+  end
 
   for (genvar row = 0; row < 16; row++) begin : g_pack
     assign cns_wdata[16*row +: 16] = {1'b0, final_state[15*(16*cns_word+row) +: 15]};

@@ -1,5 +1,7 @@
 module nitre_core #(
-  parameter int LANES = 32
+  parameter int LANES = 32,
+  localparam int GROUPS = 64 / LANES,
+  localparam int GROUP_BITS = GROUPS > 2 ? 2 : 1
 ) (
   input  logic         clk,
   input  logic         rst,
@@ -59,25 +61,22 @@ module nitre_core #(
   // read pass controls
   logic         rotate_enable;
   logic [5:0]   rotate_shift;
+  logic         app_advance;
   logic         old_enable;
-  logic         old_half;
+  logic [GROUP_BITS-1:0] old_group;
   logic [5:0]   old_position;
   logic         old_zero;
   logic         old_sign_load;
   logic [1:0]   old_sign_slot;
   logic         q_enable;
-  logic         q_half;
   logic         track_enable;
   logic         track_first;
   logic [5:0]   track_position;
   logic         new_sign_load;
   logic [1:0]   new_sign_slot;
   logic         stage_load;
-  logic         old_load_low;
-  logic         old_load_middle;
-  logic         old_load_high;
-  logic         final_load_low;
-  logic         final_load_high;
+  logic [3:0]   old_load;
+  logic [GROUPS-1:0] final_load;
 
   // write pass controls
   logic         wq_load;
@@ -99,14 +98,14 @@ module nitre_core #(
   logic [959:0] old_state;
   logic [63:0]  old_signs;
   logic [63:0]  q_signs;
-  logic [479:0] track_next;
+  logic [15*LANES-1:0] track_next;
   logic [63:0]  wq_signs;
   logic [319:0] r_new;
   logic [63:0]  change;
 
   assign init_ready = 1'b1;
 
-  nitre_layer_sequencer u_sequencer (
+  nitre_layer_sequencer #(.LANES(LANES)) u_sequencer (
     .clk                     (clk),
     .rst                     (rst),
     .start                   (start),
@@ -139,25 +138,22 @@ module nitre_core #(
     .dec_addr                (dec_addr),
     .rotate_enable           (rotate_enable),
     .rotate_shift            (rotate_shift),
+    .app_advance             (app_advance),
     .old_enable              (old_enable),
-    .old_half                (old_half),
+    .old_group               (old_group),
     .old_position            (old_position),
     .old_zero                (old_zero),
     .old_sign_load           (old_sign_load),
     .old_sign_slot           (old_sign_slot),
     .q_enable                (q_enable),
-    .q_half                  (q_half),
     .track_enable            (track_enable),
     .track_first             (track_first),
     .track_position          (track_position),
     .new_sign_load           (new_sign_load),
     .new_sign_slot           (new_sign_slot),
     .stage_load              (stage_load),
-    .old_load_low            (old_load_low),
-    .old_load_middle         (old_load_middle),
-    .old_load_high           (old_load_high),
-    .final_load_low          (final_load_low),
-    .final_load_high         (final_load_high),
+    .old_load                (old_load),
+    .final_load              (final_load),
     .wq_load                 (wq_load),
     .new_enable              (new_enable),
     .new_position            (new_position),
@@ -174,19 +170,19 @@ module nitre_core #(
   );
 
   // read pass
-  nitre_lane_array u_lanes (
+  nitre_lane_array #(.LANES(LANES)) u_lanes (
     .clk            (clk),
     .app_rdata      (app_rdata),
     .rotate_enable  (rotate_enable),
     .rotate_shift   (rotate_shift),
+    .app_advance    (app_advance),
     .old_enable     (old_enable),
-    .old_half       (old_half),
+    .old_group      (old_group),
     .old_position   (old_position),
     .old_zero       (old_zero),
     .old_state      (old_state),
     .old_signs      (old_signs),
     .q_enable       (q_enable),
-    .q_half         (q_half),
     .q_word         (lb_wdata),
     .q_signs        (q_signs),
     .track_enable   (track_enable),
@@ -209,19 +205,16 @@ module nitre_core #(
     .sign_wdata (sign_wdata)
   );
 
-  nitre_check_state u_check_state (
+  nitre_check_state #(.LANES(LANES)) u_check_state (
     .clk             (clk),
     .rst             (rst),
     .scan_en         (scan_en),
     .cns_rdata       (cns_rdata),
     .stage_load      (stage_load),
-    .old_load_low    (old_load_low),
-    .old_load_middle (old_load_middle),
-    .old_load_high   (old_load_high),
+    .old_load        (old_load),
     .old_state       (old_state),
     .track_next      (track_next),
-    .final_load_low  (final_load_low),
-    .final_load_high (final_load_high),
+    .final_load      (final_load),
     .cns_word        (cns_word),
     .cns_wdata       (cns_wdata),
     .new_enable      (new_enable),
@@ -329,6 +322,6 @@ module nitre_core #(
 
   a_dec_one_access: assert property (@(posedge clk) disable iff (rst)
       !(fin_read && dec_ce));
-  a_lanes_supported: assert property (@(posedge clk) LANES == 32);
+  a_lanes_supported: assert property (@(posedge clk) LANES == 32 || LANES == 16);
 
 endmodule

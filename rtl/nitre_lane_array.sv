@@ -1,37 +1,39 @@
-module nitre_lane_array (
-  input  logic           clk,
+module nitre_lane_array #(
+  parameter int LANES = 32,
+  localparam int GROUPS = 64 / LANES,
+  localparam int GROUP_BITS = GROUPS > 2 ? 2 : 1
+) (
+  input  logic                  clk,
 
   // forward rotate
-  input  logic [511:0]   app_rdata,
-  input  logic           rotate_enable,
-  input  logic [5:0]     rotate_shift,
+  input  logic [511:0]          app_rdata,
+  input  logic                  rotate_enable,
+  input  logic [5:0]            rotate_shift,
+  input  logic                  app_advance,
 
   // old messages
-  input  logic           old_enable,
-  input  logic           old_half,
-  input  logic [5:0]     old_position,
-  input  logic           old_zero,
-  input  logic [959:0]   old_state,
-  input  logic [63:0]    old_signs,
+  input  logic                  old_enable,
+  input  logic [GROUP_BITS-1:0] old_group,
+  input  logic [5:0]            old_position,
+  input  logic                  old_zero,
+  input  logic [959:0]          old_state,
+  input  logic [63:0]           old_signs,
 
-  // q
-  input  logic           q_enable,
-  input  logic           q_half,
-  output logic [511:0]   q_word,
-  output logic [63:0]    q_signs,
+  // q, all 64 rows once the last group is done
+  input  logic                  q_enable,
+  output logic [511:0]          q_word,
+  output logic [63:0]           q_signs,
 
   // min trackers
-  input  logic           track_enable,
-  input  logic           track_first,
-  input  logic [5:0]     track_position,
-  output logic [479:0]   track_next
+  input  logic                  track_enable,
+  input  logic                  track_first,
+  input  logic [5:0]            track_position,
+  output logic [15*LANES-1:0]   track_next
 );
 
   // column as read, then in row order
   logic [511:0] app_read;
   logic [511:0] rotated_next;
-  logic [255:0] rotated_high;
-  logic [255:0] lane_app;
 
   always_ff @(posedge clk) begin
     app_read <= app_rdata;
@@ -43,47 +45,58 @@ module nitre_lane_array (
     .data_out (rotated_next)
   );
 
-  // rows 0-31 go to the lanes at once, rows 32-63 wait a cycle
+  // the first row group goes to the lanes at once, the others wait their turn
+  localparam int WAITING_BITS = 8 * LANES * (GROUPS - 1);
+
+  logic [8*LANES-1:0]      lane_app;
+  logic [WAITING_BITS-1:0] waiting;
+  logic [WAITING_BITS-1:0] waiting_advanced;
+
+  if (GROUPS > 2) begin : g_shift
+    assign waiting_advanced = {waiting[WAITING_BITS-1 -: 8*LANES], waiting[WAITING_BITS-1:8*LANES]};
+  end else begin : g_hold
+    assign waiting_advanced = waiting;
+  end
+
   always_ff @(posedge clk) begin
     if (rotate_enable) begin
-      rotated_high <= rotated_next[511:256];
-      lane_app <= rotated_next[255:0];
-    end else if (old_half) begin
-      lane_app <= rotated_high;
+      lane_app <= rotated_next[8*LANES-1:0];
+      waiting <= rotated_next[511:8*LANES];
+    end else if (app_advance) begin
+      lane_app <= waiting[8*LANES-1:0];
+      waiting <= waiting_advanced;
     end
   end
 
-  // lane i serves rows i and i + 32
-  for (genvar lane = 0; lane < 32; lane++) begin : g_lane
-    logic [7:0] q;
-    logic [7:0] q_hold;
+  // lane i serves rows i + LANES * group
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic [15*GROUPS-1:0] states;
+    logic [GROUPS-1:0]    sign_bits;
+    logic [8*GROUPS-1:0]  q_rows;
 
-    nitre_lane u_lane (
+    for (genvar group = 0; group < GROUPS; group++) begin : g_group
+      assign states[15*group +: 15] = old_state[15*(lane+LANES*group) +: 15];
+      assign sign_bits[group] = old_signs[lane+LANES*group];
+      assign q_word[8*(lane+LANES*group) +: 8] = q_rows[8*group +: 8];
+      assign q_signs[lane+LANES*group] = q_rows[8*group+7];
+    end
+
+    nitre_lane #(.GROUPS(GROUPS)) u_lane (
       .clk            (clk),
       .old_enable     (old_enable),
-      .old_half       (old_half),
+      .old_group      (old_group),
       .old_position   (old_position),
       .old_zero       (old_zero),
-      .old_state_low  (old_state[15*lane +: 15]),
-      .old_state_high (old_state[15*(lane+32) +: 15]),
-      .old_sign_low   (old_signs[lane]),
-      .old_sign_high  (old_signs[lane+32]),
+      .old_states     (states),
+      .old_sign_bits  (sign_bits),
       .q_enable       (q_enable),
-      .q_half         (q_half),
       .app            (lane_app[8*lane +: 8]),
-      .q              (q),
-      .q_hold         (q_hold),
+      .q_rows         (q_rows),
       .track_enable   (track_enable),
       .track_first    (track_first),
       .track_position (track_position),
       .track_next     (track_next[15*lane +: 15])
     );
-
-    // layer buffer 0 takes rows 0-31, buffer 1 rows 32-63
-    assign q_word[8*lane +: 8] = q_hold;
-    assign q_word[256+8*lane +: 8] = q;
-    assign q_signs[lane] = q_hold[7];
-    assign q_signs[lane+32] = q[7];
   end
 
 endmodule

@@ -1,6 +1,10 @@
 module nitre_layer_sequencer
   import nitre_code_pkg::*;
-(
+#(
+  parameter int LANES = 32,
+  localparam int GROUPS = 64 / LANES,
+  localparam int GROUP_BITS = GROUPS > 2 ? 2 : 1
+) (
   input  logic        clk,
   input  logic        rst,
 
@@ -41,25 +45,22 @@ module nitre_layer_sequencer
   // read pass
   output logic        rotate_enable,
   output logic [5:0]  rotate_shift,
+  output logic        app_advance,
   output logic        old_enable,
-  output logic        old_half,
+  output logic [GROUP_BITS-1:0] old_group,
   output logic [5:0]  old_position,
   output logic        old_zero,
   output logic        old_sign_load,
   output logic [1:0]  old_sign_slot,
   output logic        q_enable,
-  output logic        q_half,
   output logic        track_enable,
   output logic        track_first,
   output logic [5:0]  track_position,
   output logic        new_sign_load,
   output logic [1:0]  new_sign_slot,
   output logic        stage_load,
-  output logic        old_load_low,
-  output logic        old_load_middle,
-  output logic        old_load_high,
-  output logic        final_load_low,
-  output logic        final_load_high,
+  output logic [3:0]  old_load,
+  output logic [GROUPS-1:0] final_load,
 
   // write pass
   output logic        wq_load,
@@ -81,6 +82,12 @@ module nitre_layer_sequencer
 
   localparam int DEGREE = LAYER_DEGREE;
   localparam int LAST = LAYER_DEGREE - 1;
+
+  // A circulant takes GROUPS cycles in each pass. Reads are decided in the
+  // last cycle of a slot, write-backs in its second, so that each memory
+  // sees its reads and writes in different cycles of the slot.
+  localparam int READ_DECISION = GROUPS - 1;
+  localparam int WRITE_DECISION = 1;
 
   // write order tables
   function automatic logic [8*NUM_CIRCULANTS-1:0] write_column_table();
@@ -115,7 +122,7 @@ module nitre_layer_sequencer
   logic       done_next;
   logic       fin_hold;
   logic [5:0] limit;
-  logic       phase;
+  logic [GROUP_BITS-1:0] phase;
   logic       begin_attempt;
 
   assign begin_attempt = start && !busy;
@@ -123,9 +130,9 @@ module nitre_layer_sequencer
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      phase <= 1'b0;
+      phase <= '0;
     end else begin
-      phase <= !phase;
+      phase <= phase + 1'b1;
     end
   end
 
@@ -220,7 +227,7 @@ module nitre_layer_sequencer
   // trailing app writes of initialization overlap it. It also waits for the
   // finish pass to release the decided data, which holds the first decision
   // write without stretching a measured iteration or layer loop.
-  assign read_go = running && phase && init_received && !fin_hold && !reads_done
+  assign read_go = running && phase == GROUP_BITS'(READ_DECISION) && init_received && !fin_hold && !reads_done
       && !column_pending && free_any && last_read_allowed && !init_stage;
 
   // write issue
@@ -228,20 +235,26 @@ module nitre_layer_sequencer
   logic [5:0] write_entry;
 
   assign write_entry = entry_map[write_layer[0]][write_position];
-  assign write_go = running && phase
+  assign write_go = running && phase == GROUP_BITS'(WRITE_DECISION)
       && layers_unwritten != 2'd0 && (write_count != 6'd0 || write_start_ready);
 
-  // read pipeline, stage n holds the circulant read n cycles ago
-  localparam int READ_STAGES = 7;
-  localparam int LAST_STAGES = 9;
+  // read pipeline, stage n holds the circulant read n cycles ago: the
+  // lanes take its row groups in stages 2 to GROUPS + 3, the layer buffer
+  // is written from stage GROUPS + 3, the edge signs from GROUPS + 5, and
+  // the check-node state of the layer from GROUPS + 4 to GROUPS + 7
+  localparam int READ_STAGES = GROUPS + 5;
+  localparam int LAST_STAGES = GROUPS + 7;
+  localparam int BUFFER_STAGE = GROUPS + 2;
+  localparam int SIGN_STAGE = GROUPS + 4;
+  localparam int STATE_STAGE = GROUPS + 3;
 
   logic [READ_STAGES-1:0] read_valid;
   logic [LAST_STAGES-1:0] read_last;
   logic [5:0] read_stage_position [READ_STAGES];
   logic [3:0] read_stage_layer [LAST_STAGES];
   logic [5:0] read_stage_shift [2];
-  logic [5:0] read_stage_entry [5];
-  logic       read_stage_zero [3];
+  logic [5:0] read_stage_entry [BUFFER_STAGE+1];
+  logic       read_stage_zero [GROUPS+1];
   logic       read_stage_parity;
 
   always_ff @(posedge clk) begin
@@ -268,60 +281,100 @@ module nitre_layer_sequencer
       read_stage_layer[stage] <= read_stage_layer[stage-1];
     end
     read_stage_shift[1] <= read_stage_shift[0];
-    for (int stage = 1; stage < 5; stage++) begin
+    for (int stage = 1; stage <= BUFFER_STAGE; stage++) begin
       read_stage_entry[stage] <= read_stage_entry[stage-1];
     end
-    for (int stage = 1; stage < 3; stage++) begin
+    for (int stage = 1; stage <= GROUPS; stage++) begin
       read_stage_zero[stage] <= read_stage_zero[stage-1];
     end
   end
 
   // lane controls, registered from the stage before so that they leave
   // flops ahead of their fanout
+  logic             old_next;
+  logic [GROUP_BITS-1:0] old_group_next;
+  logic [5:0]       old_position_next;
+  logic             old_zero_next;
+  logic             q_next;
+  logic             track_next;
+  logic [5:0]       track_position_next;
+
+  always_comb begin
+    old_next = 1'b0;
+    old_group_next = '0;
+    old_position_next = read_stage_position[1];
+    old_zero_next = read_stage_zero[1];
+    q_next = 1'b0;
+    track_next = 1'b0;
+    track_position_next = read_stage_position[2];
+    for (int group = 0; group < GROUPS; group++) begin
+      if (read_valid[1+group]) begin
+        old_next = 1'b1;
+        old_group_next = GROUP_BITS'(group);
+        old_position_next = read_stage_position[1+group];
+        old_zero_next = read_stage_zero[1+group];
+      end
+      if (read_valid[2+group]) begin
+        q_next = 1'b1;
+      end
+      if (read_valid[3+group]) begin
+        track_next = 1'b1;
+        track_position_next = read_stage_position[3+group];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst || !running) begin
       rotate_enable <= 1'b0;
+      app_advance <= 1'b0;
       old_enable <= 1'b0;
-      old_half <= 1'b0;
       q_enable <= 1'b0;
-      q_half <= 1'b0;
       track_enable <= 1'b0;
       new_sign_load <= 1'b0;
     end else begin
       rotate_enable <= read_valid[1];
-      old_enable <= read_valid[1] || read_valid[2];
-      old_half <= read_valid[2];
-      q_enable <= read_valid[2] || read_valid[3];
-      q_half <= read_valid[3];
-      track_enable <= read_valid[3] || read_valid[4];
-      new_sign_load <= read_valid[4];
+      app_advance <= |read_valid[GROUPS:2];
+      old_enable <= old_next;
+      q_enable <= q_next;
+      track_enable <= track_next;
+      new_sign_load <= read_valid[BUFFER_STAGE];
     end
     rotate_shift <= read_stage_shift[1];
-    old_position <= read_valid[2] ? read_stage_position[2] : read_stage_position[1];
-    old_zero <= read_valid[2] ? read_stage_zero[2] : read_stage_zero[1];
-    track_position <= read_valid[4] ? read_stage_position[4] : read_stage_position[3];
-    track_first <= (read_valid[4] ? read_stage_position[4] : read_stage_position[3]) == 6'd0;
-    new_sign_slot <= read_stage_position[4][1:0];
+    old_group <= old_group_next;
+    old_position <= old_position_next;
+    old_zero <= old_zero_next;
+    track_position <= track_position_next;
+    track_first <= track_position_next == 6'd0;
+    new_sign_slot <= read_stage_position[BUFFER_STAGE][1:0];
   end
 
   assign old_sign_load = read_valid[1] && read_stage_position[1][1:0] == 2'd0;
   assign old_sign_slot = old_position[1:0];
-  assign final_load_low = read_last[4];
-  assign final_load_high = read_last[5];
+  assign final_load = read_last[4 +: GROUPS];
 
-  // check-node state of the next layer: word 0 is staged after the read of
-  // position 32, words 1 to 3 follow the last read
-  always_ff @(posedge clk) begin
-    if (rst || !running) begin
-      stage_load <= 1'b0;
-    end else begin
-      stage_load <= read_valid[1] && read_stage_position[1] == 6'(LAST - 1);
+  // Check-node state of the next layer: word k is read GROUPS - 1 - k cycles
+  // before the lanes' last use of its rows and loaded after it. With 32 lanes
+  // the window of rows 0-15 closes before their word can be read, so word 0
+  // is staged after the read of position 32.
+  logic [3:0] state_read;
+
+  if (GROUPS == 2) begin : g_state_two
+    always_ff @(posedge clk) begin
+      if (rst || !running) begin
+        stage_load <= 1'b0;
+      end else begin
+        stage_load <= read_valid[1] && read_stage_position[1] == 6'(LAST - 1);
+      end
     end
-  end
 
-  assign old_load_low = read_last[2];
-  assign old_load_middle = read_last[3];
-  assign old_load_high = read_last[4];
+    assign state_read = {read_last[2:0], read_valid[0] && read_stage_position[0] == 6'(LAST - 1)};
+    assign old_load = {read_last[4:2], read_last[2]};
+  end else begin : g_state_four
+    assign stage_load = 1'b0;
+    assign state_read = read_last[3:0];
+    assign old_load = read_last[5:2];
+  end
 
   // write pipeline
   localparam int WRITE_STAGES = 5;
@@ -493,10 +546,10 @@ module nitre_layer_sequencer
       end else if (!(read_go && read_position == 6'(LAST)) && write_go && write_count == 6'(LAST)) begin
         layers_unwritten <= layers_unwritten - 2'd1;
       end
-      // the first write-back may read the layer buffer from the fourth
-      // cycle after the layer's last read, when the final minima are two
-      // cycles from complete
-      if (read_last[2]) begin
+      // the first write-back may read the layer buffer GROUPS + 2 cycles
+      // after the layer's last read, when the final minima are two cycles
+      // from complete
+      if (read_last[GROUPS]) begin
         write_start_ready <= 1'b1;
       end else if (write_go && write_count == 6'd0) begin
         write_start_ready <= 1'b0;
@@ -526,9 +579,10 @@ module nitre_layer_sequencer
   logic       sign_write_due;
 
   assign read_sign_word = {read_layer, 3'd0} + {4'd0, read_layer} + {4'd0, read_position[5:2]};
-  assign write_sign_word = {read_stage_layer[6], 3'd0} + {4'd0, read_stage_layer[6]}
-      + {4'd0, read_stage_position[6][5:2]};
-  assign sign_write_due = read_valid[6] && (read_stage_position[6][1:0] == 2'd3 || read_last[6]);
+  assign write_sign_word = {read_stage_layer[SIGN_STAGE], 3'd0} + {4'd0, read_stage_layer[SIGN_STAGE]}
+      + {4'd0, read_stage_position[SIGN_STAGE][5:2]};
+  assign sign_write_due = read_valid[SIGN_STAGE]
+      && (read_stage_position[SIGN_STAGE][1:0] == 2'd3 || read_last[SIGN_STAGE]);
 
   always_ff @(posedge clk) begin
     if (rst || !running) begin
@@ -545,14 +599,12 @@ module nitre_layer_sequencer
     end else begin
       app_ce_request <= commit_next || read_go;
       app_we_request <= commit_next;
-      lb_ce_request <= read_valid[4] || write_go;
-      lb_we_request <= read_valid[4];
+      lb_ce_request <= read_valid[BUFFER_STAGE] || write_go;
+      lb_we_request <= read_valid[BUFFER_STAGE];
       sign_ce_request <= sign_write_due || (read_go && read_position[1:0] == 2'd0);
       sign_we_request <= sign_write_due;
-      cns_ce_request <= (read_valid[0] && read_stage_position[0] == 6'(LAST - 1))
-          || read_last[0] || read_last[1] || read_last[2]
-          || read_last[5] || read_last[6] || read_last[7] || read_last[8];
-      cns_we_request <= read_last[5] || read_last[6] || read_last[7] || read_last[8];
+      cns_ce_request <= |state_read || |read_last[STATE_STAGE +: 4];
+      cns_we_request <= |read_last[STATE_STAGE +: 4];
       dec_ce_request <= (write_valid[1] && !write_stage_zero[1]) || write_valid[4];
       dec_we_request <= write_valid[4];
     end
@@ -560,26 +612,19 @@ module nitre_layer_sequencer
 
   always_ff @(posedge clk) begin
     app_addr <= commit_next ? syndrome_column : read_column;
-    lb_addr <= read_valid[4] ? read_stage_entry[4] : write_entry;
+    lb_addr <= read_valid[BUFFER_STAGE] ? read_stage_entry[BUFFER_STAGE] : write_entry;
     sign_addr <= sign_write_due ? write_sign_word : read_sign_word;
-    if (read_last[0]) begin
-      cns_addr <= {read_stage_layer[0] + 4'd1, 2'd1};
-    end else if (read_last[1]) begin
-      cns_addr <= {read_stage_layer[1] + 4'd1, 2'd2};
-    end else if (read_last[2]) begin
-      cns_addr <= {read_stage_layer[2] + 4'd1, 2'd3};
-    end else if (read_last[5]) begin
-      cns_addr <= {read_stage_layer[5], 2'd0};
-    end else if (read_last[6]) begin
-      cns_addr <= {read_stage_layer[6], 2'd1};
-    end else if (read_last[7]) begin
-      cns_addr <= {read_stage_layer[7], 2'd2};
-    end else if (read_last[8]) begin
-      cns_addr <= {read_stage_layer[8], 2'd3};
-    end else begin
-      cns_addr <= {read_stage_layer[0] + 4'd1, 2'd0};
+    cns_addr <= {read_stage_layer[0] + 4'd1, 2'd0};
+    cns_word <= 2'd0;
+    for (int word = 0; word < 4; word++) begin
+      if (state_read[word]) begin
+        cns_addr <= {read_stage_layer[GROUPS == 2 && word > 0 ? word - 1 : word] + 4'd1, 2'(word)};
+      end
+      if (read_last[STATE_STAGE+word]) begin
+        cns_addr <= {read_stage_layer[STATE_STAGE+word], 2'(word)};
+        cns_word <= 2'(word);
+      end
     end
-    cns_word <= {read_last[7] || read_last[8], read_last[6] || read_last[8]};
     dec_addr <= write_valid[4] ? write_stage_column[4] : write_stage_column[1];
   end
 
@@ -732,9 +777,7 @@ module nitre_layer_sequencer
   assign sign_collision = sign_write_due && read_go && read_position[1:0] == 2'd0;
   assign dec_collision = write_valid[1] && !write_stage_zero[1] && write_valid[4];
   assign stray_write = !running && ((app_ce && app_we) || (dec_ce && dec_we) || apply);
-  assign cns_requests = {read_valid[0] && read_stage_position[0] == 6'(LAST - 1), read_last[0],
-                         read_last[1], read_last[2], read_last[5], read_last[6], read_last[7],
-                         read_last[8]};
+  assign cns_requests = {state_read, read_last[STATE_STAGE +: 4]};
 
   a_read_not_pending: assert property (@(posedge clk) disable iff (rst)
       !read_go || read_column_clear);
@@ -747,7 +790,7 @@ module nitre_layer_sequencer
   a_app_one_access: assert property (@(posedge clk) disable iff (rst)
       !(commit_next && read_go));
   a_lb_one_access: assert property (@(posedge clk) disable iff (rst)
-      !(read_valid[4] && write_go));
+      !(read_valid[BUFFER_STAGE] && write_go));
   a_sign_one_access: assert property (@(posedge clk) disable iff (rst)
       !sign_collision);
   a_cns_one_access: assert property (@(posedge clk) disable iff (rst)
@@ -763,7 +806,7 @@ module nitre_layer_sequencer
   a_start_when_idle: assert property (@(posedge clk) disable iff (rst)
       !(start && busy));
   a_one_layer_loop: assert property (@(posedge clk) disable iff (rst)
-      !(read_last[2] && write_start_ready));
+      !(read_last[GROUPS] && write_start_ready));
   a_first_write_after_buffer: assert property (@(posedge clk) disable iff (rst)
       !(write_go && first_write_position_last));
 
