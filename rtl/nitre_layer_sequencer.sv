@@ -83,9 +83,9 @@ module nitre_layer_sequencer
   localparam int DEGREE = LAYER_DEGREE;
   localparam int LAST = LAYER_DEGREE - 1;
 
-  // A circulant takes GROUPS cycles in each pass. Reads are decided in the
-  // last cycle of a slot, write-backs in its second, so that each memory
-  // sees its reads and writes in different cycles of the slot.
+  // a circulant takes GROUPS cycles in each pass; reads are decided in the
+  // last cycle of a slot and write-backs in its second, which puts the reads
+  // and writes of every memory in different cycles of the slot
   localparam int READ_DECISION = GROUPS - 1;
   localparam int WRITE_DECISION = 1;
 
@@ -223,12 +223,12 @@ module nitre_layer_sequencer
   assign last_read_allowed = read_position != 6'(LAST)
       || layers_unwritten == 2'd0
       || (layers_unwritten == 2'd1 && write_count >= 6'(LAST - 1));
-  // Layer 0 starts once the last column has arrived, so that only the
-  // trailing app writes of initialization overlap it. It also waits for the
+  // layer 0 starts once the last column has arrived, so that only the
+  // trailing app writes of initialization overlap it; it also waits for the
   // finish pass to release the decided data, which holds the first decision
-  // write without stretching a measured iteration or layer loop.
-  assign read_go = running && phase == GROUP_BITS'(READ_DECISION) && init_received && !fin_hold && !reads_done
-      && !column_pending && free_any && last_read_allowed && !init_stage;
+  // write without stretching a measured iteration or layer loop
+  assign read_go = running && phase == GROUP_BITS'(READ_DECISION) && init_received && !fin_hold
+      && !reads_done && !column_pending && free_any && last_read_allowed && !init_stage;
 
   // write issue
   logic       write_go;
@@ -238,10 +238,10 @@ module nitre_layer_sequencer
   assign write_go = running && phase == GROUP_BITS'(WRITE_DECISION)
       && layers_unwritten != 2'd0 && (write_count != 6'd0 || write_start_ready);
 
-  // read pipeline, stage n holds the circulant read n cycles ago: the
-  // lanes take its row groups in stages 2 to GROUPS + 3, the layer buffer
-  // is written from stage GROUPS + 3, the edge signs from GROUPS + 5, and
-  // the check-node state of the layer from GROUPS + 4 to GROUPS + 7
+  // read pipeline, stage n holds the circulant read n cycles ago; requests
+  // leave from the stage before the access, so the layer buffer is written
+  // GROUPS + 3 cycles after the read, the edge-sign word GROUPS + 5 and the
+  // layer's check-node state GROUPS + 4 to GROUPS + 7
   localparam int READ_STAGES = GROUPS + 5;
   localparam int LAST_STAGES = GROUPS + 7;
   localparam int BUFFER_STAGE = GROUPS + 2;
@@ -353,10 +353,9 @@ module nitre_layer_sequencer
   assign old_sign_slot = old_position[1:0];
   assign final_load = read_last[4 +: GROUPS];
 
-  // Check-node state of the next layer: word k is read GROUPS - 1 - k cycles
-  // before the lanes' last use of its rows and loaded after it. With 32 lanes
-  // the window of rows 0-15 closes before their word can be read, so word 0
-  // is staged after the read of position 32.
+  // each word of the next layer's check-node state is loaded in the cycle
+  // after the lanes' last use of its rows; with 32 lanes words 0 and 1 are
+  // due in the same cycle, so word 0 is read after position 32 and staged
   logic [3:0] state_read;
 
   if (GROUPS == 2) begin : g_state_two
@@ -805,6 +804,8 @@ module nitre_layer_sequencer
       !(fin_hold && dec_ce && dec_we));
   a_start_when_idle: assert property (@(posedge clk) disable iff (rst)
       !(start && busy));
+  a_limit_given: assert property (@(posedge clk) disable iff (rst)
+      !(begin_attempt && iter_limit == 6'd0));
   a_one_layer_loop: assert property (@(posedge clk) disable iff (rst)
       !(read_last[GROUPS] && write_start_ready));
   a_first_write_after_buffer: assert property (@(posedge clk) disable iff (rst)
