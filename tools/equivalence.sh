@@ -25,7 +25,8 @@ for macro in fakeram7_256x256 fakeram7_64x256 fakeram_256x128 fakeram_256x64; do
 done
 lib_args=$(for lib in $libs; do printf -- '--lib %s ' "$lib"; done)
 
-# the reference leaves out the scan outputs, which the RTL ties low
+# The reference leaves out the scan outputs, which the RTL ties low. Its findings hold reads past
+# the end of a vector, which the RTL leaves unknown, so the job takes them as free.
 (cd "$root" && gatesyn ref --top nitre_ldpc $lib_args --remove-port scan_out \
   -o "$work/in/ref.v" --findings "$work/in/findings.txt" "$@")
 
@@ -44,10 +45,12 @@ verilog_design1_top: 'nitre_ldpc'
 verilog_design2_top: 'nitre_ldpc'
 liberty_files: [$lib_list]
 mode: replace
-golden_x: free
+golden_x: dont_care
 coarse_cells: true
 clock: ['dec_clk', 'fab_clk']
 constants: {scan_en: 0}
+reset: {fab_rst_n: 0, dec_rst_n: 0}
+reset_cycles: 4
 control_rule: off
 hints: ['in/stages']
 threads: ${FLOW_THREADS:-4}
