@@ -2,6 +2,7 @@ FLOW_BUILD ?= build/flow
 FLOW_THREADS ?= 4
 DESIGN_JSON ?= design.json
 KIT_DIR ?= build/kit
+SIGNOFF_CONFIG ?= signoff/nitre_ldpc.toml
 FLOW_KIT ?=
 export FLOW_BUILD FLOW_THREADS FLOW_KIT
 
@@ -88,7 +89,7 @@ equivalence: gplace
 	$(EQUIVALENCE) $(FLOW_BUILD)/gplace.v $(FLOW_BUILD)/synth/stages $(FLOW_BUILD)/equivalence $(RTL_FILES)
 
 early: gplace
-	signoff run signoff/nitre_ldpc.toml --early $(FLOW_BUILD)/gplace.def
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/gplace.def
 
 check-floorplan: gplace
 	CHECK_DEF=$(FLOW_BUILD)/gplace.def CHECK_KEPT=$(FLOW_BUILD)/scan_kept.txt \
