@@ -59,9 +59,9 @@ module nitre_core #(
   logic [63:0]  dec_rdata;
 
   // read pass controls
-  logic         rotate_enable;
+  logic         app_load;
+  logic         lane_load;
   logic [5:0]   rotate_shift;
-  logic         app_advance;
   logic         old_enable;
   logic [GROUP_BITS-1:0] old_group;
   logic [5:0]   old_position;
@@ -136,9 +136,9 @@ module nitre_core #(
     .dec_ce                  (dec_ce),
     .dec_we                  (dec_we),
     .dec_addr                (dec_addr),
-    .rotate_enable           (rotate_enable),
+    .app_load                (app_load),
+    .lane_load               (lane_load),
     .rotate_shift            (rotate_shift),
-    .app_advance             (app_advance),
     .old_enable              (old_enable),
     .old_group               (old_group),
     .old_position            (old_position),
@@ -173,9 +173,9 @@ module nitre_core #(
   nitre_lane_array #(.LANES(LANES)) u_lanes (
     .clk            (clk),
     .app_rdata      (app_rdata),
-    .rotate_enable  (rotate_enable),
+    .app_load       (app_load),
+    .lane_load      (lane_load),
     .rotate_shift   (rotate_shift),
-    .app_advance    (app_advance),
     .old_enable     (old_enable),
     .old_group      (old_group),
     .old_position   (old_position),

@@ -5,11 +5,11 @@ module nitre_lane_array #(
 ) (
   input  logic                  clk,
 
-  // forward rotate
+  // forward rotate, one row group a cycle
   input  logic [511:0]          app_rdata,
-  input  logic                  rotate_enable,
+  input  logic                  app_load,
+  input  logic                  lane_load,
   input  logic [5:0]            rotate_shift,
-  input  logic                  app_advance,
 
   // old messages
   input  logic                  old_enable,
@@ -31,40 +31,27 @@ module nitre_lane_array #(
   output logic [15*LANES-1:0]   track_next
 );
 
-  // column as read, then in row order
-  logic [511:0] app_read;
-  logic [511:0] rotated_next;
+  // the column stays for the whole slot, and each cycle the rotate picks
+  // the next row group out of it
+  logic [511:0]       app_read;
+  logic [8*LANES-1:0] rotated;
+  logic [8*LANES-1:0] lane_app;
 
   always_ff @(posedge clk) begin
-    app_read <= app_rdata;
+    if (app_load) begin
+      app_read <= app_rdata;
+    end
   end
 
-  nitre_rotate #(.ELEMENT_BITS(8)) u_forward (
+  nitre_rotate #(.ELEMENT_BITS(8), .OUTPUTS(LANES)) u_forward (
     .data_in  (app_read),
     .amount   (rotate_shift),
-    .data_out (rotated_next)
+    .data_out (rotated)
   );
 
-  // the first row group goes to the lanes at once, the others wait their turn
-  localparam int WAITING_BITS = 8 * LANES * (GROUPS - 1);
-
-  logic [8*LANES-1:0]      lane_app;
-  logic [WAITING_BITS-1:0] waiting;
-  logic [WAITING_BITS-1:0] waiting_advanced;
-
-  if (GROUPS > 2) begin : g_shift
-    assign waiting_advanced = {waiting[WAITING_BITS-1 -: 8*LANES], waiting[WAITING_BITS-1:8*LANES]};
-  end else begin : g_hold
-    assign waiting_advanced = waiting;
-  end
-
   always_ff @(posedge clk) begin
-    if (rotate_enable) begin
-      lane_app <= rotated_next[8*LANES-1:0];
-      waiting <= rotated_next[511:8*LANES];
-    end else if (app_advance) begin
-      lane_app <= waiting[8*LANES-1:0];
-      waiting <= waiting_advanced;
+    if (lane_load) begin
+      lane_app <= rotated;
     end
   end
 

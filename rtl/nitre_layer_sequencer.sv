@@ -43,9 +43,9 @@ module nitre_layer_sequencer
   output logic [7:0]  dec_addr,
 
   // read pass
-  output logic        rotate_enable,
+  output logic        app_load,
+  output logic        lane_load,
   output logic [5:0]  rotate_shift,
-  output logic        app_advance,
   output logic        old_enable,
   output logic [GROUP_BITS-1:0] old_group,
   output logic [5:0]  old_position,
@@ -252,7 +252,7 @@ module nitre_layer_sequencer
   logic [LAST_STAGES-1:0] read_last;
   logic [5:0] read_stage_position [READ_STAGES];
   logic [3:0] read_stage_layer [LAST_STAGES];
-  logic [5:0] read_stage_shift [2];
+  logic [5:0] read_stage_shift [GROUPS+1];
   logic [5:0] read_stage_entry [BUFFER_STAGE+1];
   logic       read_stage_zero [GROUPS+1];
   logic       read_stage_parity;
@@ -280,7 +280,9 @@ module nitre_layer_sequencer
     for (int stage = 1; stage < LAST_STAGES; stage++) begin
       read_stage_layer[stage] <= read_stage_layer[stage-1];
     end
-    read_stage_shift[1] <= read_stage_shift[0];
+    for (int stage = 1; stage <= GROUPS; stage++) begin
+      read_stage_shift[stage] <= read_stage_shift[stage-1];
+    end
     for (int stage = 1; stage <= BUFFER_STAGE; stage++) begin
       read_stage_entry[stage] <= read_stage_entry[stage-1];
     end
@@ -291,6 +293,7 @@ module nitre_layer_sequencer
 
   // lane controls, registered from the stage before so that they leave
   // flops ahead of their fanout
+  logic [5:0]       shift_next;
   logic             old_next;
   logic [GROUP_BITS-1:0] old_group_next;
   logic [5:0]       old_position_next;
@@ -300,6 +303,7 @@ module nitre_layer_sequencer
   logic [5:0]       track_position_next;
 
   always_comb begin
+    shift_next = read_stage_shift[1];
     old_next = 1'b0;
     old_group_next = '0;
     old_position_next = read_stage_position[1];
@@ -309,6 +313,7 @@ module nitre_layer_sequencer
     track_position_next = read_stage_position[2];
     for (int group = 0; group < GROUPS; group++) begin
       if (read_valid[1+group]) begin
+        shift_next = read_stage_shift[1+group] + 6'(LANES * group);
         old_next = 1'b1;
         old_group_next = GROUP_BITS'(group);
         old_position_next = read_stage_position[1+group];
@@ -326,21 +331,21 @@ module nitre_layer_sequencer
 
   always_ff @(posedge clk) begin
     if (rst || !running) begin
-      rotate_enable <= 1'b0;
-      app_advance <= 1'b0;
+      app_load <= 1'b0;
+      lane_load <= 1'b0;
       old_enable <= 1'b0;
       q_enable <= 1'b0;
       track_enable <= 1'b0;
       new_sign_load <= 1'b0;
     end else begin
-      rotate_enable <= read_valid[1];
-      app_advance <= |read_valid[GROUPS:2];
+      app_load <= read_valid[0];
+      lane_load <= old_next;
       old_enable <= old_next;
       q_enable <= q_next;
       track_enable <= track_next;
       new_sign_load <= read_valid[BUFFER_STAGE];
     end
-    rotate_shift <= read_stage_shift[1];
+    rotate_shift <= shift_next;
     old_group <= old_group_next;
     old_position <= old_position_next;
     old_zero <= old_zero_next;
