@@ -75,8 +75,17 @@
       "tests/cases"
     ],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=escalate +seed=2",
+      "+test=config +seed=3",
+      "+test=guards +seed=4",
+      "+test=backpressure +seed=5",
+      "+test=errors +seed=6",
+      "+test=dec_reset +seed=7",
+      "+test=fab_reset +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=convergence +seed=9"
     ]
   },
   "spec": "doc/interface.rst",
