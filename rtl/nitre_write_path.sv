@@ -107,15 +107,15 @@ module nitre_write_path (
 
   // the change vector is formed in the write cycle from registers, and an
   // initialization column counts against all-zero decisions
-  logic [63:0] replaced;
+  logic [63:0] previous;
 
   always_ff @(posedge clk) begin
     if (writeback_load) begin
       app_wdata <= column_values;
-      replaced <= iteration_one ? old_signs : old_decisions;
+      previous <= iteration_one ? old_signs : old_decisions;
     end else if (init_load) begin
       app_wdata <= llr_extended;
-      replaced <= '0;
+      previous <= '0;
     end
   end
 
@@ -123,6 +123,6 @@ module nitre_write_path (
     assign dec_wdata[bit_index] = app_wdata[8*bit_index+7];
   end
 
-  assign change = dec_wdata ^ replaced;
+  assign change = dec_wdata ^ previous;
 
 endmodule
