@@ -57,7 +57,7 @@ place: gplace
 reports: place
 	for mode in func shift; do \
 	  FLOW_STAGE=place FLOW_MODE=$$mode FLOW_SDC=constraints/$$mode.sdc \
-	  $(STAGE) report_place_$$mode $(FLOW_BUILD)/reports/place_$$mode.summary \
+	  $(STAGE) report_place_$$mode $(FLOW_BUILD)/reports/place_$${mode}$(if $(FLOW_KIT),_kit).summary \
 	    "$(STAMPS)/place flow/report.tcl $(FLOW_COMMON) constraints/$$mode.sdc" -- $(PNR) flow/report.tcl || exit 1; \
 	done
 

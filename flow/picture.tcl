@@ -12,4 +12,4 @@ foreach macro $macro_masters {
 read_def $build_dir/$stage.def
 
 # supplies would hide the cells at this size
-save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} $build_dir/$stage.png
+save_image -resolution 0.5 -display_option {Nets/Power false} -display_option {Nets/Ground false} $build_dir/$stage.png
