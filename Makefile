@@ -71,7 +71,9 @@ kit-reports: place kit
 
 # checks that CI runs on the flow through global placement
 
-.PHONY: ci-flow flow-checks equivalence early check-floorplan check-floorplan-test
+.PHONY: ci ci-flow flow-checks equivalence early check-floorplan check-floorplan-test
+
+ci: ci-flow
 
 ci-flow: gplace
 	$(MAKE) flow-checks
@@ -91,8 +93,9 @@ equivalence: gplace
 early: gplace
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/gplace.def
 
-check-floorplan: gplace
-	CHECK_DEF=$(FLOW_BUILD)/gplace.def CHECK_KEPT=$(FLOW_BUILD)/scan_kept.txt \
+CHECK_STAGE ?= gplace
+check-floorplan: $(CHECK_STAGE)
+	CHECK_DEF=$(FLOW_BUILD)/$(CHECK_STAGE).def CHECK_KEPT=$(FLOW_BUILD)/scan_kept.txt \
 	  openroad -exit -no_splash -threads $(FLOW_THREADS) scripts/check_floorplan.tcl
 
 # the check must report each fault of the damaged copy

@@ -19,9 +19,11 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# M5 over every macro reaches its M4 supply pins and climbs to the M8 mesh
+# M5 over every macro reaches its M4 supply pins and climbs to the M8 mesh.
+# The macro grid stops short of the row halo, so the core straps still reach the first rail.
+set grid_halo [expr {$macro_halo / 2}]
 define_pdn_grid -name macros -macro -cells [join $macro_masters |] -voltage_domains CORE \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+  -halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
 add_pdn_stripe -grid macros -layer M5 -width $macro_strap_width -pitch $macro_strap_pitch -offset [expr {$macro_strap_pitch / 2}]
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.078 0.078}

@@ -29,6 +29,21 @@ foreach clock {dec_clk fab_clk} {
 }
 puts $handle [format "hold worst %.1f" [worst_slack -min]]
 
+# worst setup slack by unit of the endpoint, three levels deep
+set units [dict create]
+foreach path [find_timing_paths -path_delay max -sort_by_slack -group_path_count 100000 -endpoint_path_count 1 -slack_max 300] {
+  set name [get_full_name [get_property $path endpoint]]
+  set parts [split $name .]
+  set unit [expr {[llength $parts] > 1 ? [join [lrange $parts 0 [expr {min(2, [llength $parts] - 2)}]] .] : "ports"}]
+  set slack [get_property $path slack]
+  if {![dict exists $units $unit] || $slack < [dict get $units $unit]} {
+    dict set units $unit $slack
+  }
+}
+foreach {unit slack} [lsort -stride 2 -index 1 -real [dict get $units]] {
+  puts $handle [format "  unit %8.1f %s" $slack $unit]
+}
+
 # cells by kind and threshold
 set block [ord::get_db_block]
 set counts [dict create cells 0 flops 0 buffers 0 taps 0 macros 0 SL 0 L 0 R 0 banned 0]

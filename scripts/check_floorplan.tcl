@@ -213,22 +213,50 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# scan chains, traced from the ports
+# scan chains, traced from the ports through any buffers that repair put in
+proc chain_step {net output_net} {
+  set nets [list $net]
+  set found {}
+  for {set index 0} {$index < [llength $nets] && $index < 64} {incr index} {
+    set current [lindex $nets $index]
+    if {$current eq $output_net} {
+      return [list end ""]
+    }
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SI"} {
+        lappend found $inst
+      } elseif {$pin eq "A" && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        set out [[$inst findITerm Y] getNet]
+        if {$out ne "NULL"} {
+          lappend nets $out
+        }
+      }
+    }
+  }
+  if {[llength $found] == 1} {
+    return [list flop [lindex $found 0]]
+  }
+  return [list lost [llength $found]]
+}
+
 set chained [dict create]
 for {set chain 0} {$chain <= $decoder_chains} {incr chain} {
   set clock [expr {$chain < $decoder_chains ? "dec_clk" : "fab_clk"}]
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  set output [$block findBTerm "scan_out\[$chain\]"]
+  set output_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
   set length 0
   set last ""
-  while {$net ne "NULL" && $net ne [$output getNet]} {
-    set next ""
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI"} {
-        set next [$iterm getInst]
-      }
+  set ended 0
+  while {$net ne "NULL"} {
+    lassign [chain_step $net $output_net] kind next
+    if {$kind eq "end"} {
+      set ended 1
+      break
     }
-    if {$next eq ""} break
+    if {$kind ne "flop"} break
     if {[dict exists $chained [$next getName]]} {
       fail "chain $chain runs into a flop twice"
       break
@@ -242,7 +270,7 @@ for {set chain 0} {$chain <= $decoder_chains} {incr chain} {
     set last $next
     set net [[$next findITerm QN] getNet]
   }
-  if {$net ne [$output getNet] || $last eq ""} {
+  if {!$ended || $last eq ""} {
     fail "chain $chain does not reach scan_out\[$chain\] ($length flops traced)"
     continue
   }
