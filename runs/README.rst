@@ -1,0 +1,19 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Timing is at the slow corner
+(SS, 0.63 V, 100 C) with the derates and uncertainty of the constraints, on placed wires
+and ideal clocks. WNS and TNS are setup figures in ps for ``dec_clk`` and ``fab_clk``, hold
+is the worst hold slack in ps before any hold repair, overflow is the density overflow
+at the end of global placement, area is the standard-cell area in um2 without taps, and
+cells counts standard cells without taps and endcaps. No run has reached routing yet,
+so no DRC count exists.
+
+================= =================== ====== ============= ===== ==== ======== ======= ====== ======
+Run               Record              Stage  WNS dec / fab TNS   Hold Overflow DRC     Area   Cells
+================= =================== ====== ============= ===== ==== ======== ======= ====== ======
+grid              grid.rst            grid   none          none  none none     not run none   none
+6fbc20f           first_placement.rst placed 113.4 / 255.0 0 / 0 -5.6 0.099    not run 10,223 71,883
+6fbc20f kit RC    kit_update.rst      placed 96.8 / 213.1  0 / 0 -5.5 0.099    not run 10,223 71,883
+6fbc20f kit trial kit_update.rst      placed 54.4 / 305.2  0 / 0 -5.7 0.099    not run 10,863 78,034
+================= =================== ====== ============= ===== ==== ======== ======= ====== ======
