@@ -12,9 +12,9 @@ module nitre_bin_counter (
   output logic         busy
 );
 
-  // Class 2b + d counts the bits of bin b with decision d. Each column is
-  // counted in eight groups of eight bits, then summed, then accumulated, one
-  // register stage each, so that no stage needs a full adder chain.
+  // class 2b + d counts the bits of bin b with decision d. a column is
+  // counted in groups of eight bits, summed, then accumulated, a register
+  // stage each, so that timing holds without full adders in the kit
   localparam int CLASSES = 16;
   localparam int GROUPS = 8;
 

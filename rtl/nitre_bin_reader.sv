@@ -23,11 +23,10 @@ module nitre_bin_reader (
   output logic         busy
 );
 
-  // A pair of columns takes one step per plane (two at level 0, where the
-  // second step only hands over the odd column). The even column of a pair
-  // follows its last plane read, the odd column the step after, which at
-  // levels 1 and 2 is the first step of the next pair or one extra step
-  // after the last pair.
+  // a column pair takes one step per plane, and two at level 0, where the
+  // second step only hands over the odd column. the even column follows the
+  // pair's last read and the odd one the step after, which at levels 1 and 2
+  // is the next pair's first step, or one extra step after the last pair.
   localparam logic [6:0] TAIL_PAIR = 7'd72;
 
   typedef struct packed {
@@ -161,10 +160,13 @@ module nitre_bin_reader (
   always_ff @(posedge clk) begin
     if (rst) begin
       column_valid <= 1'b0;
-      column_even <= 1'b0;
-      column_index <= 8'd0;
     end else if (!stall) begin
       column_valid <= previous.token;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!stall) begin
       column_even <= previous.even;
       column_index <= previous.column;
     end
@@ -180,7 +182,7 @@ module nitre_bin_reader (
   assign bin2 = (level != 2'd2) ? 64'd0 : column_even ? plane2[63:0] : plane2[127:64];
   assign column_bins = {bin2, bin1, bin0};
 
-  assign busy = active || current.token || previous.token || column_valid;
+  assign busy = active || previous.token || column_valid;
 
   a_start_idle: assert property (@(posedge clk) disable iff (rst)
     start |-> !busy);

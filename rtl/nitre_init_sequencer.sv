@@ -86,41 +86,15 @@ module nitre_init_sequencer (
     .busy           (reader_busy)
   );
 
-  // bin to channel LLR
-  logic [319:0] mapped;
-
+  // bin to channel LLR; the core registers the column at its input, so the
+  // mapping drives the port from the captured planes
   for (genvar i = 0; i < 64; i++) begin : g_map
-    assign mapped[5 * i +: 5] = level_table[{column_bins[128 + i], column_bins[64 + i], column_bins[i]}];
+    assign init_llr[5 * i +: 5] = level_table[{column_bins[128 + i], column_bins[64 + i], column_bins[i]}];
   end
 
-  // columns to the core
-  logic llr_clk;
-  logic llr_load;
-
-  assign stall = init_valid && !init_ready;
-  assign llr_load = !stall && column_valid;
-
-  nitre_clock_gate u_llr_gate (
-    .clk     (clk),
-    .enable  (llr_load),
-    .reset   (rst),
-    .scan_en (scan_en),
-    .gclk    (llr_clk)
-  );
-
-  always_ff @(posedge llr_clk) begin
-    init_llr <= mapped;
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      init_valid <= 1'b0;
-      init_column <= 8'd0;
-    end else if (!stall) begin
-      init_valid <= column_valid;
-      init_column <= column_index;
-    end
-  end
+  assign init_valid = column_valid;
+  assign init_column = column_index;
+  assign stall = column_valid && !init_ready;
 
   // initialization length, stalls included
   always_ff @(posedge clk) begin
@@ -133,6 +107,6 @@ module nitre_init_sequencer (
     end
   end
 
-  assign busy = reader_busy || init_valid;
+  assign busy = reader_busy;
 
 endmodule

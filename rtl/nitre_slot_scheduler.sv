@@ -70,7 +70,6 @@ module nitre_slot_scheduler (
 
   logic        decoder_active;
   logic        active_slot;
-  logic        ready_first;
   logic        finishing_slot;
   logic        request_slot;
 
@@ -82,7 +81,7 @@ module nitre_slot_scheduler (
   assign ready[0] = state[0] == READY;
   assign ready[1] = state[1] == READY;
   assign start_now = !decoder_active && !core_busy && !init_busy && |ready;
-  assign start_pick = (&ready) ? ready_first : ready[1];
+  assign start_pick = !ready[0];
 
   // attempt end
   logic escalate;
@@ -107,24 +106,15 @@ module nitre_slot_scheduler (
 
   // per-slot state
   for (genvar s = 0; s < 2; s++) begin : g_slot
-    logic hard_done;
-    logic soft_done;
-    logic started;
-    logic ended;
-    logic requested;
-    logic taken;
-    logic freed;
-    logic copy_clk;
-    logic result_clk;
-
-    assign hard_done = plane_done && plane_slot == s && plane_index == 2'd0;
-    assign soft_done = plane_done && plane_slot == s && plane_index != 2'd0;
-    assign started = start_now && start_pick == s;
-    assign ended = core_done && active_slot == s;
-    assign requested = req_valid && req_ready && request_slot == s;
-    assign taken = finish_take && finish_slot == s;
-    assign freed = finish_free && finishing_slot == s;
-
+    logic        hard_done;
+    logic        soft_done;
+    logic        started;
+    logic        ended;
+    logic        requested;
+    logic        taken;
+    logic        freed;
+    logic        copy_clk;
+    logic        result_clk;
     slot_state_t state_q;
     logic [1:0]  level_q;
     logic [11:0] tag_q;
@@ -134,6 +124,14 @@ module nitre_slot_scheduler (
     logic [1:0]  highest_q;
     logic        reestimate_q;
     logic [38:0] result_q;
+
+    assign hard_done = plane_done && plane_slot == s && plane_index == 2'd0;
+    assign soft_done = plane_done && plane_slot == s && plane_index != 2'd0;
+    assign started = start_now && start_pick == s;
+    assign ended = core_done && active_slot == s;
+    assign requested = req_valid && req_ready && request_slot == s;
+    assign taken = finish_take && finish_slot == s;
+    assign freed = finish_free && finishing_slot == s;
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -221,7 +219,6 @@ module nitre_slot_scheduler (
     if (rst) begin
       decoder_active <= 1'b0;
       active_slot <= 1'b0;
-      ready_first <= 1'b0;
       finishing_slot <= 1'b0;
       core_start <= 1'b0;
       init_start <= 1'b0;
@@ -235,9 +232,6 @@ module nitre_slot_scheduler (
         active_slot <= start_pick;
       end else if (core_done) begin
         decoder_active <= 1'b0;
-      end
-      if (plane_done) begin
-        ready_first <= ready[!plane_slot] ? !plane_slot : plane_slot;
       end
       if (finish_take) begin
         finishing_slot <= finish_slot;
@@ -288,6 +282,10 @@ module nitre_slot_scheduler (
       level[s] != 2'd3);
   end
 
+  // a slot can only become ready while the decoder serves the other one, so
+  // the two never wait together and decodes follow plane completion
+  a_one_ready: assert property (@(posedge clk) disable iff (rst)
+    !(ready[0] && ready[1]));
   a_one_done: assert property (@(posedge clk) disable iff (rst)
     !(state[0] == DONE && state[1] == DONE));
   a_done_while_active: assert property (@(posedge clk) disable iff (rst)
