@@ -290,6 +290,10 @@ module nitre_slot_scheduler (
     !(state[0] == DONE && state[1] == DONE));
   a_done_while_active: assert property (@(posedge clk) disable iff (rst)
     core_done |-> decoder_active && state[active_slot] == DECODE && !init_busy);
+  a_init_on_decode: assert property (@(posedge clk) disable iff (rst)
+    init_busy |-> state[init_slot] == DECODE);
+  a_finish_on_finishing: assert property (@(posedge clk) disable iff (rst)
+    finish_reading |-> state[finishing_slot] == FINISH);
   a_take_done: assert property (@(posedge clk) disable iff (rst)
     finish_take |-> finish_valid);
   a_free_finishing: assert property (@(posedge clk) disable iff (rst)
