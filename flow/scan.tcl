@@ -61,7 +61,7 @@ proc driver_flop {iterm} {
     if {[[$inst getMaster] isSequential]} {
       return $inst
     }
-    if {![string match BUF* $master] && ![string match INV* $master] && ![string match HB* $master]} {
+    if {![regexp {^(BUF|HB|INV|CKINV)} $master]} {
       return ""
     }
     set net [[$inst findITerm A] getNet]

@@ -70,6 +70,6 @@ set first_stage_pattern {*sync*stage1*}
 
 # placement
 set place_density 0.60
-set place_seed 1
+set place_seed [expr {[info exists ::env(FLOW_SEED)] ? $::env(FLOW_SEED) : 1}]
 set hold_margin 20
 set setup_margin 0

@@ -25,7 +25,9 @@ set core [$block getCoreArea]
 set failures 0
 proc fail {text} {
   global failures
-  puts "FAIL $text"
+  if {$failures < 40} {
+    puts "FAIL $text"
+  }
   incr failures
 }
 proc um {value} {
@@ -213,7 +215,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# scan chains, traced from the ports through any buffers that repair put in
+# scan chains, traced from the ports through the buffers and inverters that repair put in
 proc chain_step {net output_net} {
   set nets [list $net]
   set found {}
@@ -228,7 +230,7 @@ proc chain_step {net output_net} {
       set pin [[$iterm getMTerm] getName]
       if {$pin eq "SI"} {
         lappend found $inst
-      } elseif {$pin eq "A" && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      } elseif {$pin eq "A" && [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
         set out [[$inst findITerm Y] getNet]
         if {$out ne "NULL"} {
           lappend nets $out
