@@ -9,11 +9,14 @@ at the end of global placement, area is the standard-cell area in um2 without ta
 cells counts standard cells without taps and endcaps. No run has reached routing yet,
 so no DRC count exists.
 
-================= =================== ====== ============= ===== ==== ======== ======= ====== ======
-Run               Record              Stage  WNS dec / fab TNS   Hold Overflow DRC     Area   Cells
-================= =================== ====== ============= ===== ==== ======== ======= ====== ======
-grid              grid.rst            grid   none          none  none none     not run none   none
-6fbc20f           first_placement.rst placed 113.4 / 255.0 0 / 0 -5.6 0.099    not run 10,223 71,883
-6fbc20f kit RC    kit_update.rst      placed 96.8 / 213.1  0 / 0 -5.5 0.099    not run 10,223 71,883
-6fbc20f kit trial kit_update.rst      placed 54.4 / 305.2  0 / 0 -5.7 0.099    not run 10,863 78,034
-================= =================== ====== ============= ===== ==== ======== ======= ====== ======
+================== =================== ====== ============= ===== ==== ======== ======= ====== ======
+Run                Record              Stage  WNS dec / fab TNS   Hold Overflow DRC     Area   Cells
+================== =================== ====== ============= ===== ==== ======== ======= ====== ======
+grid               grid.rst            grid   none          none  none none     not run none   none
+6fbc20f first halo first_placement.rst placed 113.4 / 255.0 0 / 0 -5.6 0.099    not run 10,223 71,883
+6fbc20f            first_placement.rst placed 55.3 / 297.3  0 / 0 -5.6 0.100    not run 10,246 72,129
+6fbc20f seed 2     first_placement.rst placed 67.1 / 257.7  0 / 0 -5.7 0.099    not run 10,218 71,572
+6fbc20f seed 3     first_placement.rst placed 59.5 / 313.7  0 / 0 -5.4 0.099    not run 10,256 72,157
+6fbc20f kit RC     kit_update.rst      placed 48.2 / 293.9  0 / 0 -5.4 0.100    not run 10,246 72,129
+6fbc20f kit trial  kit_update.rst      placed 54.4 / 305.2  0 / 0 -5.7 0.099    not run 10,863 78,034
+================== =================== ====== ============= ===== ==== ======== ======= ====== ======

@@ -22,40 +22,44 @@ keep the frozen one.
 ============================== =========== ============== =============
 Figure                         Base        Updated RC     Trial
 ============================== =========== ============== =============
-WNS ``dec_clk``                +113.4 ps   +96.8 ps       +54.4 ps
-WNS ``fab_clk``                +255.0 ps   +213.1 ps      +305.2 ps
+WNS ``dec_clk``                +55.3 ps    +48.2 ps       +54.4 ps
+WNS ``fab_clk``                +297.3 ps   +293.9 ps      +305.2 ps
 TNS                            0 / 0       0 / 0          0 / 0
 Synthesized cells              66,912      66,912         73,232
-Placed cells                   71,883      71,883         78,034
-Standard-cell area (um2)       10,223      10,223         10,863
-Banned instances               37,741      37,741         0
+Placed cells                   72,129      72,129         78,034
+Standard-cell area (um2)       10,246      10,246         10,863
+Banned instances               38,344      38,344         0
 ============================== =========== ============== =============
 
-Slack by unit of the endpoint on ``dec_clk`` (ps):
+Slack by unit of the endpoint on ``dec_clk`` (ps), with names under ``u_decoder``:
 
 =========================== ====== =========== ======
 Unit                        Base   Updated RC  Trial
 =========================== ====== =========== ======
-``u_core.u_lanes``          113.4  96.8        54.4
-``u_core.u_syndrome``       152.8  136.4       63.0
-``u_core.u_check_state``    136.1  123.0       139.8
-``u_finish.u_counter``      132.7  127.7       148.9
-``u_core.u_sequencer``      144.9  123.5       163.1
-``u_core.u_write_path``     145.0  138.6       195.1
-``u_parser``                151.8  140.1       229.3
+``u_core.u_write_path``     55.3   48.2        195.1
+``u_core.u_lanes``          64.3   53.2        54.4
+``u_finish.u_counter``      85.1   77.2        148.9
+``u_core.u_sequencer``      86.3   61.9        163.1
+``u_finish.u_update``       102.4  97.0        176.0
+``u_core.u_check_state``    121.2  94.7        139.8
+``u_core.u_syndrome``       256.0  239.8       63.0
 =========================== ====== =========== ======
 
-The updated RC alone takes 5 to 21 ps from the worst slack of every unit on ``dec_clk``. The longest
-loss on ``fab_clk`` (42 ps) is the synchronized reset ``u_fab_reset_sync.stage2`` into
-``u_fabric.u_input.discard``, whose net spans the die. With the ban as well, the two
-paths that lengthen most are the select of the old check message from the layer
-sequencer into every lane (``u_core.u_sequencer.old_position[5]`` to
-``u_core.u_lanes.g_lane[19].u_lane.r_old[2]``, 54.4 ps) and the change vector of the
-write path into the syndrome parities (``u_core.u_write_path.previous[25]`` to
-``u_core.u_syndrome.parity[1][54]``, 63.0 ps). Both still meet timing at placement.
+The updated RC alone takes 5 to 27 ps from the worst slack of each unit on ``dec_clk``.
+The layer sequencer (24 ps) and the check-node state (27 ps) lose most, because their
+nets reach across the lane channel to every lane. In the trial, where synthesis and
+repair work without the banned cells, the two units that come out worst are the lane
+array, on the select of the old check message
+(``u_core.u_sequencer.old_position[5]`` to ``u_core.u_lanes.g_lane[19].u_lane.r_old[2]``,
+54.4 ps), and the syndrome, on the change vector of the write path into the row parities
+(``u_core.u_write_path.previous[25]`` to ``u_core.u_syndrome.parity[1][54]``, 63.0 ps).
+The syndrome is the unit that the ban hurts most, from 256.0 ps in the base to 63.0 ps.
+All of these still meet timing at placement. Placements of this block vary by up to
+about 60 ps from seed to seed (first-placement record), so only the syndrome's loss
+stands out from that noise.
 
-Note that over half of the placed cells of the base design (37,741 of 71,883) are banned:
-11,192 OAI22xp33, 5,414 INVxp33, 4,306 NOR2xp33, 2,527 AOI22xp33, 2,253 NAND2xp33, 1,829
-FAx1 and 1,573 AOI221xp5 lead. Replacing them is the bulk of the ECO and lies outside its
+Note that over half of the placed cells of the base design (38,344 of 72,129) are banned:
+11,343 OAI22xp33, 5,410 INVxp33, 4,267 NOR2xp33, 2,466 NAND2xp33, 2,335 AOI21xp33, 2,009
+AOI22xp33 and 1,831 FAx1 lead. Replacing them is the bulk of the ECO and lies outside its
 15 % limit on other changes. Neither run has a clock tree, hold repair or routing, so the
 figures are placement estimates.
