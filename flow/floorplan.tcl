@@ -13,7 +13,6 @@ set dbu [$block getDefUnits]
 set cell_area 0.0
 set macro_area 0.0
 set swap_area 0.0
-set lib_masters {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
@@ -37,8 +36,8 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set row_height [expr {[$found_site getHeight] / double($dbu)}]
 
-# Core for the routed target: scan netlist grown by placement and routing, taps, macros, and the
-# keep-out, which the plan's measure leaves out of the core.
+# The core is sized for the routed design, from the scan netlist grown by placement and routing,
+# the taps and the macros. The keep-out comes on top, because the plan's measure leaves it out.
 set grown_area [expr {($cell_area + $swap_area) * $cell_growth}]
 set core_area [expr {($grown_area + $macro_area) / $target_utilization}]
 for {set pass 0} {$pass < 3} {incr pass} {
@@ -143,8 +142,7 @@ foreach row [$block getRows] {
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# pins: the input stream west, the output stream and request east below the keep-out, clocks,
-# resets and scan south
+# pins by edge, the east ones below the keep-out
 set_io_pin_constraint -group -order -region left:* -pin_names \
   {s_axis_tvalid s_axis_tready s_axis_tlast s_axis_tuser s_axis_tdata[*]}
 set east_top [expr {$core_y1 - $keepout_size - $pin_keepout_gap}]
@@ -152,6 +150,7 @@ set_io_pin_constraint -region right:0-$east_top -pin_names \
   {m_axis_tdata[*] m_axis_tvalid m_axis_tlast m_axis_tready sr_data[*] sr_valid sr_ready}
 set_io_pin_constraint -region bottom:* -pin_names \
   {dec_rst_n fab_rst_n scan_en scan_in[*] scan_out[*]}
+# dec_clk enters below the lane channel, fab_clk midway between the west strip and the east channel
 set lane_center [expr {($column_x(lane) + $column_x(layer_buffers)) / 2}]
 set fabric_center [expr {($core_x0 + $core_x1) / 2}]
 place_pin -pin_name dec_clk -layer $pin_layer_vertical -location [list $lane_center 0] -force_to_die_boundary

@@ -20,6 +20,7 @@ set macro_x_step 0.432
 set keepout_size 25.0
 set macro_halo 1.08
 set tap_distance 25
+# the APP and read-bin columns stack two 84 um macros with a channel of rows between them
 set least_core_height [expr {2 * 84.0 + 13.0}]
 
 # channels from west to east, as widths in um of the first-cut 273 um core; they scale with the core

@@ -140,6 +140,23 @@ if {$plan_utilization < $target_utilization / $cell_growth - 0.04} {
   fail [format "utilization %.1f %% leaves the core oversized for the routed target" [expr {100 * $plan_utilization}]]
 }
 
+# share of SLVT cells
+set counted 0
+set fastest 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || [string match TAPCELL* $name]} continue
+  incr counted
+  if {[string match *_SL $name]} {
+    incr fastest
+  }
+}
+set slvt_share [expr {100.0 * $fastest / max($counted, 1)}]
+puts [format "SLVT %.1f %% of %d cells" $slvt_share $counted]
+if {$slvt_share > 28.0} {
+  fail [format "SLVT cells are %.1f %% of the cells, over 28 %%" $slvt_share]
+}
+
 # macros: orientation and column of the plan, flush with the core or a neighbour
 set macros {}
 foreach inst [$block getInsts] {
