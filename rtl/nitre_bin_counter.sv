@@ -118,6 +118,6 @@ module nitre_bin_counter (
   assign busy = group_valid || sum_valid;
 
   a_clear_idle: assert property (@(posedge clk) disable iff (rst)
-    clear |-> !valid && !busy);
+    !clear || (!valid && !busy));
 
 endmodule

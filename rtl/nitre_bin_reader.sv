@@ -185,8 +185,8 @@ module nitre_bin_reader (
   assign busy = active || previous.token || column_valid;
 
   a_start_idle: assert property (@(posedge clk) disable iff (rst)
-    start |-> !busy);
+    !start || !busy);
   a_level_legal: assert property (@(posedge clk) disable iff (rst)
-    start |-> start_level != 2'd3);
+    !start || start_level != 2'd3);
 
 endmodule

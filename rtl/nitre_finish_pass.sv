@@ -228,7 +228,8 @@ module nitre_finish_pass (
     end
   end
 
-  // two-entry output queue; full stalls the pass from a register
+  // output queue
+  // a full queue stalls the whole pass, so the stall is taken from a register
   logic        queue_clk;
   logic [64:0] queue [2];
   logic        write_slot;
@@ -268,12 +269,12 @@ module nitre_finish_pass (
 
   // checks
   a_no_push_when_full: assert property (@(posedge clk) disable iff (rst)
-    push |-> !stall);
+    !push || !stall);
   a_head_kept: assert property (@(posedge clk) disable iff (rst)
-    push && out_valid |-> write_slot != read_slot);
+    !(push && out_valid) || write_slot != read_slot);
   a_read_only_when_reading: assert property (@(posedge clk) disable iff (rst)
-    fin_read |-> state == COLUMNS);
+    !fin_read || state == COLUMNS);
   a_bins_only_when_reading: assert property (@(posedge clk) disable iff (rst)
-    bins_read |-> state == COLUMNS);
+    !bins_read || state == COLUMNS);
 
 endmodule

@@ -86,8 +86,9 @@ module nitre_init_sequencer (
     .busy           (reader_busy)
   );
 
-  // bin to channel LLR; the core registers the column at its input, so the
-  // mapping drives the port from the captured planes
+  // bin to channel LLR
+  // the core registers the column at its input, so the mapping drives the
+  // port straight from the captured planes
   for (genvar i = 0; i < 64; i++) begin : g_map
     assign init_llr[5 * i +: 5] = level_table[{column_bins[128 + i], column_bins[64 + i], column_bins[i]}];
   end

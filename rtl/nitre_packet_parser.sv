@@ -80,8 +80,9 @@ module nitre_packet_parser (
   assign header_plane = beat_data[17:16];
   assign header_restart = beat_data[0];
 
-  // slot lookup; the slot of a plane completed in the last cycle still shows
-  // its old state, so it is masked here
+  // slot lookup
+  // a plane completed in the last cycle still shows its slot's old state, so
+  // that slot is masked
   logic [1:0] completed;
   logic [1:0] free;
   logic [1:0] slot_match;
@@ -358,8 +359,8 @@ module nitre_packet_parser (
   a_event_overflow: assert property (@(posedge clk) disable iff (rst)
     event_count_next <= 4'(EVENT_DEPTH));
   a_event_underflow: assert property (@(posedge clk) disable iff (rst)
-    event_pop |-> event_valid);
+    !event_pop || event_valid);
   a_plane_slot_waits: assert property (@(posedge clk) disable iff (rst)
-    take_data |-> (target_plane == 2'd0 ? slot_free[target_slot] : slot_waiting[target_slot]));
+    !take_data || (target_plane == 2'd0 ? slot_free[target_slot] : slot_waiting[target_slot]));
 
 endmodule

@@ -214,7 +214,7 @@ module nitre_slot_scheduler (
     assign slot_reestimate[s] = reestimate_q;
   end
 
-  // decoder, completion order and finish slot
+  // decoder and finish slot
   always_ff @(posedge clk) begin
     if (rst) begin
       decoder_active <= 1'b0;
@@ -273,11 +273,11 @@ module nitre_slot_scheduler (
     a_state_legal: assert property (@(posedge clk) disable iff (rst)
       state[s] inside {FREE, READY, DECODE, REQUEST, WAIT, DONE, FINISH});
     a_hard_plane_free: assert property (@(posedge clk) disable iff (rst)
-      plane_done && plane_slot == s && plane_index == 2'd0 |-> state[s] == FREE);
+      !(plane_done && plane_slot == s && plane_index == 2'd0) || state[s] == FREE);
     a_soft_plane_waited: assert property (@(posedge clk) disable iff (rst)
-      plane_done && plane_slot == s && plane_index != 2'd0 |-> state[s] == WAIT && level[s] == plane_index);
+      !(plane_done && plane_slot == s && plane_index != 2'd0) || (state[s] == WAIT && level[s] == plane_index));
     a_decode_is_active: assert property (@(posedge clk) disable iff (rst)
-      state[s] == DECODE |-> decoder_active && active_slot == s);
+      state[s] != DECODE || (decoder_active && active_slot == s));
     a_level_legal: assert property (@(posedge clk) disable iff (rst)
       level[s] != 2'd3);
   end
@@ -289,18 +289,18 @@ module nitre_slot_scheduler (
   a_one_done: assert property (@(posedge clk) disable iff (rst)
     !(state[0] == DONE && state[1] == DONE));
   a_done_while_active: assert property (@(posedge clk) disable iff (rst)
-    core_done |-> decoder_active && state[active_slot] == DECODE && !init_busy);
+    !core_done || (decoder_active && state[active_slot] == DECODE && !init_busy));
   a_init_on_decode: assert property (@(posedge clk) disable iff (rst)
-    init_busy |-> state[init_slot] == DECODE);
+    !init_busy || state[init_slot] == DECODE);
   a_finish_on_finishing: assert property (@(posedge clk) disable iff (rst)
-    finish_reading |-> state[finishing_slot] == FINISH);
+    !finish_reading || state[finishing_slot] == FINISH);
   a_take_done: assert property (@(posedge clk) disable iff (rst)
-    finish_take |-> finish_valid);
+    !finish_take || finish_valid);
   a_free_finishing: assert property (@(posedge clk) disable iff (rst)
-    finish_free |-> state[finishing_slot] == FINISH);
+    !finish_free || state[finishing_slot] == FINISH);
   // an attempt can only end after the previous finish pass released the decided
   // data, so an escalation never releases it under a running finish pass
   a_done_after_release: assert property (@(posedge clk) disable iff (rst)
-    core_done |-> !finish_reading);
+    !core_done || !finish_reading);
 
 endmodule

@@ -183,6 +183,6 @@ module nitre_table_update (
   assign busy = state != IDLE;
 
   a_start_idle: assert property (@(posedge clk) disable iff (rst)
-    start |-> state == IDLE);
+    !start || state == IDLE);
 
 endmodule
