@@ -19,4 +19,5 @@ grid               grid.rst            grid   none          none  none none     
 6fbc20f seed 3     first_placement.rst placed 59.5 / 313.7  0 / 0 -5.4 0.099    not run 10,256 72,157
 6fbc20f kit RC     kit_update.rst      placed 48.2 / 293.9  0 / 0 -5.4 0.100    not run 10,246 72,129
 6fbc20f kit trial  kit_update.rst      placed 54.4 / 305.2  0 / 0 -5.7 0.099    not run 10,863 78,034
+6fbc20f 16 lanes   lanes.rst           placed 47.9 / 250.8  0 / 0 -5.6 0.100    not run 9,748  67,156
 ================== =================== ====== ============= ===== ==== ======== ======= ====== ======

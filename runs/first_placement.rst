@@ -21,9 +21,8 @@ SLVT / LVT / RVT share of cells                 5.8 / 15.7 / 78.6 %
 ================================== ============ ===================
 
 The placed count has no clock tree and no hold buffers yet. At 72,129 cells before the
-tree the block is far above the 50,000 that the plan sets for choosing ``LANES``. The
-registers of the lane array (2,656), the check-node state (2,480) and the write path
-(2,048) scale with the lane count, so 16 lanes is the setting that comes nearest.
+tree the block is far above the 50,000 that the plan sets for choosing ``LANES``, and the
+lane-count record shows that 16 lanes would take only 7 % off it.
 
 Outline
 -------
