@@ -42,7 +42,14 @@ set_keep_registers
 set_design_rules -same_polarity
 
 set_reset_inputs {dec_rst_n fab_rst_n}
-read_rtl -top nitre_ldpc $sources
+# top parameters for a trial, such as LANES=16
+set parameters {}
+if {[info exists env(FLOW_PARAMETERS)]} {
+  foreach setting $env(FLOW_PARAMETERS) {
+    lappend parameters -parameter $setting
+  }
+}
+read_rtl -top nitre_ldpc {*}$parameters $sources
 read_sdc -read_dir /opt/signoff $sdc_file
 
 synthesize -stages $out_dir/stages
