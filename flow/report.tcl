@@ -27,6 +27,7 @@ foreach clock {dec_clk fab_clk} {
       [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
   }
 }
+puts $handle [format "setup worst over all groups, crossings and resets included, %.1f" [worst_slack -max]]
 puts $handle [format "hold worst %.1f" [worst_slack -min]]
 
 # worst setup slack by unit of the endpoint, three levels deep
