@@ -3,7 +3,8 @@ Power grid
 
 The grid of the plan has rails on M1 and M2, M5 straps over the macros only, and the M8
 and M9 mesh. With the rails joined to the M9 straps by via stacks, the grid builder
-stopped on the floorplan with the nine macros in their columns:
+stopped on an early floorplan that held the nine macros in their columns, before the RTL
+was in:
 
 .. code-block:: text
 
