@@ -73,7 +73,23 @@ kit-reports: place kit
 
 .PHONY: ci ci-flow flow-checks equivalence early check-floorplan check-floorplan-test
 
-ci: ci-flow
+ci: model-check bench-check four-state ci-flow
+
+# model, testbench and four-state checks
+
+SIGNOFF_OUT ?= build/signoff
+
+.PHONY: model-check bench-check four-state
+
+model-check:
+	python3 model/test_model.py
+	python3 model/gen_code.py --check
+
+bench-check:
+	signoff run signoff/nitre_ldpc.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci-bench
+
+four-state:
+	tools/four_state_reset.sh
 
 ci-flow: gplace
 	$(MAKE) flow-checks
