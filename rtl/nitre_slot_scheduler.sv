@@ -239,11 +239,17 @@ module nitre_slot_scheduler (
     end
   end
 
+  logic [17:0] start_limits;
+  logic [1:0]  start_level;
+
+  assign start_limits = copy_limits[start_pick];
+  assign start_level = level[start_pick];
+
   always_ff @(posedge clk) begin
     if (start_now) begin
-      core_iter_limit <= copy_limits[start_pick][6 * level[start_pick] +: 6];
+      core_iter_limit <= (start_level == 2'd2) ? start_limits[17:12] : (start_level == 2'd1) ? start_limits[11:6] : start_limits[5:0];
       init_slot <= start_pick;
-      init_level <= level[start_pick];
+      init_level <= start_level;
     end
   end
 
