@@ -12,6 +12,10 @@ module nitre_ldpc_tb;
   localparam int DATA_BEATS = 128;
   localparam int FULL_ITERATION = 2 * NUM_CIRCULANTS - 2;
   localparam int LAYER_LOOP_LIMIT = 10;
+
+  // rows 32 to 63 of the last circulant reach the lanes two cycles after its read, and the first
+  // write-back can follow no sooner
+  localparam int LAYER_LOOP_FLOOR = 3;
   localparam int DECODER_STOP_EDGES = 3;
   localparam int RESTART_SEGMENT = 4;
   localparam int ALONE_MARGIN = 200;
@@ -25,7 +29,6 @@ module nitre_ldpc_tb;
   localparam logic [3:0] RECORD_CONTROL = 4'd4;
   localparam logic [3:0] RECORD_REQUEST = 4'd5;
   localparam logic [3:0] RECORD_DECODED = 4'd6;
-  localparam logic [3:0] RECORD_DATA = 4'd7;
   localparam logic [3:0] RECORD_STATUS = 4'd8;
 
   localparam int WAIT_NOW = 0;
@@ -253,7 +256,6 @@ module nitre_ldpc_tb;
   typedef struct {
     int length;
     int tag;
-    int plane;
     bit tracked;
     bit flash;
     int epoch;
@@ -264,7 +266,6 @@ module nitre_ldpc_tb;
   beat_t send_beats [$];
   packet_t send_packets [$];
   int beats_sent = 0;
-  bit sender_restarted = 1'b0;
 
   typedef struct {
     int tag;
@@ -330,7 +331,6 @@ module nitre_ldpc_tb;
     packet_t info;
     info.length = PLANE_BEATS + 1;
     info.tag = tag;
-    info.plane = plane;
     info.tracked = tracked;
     info.flash = flash;
     info.header = plane_header(tag, page, plane);
@@ -391,7 +391,6 @@ module nitre_ldpc_tb;
     epoch++;
     forget_expected(1'b1);
     reset_flag_due = 1'b1;
-    sender_restarted = 1'b0;
 
     // the packet at the head of the stream stays valid, as AXI forbids withdrawing it
     keep = send_packets.size() > 0 ? send_packets[0].length - beats_sent : 0;
@@ -413,7 +412,6 @@ module nitre_ldpc_tb;
     epoch++;
     forget_expected(1'b0);
     reset_flag_due = 1'b0;
-    sender_restarted = 1'b0;
     send_packets.delete();
     send_beats.delete();
     beats_sent = 0;
@@ -466,7 +464,6 @@ module nitre_ldpc_tb;
     void'(send_packets.pop_front());
     beats_sent = 0;
     if (info.epoch != epoch) return;
-    if (info.headed && info.header[63:60] == 4'h2 && info.header[0]) sender_restarted = 1'b1;
     if ((info.tracked || info.flash) && in_flight.exists(info.tag)) begin
       in_flight[info.tag].last_plane_time = $realtime;
       if (info.flash) soft_planes_sent[info.tag] = soft_planes_sent[info.tag] + 1;
@@ -523,8 +520,9 @@ module nitre_ldpc_tb;
       fail($sformatf("tag %03h: iteration_cycles %0d is shorter than %0d circulants at one per two cycles",
                      entry.tag, iteration_cycles, NUM_CIRCULANTS));
     end
-    if (loop_cycles < 1 || loop_cycles > LAYER_LOOP_LIMIT) begin
-      fail($sformatf("tag %03h: layer_loop_cycles %0d outside 1 to %0d", entry.tag, loop_cycles, LAYER_LOOP_LIMIT));
+    if (loop_cycles < LAYER_LOOP_FLOOR || loop_cycles > LAYER_LOOP_LIMIT) begin
+      fail($sformatf("tag %03h: layer_loop_cycles %0d outside %0d to %0d", entry.tag, loop_cycles, LAYER_LOOP_FLOOR,
+                     LAYER_LOOP_LIMIT));
     end
 
     // the last plane, the reported decode and 128 data beats must fit before the status beat
@@ -940,7 +938,6 @@ module nitre_ldpc_tb;
     packet_t info;
     info.length = length;
     info.tag = 0;
-    info.plane = 0;
     info.tracked = 1'b0;
     info.flash = 1'b0;
     info.header = record_payload(position);
@@ -1270,8 +1267,8 @@ module nitre_ldpc_tb;
   task automatic test_backpressure();
     sink_stall_percent = 100;
     sink_stall_cycles = 5000;
-    request_stall_percent = 70;
-    request_stall_cycles = 3000;
+    request_stall_percent = 100;
+    request_stall_cycles = 6000;
     test_script();
   endtask
 

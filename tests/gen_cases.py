@@ -253,6 +253,47 @@ def sensitive(library, prefix, wanted, ber, used, changed, limits_, first_seed, 
     raise RuntimeError("no codeword tells the tables apart for %s" % prefix)
 
 
+def level_result(planes, level, table, limits_):
+    result = model.decode(planes, level, table, limits_[level])
+    return result.converged, result.iterations, tuple(result.decisions)
+
+
+def probe(library, name, level, before, after, limits_, first_seed):
+    # a codeword whose attempt at the level tells the updated table apart from the one before it, from
+    # each table with one updated entry left out, and from each table one off in one entry
+    base = model.LEVEL_BASE[level]
+    variants = [before]
+    for entry in range(base, base + (2 << level)):
+        if before[entry] != after[entry]:
+            variants.append(after[:entry] + [before[entry]] + after[entry + 1:])
+    for entry in range(base, base + (2 << level)):
+        for step in (-1, 1):
+            if abs(after[entry] + step) <= model.LLR_LIMIT:
+                variants.append(after[:entry] + [after[entry] + step] + after[entry + 1:])
+    # the table before the update and every left-out entry must show, the one-off tables as many as can
+    needed = len([e for e in range(base, base + (2 << level)) if before[e] != after[e]]) + 1
+    ber = 0.006 if level == 0 else 0.014
+    best = None
+    candidates = 0
+    for seed in range(first_seed, first_seed + 4000):
+        codeword = model.make_codeword(seed, ber)
+        attempts = model.attempts(codeword.planes, after, limits_)
+        if len(attempts) != level + 1 or not faithful(codeword, attempts):
+            continue
+        wanted = level_result(codeword.planes, level, after, limits_)
+        shown = [level_result(codeword.planes, level, v, limits_) != wanted for v in variants]
+        if all(shown[:needed]) and (best is None or sum(shown) > best[0]):
+            best = (sum(shown), codeword)
+        candidates += 1
+        if best is not None and (best[0] == len(variants) or candidates >= 200):
+            break
+    if best is None:
+        raise RuntimeError("no codeword probes the level-%d entries" % level)
+    library.add(name, best[1].codeword, best[1].planes)
+    print("%s: %d of %d table variants show" % (name, best[0], len(variants)))
+    return name
+
+
 def updating(library, name, level, ber, table, limits_, first_seed):
     # a codeword that converges at the level and moves that level's entries
     for seed in range(first_seed, first_seed + 4000):
@@ -392,25 +433,24 @@ def configuration(library):
                      left[2])
     script.plane(0x312, 2, 0, late, QUIET)
 
-    # re-estimation checked through later decodes of page 3
+    # re-estimation at each level, each update checked by a later decode of page 3
     script.config(tables([3], soft) + limits(*steps) + [policy(2, True)], wait=QUIET)
-    first = updating(library, "update0", 0, 0.002, soft, steps, 600)
-    script.plane(0x320, 3, 0, first, QUIET)
-    updated = list(master.tables[3])
-    if updated == soft:
-        raise RuntimeError("the level-0 update changes nothing")
-    check0 = sensitive(library, "updated0", lambda r: len(r) == 1 and r[0].converged, 0.006, updated, soft,
-                       steps, 620)
-    script.plane(0x321, 3, 0, check0, QUIET)
-    table = list(master.tables[3])
-    third = updating(library, "update2", 2, SOFT_BER, table, steps, 640)
-    script.plane(0x322, 3, 0, third, QUIET)
-    updated2 = list(master.tables[3])
-    if updated2[6:14] == table[6:14]:
-        raise RuntimeError("the level-2 update changes nothing")
-    check2 = sensitive(library, "updated2", lambda r: len(r) == 3 and r[-1].converged, 0.014, updated2, table,
-                       steps, 660)
-    script.plane(0x323, 3, 0, check2, QUIET)
+    for level, ber, tag in ((0, 0.002, 0x320), (1, SOFT_BER, 0x322), (2, SOFT_BER, 0x324)):
+        before = list(master.tables[3])
+        update = updating(library, "update%d" % level, level, ber, before, steps, 600 + 40 * level)
+        script.plane(tag, 3, 0, update, QUIET)
+        after = list(master.tables[3])
+        check = probe(library, "probe%d" % level, level, before, after, steps, 620 + 40 * level)
+        script.plane(tag + 1, 3, 0, check, QUIET)
+
+    # an entry written as -16 is stored as -15
+    clamped = list(reset)
+    clamped[0:2] = [15, -15]
+    unclamped = list(clamped)
+    unclamped[1] = -16
+    script.config([(0x00, 15), (0x01, 0x10)] + limits(20, 6, 10) + [policy(0, False)], wait=QUIET)
+    edge = sensitive(library, "clamped", lambda r: True, 0.006, clamped, unclamped, (20, 6, 10), 680, 0)
+    script.plane(0x324, 0, 0, edge, QUIET)
     script.config([], wait=QUIET)
     return script
 
@@ -470,6 +510,12 @@ def backpressure(library):
     script.plane(0x504, 0, 0, one[0], QUIET)
     script.plane(0x505, 1, 0, quick[1], SLOT)
     script.plane(0x506, 2, 0, slow[2], SLOT)
+
+    # two requests queued behind a held sr_ready
+    script.config(limits(1, 6, 10), wait=QUIET)
+    pair = find(library, "queued", 2, lambda r: len(r) == 2 and r[-1].converged, SOFT_BER, soft, (1, 6, 10), 880)
+    script.plane(0x507, 1, 0, pair[0], SLOT)
+    script.plane(0x508, 2, 0, pair[1], SLOT)
     return script
 
 
@@ -536,7 +582,8 @@ def errors(library):
     script.plane(0x60F, 2, 0, waiting[1])
     script.control(DECODER_RESET, REQUESTED, on_tag=0x60F, count=1)
     script.control(FLASH_RELEASE)
-    script.plane(0x60F, 2, 1, waiting[1], QUIET)
+    script.raw([(0x60F, 0, 0), (0x60F, 0, 1)], QUIET)
+    script.plane(0x60F, 2, 1, waiting[1])
     script.config(tables([2], soft) + limits(1, 6, 10), restart=True)
     script.plane(0x60F, 2, 1, waiting[1])
     script.plane(0x610, 2, 0, waiting[1], QUIET)
