@@ -31,3 +31,12 @@ At 16 lanes the iteration bound rises to 16 x (136 + 12) = 2,368 cycles against 
 to 16 lanes. The 16-lane run is a trial only, timed at placement like the others, and its
 worst paths (the table update of the finish pass at +47.9 ps and the old-message select
 of the lanes at +51.5 ps) lie within the seed-to-seed noise of the 32-lane runs.
+
+Decision
+--------
+
+``LANES`` stays at 32. Sixteen lanes would come nearer the plan's 50,000 cells by only
+5,000, and would break the locked iteration and throughput goals (1,250 cycles an
+iteration and 2,750 a two-iteration hard read), which the 32-lane RTL meets with 1,162
+and 2,101 in the bench. The cell count of about 72,000 before the tree is recorded as a
+miss of the plan's estimate, not of a limit.
