@@ -16,7 +16,7 @@ module nitre_ldpc_tb;
   // rows 32 to 63 of the last circulant reach the lanes two cycles after its read, and the first
   // write-back can follow no sooner
   localparam int LAYER_LOOP_FLOOR = 3;
-  localparam int DECODER_STOP_EDGES = 3;
+  localparam int DECODER_STOP_EDGES = 4;
   localparam int RESTART_SEGMENT = 4;
   localparam int ALONE_MARGIN = 200;
   localparam logic [63:0] CYCLE_FIELDS = 64'h0FFF_FFFF_F000_0000;
@@ -768,6 +768,10 @@ module nitre_ldpc_tb;
       fail($sformatf("control output unknown: tready %b tvalid %b tlast %b sr_valid %b",
                      s_axis_tready, m_axis_tvalid, m_axis_tlast, sr_valid));
     end
+    if (!m_axis_tvalid && (m_axis_tdata != '0 || m_axis_tlast)) begin
+      fail($sformatf("m_axis_tdata %016h and tlast %b must read 0 while tvalid is low", m_axis_tdata, m_axis_tlast));
+    end
+    if (!sr_valid && sr_data != '0) fail($sformatf("sr_data %04h must read 0 while sr_valid is low", sr_data));
     if (fabric_stopped && (s_axis_tready || m_axis_tvalid || m_axis_tlast || sr_valid)) begin
       fail($sformatf("fabric reset: tready %b tvalid %b tlast %b sr_valid %b must be low",
                      s_axis_tready, m_axis_tvalid, m_axis_tlast, sr_valid));
@@ -793,8 +797,8 @@ module nitre_ldpc_tb;
       fabric_release_edges--;
       if (fabric_release_edges == 0) fabric_stopped = 1'b0;
     end
-    // dec_rst_n reaches the fabric side through a two-stage synchronizer, so the ports may take beats at
-    // the first three edges after it falls and must be stopped from the fourth
+    // dec_rst_n is seen through a two-stage synchronizer at the second or third edge after it falls and
+    // the ports stop at the next, so beats may move at the first four edges and never from the fifth
     if (decoder_stop_pending) begin
       decoder_stop_edges++;
       if (decoder_stop_edges == DECODER_STOP_EDGES) begin

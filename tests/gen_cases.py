@@ -294,13 +294,25 @@ def probe(library, name, level, before, after, limits_, first_seed):
     return name
 
 
-def updating(library, name, level, ber, table, limits_, first_seed):
-    # a codeword that converges at the level and moves that level's entries
+def rounding(planes, decisions):
+    # where the level-0 entry of bin 1 falls between two steps of eight, from the bin's few decided zeros
+    counts = model.bin_counts(planes, 0, decisions)
+    zeros = sum(n[0] for n in counts)
+    ones = sum(n[1] for n in counts)
+    G = model.log_eighths
+    return (G(counts[1][0]) - G(counts[1][1]) - G(zeros) + G(ones) + 4) % 8
+
+
+def updating(library, name, level, ber, table, limits_, first_seed, edge=None):
+    # a codeword that converges at the level and moves that level's entries; with an edge, one whose
+    # bin-1 entry sits at that rounding edge, so that a miscount of its decided zeros moves the entry
     for seed in range(first_seed, first_seed + 4000):
         codeword = model.make_codeword(seed, ber)
         attempts = model.attempts(codeword.planes, table, limits_)
         last = attempts[-1]
         if len(attempts) != level + 1 or not last.converged or not faithful(codeword, attempts):
+            continue
+        if edge is not None and rounding(codeword.planes, last.decisions) != edge:
             continue
         if model.reestimate(table, level, codeword.planes, last.decisions) != table:
             library.add(name, codeword.codeword, codeword.planes)
@@ -366,6 +378,14 @@ def escalate(library):
              (third[1], 2), (first[1], 1), (second[1], 0)]
     for number, (name, page) in enumerate(order):
         script.plane(0x200 + number, page, 0, name, SLOT)
+
+    # slot 1 asks for a soft plane while slot 0 holds a codeword that waits for the decoder
+    script.config(limits(1, 6, 10), wait=QUIET)
+    clean = clean_codeword(library, "clean_escalate", 150)
+    asking = find(library, "asking", 1, lambda r: len(r) == 2 and r[-1].converged, SOFT_BER, soft, (1, 6, 10), 160)
+    script.plane(0x210, 2, 0, clean, QUIET)
+    script.plane(0x211, 1, 0, asking[0])
+    script.plane(0x212, 3, 0, clean, SLOT)
     return script
 
 
@@ -433,14 +453,18 @@ def configuration(library):
                      left[2])
     script.plane(0x312, 2, 0, late, QUIET)
 
-    # re-estimation at each level, each update checked by a later decode of page 3
-    script.config(tables([3], soft) + limits(*steps) + [policy(2, True)], wait=QUIET)
-    for level, ber, tag in ((0, 0.002, 0x320), (1, SOFT_BER, 0x322), (2, SOFT_BER, 0x324)):
+    # re-estimation at each level, each update checked by a later decode of page 3; the soft entries
+    # start away from their estimates, so that every bin with enough bits moves
+    skewed = list(soft)
+    skewed[2:14] = [6, -6, 4, -4, 9, -9, 2, -2, 3, -3, 2, -2]
+    script.config(tables([3], skewed) + limits(*steps) + [policy(2, True)], wait=QUIET)
+    updates = ((0, 0.002, 0x320, 0), (0, 0.002, 0x326, 7), (1, SOFT_BER, 0x322, None), (2, SOFT_BER, 0x324, None))
+    for level, ber, tag, edge in updates:
         before = list(master.tables[3])
-        update = updating(library, "update%d" % level, level, ber, before, steps, 600 + 40 * level)
+        update = updating(library, "update%d_%03x" % (level, tag), level, ber, before, steps, 600 + 40 * level, edge)
         script.plane(tag, 3, 0, update, QUIET)
         after = list(master.tables[3])
-        check = probe(library, "probe%d" % level, level, before, after, steps, 620 + 40 * level)
+        check = probe(library, "probe%d_%03x" % (level, tag), level, before, after, steps, 620 + 40 * level)
         script.plane(tag + 1, 3, 0, check, QUIET)
 
     # an entry written as -16 is stored as -15
@@ -450,7 +474,7 @@ def configuration(library):
     unclamped[1] = -16
     script.config([(0x00, 15), (0x01, 0x10)] + limits(20, 6, 10) + [policy(0, False)], wait=QUIET)
     edge = sensitive(library, "clamped", lambda r: True, 0.006, clamped, unclamped, (20, 6, 10), 680, 0)
-    script.plane(0x324, 0, 0, edge, QUIET)
+    script.plane(0x330, 0, 0, edge, QUIET)
     script.config([], wait=QUIET)
     return script
 
