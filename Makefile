@@ -16,8 +16,9 @@ NETLIST = $(FLOW_BUILD)/synth/nitre_ldpc.v
 
 .PHONY: help
 help:
-	@echo "flow: synth floorplan pdn swap gplace place reports kit kit-reports picture"
+	@echo "flow: synth floorplan pdn swap gplace place cts grt route finish gds reports kit kit-reports picture picture-route"
 	@echo "checks: ci-flow flow-checks equivalence early check-floorplan check-floorplan-test"
+	@echo "sign-off: signoff signoff-checks check-final scan-shift scan-shift-test clock-report"
 
 # flow stages; each reruns only when the contents of its inputs change
 
@@ -49,6 +50,37 @@ place: gplace
 	FLOW_STEP=detail FLOW_SDC=constraints/func.sdc \
 	$(STAGE) place $(FLOW_BUILD)/place.odb "$(STAMPS)/gplace flow/place.tcl $(FLOW_COMMON) constraints/func.sdc" -- \
 	  $(PNR) flow/place.tcl
+
+# clock tree, routing and GDS
+
+.PHONY: cts grt route finish gds
+
+FINAL = $(FLOW_BUILD)/final/nitre_ldpc
+PYTHON_EXE ?= python3
+
+cts: place
+	FLOW_SDC=constraints/func.sdc \
+	$(STAGE) cts $(FLOW_BUILD)/cts.odb "$(STAMPS)/place flow/cts.tcl flow/scan.tcl $(FLOW_COMMON) constraints/func.sdc" -- \
+	  $(PNR) flow/cts.tcl
+
+grt: cts
+	FLOW_STEP=global FLOW_SDC=constraints/func.sdc \
+	$(STAGE) grt $(FLOW_BUILD)/grt.odb "$(STAMPS)/cts flow/route.tcl $(FLOW_COMMON) constraints/func.sdc" -- \
+	  $(PNR) flow/route.tcl
+
+route: grt
+	FLOW_STEP=detail FLOW_SDC=constraints/func.sdc \
+	$(STAGE) route $(FLOW_BUILD)/route.odb "$(STAMPS)/grt flow/route.tcl $(FLOW_COMMON) $(wildcard $(FLOW_HOOKS)/detail_route_*.tcl)" -- \
+	  $(PNR) flow/route.tcl
+
+finish: route
+	FLOW_SDC=constraints/func.sdc \
+	$(STAGE) finish $(FINAL).def "$(STAMPS)/route flow/finish.tcl $(FLOW_COMMON) constraints/func.sdc" -- \
+	  $(PNR) flow/finish.tcl
+
+gds: finish
+	$(STAGE) gds $(FINAL).gds "$(STAMPS)/finish scripts/merge_gds.py" -- \
+	  $(PYTHON_EXE) scripts/merge_gds.py $(FINAL).def $(FINAL).gds
 
 # timing of the placed design in both modes, and with the updated kit
 
@@ -126,8 +158,47 @@ check-floorplan-test: gplace
 	grep "^FAIL pin m_axis_tvalid" $(FLOW_BUILD)/logs/check_floorplan_test.log
 	grep "^FAIL chain 3 does not reach" $(FLOW_BUILD)/logs/check_floorplan_test.log
 
+# sign-off of the routed block and the checks that it does not make
+
+.PHONY: signoff signoff-checks check-final scan-shift scan-shift-test clock-report
+
+SIGNOFF_RUN ?= $(SIGNOFF_OUT)/nitre_ldpc
+
+signoff: gds
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_RUN) || status=1; \
+	$(MAKE) -k signoff-checks || status=1; \
+	exit $$status
+
+signoff-checks: four-state check-final scan-shift clock-report
+
+check-final: finish
+	CHECK_DEF=$(FINAL).def CHECK_KEPT=$(FLOW_BUILD)/scan_kept.txt CHECK_ROUTED=1 \
+	  openroad -exit -no_splash -threads $(FLOW_THREADS) scripts/check_floorplan.tcl
+
+scan-shift: finish
+	tools/scan_shift.sh $(FINAL).v $(FLOW_BUILD)/scan_chains.txt $(FLOW_BUILD)/scan_shift
+
+# the shift must fail on a netlist whose first two chains trade their first scan inputs
+scan-shift-test: finish
+	mkdir -p $(FLOW_BUILD)/scan_shift_swapped
+	python3 scripts/swap_chain_links.py $(FLOW_BUILD)/scan_chains.txt $(FINAL).v $(FLOW_BUILD)/scan_shift_swapped/nitre_ldpc.v
+	! tools/scan_shift.sh $(FLOW_BUILD)/scan_shift_swapped/nitre_ldpc.v $(FLOW_BUILD)/scan_chains.txt \
+	  $(FLOW_BUILD)/scan_shift_swapped > $(FLOW_BUILD)/scan_shift_swapped/result.log 2>&1
+	grep "^FAIL chain 0" $(FLOW_BUILD)/scan_shift_swapped/result.log
+	grep "^FAIL chain 1" $(FLOW_BUILD)/scan_shift_swapped/result.log
+
+clock-report: finish
+	for corner in SS FF; do \
+	  CHECK_DEF=$(FINAL).def CHECK_SPEF=$(FINAL).spef CHECK_CORNER=$$corner \
+	    openroad -exit -no_splash -threads $(FLOW_THREADS) scripts/clock_report.tcl || exit 1; \
+	done
+
 # layout picture
 
-.PHONY: picture
+.PHONY: picture picture-route
 picture: place
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl
+
+picture-route: route
+	FLOW_STAGE=route QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl

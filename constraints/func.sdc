@@ -7,8 +7,12 @@ set_clock_uncertainty -setup 30 [get_clocks dec_clk]
 set_clock_uncertainty -setup 38 [get_clocks fab_clk]
 set_clock_uncertainty -hold 10 [get_clocks {dec_clk fab_clk}]
 
-# scan shift is off in functional operation
-set_case_analysis 0 [get_ports scan_en]
+# The layout steps set scan_enable_free and leave scan_en unset, so that hold repair covers
+# the shift paths as well.
+if {![info exists ::scan_enable_free] || !$::scan_enable_free} {
+  # scan shift is off in functional operation
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # port electrical
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

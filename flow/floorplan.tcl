@@ -109,7 +109,7 @@ foreach {ending master column place orient} $macro_plan {
       set macro_y $core_y0
     }
     stack* {
-      set macro_y [expr {[dict exists $stack_top $column] ? [dict get $stack_top $column] : $core_y0}]
+      set macro_y [expr {[dict exists $stack_top $column] ? [dict get $stack_top $column] + $stack_gap : $core_y0}]
       dict set stack_top $column [expr {$macro_y + $macro_height}]
     }
   }

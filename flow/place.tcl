@@ -3,7 +3,7 @@ set step $::env(FLOW_STEP)
 
 if {$step eq "global"} {
   load_stage swap
-  read_constraints
+  read_constraints 1
   set_wire_values
   set_cell_limits
   set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -20,14 +20,14 @@ if {$step eq "global"} {
 
 if {$step eq "detail"} {
   load_stage gplace
-  read_constraints
+  read_constraints 1
   set_wire_values
   set_cell_limits
   set_routing_layers -signal $signal_layers -clock $clock_layers
   estimate_parasitics -placement
 
-  # scan_en is under case analysis in this mode and needs its buffer tree all the same
-  repair_design -case_ports
+  buffer_ports
+  repair_design
   detailed_placement
 
   estimate_parasitics -placement

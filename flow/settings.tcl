@@ -19,6 +19,10 @@ set height_step 2.16
 set macro_x_step 0.432
 set keepout_size 25.0
 set macro_halo 1.08
+# The SRAM LEFs block M4 over the whole macro, which counts as wide metal and needs 72 nm to the
+# next shape, and the lowest pin lies 48 nm above the edge. Stacked macros therefore stand two
+# M4 tracks apart.
+set stack_gap 0.096
 set tap_distance 25
 # the APP and read-bin columns stack two 84 um macros with a channel of rows between them
 set least_core_height [expr {2 * 84.0 + 13.0}]
@@ -74,3 +78,15 @@ set place_density 0.60
 set place_seed [expr {[info exists ::env(FLOW_SEED)] ? $::env(FLOW_SEED) : 1}]
 set hold_margin 20
 set setup_margin 0
+
+# clock tree
+set fast_corner FF
+set clock_wire_layer M5
+set clock_max_skew 25
+set sram_clock_pin clk
+
+# routing
+set route_adjustment 0.25
+set limit_margin 15
+set fill_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set detail_route_end 64

@@ -11,15 +11,26 @@ foreach vt $thresholds {
 foreach macro $macro_masters {
   read_lef $platform_dir/lef/$macro.lef
 }
-foreach vt $thresholds {
-  set tag [expr {$vt eq "R" ? "RVT" : ($vt eq "L" ? "LVT" : "SLVT")}]
-  foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty [lindex [glob $lib_dir/asap7sc7p5t_${group}_${tag}_${corner}_nldm_2*.lib.gz] 0]
-  }
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${tag}_${corner}_nldm_220123.lib
+# A stage that sets timing_corners before this file times both corners. The SRAMs have one
+# view only, so it serves at both.
+if {![info exists timing_corners]} {
+  set timing_corners [list $corner]
 }
-foreach macro $macro_masters {
-  read_liberty $lib_dir/$macro.lib
+if {[llength $timing_corners] > 1} {
+  define_corners {*}$timing_corners
+}
+foreach timing_corner $timing_corners {
+  set corner_option [expr {[llength $timing_corners] > 1 ? [list -corner $timing_corner] : {}}]
+  foreach vt $thresholds {
+    set tag [expr {$vt eq "R" ? "RVT" : ($vt eq "L" ? "LVT" : "SLVT")}]
+    foreach group {AO INVBUF OA SIMPLE} {
+      read_liberty {*}$corner_option [lindex [glob $lib_dir/asap7sc7p5t_${group}_${tag}_${timing_corner}_nldm_2*.lib.gz] 0]
+    }
+    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_SEQ_${tag}_${timing_corner}_nldm_220123.lib
+  }
+  foreach macro $macro_masters {
+    read_liberty {*}$corner_option $lib_dir/$macro.lib
+  }
 }
 
 proc load_stage {name} {
@@ -33,7 +44,9 @@ proc save_stage {name} {
   write_def $build_dir/$name.def
 }
 
-proc read_constraints {} {
+# The layout steps leave scan_en free, so that hold repair also covers the shift paths.
+proc read_constraints {{scan_free 0}} {
+  set ::scan_enable_free $scan_free
   read_sdc $::env(FLOW_SDC)
 }
 
@@ -48,6 +61,8 @@ proc set_wire_values {} {
   # The kit gives the top two layers no resistance, which stops the drop analysis.
   set_layer_rc -layer M8 -resistance 8.4e-03 -capacitance 1.0e-10
   set_layer_rc -layer M9 -resistance 8.9e-03 -capacitance 1.0e-10
+  # the kit's clock estimate (51 ohm/um) is far above the M5 that the tree is routed on
+  set_wire_rc -clock -layer $::clock_wire_layer
 }
 
 proc set_cell_limits {} {
@@ -59,4 +74,13 @@ proc set_cell_limits {} {
     close $handle
   }
   set_dont_use $barred
+}
+
+# extra steps of the layout program, which stand with the tools
+proc run_hook {name} {
+  if {![info exists ::env(FLOW_HOOKS)]} return
+  set file $::env(FLOW_HOOKS)/$name.tcl
+  if {[file exists $file]} {
+    uplevel #0 [list source $file]
+  }
 }

@@ -1,4 +1,4 @@
-# usage: CHECK_DEF=PLACED.def CHECK_KEPT=KEPT_FLOPS [CHECK_CHANGES=EDITS.tcl] openroad -exit check_floorplan.tcl
+# usage: CHECK_DEF=PLACED.def CHECK_KEPT=KEPT_FLOPS [CHECK_CHANGES=EDITS.tcl] [CHECK_ROUTED=1] openroad -exit check_floorplan.tcl
 set flow_dir [file normalize [file dirname [info script]]/../flow]
 source $flow_dir/settings.tcl
 set def_file $::env(CHECK_DEF)
@@ -133,6 +133,10 @@ set plan_utilization [expr {($cell_area + $macro_area) / ($core_area - $keepout_
 set signoff_utilization [expr {($cell_area + $macro_area) / $core_area}]
 puts [format "utilization %.1f %% by the plan's measure, %.1f %% over the whole core; cells %.1f um2, macros %.1f um2, core %.1f um2" \
   [expr {100 * $plan_utilization}] [expr {100 * $signoff_utilization}] $cell_area $macro_area $core_area]
+# the routed design must reach the target itself, within half a point
+if {[info exists ::env(CHECK_ROUTED)] && abs($plan_utilization - $target_utilization) > 0.005} {
+  fail [format "routed utilization %.1f %% misses the %.0f %% target" [expr {100 * $plan_utilization}] [expr {100 * $target_utilization}]]
+}
 if {$plan_utilization > $target_utilization} {
   fail [format "utilization %.1f %% is over the %.0f %% that the routed design may reach" [expr {100 * $plan_utilization}] [expr {100 * $target_utilization}]]
 }
@@ -145,7 +149,7 @@ set counted 0
 set fastest 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
-  if {[[$inst getMaster] isBlock] || [string match TAPCELL* $name]} continue
+  if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} continue
   incr counted
   if {[string match *_SL $name]} {
     incr fastest
@@ -157,7 +161,7 @@ if {$slvt_share > 28.0} {
   fail [format "SLVT cells are %.1f %% of the cells, over 28 %%" $slvt_share]
 }
 
-# macros: orientation and column of the plan, flush with the core or a neighbour
+# macros: orientation and column of the plan, flush with the core or stacked on a neighbour
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -187,13 +191,14 @@ foreach inst $macros {
   set flush [expr {[$box yMax] == [$core yMax] || [$box yMin] == [$core yMin]}]
   foreach other $macros {
     set neighbour [$other getBBox]
-    if {$other ne $inst && ([$neighbour yMax] == [$box yMin] || [$neighbour yMin] == [$box yMax]) \
+    set gap [expr {round($stack_gap * $dbu)}]
+    if {$other ne $inst && ([$neighbour yMax] + $gap == [$box yMin] || [$neighbour yMin] == [$box yMax] + $gap) \
         && [$neighbour xMin] < [$box xMax] && [$box xMin] < [$neighbour xMax]} {
       set flush 1
     }
   }
   if {!$flush} {
-    fail "macro [$inst getName] is flush with neither a core edge nor another macro"
+    fail "macro [$inst getName] is flush with no core edge and not stacked on another macro"
   }
 }
 
