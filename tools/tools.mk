@@ -6,8 +6,10 @@ EQUIV_TOOL ?= eqcheck
 # synthesis: tools/synth.tcl OUT_DIR SDC FILES
 SYNTHESIZE = $(SYNTH_TOOL) tools/synth.tcl
 
-# place and route: one Tcl file of OpenROAD commands per call
+# place and route: one Tcl file of OpenROAD commands per call, with the program's own steps as hooks
 PNR = $(PNR_TOOL) -threads $(FLOW_THREADS) -exit -no_splash
+FLOW_HOOKS ?= tools/hooks
+export FLOW_HOOKS
 
 # equivalence of a flow netlist with the RTL: tools/equivalence.sh NETLIST STAGES WORK FILES
 EQUIVALENCE = tools/equivalence.sh
