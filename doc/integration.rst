@@ -26,8 +26,8 @@ Sender rules
 ------------
 
 The sender keeps at most two codewords in the block. It sends a codeword's
-hard plane only after the status beat of the codeword two before it, and a
-soft plane only when the block asks for it on ``sr_``. Packets that break
+hard plane only while fewer than two of its codewords wait for their
+status beat, and a soft plane only when the block asks for it on ``sr_``. Packets that break
 these rules are dropped and reported with a status-only packet, so the
 input never stalls on them. :doc:`interface` gives the formats.
 
