@@ -26,7 +26,7 @@ Serious findings
        reads them.
      - Cycle check of the schedule generator (``model/gen_code.py
        --check``), RTL assertions on the free list, and every decision of
-       every bench run compared with the model.
+       all nine bench runs compared with the model.
    * - O2
      - Stopping when the last layer's read parities are zero, before its
        write pass, can still flip two bits of a zero-parity row, and the
@@ -34,22 +34,25 @@ Serious findings
      - Parities are state over the written decisions, updated by change
        vectors. A stop needs every parity zero with no write-back half
        applied.
-     - Bench runs check every converged output against the parity checks
-       and the model, including codewords that converge mid-iteration.
+     - Bench runs ``workload`` and ``convergence`` check every converged
+       output against the parity checks, computed in the bench, and the
+       model. All 24 workload codewords and 7 of 8 convergence codewords
+       stop mid-iteration.
    * - B1
      - The first stop rule needed 16 layers read after the last flip, so a
        codeword settling in iteration 2 stopped in iteration 3 (up to
        3,966 cycles against 2,750).
      - The same syndrome state sees convergence right after the last flip.
-     - ``FIGURE hard2_cycles`` of the workload run, against the goal.
+     - ``FIGURE hard2_cycles`` of the ``workload`` run: 2,101 cycles
+       against 2,750.
    * - O3, L4
      - The finish pass of codeword N reads the decided-data memory while
        N+1 decodes. With output back-pressure or a three-plane finish,
        N+1's first write-backs overwrite words of N not yet sent.
      - N+1's first decided-data write waits until the finish pass has read
        all 144 words.
-     - Bench run with long back-pressure during a finish pass, and the
-       workload run.
+     - Bench run ``backpressure`` (stalls of 2,500 to 5,000 cycles in
+       every finish pass, a three-plane finish), and ``workload``.
    * - L1
      - ``dec_rst_n`` alone during an output packet or an input beat makes
        the ports change off the fabric clock or take a beat into logic in
@@ -57,14 +60,16 @@ Serious findings
      - The fabric interface is reset by ``fab_rst_n`` only. It stops the
        ports, drops the rest of an open input packet, pads and closes an
        open output packet with an aborted status and sends a reset flag.
-     - Bench reset runs: each reset alone across an output and an input
-       packet, and a transfer in the first cycle after each reset.
+     - Bench runs ``dec_reset`` (141 points across an output packet,
+       points across input packets) and ``fab_reset``, each with a beat
+       in the first ready cycle after the reset.
    * - L2
      - After a reset or a policy change, a requested soft plane arrives for
        a tag that no slot waits for, and the input stalls for ever.
      - A plane that matches no waiting slot is taken in, dropped up to its
        ``tlast`` and reported.
-     - Bench run with stale and unrequested soft planes.
+     - Bench run ``errors``, with stale and unrequested soft planes after
+       a policy change and after a decoder reset.
    * - L3
      - A table configuration arrives while two slots hold different
        versions of one page type and wait for soft planes. With no free
@@ -72,15 +77,15 @@ Serious findings
      - Each slot copies its page type's tables, limits and policy when its
        hard plane is complete. Configuration and updates write only the
        master copies and never wait.
-     - Bench run with configuration packets between every step of two
-       escalating codewords, checked against the model.
+     - Bench run ``config``, with configuration between all eight steps
+       of two escalating codewords, checked against the model.
    * - L5
      - A control register behind a clock gate whose enable is low misses
        the synchronous reset, and FIFO pointers keep stale values.
      - Every clock gate's enable is ORed with its domain's synchronized
        reset.
-     - Bench reset runs from a random start state with partly full FIFOs,
-       and the four-state simulation after reset.
+     - Bench run ``fab_reset`` from a random start state with resets swept
+       across the three crossings, and the four-state reset check.
    * - B2
      - An outline sized from the synthesis area gives 54 to 56% on the
        routed design, because cells grow 8 to 24% to routing.
@@ -94,8 +99,8 @@ Serious findings
        cycles on one port.
      - The specification reads it as the once-per-layer loop to the first
        write-back in write order (Layer pipeline).
-     - ``layer_loop_cycles`` and ``FIGURE iteration_cycles`` checked by
-       the bench. The reading is listed in the README as a deviation from
+     - ``layer_loop_cycles`` (9 in every decode) and ``FIGURE
+       iteration_cycles`` (longest 1,162) checked by the bench. The reading is listed in the README as a deviation from
        the literal text.
    * - R1
      - One erased page converges to the all-ones codeword. The natural
@@ -105,15 +110,16 @@ Serious findings
      - Counts are normalized by the totals of decoded zeros and ones, and
        the table is kept unless both totals reach 1,024 and a bin holds at
        least 64 bits (:doc:`interface`, Table re-estimation).
-     - Bench run with an erased page and with all-zero data, then a normal
-       page of the same type.
+     - Bench run ``guards``: an erased page and all-zero data, then normal
+       pages of both page types.
    * - R2
      - After a decoder reset, a codeword offered during the reset is
        accepted before the sender knows that the configuration is lost,
        decodes with lost tables and is returned as converged.
      - After a reset every packet is dropped until a configuration packet
        with the restart mark, which the sender sends after the reset flag.
-     - Bench decoder-reset run with a header held valid through the reset.
+     - Bench run ``dec_reset`` with a header held valid through the
+       reset.
    * - R3
      - The start of ``dec_rst_n`` reaches live fabric logic
        unsynchronized, so the beat counter and the output register can see
@@ -122,8 +128,8 @@ Serious findings
      - ``dec_rst_n`` is synchronized into ``fab_clk`` on both edges, the
        ports stop at that edge, and only then is the decoder domain reset.
        The minimum reset length covers the sequence.
-     - Bench decoder-reset run with the reset placed in every cycle of an
-       output packet, checking 129 beats.
+     - Bench run ``dec_reset`` with the reset in every cycle of an output
+       packet and 5 ps before a fabric edge, checking 129 beats.
 
 Minor findings
 --------------
@@ -146,7 +152,7 @@ Minor findings
    * - L6
      - An iteration limit of 0 outputs another codeword's decisions.
      - Limits run from 1 to 63, and 0 is taken as 1.
-     - Bench configuration run.
+     - Bench run ``config`` (limits 0, 1, 2 and 63).
    * - L7
      - Gray pointers bounded at the source period let launch skew reorder
        increments.
@@ -166,7 +172,7 @@ Minor findings
      - Initialization ends two cycles after its 216th read.
      - Layer 0 overlaps the end of initialization under the scoreboard,
        and ``init_cycles`` is defined in :doc:`interface`.
-     - ``FIGURE init_cycles`` in every bench run.
+     - ``FIGURE init_cycles`` in every bench run (longest 216).
    * - B7
      - Edge-sign words packed in read order cannot be rewritten in write
        order without a write mask.
