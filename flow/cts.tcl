@@ -82,6 +82,7 @@ foreach net [$block getNets] {
   }
 }
 
+set sram_copies 0
 foreach {inst port} $sram_clocks {
   set pin [$inst findITerm $sram_clock_pin]
   lassign [$pin getAvgXY] found pin_x pin_y
@@ -99,10 +100,27 @@ foreach {inst port} $sram_clocks {
   if {$best eq ""} {
     error "cts: no register leaf of $port for [$inst getName]"
   }
-  $pin connect $best
-  puts [format "cts: %s clocked from %s, %.1f um from its driver" [$inst getName] [$best getName] \
-    [expr {$best_distance / double([$block getDefUnits])}]]
+
+  # A leaf buffer slowed down its flops' clock edges with an SRAM pin on its net, so each SRAM gets
+  # a copy of the leaf buffer at its pin, fed from the same branch, and keeps the leaf's delay.
+  foreach iterm [$best getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf_buffer [$iterm getInst]
+    }
+  }
+  set branch [[$leaf_buffer findITerm A] getNet]
+  set copy [odb::dbInst_create $block [$leaf_buffer getMaster] "sram_clkbuf_[incr sram_copies]"]
+  $copy setLocation $pin_x $pin_y
+  $copy setPlacementStatus PLACED
+  set copy_net [odb::dbNet_create $block "sram_clknet_$sram_copies"]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect $branch
+  [$copy findITerm Y] connect $copy_net
+  $pin connect $copy_net
+  puts [format "cts: %s clocked by a copy of %s, which stands %.1f um away" [$inst getName] \
+    [$leaf_buffer getName] [expr {$best_distance / double([$block getDefUnits])}]]
 }
+global_connect
 
 # port budgets follow the tree from here on
 set ::clock_tree_built 1

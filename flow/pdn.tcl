@@ -15,8 +15,10 @@ add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch -offse
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch -offset $mesh_offset -extend_to_core_ring
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-# The stacks through V6 need the wider cut pitch, and so do the vias between M8 and M9.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# The stacks through V6 need the wider cut pitch, and so do the vias between M8 and M9. A stack
+# under the full width of an M8 strap leaves M6 pads of 1.5 um, beyond the 640 nm that M6 may be
+# wide, and V7 rows past the M7 pad, so each stack keeps to seven rows.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_via_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # M5 over every macro reaches its M4 supply pins and climbs to the M8 mesh.
@@ -26,7 +28,7 @@ define_pdn_grid -name macros -macro -cells [join $macro_masters |] -voltage_doma
   -halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
 add_pdn_stripe -grid macros -layer M5 -width $macro_strap_width -pitch $macro_strap_pitch -offset [expr {$macro_strap_pitch / 2}]
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows $stack_via_rows
 
 pdngen
 

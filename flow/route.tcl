@@ -42,7 +42,11 @@ if {$step eq "global"} {
 
 if {$step eq "detail"} {
   load_stage grt
+  set ::clock_tree_built 1
+  read_constraints 1
+  set_propagated_clock [all_clocks]
   set_wire_values
+  set_cell_limits
   set_routing_layers -signal $signal_layers -clock $clock_layers
 
   detailed_route -output_drc $build_dir/reports/route_drc.rpt -droute_end_iter $detail_route_end -verbose 1

@@ -7,7 +7,8 @@ set macro_masters {fakeram7_256x256 fakeram7_64x256 fakeram_256x128 fakeram_256x
 set site asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R
 set dont_use_cells {DFFHQx4_* DFFLQx4_* *x1p*_ASAP7*}
-set signal_layers M1-M7
+# M1 is left to the cells' pins, because router wires there broke the V0 to M1 rules of the deck
+set signal_layers M2-M7
 set clock_layers M4-M7
 
 # floorplan
@@ -59,6 +60,7 @@ set macro_strap_pitch 2.16
 set mesh_width 1.6
 set mesh_pitch 10.8
 set mesh_offset 2.7
+set stack_via_rows 7
 
 # scan
 set decoder_chains 8
@@ -88,5 +90,6 @@ set sram_clock_pin clk
 # routing
 set route_adjustment 0.25
 set limit_margin 15
+set routed_hold_margin 5
 set fill_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set detail_route_end 64

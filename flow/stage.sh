@@ -1,7 +1,8 @@
 #!/bin/sh
 # usage: flow/stage.sh NAME OUTPUT INPUTS -- COMMAND...
 # Runs COMMAND when the contents of INPUTS or the command itself changed since its last
-# success, or when OUTPUT is missing. The stamp holds the hash of the inputs.
+# success, or when OUTPUT is missing. The stamp holds the hash of the inputs. The thread count
+# of the command is left out of it, so that a run with another thread budget reuses the stages.
 set -e
 name=$1
 output=$2
@@ -11,7 +12,7 @@ shift 3
 stamp_dir=${FLOW_BUILD:-build/flow}/stamps
 log_dir=${FLOW_BUILD:-build/flow}/logs
 mkdir -p "$stamp_dir" "$log_dir"
-hash=$( { echo "$*"; env | grep "^FLOW_" | grep -v "^FLOW_THREADS=" | sort; for file in $inputs; do echo "$file"; cat "$file"; done; } | sha256sum | cut -d' ' -f1)
+hash=$( { echo "$*" | sed 's/-threads [0-9]*//'; env | grep "^FLOW_" | grep -v "^FLOW_THREADS=" | sort; for file in $inputs; do echo "$file"; cat "$file"; done; } | sha256sum | cut -d' ' -f1)
 if [ -e "$output" ] && [ -f "$stamp_dir/$name" ] && [ "$(cat "$stamp_dir/$name")" = "$hash" ]; then
   echo "$name: inputs unchanged"
   exit 0
