@@ -18,7 +18,7 @@ NETLIST = $(FLOW_BUILD)/synth/nitre_ldpc.v
 help:
 	@echo "flow: synth floorplan pdn swap gplace place cts grt route finish gds reports kit kit-reports picture picture-route"
 	@echo "checks: ci-flow flow-checks equivalence early check-floorplan check-floorplan-test"
-	@echo "sign-off: signoff signoff-checks check-final scan-shift scan-shift-test clock-report"
+	@echo "sign-off: signoff signoff-checks check-final scan-shift scan-shift-test clock-report clock-report-test"
 
 # flow stages; each reruns only when the contents of its inputs change
 
@@ -160,7 +160,7 @@ check-floorplan-test: gplace
 
 # sign-off of the routed block and the checks that it does not make
 
-.PHONY: signoff signoff-checks check-final scan-shift scan-shift-test clock-report
+.PHONY: signoff signoff-checks check-final scan-shift scan-shift-test clock-report clock-report-test
 
 SIGNOFF_RUN ?= $(SIGNOFF_OUT)/nitre_ldpc
 
@@ -193,6 +193,14 @@ clock-report: finish
 	  CHECK_DEF=$(FINAL).def CHECK_SPEF=$(FINAL).spef CHECK_CORNER=$$corner \
 	    openroad -exit -no_splash -threads $(FLOW_THREADS) scripts/clock_report.tcl || exit 1; \
 	done
+
+# the report must fail on the placed design, which has no clock tree
+clock-report-test: place
+	mkdir -p $(FLOW_BUILD)/logs
+	! CHECK_DEF=$(FLOW_BUILD)/place.def CHECK_CORNER=SS \
+	  openroad -exit -no_splash -threads $(FLOW_THREADS) scripts/clock_report.tcl > $(FLOW_BUILD)/logs/clock_report_test.log 2>&1
+	grep "^FAIL dec_clk has no clock tree" $(FLOW_BUILD)/logs/clock_report_test.log
+	grep "^FAIL fab_clk has no clock tree" $(FLOW_BUILD)/logs/clock_report_test.log
 
 # layout picture
 

@@ -1,4 +1,4 @@
-# usage: CHECK_DEF=FINAL.def CHECK_SPEF=FINAL.spef CHECK_CORNER=SS|FF openroad -exit clock_report.tcl
+# usage: CHECK_DEF=FINAL.def [CHECK_SPEF=FINAL.spef] CHECK_CORNER=SS|FF openroad -exit clock_report.tcl
 set flow_dir [file normalize [file dirname [info script]]/../flow]
 source $flow_dir/settings.tcl
 set corner $::env(CHECK_CORNER)
@@ -24,7 +24,9 @@ read_def $::env(CHECK_DEF)
 set ::clock_tree_built 1
 read_sdc [file dirname $flow_dir]/constraints/func.sdc
 set_propagated_clock [all_clocks]
-read_spef $::env(CHECK_SPEF)
+if {[info exists ::env(CHECK_SPEF)]} {
+  read_spef $::env(CHECK_SPEF)
+}
 
 set failures 0
 foreach clock {dec_clk fab_clk} {
@@ -39,8 +41,17 @@ foreach clock {dec_clk fab_clk} {
   }
   puts [format "clock %s at %s: insertion %.1f to %.1f ps, skew %.1f ps, SRAM clock pins included" \
     $clock $corner $early $late $skew]
-  if {$early <= 0} {
-    puts "FAIL $clock has no clock tree at $corner"
+
+  # with a tree the port drives buffers only
+  set direct 0
+  foreach iterm [[[[ord::get_db_block] findBTerm $clock] getNet] getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isSequential] || [$master isBlock]} {
+      incr direct
+    }
+  }
+  if {$direct} {
+    puts "FAIL $clock has no clock tree: its port drives $direct register or SRAM clock pins"
     incr failures
   }
 }
