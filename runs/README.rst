@@ -1,13 +1,15 @@
 Runs
 ====
 
-Each row is one run of the flow that decided something. Timing is at the slow corner
-(SS, 0.63 V, 100 C) with the derates and uncertainty of the constraints, on placed wires
-and ideal clocks. WNS and TNS are setup figures in ps for ``dec_clk`` and ``fab_clk``, hold
-is the worst hold slack in ps before any hold repair, overflow is the density overflow
-at the end of global placement, area is the standard-cell area in um2 without taps, and
-cells counts standard cells without taps and endcaps. No run has reached routing yet,
-so no DRC count exists.
+Each row is one run of the flow that decided something. Placed rows are timed at the slow
+corner (SS, 0.63 V, 100 C) with the derates and uncertainty of the constraints, on placed wires
+and ideal clocks, and their hold is the worst hold slack before any hold repair. Routed rows
+carry the sign-off figures: setup at SS and hold at FF over both modes, on extracted wires and
+the built tree. WNS and TNS are setup figures in ps for ``dec_clk`` and ``fab_clk``. Overflow is
+the density overflow at the end of global placement, or the global-route overflow for routed
+rows, DRC counts the router markers and the markers of the KLayout deck in its sampled windows,
+area is the standard-cell area in um2 without taps, and cells counts standard cells without taps,
+endcaps and fill.
 
 ================== =================== ====== ============= ===== ==== ======== ======= ====== ======
 Run                Record              Stage  WNS dec / fab TNS   Hold Overflow DRC     Area   Cells
@@ -20,4 +22,6 @@ grid               grid.rst            grid   none          none  none none     
 6fbc20f kit RC     kit_update.rst      placed 48.2 / 293.9  0 / 0 -5.4 0.100    not run 10,246 72,129
 6fbc20f kit trial  kit_update.rst      placed 54.4 / 305.2  0 / 0 -5.7 0.099    not run 10,863 78,034
 6fbc20f 16 lanes   lanes.rst           placed 47.9 / 250.8  0 / 0 -5.6 0.100    not run 9,748  67,156
+47602a8 route 6    first_route.rst     routed 103.2 / 132.9 0 / 0 16.6 0        0 / 314 10,982 81,779
+47602a8 route 9    first_route.rst     routed 108.4 / 240.3 0 / 0 15.0 0        0 / 0   11,018 82,455
 ================== =================== ====== ============= ===== ==== ======== ======= ====== ======
