@@ -166,7 +166,7 @@ SIGNOFF_RUN ?= $(SIGNOFF_OUT)/nitre_ldpc
 
 signoff: gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_RUN) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_RUN) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k signoff-checks || status=1; \
 	exit $$status
 

@@ -48,7 +48,9 @@ for {set pass 0} {$pass < 3} {incr pass} {
 }
 set height [expr {max($height, $least_core_height)}]
 set height [expr {ceil($height / $height_step) * $height_step}]
-set width [expr {round($aspect_ratio * ($height + 2 * $core_margin) / $macro_x_step) * $macro_x_step - 2 * $core_margin}]
+# the width comes from the area rather than the aspect ratio, so that the height step does not
+# leave the routed design a point or two short of the target
+set width [expr {ceil($core_area / $height / $macro_x_step) * $macro_x_step}]
 set core_x0 $core_margin
 set core_y0 $core_margin
 set core_x1 [expr {$core_x0 + $width}]

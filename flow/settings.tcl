@@ -13,7 +13,8 @@ set clock_layers M4-M7
 
 # floorplan
 set target_utilization 0.52
-set cell_growth 1.16
+# growth from the scan netlist to the routed design, taps aside, as measured on the first route
+set cell_growth 1.13
 set aspect_ratio 1.5
 set core_margin 2.16
 set height_step 2.16

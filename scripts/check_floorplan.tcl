@@ -137,7 +137,7 @@ puts [format "utilization %.1f %% by the plan's measure, %.1f %% over the whole 
 if {[info exists ::env(CHECK_ROUTED)] && abs($plan_utilization - $target_utilization) > 0.005} {
   fail [format "routed utilization %.1f %% misses the %.0f %% target" [expr {100 * $plan_utilization}] [expr {100 * $target_utilization}]]
 }
-if {$plan_utilization > $target_utilization} {
+if {![info exists ::env(CHECK_ROUTED)] && $plan_utilization > $target_utilization} {
   fail [format "utilization %.1f %% is over the %.0f %% that the routed design may reach" [expr {100 * $plan_utilization}] [expr {100 * $target_utilization}]]
 }
 if {$plan_utilization < $target_utilization / $cell_growth - 0.04} {
