@@ -118,7 +118,7 @@ model-check:
 	python3 model/gen_code.py --check
 
 bench-check:
-	signoff run signoff/nitre_ldpc.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci-bench
+	signoff run signoff/nitre_ldpc.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-bench
 
 four-state:
 	tools/four_state_reset.sh
