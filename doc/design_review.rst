@@ -92,8 +92,9 @@ Serious findings
      - The core is sized for the routed cell area and checked on the first
        routed trial before it is frozen.
      - Utilization by the floorplan check script: 50.3% on the first
-       routed trial (runs, First route), so the first-cut core is 1.7
-       points too large. The outline to freeze is derived there.
+       routed trial, so the first-cut core was 1.7 points too large, and
+       52.0% on the route at the freeze outline (runs, Route at the
+       freeze outline).
    * - B3, O5
      - The required 10 cycles from a layer's last read to its last
        write-back cannot hold literally, since 34 write-backs take 68

@@ -24,4 +24,5 @@ grid               grid.rst            grid   none          none  none none     
 6fbc20f 16 lanes   lanes.rst           placed 47.9 / 250.8  0 / 0 -5.6 0.100    not run 9,748  67,156
 47602a8 route 6    first_route.rst     routed 103.2 / 132.9 0 / 0 16.6 0        0 / 314 10,982 81,779
 47602a8 route 9    first_route.rst     routed 108.4 / 240.3 0 / 0 15.0 0        0 / 0   11,018 82,455
+b6a3cc8 route 10   outline_route.rst   routed 50.3 (worst) 0 / 0 13.9 0        0 / 0   11,050 83,075
 ================== =================== ====== ============= ===== ==== ======== ======= ====== ======

@@ -14,14 +14,13 @@ Outline
 -------
 
 ================================== =================== ===================
-Figure                             Route 9             Freeze
+Figure                             Route 9             Freeze (route 10)
 ================================== =================== ===================
 Die (um)                           295.056 x 196.560   289.440 x 194.400
 Core (um)                          290.736 x 192.240   285.120 x 190.080
-Utilization, plan's measure        50.3 %              51.9 % (estimate)
-Utilization over the whole core    49.8 %              51.3 % (estimate)
+Utilization, plan's measure        50.3 %              52.0 %
+Utilization over the whole core    49.8 %              51.4 %
 ================================== =================== ===================
 
-The freeze outline is sized from the cells with taps and the macros of route 9 (27,775.7
-um2) at the growth of 13 % measured on that route. Its utilization is an estimate until a
-route on it is recorded.
+The freeze outline is sized at the growth of 13 % measured on route 9, and route 10 (Route at
+the freeze outline) measured it.
