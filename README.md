@@ -7,33 +7,32 @@ on 32 lanes, escalates from a hard read to two soft reads, and re-estimates
 its LLR tables from every converged decode. It is one flat ASAP7 block with
 a 1.0 GHz decoder clock, an 800 MHz fabric clock and nine SRAMs.
 
-![routed layout, route 9](runs/route_9323f1e.png)
+![routed layout, route 10](runs/route_b6a3cc8.png)
 
 ## Targets
 
-Figures are from the full sign-off of route 9 (RTL of commit 47602a8, flow
-of commit 9323f1e, recorded in `runs/first_route.rst`) unless the row says
-otherwise. Timing is the sign-off command's, on extracted parasitics with
-5% derates.
+Figures are from route 10 (RTL of commit 47602a8, flow of commit b6a3cc8,
+`runs/outline_route.rst`), built and signed off by one `make signoff` from
+a fresh clone. Timing is the sign-off command's, on extracted parasitics
+with 5% derates. Bench figures are from the same run.
 
 | Target | Required | Measured | Status |
 |---|---|---|---|
-| Decoder clock, setup at SS 0.63 V 100 C | 1.000 ns, 30 ps uncertainty | WNS +108.4 ps | met |
-| Fabric clock, setup at SS | 1.250 ns, 38 ps uncertainty | WNS +240.3 ps | met |
-| Hold at SS and FF, both modes | 10 ps uncertainty | worst +15.0 ps (FF) | met |
-| Scan shift mode | both clocks at 10 ns | setup +5,574 ps, hold as above | met |
-| Crossings | 0.8 ns from dec_clk, 1.0 ns from fab_clk | worst +354.8 ps | met |
-| Port budgets | 500 / 625 / 560 ps | sign-off `sdc` and `slack` pass, port registers 9.1 ps from the mean | met |
+| Decoder and fabric clocks, setup at SS 0.63 V 100 C | 1.000 ns and 1.250 ns, 30 and 38 ps uncertainty | worst +50.3 ps (dec_clk, write path) | met |
+| Hold at SS and FF, both modes | 10 ps uncertainty | worst +13.9 ps (FF) | met |
+| Scan shift mode | both clocks at 10 ns | setup +318.6 ps at SS, hold as above | met |
+| Crossings and resets | 0.8 ns from dec_clk, 1.0 ns from fab_clk, 1.0 ns resets | sign-off `constrained` and `slack` pass | met |
+| Port budgets | 500 / 625 / 560 ps | sign-off `sdc` and `slack` pass, port registers 7.1 ps from the mean | met |
 | Routing layers | signals M1 to M7, M8 and M9 for power | signals on M2 to M7, supplies on M8 and M9 | met |
-| SLVT share | at most 28% of cells | 3.2% | met |
-| Static IR drop | at most 3% per rail | 2.51% (typical-only SRAM views, an estimate) | met |
+| Utilization, routed | 52% | 52.0% (51.4% by the sign-off measure) | met |
+| SLVT share | at most 28% of cells | 3.2% on route 9 (route 10 not counted separately) | met |
+| Static IR drop | at most 3% per rail | 2.95% (typical-only SRAM views, an estimate) | met |
 | DRC, LVS, router markers | none | 0, pass, 0 (DRC on the deck's sampled windows) | met |
-| Utilization, routed | 52% | 50.3% (49.8% by the sign-off measure) | open |
 | Iteration | at most 1,250 cycles | 1,162 (bench, longest) | met |
 | Initialization | at most 216 cycles | 216 (bench, longest) | met |
 | Sustained two-iteration hard reads | at most 2,750 cycles | 2,101 (bench `workload`) | met |
 | Layer loop | at most 10 cycles | 9 | met, see deviation below |
-| Cells | about 50,000, ceiling 100,000 | 82,455 placed (66,075 synthesized) | over the estimate |
+| Cells | about 50,000, ceiling 100,000 | 83,075 placed (66,075 synthesized) | over the estimate |
 | Coverage | 90% of lines and branches | 98.7% and 98.4% | met |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | met |
 | Kit-update ECO | no banned cell, at most 15% changed | not started | open |
@@ -44,19 +43,17 @@ Closed: the specification and interface (`doc/`), the reference model and
 schedule generator, the full-size RTL with 32 lanes (frozen at commit
 47602a8, `runs/rtl_freeze.rst`), the self-checking testbench with nine
 runs, the constraints of both modes, and the flow from synthesis to GDS.
-Route 9 passed every check of the sign-off command (SIGNOFF PASS) and the
-project's own scan shift, four-state reset and clock checks.
+The frozen design is signed off: route 10 gave SIGNOFF PASS and passed the
+project's own scan shift, four-state reset, utilization and clock checks,
+and `signoff/pending` is empty.
 
 Open:
 
-- Utilization: route 9 fills 50.3% of the core less the keep-out against
-  52%. The outline is now sized for 52% (core 285.120 x 190.080 um, an
-  estimated 51.9%), and a route and sign-off on it are the next work.
-  Until then the design is not signed off, and the miss stands in
-  `signoff/pending`.
-- The kit update is not yet taken as an ECO. The update itself is built
-  by `eco/kit_update.py`, and the placed design was timed with it
-  (`runs/kit_update.rst`).
+- The kit update is not yet taken as an ECO, so the job is not done. The
+  update itself is built by `eco/kit_update.py`, and the placed design
+  was timed with it (`runs/kit_update.rst`). The drop of 2.95% leaves little
+  room for the ECO's added cells.
+- The hand-off views (LEF, Liberty, SPEF, SDC) have no make target yet.
 - The cell count is far above the plan's estimate of 50,000 because the
   512-bit write path, the finish pass, the sequencer and the syndrome
   state do not scale with the lane count. Sixteen lanes would save only 7%
@@ -67,7 +64,9 @@ layer's last APP read to its last write-back cannot hold literally on
 single-port SRAMs, since 34 write-backs take 68 cycles. The specification
 reads it as the once-per-layer loop from a layer's last read to the first
 write-back in its write order (`doc/specification.rst`, Layer pipeline),
-which the status word reports and the bench checks.
+which the status word reports and the bench checks. Signals are routed on
+M2 to M7, because router wires on M1 broke the deck's rules at the cell
+pins.
 
 ## Repository
 
