@@ -76,3 +76,9 @@ max = 216
 [[goal]]
 figure = "bench_hard2_cycles"
 max = 2750
+
+# the outline at which the frozen design reads 51.5% by the specification's measure, the lower edge
+# of the 52% target, so that the kit-update ECO can add area inside the same outline
+[[goal]]
+figure = "die_area_um2"
+max = 56800
