@@ -8,3 +8,4 @@ Nitre-LDPC
    interface
    integration
    design_review
+   eco

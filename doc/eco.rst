@@ -1,0 +1,94 @@
+Kit-update ECO
+==============
+
+The kit update bans the full adder, the majority cells, every AOI and OAI cell with three
+input groups (``O2A1O1I`` and ``A2O1A1I`` included) and every ``xp33`` size, and raises the
+capacitance of the wires. It is taken as an ECO on the frozen routed database, whose RTL and
+flow stay as they are. Every banned instance is replaced in place, by a cell of the same
+footprint where the kit has one and otherwise by a split into two or three allowed cells.
+Macros, pins and the outline stay fixed.
+
+Replacements
+------------
+
+The table below is printed by ``eco/replacement_table.py`` from the final netlist of the
+frozen route (83,075 cells, 37,500 of them banned) and the SS Liberty of the kit at RVT. The
+script checks every replacement, alternatives included, against the Liberty function of the
+banned cell over its whole truth table before it prints. Width and area are the change per
+instance, and the input capacitance is the change of the largest load that one input of the
+banned cell puts on its net (tied pins summed). Stages are the cells between an input and the
+output, from the fastest to the slowest input. In the replacement column, ``a`` and ``b``
+stand for the outputs of the extra cells, which take the banned instance's name with
+``_eco_a`` and ``_eco_b`` appended, while the first cell keeps the name.
+
+=============== ====== ======================================================================= ========== ============== ====== ===========
+Banned cell     Count  Replacement                                                             Width (um) Input cap (fF) Stages Added (um2)
+=============== ====== ======================================================================= ========== ============== ====== ===========
+``OAI22xp33``   11,558 OAI22xp5(A1=A1,A2=A2,B1=B1,B2=B2)                                       +0.000     +0.124         1      0.0
+``INVxp33``     5,490  INVxp67(A=A)                                                            +0.000     +0.154         1      0.0
+``NOR2xp33``    3,796  AOI21xp5(A1=A,A2=A,B=B)                                                 +0.054     +0.624         1      55.3
+``NAND2xp33``   2,419  NAND2xp5(A=A,B=B)                                                       +0.000     +0.163         1      0.0
+``AOI22xp33``   2,366  AOI22xp5(A1=A1,A2=A2,B1=B1,B2=B2)                                       +0.000     +0.147         1      0.0
+``AOI221xp5``   1,870  AOI21xp5(A1=A1,A2=A2,B=a) + AO21x1(A1=B1,A2=B2,B=C)                     +0.216     +0.047         1 to 2 109.1
+``FAx1``        1,840  AOI22xp5(A1=A,A2=B,B1=CI,B2=a) + XOR2xp5(A=A,B=B) + XNOR2xp5(A=a,B=CI)  +0.540     -0.415         1 to 2 268.3
+``AOI21xp33``   1,497  AOI21xp5(A1=A1,A2=A2,B=B)                                               +0.000     +0.099         1      0.0
+``OAI221xp5``   1,062  OAI21xp5(A1=A1,A2=A2,B=a) + OA21x2(A1=B1,A2=B2,B=C)                     +0.270     +0.065         1 to 2 77.4
+``OAI21xp33``   782    OAI21xp5(A1=A1,A2=A2,B=B)                                               +0.000     +0.147         1      0.0
+``NOR3xp33``    693    NOR4xp25(A=A,B=B,C=C,D=C)                                               +0.054     +0.397         1      10.1
+``NAND3xp33``   643    NAND4xp25(A=A,B=B,C=C,D=C)                                              +0.054     +0.395         1      9.4
+``OAI32xp33``   502    OAI22xp5(A1=A1,A2=a,B1=B1,B2=B2) + OR2x2(A=A2,B=A3)                     +0.270     +0.061         1 to 2 36.6
+``OAI322xp33``  481    OAI21xp5(A1=C1,A2=C2,B=a) + OA33x2(A1=A1,A2=A2,A3=A3,B1=B1,B2=B2,B3=B2) +0.324     +0.524         1 to 2 42.1
+``AOI211xp5``   360    AOI21xp5(A1=A1,A2=A2,B=a) + OR2x2(A=B,B=C)                              +0.270     +0.006         1 to 2 26.2
+``AOI322xp5``   351    AOI21xp5(A1=C1,A2=C2,B=a) + AO32x1(A1=A1,A2=A2,A3=A3,B1=B1,B2=B2)       +0.216     -0.015         1 to 2 20.5
+``MAJIxp5``     340    OAI21xp5(A1=A,A2=B,B=a) + AO21x1(A1=A,A2=B,B=C)                         +0.216     +0.032         2      19.8
+``OAI31xp33``   269    OAI21xp5(A1=A1,A2=a,B=B) + OR2x2(A=A2,B=A3)                             +0.270     +0.055         1 to 2 19.6
+``OAI211xp5``   221    OAI21xp5(A1=A1,A2=A2,B=a) + AND2x2(A=B,B=C)                             +0.270     +0.062         1 to 2 16.1
+``O2A1O1Ixp33`` 215    AOI21xp5(A1=a,A2=B,B=C) + OR2x2(A=A1,B=A2)                              +0.270     +0.001         1 to 2 15.7
+``AOI31xp33``   149    AOI21xp5(A1=A1,A2=a,B=B) + AND2x2(A=A2,B=A3)                            +0.270     +0.054         1 to 2 10.9
+``A2O1A1Ixp33`` 148    OAI21xp5(A1=a,A2=B,B=C) + AND2x2(A=A1,B=A2)                             +0.270     +0.016         1 to 2 10.8
+``AOI321xp33``  73     AOI21xp5(A1=a,A2=a,B=C) + AO32x1(A1=A1,A2=A2,A3=A3,B1=B1,B2=B2)         +0.270     +0.013         1 to 2 5.3
+``OAI33xp33``   69     OAI21xp5(A1=A1,A2=a,B=b) + OR2x2(A=A2,B=A3) + OR3x1(A=B1,B=B2,C=B3)     +0.486     +0.080         1 to 2 9.1
+``OAI311xp33``  67     NAND4xp25(A=a,B=B1,C=C1,D=C1) + OR3x1(A=A1,B=A2,C=A3)                   +0.270     +0.363         1 to 2 4.9
+``MAJx2``       61     OA21x2(A1=A,A2=B,B=a) + AO21x1(A1=A,A2=B,B=C)                           +0.216     +0.025         2      3.6
+``AOI32xp33``   38     AOI22xp5(A1=A1,A2=a,B1=B1,B2=B2) + AND2x2(A=A2,B=A3)                    +0.270     +0.085         1 to 2 2.8
+``OAI321xp33``  36     NAND2xp5(A=a,B=C) + OA33x2(A1=A1,A2=A2,A3=A3,B1=B1,B2=B2,B3=B2)         +0.324     +0.530         1 to 2 3.1
+``AOI311xp33``  27     NOR4xp25(A=a,B=B,C=C,D=C) + AND3x1(A=A1,B=A2,C=A3)                      +0.270     +0.369         1 to 2 2.0
+``OAI331xp33``  24     NAND2xp5(A=a,B=C1) + OA33x2(A1=A1,A2=A2,A3=A3,B1=B1,B2=B2,B3=B3)        +0.270     -0.020         1 to 2 1.7
+``AOI221x1``    22     AOI21x1(A1=A1,A2=A2,B=a) + AO21x2(A1=B1,A2=B2,B=C)                      +0.054     +0.207         1 to 2 0.3
+``AOI33xp33``   11     AOI21xp5(A1=A1,A2=a,B=b) + AND2x2(A=A2,B=A3) + AND3x1(A=B1,B=B2,C=B3)   +0.486     +0.082         1 to 2 1.4
+``AOI331xp33``  6      AOI21xp5(A1=a,A2=a,B=C1) + AO33x2(A1=A1,A2=A2,A3=A3,B1=B1,B2=B2,B3=B3)  +0.324     -0.049         1 to 2 0.5
+``AOI332xp33``  5      AOI21xp5(A1=C1,A2=C2,B=a) + AO33x2(A1=A1,A2=A2,A3=A3,B1=B1,B2=B2,B3=B3) +0.270     -0.057         1 to 2 0.4
+``OAI332xp33``  5      OAI21xp5(A1=C1,A2=C2,B=a) + OA33x2(A1=A1,A2=A2,A3=A3,B1=B1,B2=B2,B3=B3) +0.270     -0.005         1 to 2 0.4
+``O2A1O1Ixp5``  3      AOI21xp5(A1=a,A2=B,B=C) + OR2x2(A=A1,B=A2)                              +0.162     -0.310         1 to 2 0.1
+``AOI222xp33``  1      AOI21xp5(A1=A1,A2=A2,B=a) + AO22x1(A1=B1,A2=B2,B1=C1,B2=C2)             +0.216     +0.007         1 to 2 0.1
+Total           37,500                                                                                                          783.5
+=============== ====== ======================================================================= ========== ============== ====== ===========
+
+Area is the binding limit, so each replacement is the least-area allowed form:
+
+- ``INV``, ``NAND2``, ``AOI21``, ``AOI22``, ``OAI21`` and ``OAI22`` have an ``xp5`` or
+  ``xp67`` size of the same width.
+- ``NOR2`` has no narrower size than ``NOR2xp67`` (0.324 um). An ``AOI21xp5`` (0.270 um)
+  with both A pins on one net gives the NOR at half that growth, and takes the later input on
+  its B pin. ``NAND3`` and ``NOR3``, whose only allowed size is ``x1`` at 0.594 um, become
+  ``NAND4xp25`` and ``NOR4xp25`` (0.324 um) with one input on two pins.
+- A cell with three input groups is split so that one input group stays in the inverting
+  stage and the others are gathered by an AND, OR, AO or OA cell on its last input.
+- The full adder becomes ``p = XOR2(A, B)``, ``SN = XNOR2(p, CI)`` and
+  ``CON = AOI22(A, B, CI, p)``, which is ``!(A B + CI (A ^ B))``. The half adder
+  ``HAxp5`` gives ``!(A B)`` and ``!(A ^ B)`` but no ``CON`` in one more cell. A full
+  adder whose ``SN`` has no load becomes the majority form ``OAI21(A, B, AO21(A, B, CI))``
+  and one whose ``CON`` has no load the two XOR cells.
+- ``MAJIxp5`` becomes ``OAI21(A, B, AO21(A, B, C))`` and ``MAJx2`` ``OA21(A, B, AO21(A, B, C))``.
+
+The inputs of a symmetric cell are matched to the pins of its replacement by slack: the input
+with the least setup slack goes to the inverting stage. Where a larger form keeps that input in
+one stage and the least-area form does not, the larger form is taken only when the slack is
+below the critical limit of the ECO settings. The larger forms are ``NOR2xp67``, ``NAND3x1``
+and ``NOR3x1``, ``NOR2(B, AO21(A1, A2, C))`` for ``AOI211``, ``NAND2(B, OA21(A1, A2, C))``
+for ``OAI211``, ``NOR2(C, AO22(...))`` for ``AOI221`` and ``NAND2(C, OA22(...))`` for
+``OAI221``.
+
+The replacements add 783.5 um2 of cell area. The frozen route fills 52.0 % of the core less
+the keep-out (53,570.6 um2), which leaves 285.7 um2 below the 52.5 % limit, so the ECO has to
+recover about 500 um2 elsewhere or start from an outline laid out at 51.0 % or less.
