@@ -170,7 +170,7 @@ signoff: gds
 	$(MAKE) -k signoff-checks || status=1; \
 	exit $$status
 
-signoff-checks: four-state check-final scan-shift clock-report
+signoff-checks: four-state check-final scan-shift clock-report slvt-share
 
 check-final: finish
 	CHECK_DEF=$(FINAL).def CHECK_KEPT=$(FLOW_BUILD)/scan_kept.txt CHECK_ROUTED=1 \
@@ -187,6 +187,24 @@ scan-shift-test: finish
 	  $(FLOW_BUILD)/scan_shift_swapped > $(FLOW_BUILD)/scan_shift_swapped/result.log 2>&1
 	grep "^FAIL chain 0" $(FLOW_BUILD)/scan_shift_swapped/result.log
 	grep "^FAIL chain 1" $(FLOW_BUILD)/scan_shift_swapped/result.log
+
+.PHONY: slvt-share slvt-share-test
+
+SLVT_NETLIST ?= $(FINAL).v
+SLVT_TEST_DIR ?= $(FLOW_BUILD)/slvt_share_test
+
+slvt-share: $(if $(filter $(FINAL).v,$(SLVT_NETLIST)),finish)
+	python3 scripts/slvt_share.py $(SLVT_NETLIST)
+
+# the share must fail with every RVT cell made SLVT, and on a netlist without cells
+slvt-share-test: $(if $(filter $(FINAL).v,$(SLVT_NETLIST)),finish)
+	mkdir -p $(SLVT_TEST_DIR)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $(SLVT_NETLIST) > $(SLVT_TEST_DIR)/all_slvt.v
+	! python3 scripts/slvt_share.py $(SLVT_TEST_DIR)/all_slvt.v > $(SLVT_TEST_DIR)/all_slvt.log 2>&1
+	grep "^FAIL SLVT on .* over the 28% limit" $(SLVT_TEST_DIR)/all_slvt.log
+	printf 'module nitre_ldpc ();\nendmodule\n' > $(SLVT_TEST_DIR)/empty.v
+	! python3 scripts/slvt_share.py $(SLVT_TEST_DIR)/empty.v > $(SLVT_TEST_DIR)/empty.log 2>&1
+	grep "^FAIL .* holds no standard cells" $(SLVT_TEST_DIR)/empty.log
 
 clock-report: finish
 	for corner in SS FF; do \
