@@ -228,3 +228,13 @@ picture: place
 
 picture-route: route
 	FLOW_STAGE=route QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl
+
+# standard cells by unit, macros by role, keep-out and pin sides, without routing
+.PHONY: picture-units
+PICTURE_DEF ?= $(FINAL).def
+PICTURE_PNG ?= $(FLOW_BUILD)/final/nitre_ldpc_units.png
+PICTURE_TITLE ?= nitre_ldpc routed
+
+picture-units: $(if $(filter $(FINAL).def,$(PICTURE_DEF)),finish)
+	mkdir -p $(dir $(PICTURE_PNG))
+	$(PYTHON_EXE) scripts/picture_units.py $(PICTURE_DEF) $(PICTURE_PNG) --title "$(PICTURE_TITLE)"
