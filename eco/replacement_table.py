@@ -53,10 +53,12 @@ VARIANTS = {
     "AOI31xp33": [
         {"cells": [("", "AOI21xp5", {"A1": "A1", "A2": "_eco_a.Y", "B": "B"}),
                    ("_eco_a", "AND2x2", {"A": "A2", "B": "A3"})], "outputs": {"Y": ".Y"}},
+        {"cells": [("", "AOI31xp67", {"A1": "A1", "A2": "A2", "A3": "A3", "B": "B"})], "outputs": {"Y": ".Y"}},
     ],
     "OAI31xp33": [
         {"cells": [("", "OAI21xp5", {"A1": "A1", "A2": "_eco_a.Y", "B": "B"}),
                    ("_eco_a", "OR2x2", {"A": "A2", "B": "A3"})], "outputs": {"Y": ".Y"}},
+        {"cells": [("", "OAI31xp67", {"A1": "A1", "A2": "A2", "A3": "A3", "B": "B"})], "outputs": {"Y": ".Y"}},
     ],
     "AOI32xp33": [
         {"cells": [("", "AOI22xp5", {"A1": "A1", "A2": "_eco_a.Y", "B1": "B1", "B2": "B2"}),
@@ -111,29 +113,49 @@ VARIANTS = {
     "AOI311xp33": [
         {"cells": [("", "NOR4xp25", {"A": "_eco_a.Y", "B": "B", "C": "C", "D": "C"}),
                    ("_eco_a", "AND3x1", {"A": "A1", "B": "A2", "C": "A3"})], "outputs": {"Y": ".Y"}},
+        {"cells": [("", "AOI21xp5", {"A1": "A1", "A2": "_eco_a.Y", "B": "_eco_b.Y"}),
+                   ("_eco_a", "AND2x2", {"A": "A2", "B": "A3"}),
+                   ("_eco_b", "OR2x2", {"A": "B", "B": "C"})], "outputs": {"Y": ".Y"}},
     ],
     "OAI311xp33": [
         {"cells": [("", "NAND4xp25", {"A": "_eco_a.Y", "B": "B1", "C": "C1", "D": "C1"}),
                    ("_eco_a", "OR3x1", {"A": "A1", "B": "A2", "C": "A3"})], "outputs": {"Y": ".Y"}},
+        {"cells": [("", "OAI21xp5", {"A1": "A1", "A2": "_eco_a.Y", "B": "_eco_b.Y"}),
+                   ("_eco_a", "OR2x2", {"A": "A2", "B": "A3"}),
+                   ("_eco_b", "AND2x2", {"A": "B1", "B": "C1"})], "outputs": {"Y": ".Y"}},
     ],
     "AOI321xp33": [
         {"cells": [("", "AOI21xp5", {"A1": "_eco_a.Y", "A2": "_eco_a.Y", "B": "C"}),
                    ("_eco_a", "AO32x1", {"A1": "A1", "A2": "A2", "A3": "A3", "B1": "B1", "B2": "B2"})],
          "outputs": {"Y": ".Y"}},
+        {"cells": [("", "AOI21xp5", {"A1": "A2", "A2": "_eco_a.Y", "B": "_eco_b.Y"}),
+                   ("_eco_a", "AND2x2", {"A": "A1", "B": "A3"}),
+                   ("_eco_b", "AO21x1", {"A1": "B1", "A2": "B2", "B": "C"})], "outputs": {"Y": ".Y"}},
     ],
     "OAI321xp33": [
         {"cells": [("", "NAND2xp5", {"A": "_eco_a.Y", "B": "C"}),
                    ("_eco_a", "OA33x2", {"A1": "A1", "A2": "A2", "A3": "A3", "B1": "B1", "B2": "B2", "B3": "B2"})],
          "outputs": {"Y": ".Y"}},
+        {"cells": [("", "OAI21xp5", {"A1": "A3", "A2": "_eco_a.Y", "B": "_eco_b.Y"}),
+                   ("_eco_a", "OR2x2", {"A": "A1", "B": "A2"}),
+                   ("_eco_b", "OA21x2", {"A1": "B1", "A2": "B2", "B": "C"})], "outputs": {"Y": ".Y"}},
     ],
     "AOI322xp5": [
         {"cells": [("", "AOI21xp5", {"A1": "C1", "A2": "C2", "B": "_eco_a.Y"}),
                    ("_eco_a", "AO32x1", {"A1": "A1", "A2": "A2", "A3": "A3", "B1": "B1", "B2": "B2"})],
          "outputs": {"Y": ".Y"}},
+        {"cells": [("", "AOI21xp5", {"A1": "A1", "A2": "_eco_a.Y", "B": "_eco_b.Y"}),
+                   ("_eco_a", "AND2x2", {"A": "A2", "B": "A3"}),
+                   ("_eco_b", "AO22x1", {"A1": "B1", "A2": "B2", "B1": "C1", "B2": "C2"})],
+         "outputs": {"Y": ".Y"}},
     ],
     "OAI322xp33": [
         {"cells": [("", "OAI21xp5", {"A1": "C1", "A2": "C2", "B": "_eco_a.Y"}),
                    ("_eco_a", "OA33x2", {"A1": "A1", "A2": "A2", "A3": "A3", "B1": "B1", "B2": "B2", "B3": "B2"})],
+         "outputs": {"Y": ".Y"}},
+        {"cells": [("", "OAI21xp5", {"A1": "A1", "A2": "_eco_a.Y", "B": "_eco_b.Y"}),
+                   ("_eco_a", "OR2x2", {"A": "A2", "B": "A3"}),
+                   ("_eco_b", "OA22x2", {"A1": "B1", "A2": "B2", "B1": "C1", "B2": "C2"})],
          "outputs": {"Y": ".Y"}},
     ],
     "AOI331xp33": [
@@ -159,14 +181,20 @@ VARIANTS = {
     "O2A1O1Ixp33": [
         {"cells": [("", "AOI21xp5", {"A1": "_eco_a.Y", "A2": "B", "B": "C"}),
                    ("_eco_a", "OR2x2", {"A": "A1", "B": "A2"})], "outputs": {"Y": ".Y"}},
+        {"cells": [("", "AOI21xp5", {"A1": "A1", "A2": "B", "B": "_eco_a.Y"}),
+                   ("_eco_a", "AO21x1", {"A1": "A2", "A2": "B", "B": "C"})], "outputs": {"Y": ".Y"}},
     ],
     "O2A1O1Ixp5": [
         {"cells": [("", "AOI21xp5", {"A1": "_eco_a.Y", "A2": "B", "B": "C"}),
                    ("_eco_a", "OR2x2", {"A": "A1", "B": "A2"})], "outputs": {"Y": ".Y"}},
+        {"cells": [("", "AOI21xp5", {"A1": "A1", "A2": "B", "B": "_eco_a.Y"}),
+                   ("_eco_a", "AO21x1", {"A1": "A2", "A2": "B", "B": "C"})], "outputs": {"Y": ".Y"}},
     ],
     "A2O1A1Ixp33": [
         {"cells": [("", "OAI21xp5", {"A1": "_eco_a.Y", "A2": "B", "B": "C"}),
                    ("_eco_a", "AND2x2", {"A": "A1", "B": "A2"})], "outputs": {"Y": ".Y"}},
+        {"cells": [("", "AOI22xp5", {"A1": "A2", "A2": "_eco_a.Y", "B1": "B", "B2": "C"}),
+                   ("_eco_a", "AND2x2", {"A": "A1", "B": "C"})], "outputs": {"Y": ".Y"}},
     ],
     # the carry keeps the name; the sum's XNOR takes the propagate from a separate XOR
     "FAx1": [

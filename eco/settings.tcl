@@ -1,0 +1,33 @@
+# paths
+set eco_start $::env(ECO_START)
+set eco_dir $::env(ECO_BUILD)
+set design nitre_ldpc
+
+# swap
+# below this setup slack (ps, raised RC) a split takes a larger form that keeps the most
+# critical input in the inverting stage
+set critical_slack 15
+# rounds of timing on placement estimates that move failing replacements to their fastest form
+set swap_rounds 3
+
+# repair
+set eco_setup_margin 0
+set eco_hold_margin 5
+set eco_limit_margin 10
+# cells with more setup slack than this (ps) at SS may be downsized to recover area
+set recover_slack 150
+
+# limits
+set utilization_limit 0.525
+set change_limit 0.15
+
+# failing paths by class, matched in order on "startpoint endpoint"
+set path_classes {
+  write-back       {*u_write_path*}
+  min-tracker      {*u_lanes.g_lane*}
+  layer-loop       {*u_sequencer* *u_check_state* *u_syndrome*}
+  rotate           {*u_forward* *u_return* *u_app_bank* *u_layer_buf*}
+  popcount         {*u_counter* *u_finish* *u_stat*}
+  east-outputs     {*m_axis_* *sr_* *status*}
+  other            {*}
+}
