@@ -206,19 +206,29 @@ slvt-share-test: $(if $(filter $(FINAL).v,$(SLVT_NETLIST)),finish)
 	! python3 scripts/slvt_share.py $(SLVT_TEST_DIR)/empty.v > $(SLVT_TEST_DIR)/empty.log 2>&1
 	grep "^FAIL .* holds no standard cells" $(SLVT_TEST_DIR)/empty.log
 
-clock-report: finish
+CLOCK_DEF ?= $(FINAL).def
+CLOCK_SPEF ?= $(FINAL).spef
+CLOCK_REPORTS ?= $(FLOW_BUILD)/reports
+
+clock-report: $(if $(filter $(FINAL).def,$(CLOCK_DEF)),finish)
+	mkdir -p $(CLOCK_REPORTS)
 	for corner in SS FF; do \
-	  CHECK_DEF=$(FINAL).def CHECK_SPEF=$(FINAL).spef CHECK_CORNER=$$corner \
+	  CHECK_DEF=$(CLOCK_DEF) CHECK_SPEF=$(CLOCK_SPEF) CHECK_CORNER=$$corner CHECK_REPORT=$(CLOCK_REPORTS)/sram_clock_$$corner.rpt \
 	    openroad -exit -no_splash -threads $(FLOW_THREADS) scripts/clock_report.tcl || exit 1; \
 	done
 
-# the report must fail on the placed design, which has no clock tree
+# the report must fail on the placed design, which has no clock tree, and on a copy of it whose sign
+# RAM has lost its clock and whose decided-data RAM has lost its write enable
 clock-report-test: place
 	mkdir -p $(FLOW_BUILD)/logs
-	! CHECK_DEF=$(FLOW_BUILD)/place.def CHECK_CORNER=SS \
+	sed -e 's/ ( u_decoder\.u_core\.u_sign_ram\.u_ram clk )//' -e 's/ ( u_decoder\.u_core\.u_dec_ram\.u_ram we_in )//' \
+	  $(FLOW_BUILD)/place.def > $(FLOW_BUILD)/logs/clock_report_test.def
+	! CHECK_DEF=$(FLOW_BUILD)/logs/clock_report_test.def CHECK_CORNER=SS \
 	  openroad -exit -no_splash -threads $(FLOW_THREADS) scripts/clock_report.tcl > $(FLOW_BUILD)/logs/clock_report_test.log 2>&1
 	grep "^FAIL dec_clk has no clock tree" $(FLOW_BUILD)/logs/clock_report_test.log
 	grep "^FAIL fab_clk has no clock tree" $(FLOW_BUILD)/logs/clock_report_test.log
+	grep "^FAIL u_decoder.u_core.u_sign_ram.u_ram: clock pin clk" $(FLOW_BUILD)/logs/clock_report_test.log
+	grep "^FAIL u_decoder.u_core.u_dec_ram.u_ram: no constrained path for setup to we_in" $(FLOW_BUILD)/logs/clock_report_test.log
 
 # layout picture
 
