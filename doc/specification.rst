@@ -206,6 +206,17 @@ Three gray-pointer FIFOs cross between the clocks: input (66 bits), output
 ``fab_clk``. Bounds below the source period keep launch skew from letting
 one gray increment overtake the one before.
 
+The SRAM clock pins are taken off the clock root before the tree is built.
+Each is then driven by its own copy of the nearest register leaf buffer,
+fed from that leaf's branch and placed at the macro pin, so an SRAM clock
+arrives with the registers around it plus one buffer stage into its 25 fF
+pin. The late offset against the mean register arrival is meant and needs
+no constraint. It lends setup time to the paths into the SRAM and takes it
+from the paths out of it, which keep ample slack. Its size is not designed,
+because each copy keeps the size of the leaf buffer it was taken from. On
+route 10 the offsets at SS are 5.5 to 24.8 ps, and 79.0 ps at the edge-sign
+memory, whose copy is a BUFx2 (run record "SRAM clock arrival on route 10").
+
 ``fab_rst_n`` is the reset of the fabric and of the block's peers on both
 streams, and it resets the whole block. The decoder domain takes it through
 its own synchronizer. ``dec_rst_n`` resets the decoder domain alone. It
