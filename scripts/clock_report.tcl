@@ -160,10 +160,10 @@ foreach row $rows {
 foreach side [dict keys $worst] {
   lassign [dict get $worst $side] slack options name from to
   puts [format "SRAM %s at %s: worst slack %.1f ps, %s -> %s" $side $corner $slack $from $to]
-  sta::redirect_string_begin
-  report_checks {*}$options -format full_clock_expanded -digits 1
   note ""
   note "worst $side at $corner"
+  sta::redirect_string_begin
+  report_checks {*}$options -format full_clock_expanded -digits 1
   note [sta::redirect_string_end]
 }
 foreach row $rows {

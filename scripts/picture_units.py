@@ -54,7 +54,6 @@ NEIGHBOUR_FANOUT = 24
 ROUNDS = 12
 
 FILL = re.compile(r"^(FILLER|DECAP)")
-TAP = re.compile(r"^TAPCELL")
 
 
 def hex_colour(text):
@@ -135,9 +134,6 @@ def read_def(path):
             elif stripped.startswith("DIEAREA"):
                 values = [int(value) for value in re.findall(r"-?\d+", stripped)]
                 design["die"] = (min(values[0::2]), min(values[1::2]), max(values[0::2]), max(values[1::2]))
-            elif stripped.startswith("ROW "):
-                fields = stripped.split()
-                design.setdefault("rows", []).append((int(fields[3]), int(fields[4])))
             elif re.match(r"(COMPONENTS|PINS|BLOCKAGES|NETS) \d+ ;", stripped):
                 section = stripped.split()[0]
     return design
@@ -359,7 +355,7 @@ def main():
         if pin["special"] or "at" not in pin:
             continue
         x, y = pin["at"][0] / dbu, pin["at"][1] / dbu
-        prefix, label, colour = next(side for side in PIN_SIDES if pin["name"].startswith(side[0]))
+        _, label, colour = next(side for side in PIN_SIDES if pin["name"].startswith(side[0]))
         px, py = to_x(x), to_y(y)
         if abs(x - die_x0) < 1:
             canvas.box(px - 9, py - 0.5, px - 2, py + 1, colour)
