@@ -39,15 +39,16 @@ set row_height [expr {[$found_site getHeight] / double($dbu)}]
 # The core is sized for the routed design, from the scan netlist grown by placement and routing,
 # the taps and the macros. The keep-out comes on top, because the plan's measure leaves it out.
 set grown_area [expr {($cell_area + $swap_area) * $cell_growth}]
-set core_area [expr {($grown_area + $macro_area) / $target_utilization}]
+set core_area [expr {($grown_area + $macro_area) / $layout_utilization}]
 for {set pass 0} {$pass < 3} {incr pass} {
   set width [expr {sqrt($core_area * $aspect_ratio)}]
   set height [expr {$core_area / $width}]
   set taps [expr {ceil($height / $row_height) * (ceil($width / $tap_distance) + 2)}]
-  set core_area [expr {($grown_area + $taps * $tap_area + $macro_area) / $target_utilization + $keepout_size * $keepout_size}]
+  set core_area [expr {($grown_area + $taps * $tap_area + $macro_area) / $layout_utilization + $keepout_size * $keepout_size}]
 }
 set height [expr {max($height, $least_core_height)}]
-set height [expr {ceil($height / $height_step) * $height_step}]
+# the nearest step keeps the outline at 3:2, which rounding up can break by a row pair
+set height [expr {max(round($height / $height_step), ceil($least_core_height / $height_step)) * $height_step}]
 # the width comes from the area rather than the aspect ratio, so that the height step does not
 # leave the routed design a point or two short of the target
 set width [expr {ceil($core_area / $height / $macro_x_step) * $macro_x_step}]

@@ -13,6 +13,9 @@ set clock_layers M4-M7
 
 # floorplan
 set target_utilization 0.52
+# The core is sized for the lower half of the 52% target, so that the kit-update ECO, which
+# adds cell area inside the same outline, can stay below 52.5%.
+set layout_utilization 0.5175
 # growth from the scan netlist to the routed design, taps aside, as measured on the first route
 set cell_growth 1.13
 set aspect_ratio 1.5
@@ -59,7 +62,9 @@ set core_strap_offset 5.4
 set macro_strap_width 0.12
 set macro_strap_pitch 2.16
 set mesh_width 1.6
-set mesh_pitch 10.8
+# The M8 and M9 mesh carried half the drop at 10.8 um. At 5.4 um it doubles the stacks down
+# to M5 and the straps under each bump, and signals do not use M8 and M9.
+set mesh_pitch 5.4
 set mesh_offset 2.7
 set stack_via_rows 7
 
