@@ -1,66 +1,344 @@
 Integration notes
 =================
 
-Nitre-LDPC is placed four times on every flash channel of the controller.
-Each copy is a flat ASAP7 block with its own nine SRAMs, its supply pins on
-the M8 and M9 straps and its signal pins on M1 to M7.
+Nitre-LDPC is placed four times on every flash channel of the controller,
+32 copies in all. Each copy is one flat ASAP7 block, ``nitre_ldpc``, with
+its own nine SRAMs. Its signal pins lie on M4 and M5 at three edges of the
+outline, and its supply pins are the M8 and M9 straps of its grid. The
+block is handed off as two databases: the frozen route and the kit-update
+ECO built on it. Both have the same pins, outline and macros, and each
+comes with its own full set of views (see Views).
+
+Instantiation
+-------------
+
+The block is instantiated as the cell ``nitre_ldpc`` of its LEF and
+Liberty views, with no parameter. In RTL simulation the module's
+``LANES`` parameter keeps its default of 32, which is the value that was
+laid out.
+
+.. code-block:: verilog
+
+   nitre_ldpc u_ldpc (
+     .dec_clk       (dec_clk),
+     .fab_clk       (fab_clk),
+     .fab_rst_n     (fab_rst_n),
+     .dec_rst_n     (dec_rst_n),
+     .s_axis_tdata  (s_axis_tdata),
+     .s_axis_tvalid (s_axis_tvalid),
+     .s_axis_tready (s_axis_tready),
+     .s_axis_tlast  (s_axis_tlast),
+     .s_axis_tuser  (s_axis_tuser),
+     .m_axis_tdata  (m_axis_tdata),
+     .m_axis_tvalid (m_axis_tvalid),
+     .m_axis_tready (m_axis_tready),
+     .m_axis_tlast  (m_axis_tlast),
+     .sr_data       (sr_data),
+     .sr_valid      (sr_valid),
+     .sr_ready      (sr_ready),
+     .scan_en       (scan_en),
+     .scan_in       (scan_in),
+     .scan_out      (scan_out)
+   );
+
+The supply pins ``VDD`` and ``VSS`` appear in the LEF and the GDS only.
+The netlist has no supply ports.
+
+Ports
+-----
+
+Every functional port is on ``fab_clk`` and registered inside the block.
+The budget is the input delay of an input or the output delay of an
+output in mode ``func``. It counts from the mean clock arrival at the
+block's port registers, not from the clock pin. The handshake return of
+each interface takes that interface's budget. Every minimum delay is 0,
+every input is driven by ``BUFx2_ASAP7_75t_R`` and every output is
+loaded with 5 fF.
+
+=================== ===== ===== ====== ====== ========= ============================
+Port                Dir   Width Edge   Layer  Clock     Budget in ``func``
+=================== ===== ===== ====== ====== ========= ============================
+``s_axis_tdata``    in    64    west   M4     fab_clk   500 ps
+``s_axis_tvalid``   in    1     west   M4     fab_clk   500 ps
+``s_axis_tlast``    in    1     west   M4     fab_clk   500 ps
+``s_axis_tuser``    in    1     west   M4     fab_clk   500 ps
+``s_axis_tready``   out   1     west   M4     fab_clk   500 ps
+``m_axis_tdata``    out   64    east   M4     fab_clk   625 ps
+``m_axis_tvalid``   out   1     east   M4     fab_clk   625 ps
+``m_axis_tlast``    out   1     east   M4     fab_clk   625 ps
+``m_axis_tready``   in    1     east   M4     fab_clk   625 ps
+``sr_data``         out   16    east   M4     fab_clk   560 ps
+``sr_valid``        out   1     east   M4     fab_clk   560 ps
+``sr_ready``        in    1     east   M4     fab_clk   560 ps
+``dec_clk``         in    1     south  M5     clock     none
+``fab_clk``         in    1     south  M5     clock     none
+``fab_rst_n``       in    1     south  M5     none      1.0 ns bound, no hold check
+``dec_rst_n``       in    1     south  M5     none      1.0 ns bound, no hold check
+``scan_en``         in    1     south  M5     none      constant, 0 (1 in ``shift``)
+``scan_in[7:0]``    in    8     south  M5     dec_clk   400 ps (4 ns in ``shift``)
+``scan_out[7:0]``   out   8     south  M5     dec_clk   400 ps (4 ns in ``shift``)
+``scan_in[8]``      in    1     south  M5     fab_clk   400 ps (4 ns in ``shift``)
+``scan_out[8]``     out   1     south  M5     fab_clk   400 ps (4 ns in ``shift``)
+=================== ===== ===== ====== ====== ========= ============================
+
+:doc:`interface` gives the protocol of each port. The stream ports keep
+their ``func`` budgets in mode ``shift``, where both clocks run at 10 ns.
 
 Clocks and resets
 -----------------
 
-``dec_clk`` runs at 1.0 GHz, half the 2000 MT/s flash bus rate, and
-``fab_clk`` at 800 MHz, asynchronous to it. Both enter on the south edge.
-The block holds its own crossings, so the chip's constraints need no
-exception between the two clocks at the block's pins.
+========== ============ ============ ================== =================
+Clock      Mode func    Mode shift   Setup uncertainty  Hold uncertainty
+========== ============ ============ ================== =================
+dec_clk    1.000 ns     10 ns        30 ps              10 ps
+fab_clk    1.250 ns     10 ns        38 ps              10 ps
+========== ============ ============ ================== =================
 
-``fab_rst_n`` must be the reset of the fabric peers on both streams, since
-it resets the block's side of both handshakes. ``dec_rst_n`` may be
-asserted alone at any time, for example by a channel's error recovery. Each
-reset must stay low for at least 16 cycles of both clocks (20 ns at the
-functional clocks). After either reset the sender must send a
-configuration packet with the restart mark before anything else, and after
-``dec_rst_n`` it must also send again every codeword that was in the
-block.
+``dec_clk`` runs at 1.0 GHz, half the 2000 MT/s flash bus rate, and
+``fab_clk`` at 800 MHz, asynchronous to it. ``dec_clk`` enters at the
+south edge below the lane channel and ``fab_clk`` at the middle of the
+south edge. The block holds its own crossings, so the chip's constraints
+need no exception between the two clocks at the block's pins.
+
+Both resets are asserted asynchronously and enter reset synchronizers
+only. Their release is bounded to 1.0 ns from the pin, with no hold check.
+``fab_rst_n`` must be the reset of the fabric peers on both streams,
+because it resets the block's side of both handshakes. ``dec_rst_n`` may
+be asserted alone at any time, for example by a channel's error recovery.
+Each reset must stay low for at least 16 cycles of both clocks, which is
+20 ns at the functional clocks and 160 ns in mode ``shift``. After either
+reset the sender must send a configuration packet with the restart mark
+before anything else, and after ``dec_rst_n`` it must also send again
+every codeword that was in the block. :doc:`interface` (Resets) gives the
+sequence.
 
 Sender rules
 ------------
 
-The sender keeps at most two codewords in the block. It sends a codeword's
-hard plane only while fewer than two of its codewords wait for their
-status beat, and a soft plane only when the block asks for it on ``sr_``. Packets that break
-these rules are dropped and reported with a status-only packet, so the
-input never stalls on them. :doc:`interface` gives the formats.
+The sender keeps at most two codewords in the block. It sends a
+codeword's hard plane only while fewer than two of its codewords wait for
+their status beat, and a soft plane only when the block asks for it on
+``sr_``. Packets that break these rules are dropped and reported with a
+status-only packet, so the input never stalls on them.
 
-Pins and floorplan
+Floorplan and pins
 ------------------
 
 The input stream is on the west edge, beside the channel datapath. The
-output stream and the soft-read request are on the east edge, below the 25
-x 25 um process-monitor keep-out at the north-east corner. Clocks, scan and
-reset are on the south edge. The keep-out holds no cell and no M1 to M7
-shape, and the block's M8 and M9 straps pass over it.
+output stream and the soft-read request are on the east edge, below the
+process-monitor keep-out. Clocks, resets and scan are on the south edge.
+The north edge has no pin. Pins on the east and west edges are on M4,
+pins on the south edge on M5.
 
-Port timing
------------
+The keep-out is a square of 25 x 25 um at the north-east corner of the
+core. It holds no cell and no shape on M1 to M7, and the block's M8 and M9
+straps pass over it. The LEF carries it as an obstruction on each of M1 to
+M7, so the chip's router keeps out of it as well. The east pins end 2 um
+below it.
 
-In mode ``func`` the input stream has a 500 ps budget, the output stream
-625 ps and the soft-read request 560 ps, each counted from the mean clock
-arrival at the block's port registers, in both directions of each
-interface.
+=========================== ========================= ================================
+Figure                      Route 10                  Final databases
+=========================== ========================= ================================
+Die (um)                    289.440 x 194.400         pending (``SIZE`` of the LEF)
+Core (um)                   285.120 x 190.080         pending (facts of ``make views``)
+Keep-out, from die origin   (262.28, 167.24) to       pending (same run)
+(um)                        (287.28, 192.24)
+=========================== ========================= ================================
 
-Test
-----
-
-Scan is full in both domains, with nine chains: ``scan_in[7:0]`` to
-``scan_out[7:0]`` on ``dec_clk`` and ``scan_in[8]`` to ``scan_out[8]`` on
-``fab_clk``. In mode ``shift`` both clocks run at 100 MHz with ``scan_en``
-high. The chains are stitched after placement, so the RTL's
-``scan_out`` is tied low.
+The die and core of route 10 are from its run at the freeze outline (flow
+of commit b6a3cc8, ``make signoff``), and the keep-out from its database.
+The frozen database is being rebuilt for hand-off, so its figures are
+pending. The ECO keeps the frozen outline.
 
 Power
 -----
 
-For IR analysis the SRAMs draw 38 mW at 1.0 GHz (6 mW for each 256x256, 4
-mW for each 256x128, 3 mW for each other macro). The static drop inside
-the block must stay within 3% of the supply on each rail, a share that the
-chip's own grid must leave free.
+The grid has rails on M1 and M2, straps on M5, and a top mesh on M8
+(horizontal) and M9 (vertical). The mesh straps are 1.6 um wide at a
+pitch of 10.8 um for each rail, with the ``VDD`` and ``VSS`` straps 5.4 um
+apart, and they are the block's supply pins. The chip connects its own
+grid to the M9 straps.
+
+The static drop was computed with the feed points below, which lie on
+the M9 straps under 16 um bumps. Each rail's bumps are 50 um apart, with
+the ``VSS`` columns 25 um from the ``VDD`` ones. The coordinates are from
+the die origin of route 10 and follow the strap pitch and the outline, so
+they move with the final outline.
+
+==== ===== =================================================================== ================
+Rail Layer x (um)                                                              y (um)
+==== ===== =================================================================== ================
+VDD  M9    21.06, 31.86, 75.06, 118.26, 129.06, 172.26, 226.26, 269.46, 280.26 25, 75, 125, 175
+VSS  M9    48.06, 102.06, 145.26, 156.06, 199.26, 242.46, 253.26               25, 75, 125, 175
+==== ===== =================================================================== ================
+
+For IR analysis the SRAMs draw 38 mW at 1.0 GHz (6 mW for each 256x256,
+4 mW for each 256x128 and 3 mW for each other macro). The static drop
+inside the block must stay within 3% of the supply on each rail, a share
+that the chip's own grid must leave free.
+
+=============== ========================== =====================================
+Database        Static IR drop, worst rail Run
+=============== ========================== =====================================
+Route 10        2.95% (estimate)           ``make signoff``, flow of b6a3cc8
+Frozen, final   pending                    sign-off ``ir`` of the frozen
+                                           database
+ECO             pending                    sign-off ``ir`` of the ECO's
+                                           configuration
+=============== ========================== =====================================
+
+Test
+----
+
+Scan is full in both domains, with nine chains. The chains are stitched
+by location after placement, so the RTL ties ``scan_out`` low and only the
+netlist of each database shows the chains. Reset synchronizer flip-flops
+are outside the chains, and no chain ends on the first stage of a
+synchronizer.
+
+====== ========================= ========================== ======= ======================
+Chain  Scan in                   Scan out                   Clock   Flip-flops on route 10
+====== ========================= ========================== ======= ======================
+0      ``scan_in[0]``            ``scan_out[0]``            dec_clk 1,724
+1 to 7 ``scan_in[1]`` to ``[7]`` ``scan_out[1]`` to ``[7]`` dec_clk 1,725 each
+8      ``scan_in[8]``            ``scan_out[8]``            fab_clk 976
+====== ========================= ========================== ======= ======================
+
+The chain lengths of the final databases are pending. They come from the
+scan-chain list of each database, which names every chain's first and
+last flip-flop, and the netlist gives the order in between.
+
+To shift, ``scan_en`` is held high and both clocks run at 10 ns. The
+tester drives the scan inputs and strobes the scan outputs 4 ns after the
+rising edge, which leaves 6 ns for the first and last hop of each chain at
+the south edge. The resets are held high while shifting, because the scan
+multiplexers bypass the synchronous resets. The scan flip-flops of the kit
+have an inverted output only, so every stage of a chain inverts, and the
+pattern tools must take the cell order from the netlist. Clock gates are
+open while ``scan_en`` is high. The shift of all nine chains was
+simulated on the final netlist of route 10 (``make scan-shift``).
+
+Views
+-----
+
+Each database is handed off as the set below, written by ``make views``
+from its final database. The files of the frozen database and of the ECO
+must not be mixed.
+
+=============== =========================== ==============================================
+View            File                        Content
+=============== =========================== ==============================================
+Layout          ``nitre_ldpc.gds``          full layout, cells and SRAMs merged
+Netlist         ``nitre_ldpc.v``            flat netlist with the scan chains, without
+                                            taps and fill
+Parasitics      ``nitre_ldpc.spef``         extracted from the database's own route, one
+                                            file for every corner
+Constraints     ``nitre_ldpc_func.sdc``,    one file for each mode, self-contained
+                ``nitre_ldpc_shift.sdc``
+Abstract        ``nitre_ldpc.lef``          outline, signal and supply pins, obstructions
+                                            on M1 to M7
+Timing models   ``nitre_ldpc_SS.lib``,      the block as one cell, one file for each
+                ``nitre_ldpc_TT.lib``,      corner
+                ``nitre_ldpc_FF.lib``
+Change report   ``change_report.txt``       ECO only, what the ECO changed against the
+                                            frozen layout
+=============== =========================== ==============================================
+
+====== ============= ================= ============
+Corner Conditions    Cells             SRAMs
+====== ============= ================= ============
+SS     0.63 V, 100 C kit Liberty at SS typical view
+TT     0.70 V, 25 C  kit Liberty at TT typical view
+FF     0.77 V, 0 C   kit Liberty at FF typical view
+====== ============= ================= ============
+
+The constraints of each mode are the project's own, written out in full
+by OpenSTA from the routed netlist and its parasitics, so they need no
+helper script. Each port budget appears as an input or output delay with
+a ``-reference_pin`` on the register clock pin whose latency lies nearest
+the mean of its clock at all three corners. OpenSTA passes no rising clock
+edge through a clock gate whose test enable is held at 1, so in mode
+``shift`` the reference pins are taken among the registers that the clock
+reaches without such a gate. Times are in ps and capacitance in fF. The
+driving cell names no library, so the file reads at every corner. ``make views-sdc-check`` loads each file without any
+helper and compares the worst setup and hold slack of every port, at SS
+and FF in both modes, with a session that reads the project's
+constraints. It fails on a difference above 1 ps.
+
+The timing models are written one corner to a session, from the
+``func`` constraints without their driving cells. A driving cell would
+be counted into every arc of the model, the clock port's included, and
+the chip times its own drivers. ``scan_en`` is left free in the model,
+so that the one model of each corner holds the checks of the scan ports as
+well as the functional arcs. The arcs include the block's derates (5% on
+cells and wires, 10% on the SRAMs' own delays), so the chip's derates
+should not be applied to this cell again. Exceptions within the block
+that name an end point are not carried into the models, which affects
+only paths that stay inside it.
+
+========================================= ======= =======
+Figure                                    Frozen  ECO
+========================================= ======= =======
+Worst port slack, setup at SS, ``func``   pending pending
+Worst port slack, hold at FF, ``func``    pending pending
+Largest port slack difference, hand-off   pending pending
+against the project's constraints
+========================================= ======= =======
+
+These figures come from ``make views-sdc-check``, which keeps the slack of
+every port of both sessions under the database's build folder.
+
+Estimates
+---------
+
+The SRAMs have one typical Liberty view, which is used at SS, TT and FF
+alike, with the derate on their own delays widened to 10%. Every figure
+that passes through an SRAM at SS or FF is therefore an estimate:
+
+- the block's setup slack at SS and hold slack at FF on paths into and
+  out of the SRAMs, and any minimum period in the timing models,
+- the SRAM power used for the static drop, and with it the drop itself.
+
+No path from an input port or to an output port passes an SRAM pin, so
+the port arcs of the timing models do not rest on the SRAM view. This was
+checked with OpenSTA on the database of route 10 in mode ``func`` at SS,
+for setup and hold.
+
+Kit-update ECO
+--------------
+
+The ECO takes the frozen routed database to the updated kit. Every banned
+cell (the full adder, the majority cells, the AOI and OAI cells with
+three input groups and every xp33 size) is replaced in place, and the
+changed nets are routed again. The wires are extracted with the raised
+capacitance of the update (12% more per unit length on M1 to M3 and 6% on
+M4 to M7, resistance unchanged), so the ECO's SPEF, timing models and
+port slacks are its own. Pins, outline and macros are those of the
+frozen database, so the two LEFs have the same size and pins. :doc:`eco`
+gives the replacements, and the change report that goes out with the
+ECO's views gives what the ECO changed.
+
+Regenerating the views
+----------------------
+
+``make views`` writes both sets under the build folder, in
+``views/frozen`` and ``views/eco`` there. ``make views-check`` runs the
+checks of the abstract, the timing models and the constraints, with a
+test of each on a damaged input. ``make views-copy-frozen`` and ``make views-copy-eco`` copy
+the LEF and the Liberty of a database into the repository's ``views``
+folder, from which sign-off compares them with the ones just built.
+
+Pending figures
+---------------
+
+===================================== ============================================
+Figure                                Source
+===================================== ============================================
+Die, core and keep-out of the final   ``make views``, the LEF of each database
+databases
+Port slacks and their comparison      ``make views-sdc-check``
+Static IR drop of both databases      sign-off ``ir`` of each configuration
+Chain lengths of the final databases  scan-chain list of each database
+Feed points for the final outline     ``[power]`` sources of the sign-off
+                                      configuration
+===================================== ============================================
