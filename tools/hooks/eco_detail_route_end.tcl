@@ -14,6 +14,7 @@ eco_close_route
 if {[info exists ::eco_routed_repair] && $::eco_routed_repair} {
   repair_routed_timing -setup_margin $::eco_setup_margin -hold_margin $::eco_hold_margin \
     -extract_args [list -ext_model_file $::kit_dir/rcx_patterns.rules] \
+    -repair_args $::eco_setup_options -hold_args $::eco_hold_options \
     -design_args [list -slew_margin $::eco_limit_margin -cap_margin $::eco_limit_margin]
   eco_close_route
 }
