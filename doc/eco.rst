@@ -92,3 +92,92 @@ for ``OAI211``, ``NOR2(C, AO22(...))`` for ``AOI221`` and ``NAND2(C, OA22(...))`
 The replacements add 783.5 um2 of cell area. The frozen route fills 52.0 % of the core less
 the keep-out (53,570.6 um2), which leaves 285.7 um2 below the 52.5 % limit, so the ECO has to
 recover about 500 um2 elsewhere or start from an outline laid out at 51.0 % or less.
+
+Flow
+----
+
+``make eco`` runs the stages below from ``ECO_START`` (by default the frozen flow's
+``final`` folder) into ``build/eco``. Each stage saves a database and reruns only when the
+contents of its inputs change. The updated kit comes from ``make kit``, and every stage reads
+its dont-use list and raised RC.
+
+=============== ================================== ==============================================
+Target          Output                             Work
+=============== ================================== ==============================================
+``eco-swap``    ``swap.odb``, ``replaced.txt``     fill removed, pin slack on the frozen wires
+                                                   extracted with the raised rules, replacement,
+                                                   legalization of the new cells
+``eco-repair``  ``repair.odb``                     limits, setup and hold repair on global-route
+                                                   estimates, area recovery, legalization of the
+                                                   new and changed cells
+``eco-route``   ``route.odb``                      global and detailed routing of every signal
+                                                   net, marker repair, a last repair on extracted
+                                                   wires
+``eco-finish``  ``final/nitre_ldpc.{odb,def,v,     fill, extraction with the raised rules
+                spef}``
+``eco-gds``     ``final/nitre_ldpc.gds``           GDS merge
+``eco-reports`` ``final/reports``                  setup and hold in both modes at SS and FF,
+                                                   one corner a session
+=============== ================================== ==============================================
+
+``make eco-trial`` routes, extracts and times the swapped database without repair (into
+``build/eco/trial``), and ``make eco-equivalence`` proves the swapped netlist equal to the
+frozen one, register by register. ``make eco-equivalence-test`` shows that the proof fails on
+a copy of the swapped netlist in which one NAND became a NOR.
+
+The verilog netlists leave out taps and fill, as the flow's own do. ``replaced.txt`` has one
+line for each banned instance: its name and old master, then the name and master of each cell
+that replaces it. The final stage rewrites it with the masters that the repairs left.
+
+Swap
+----
+
+The swap times the frozen database at SS in the functional mode with ``scan_en`` free, on its
+own wires extracted with the raised rules, and records the setup slack of every input of every
+banned instance. Each banned instance is then replaced by its least-area form, with the inputs
+matched to the pins by slack (see Replacements). A chain of replaced cells can fail where each
+cell had slack alone, because each split adds up to one stage on its late inputs. The swap
+therefore times the result on placement estimates, and every replacement whose output has less
+than the critical slack takes the form that is fastest for its most critical input. This
+repeats until no new replacement fails, at most three rounds.
+
+Same-footprint replacements take the new master in place. Splits and wider forms are built at
+the origin of the banned cell, and the detailed placer moves them into the free sites beside
+it while every other cell is locked.
+
+Routing
+-------
+
+The ECO routes every signal net anew from fresh global routes, the clock nets included. The
+flow's route of the whole block takes under a minute, so an incremental route that keeps the
+untouched wires would save little and brings the pin-access stops that such routes have met
+on this kit. Old wires, guides and fill are removed before.
+
+Change count
+------------
+
+Every stage from the swap on prints the change count against the frozen cells. A frozen cell
+counts as removed when its name is gone, resized when its master differs (a threshold swap
+included), and moved when its origin or orientation differs, and every cell whose name the
+frozen database does not have counts as added. The banned instances and the cells that replace
+them (the banned name and the names with ``_eco_`` after it) are left out. The base is the
+frozen cell count without taps, endcaps and fill (83,075 on the frozen route), and the limit is
+15 % of it.
+
+Settings
+--------
+
+The ECO's settings are in ``eco/settings.tcl``; the layout settings of the flow apply
+unchanged.
+
+======================= ========= ==================================================================
+Setting                 Value     Use
+======================= ========= ==================================================================
+``critical_slack``      15 ps     below it a replacement takes its fastest form
+``swap_rounds``         3         rounds of that check on placement estimates
+``eco_setup_margin``    0 ps      setup margin of the repairs
+``eco_hold_margin``     5 ps      hold margin of the repairs, as the flow keeps after routing
+``eco_limit_margin``    10 %      slew and load margin of the repairs
+``recover_slack``       150 ps    least setup slack of a cell that is downsized for area
+``utilization_limit``   52.5 %    utilization above which the repair recovers area
+======================= ========= ==================================================================

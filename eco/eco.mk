@@ -9,7 +9,7 @@ ECO_KIT = $(KIT_DIR)/dont_use.txt $(KIT_DIR)/setRC.tcl $(KIT_DIR)/rcx_patterns.r
 # stage.sh keeps its stamps and logs under FLOW_BUILD, which is the ECO's own folder here
 ECO_STAGE = FLOW_BUILD=$(ECO_BUILD) FLOW_KIT=$(KIT_DIR) FLOW_SDC=constraints/func.sdc $(STAGE)
 
-.PHONY: eco eco-swap eco-equivalence eco-equivalence-test eco-repair eco-route eco-finish eco-gds eco-reports
+.PHONY: eco eco-swap eco-equivalence eco-equivalence-test eco-repair eco-route eco-finish eco-gds eco-reports eco-power eco-final-equivalence
 .PHONY: eco-trial eco-trial-route eco-trial-finish eco-trial-gds eco-trial-reports eco-trial-signoff
 
 eco: eco-gds eco-reports
@@ -24,31 +24,35 @@ eco-swap: kit
 eco-equivalence: eco-swap
 	$(ECO_EQUIVALENCE) $(ECO_START)/nitre_ldpc.v $(ECO_BUILD)/swap.v $(ECO_BUILD)/equivalence
 
-# the proof must fail on a copy of the swapped netlist whose first NAND2xp5 became a NOR
+eco-final-equivalence: eco-finish
+	$(ECO_EQUIVALENCE) $(ECO_START)/nitre_ldpc.v $(ECO_FINAL)/nitre_ldpc.v $(ECO_BUILD)/final_equivalence
+
+# the proof must fail, with the exit code of a difference, on a copy of the swapped netlist whose
+# first NAND2xp5 became a NOR
 eco-equivalence-test: eco-swap
 	mkdir -p $(ECO_BUILD)/equivalence_test
 	awk '!done && /^ *NAND2xp5_ASAP7_75t_R /{sub(/NAND2xp5/, "NOR2xp67"); done=1} {print}' \
 	  $(ECO_BUILD)/swap.v > $(ECO_BUILD)/equivalence_test/broken.v
-	! $(ECO_EQUIVALENCE) $(ECO_START)/nitre_ldpc.v $(ECO_BUILD)/equivalence_test/broken.v \
-	  $(ECO_BUILD)/equivalence_test/run > $(ECO_BUILD)/equivalence_test/result.log 2>&1
-	grep "NOT EQUIVALENT" $(ECO_BUILD)/equivalence_test/result.log
+	status=0; $(ECO_EQUIVALENCE) $(ECO_START)/nitre_ldpc.v $(ECO_BUILD)/equivalence_test/broken.v \
+	  $(ECO_BUILD)/equivalence_test/run > $(ECO_BUILD)/equivalence_test/result.log 2>&1 || status=$$?; \
+	  echo "equivalence of the broken copy: exit $$status"; test $$status -eq 1
 
 # repair, route, fill and extraction
 
 eco-repair: eco-swap
 	$(ECO_STAGE) eco_repair $(ECO_BUILD)/repair.odb \
-	  "$(ECO_STAMPS)/eco_swap eco/repair.tcl $(ECO_COMMON) constraints/func.sdc" -- \
+	  "$(ECO_STAMPS)/eco_swap eco/repair.tcl $(ECO_COMMON) constraints/func.sdc $(FLOW_HOOKS)/eco_repair_options.tcl" -- \
 	  env ECO_START=$(ECO_START) ECO_BUILD=$(ECO_BUILD) $(PNR) eco/repair.tcl
 
 eco-route: eco-repair
 	$(ECO_STAGE) eco_route $(ECO_BUILD)/route.odb \
-	  "$(ECO_STAMPS)/eco_repair eco/route.tcl $(ECO_COMMON) $(FLOW_HOOKS)/eco_detail_route_end.tcl" -- \
+	  "$(ECO_STAMPS)/eco_repair eco/route.tcl $(ECO_COMMON) $(FLOW_HOOKS)/eco_detail_route_end.tcl $(FLOW_HOOKS)/eco_repair_options.tcl" -- \
 	  env ECO_START=$(ECO_START) ECO_BUILD=$(ECO_BUILD) ECO_FROM=repair ECO_TO=route ECO_ROUTED_REPAIR=1 $(PNR) eco/route.tcl
 
 eco-finish: eco-route
 	$(ECO_STAGE) eco_finish $(ECO_FINAL)/nitre_ldpc.spef \
 	  "$(ECO_STAMPS)/eco_route eco/finish.tcl $(ECO_COMMON)" -- \
-	  env ECO_START=$(ECO_START) ECO_BUILD=$(ECO_BUILD) ECO_FROM=route ECO_FINAL=$(ECO_FINAL) $(PNR) eco/finish.tcl
+	  env ECO_START=$(ECO_START) ECO_BUILD=$(ECO_BUILD) ECO_FROM=route ECO_FINAL=$(ECO_FINAL) ECO_REPLACED=$(ECO_BUILD)/replaced.txt $(PNR) eco/finish.tcl
 
 eco-gds: eco-finish
 	$(ECO_STAGE) eco_gds $(ECO_FINAL)/nitre_ldpc.gds "$(ECO_STAMPS)/eco_finish scripts/merge_gds.py" -- \
@@ -71,7 +75,7 @@ eco-reports: eco-finish
 
 eco-trial-route: eco-swap
 	$(ECO_STAGE) eco_trial_route $(ECO_BUILD)/trial_route.odb \
-	  "$(ECO_STAMPS)/eco_swap eco/route.tcl $(ECO_COMMON) $(FLOW_HOOKS)/eco_detail_route_end.tcl" -- \
+	  "$(ECO_STAMPS)/eco_swap eco/route.tcl $(ECO_COMMON) $(FLOW_HOOKS)/eco_detail_route_end.tcl $(FLOW_HOOKS)/eco_repair_options.tcl" -- \
 	  env ECO_START=$(ECO_START) ECO_BUILD=$(ECO_BUILD) ECO_FROM=swap ECO_TO=trial_route $(PNR) eco/route.tcl
 
 eco-trial-finish: eco-trial-route
@@ -88,10 +92,16 @@ eco-trial-reports: eco-trial-finish
 
 eco-trial: eco-trial-gds eco-trial-reports
 
-# power and drop of the trial, from a scratch copy of the sign-off configuration
-ECO_SIGNOFF_OUT ?= build/signoff/eco-trial
+# power and drop, from a scratch copy of the sign-off configuration: $(call eco_power,FOLDER,OUT)
+define eco_power
+sed -e 's|^include = "\(.*\)"|include = "$(CURDIR)/\1"|' -e 's|^synth = .*|synth = "$(ECO_START)/synth.v"|' \
+  -e 's|^def = .*|def = "$(1)/nitre_ldpc.def"|' -e 's|^gds = .*|gds = "$(1)/nitre_ldpc.gds"|' \
+  $(SIGNOFF_CONFIG) > $(1)/power_signoff.toml
+signoff run $(1)/power_signoff.toml --only power,ir --out $(2)
+endef
+
 eco-trial-signoff: eco-trial-gds
-	sed -e 's|^include = "\(.*\)"|include = "$(CURDIR)/\1"|' -e 's|^synth = .*|synth = "$(ECO_START)/synth.v"|' \
-	  -e 's|^def = .*|def = "$(ECO_TRIAL)/nitre_ldpc.def"|' -e 's|^gds = .*|gds = "$(ECO_TRIAL)/nitre_ldpc.gds"|' \
-	  $(SIGNOFF_CONFIG) > $(ECO_BUILD)/trial_signoff.toml
-	signoff run $(ECO_BUILD)/trial_signoff.toml --only power,ir --out $(ECO_SIGNOFF_OUT)
+	$(call eco_power,$(ECO_TRIAL),build/signoff/eco-trial)
+
+eco-power: eco-gds
+	$(call eco_power,$(ECO_FINAL),build/signoff/eco-final)

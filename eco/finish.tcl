@@ -22,3 +22,23 @@ write_spef $final_dir/$design.spef
 report_banned
 report_utilization
 report_changes
+
+# the replacement list with the masters that the repairs left
+if {[info exists ::env(ECO_REPLACED)]} {
+  set handle [open $eco_dir/replaced.txt]
+  set lines [split [string trim [read $handle]] \n]
+  close $handle
+  set handle [open $::env(ECO_REPLACED) w]
+  foreach line $lines {
+    set words [lrange $line 0 1]
+    foreach {name master} [lrange $line 2 end] {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        error "finish: replacement cell $name is gone"
+      }
+      lappend words $name [[$inst getMaster] getName]
+    }
+    puts $handle [join $words]
+  }
+  close $handle
+}

@@ -5,6 +5,9 @@ set target_stage $::env(ECO_TO)
 file mkdir $eco_dir/reports
 eco_load $source_stage
 eco_timing_setup
+set eco_setup_options {}
+set eco_hold_options {}
+run_hook eco_repair_options
 
 # Every signal wire is routed anew from fresh guides: the flow routes the whole block in about a
 # minute, well below the cost of an incremental route that keeps the old wires.
