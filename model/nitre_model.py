@@ -43,12 +43,21 @@ EVENT_NO_FREE_SLOT = 4
 EVENT_MALFORMED = 5
 EVENT_BEFORE_RESTART = 6
 
-# status bits 59:28 hold cycle counts, which the model leaves at 0
+# status bits 59:28 hold cycle counts
 STATUS_CYCLE_MASK = ((1 << 32) - 1) << 28
+
+# schedule: one circulant read every two cycles with no stall, so a layer takes 68 cycles and an
+# iteration 1,088; the first write-back of a layer follows its last read by the layer loop, and the
+# others follow two cycles apart
+INIT_CYCLES = (144, 144, 216)
+LAYER_CYCLES = 2 * LAYER_DEGREE
+ITERATION_CYCLES = LAYERS * LAYER_CYCLES
+LAYER_LOOP_CYCLES = 9
 
 CODE = gen_code.build_code()
 
-DecodeResult = namedtuple("DecodeResult", "decisions converged iterations level")
+# stop is the layer and write-order count of the last write-back applied
+DecodeResult = namedtuple("DecodeResult", "decisions converged iterations level stop")
 Codeword = namedtuple("Codeword", "seed data codeword planes")
 
 
@@ -199,8 +208,17 @@ def decode(planes, level, table, limit, trace=None):
                     trace.append((iteration, layer, column, values[position].tolist()))
                 # a decode never stops before the last write-back of its first iteration
                 if nonzero == 0 and (iteration > 1 or (last_layer and count == LAYER_DEGREE - 1)):
-                    return DecodeResult(list(decisions), True, iteration, level)
-    return DecodeResult(list(decisions), False, limit, level)
+                    return DecodeResult(list(decisions), True, iteration, level, (layer, count))
+    return DecodeResult(list(decisions), False, limit, level, (LAYERS - 1, LAYER_DEGREE - 1))
+
+
+# status cycle fields of an attempt; an iteration is counted from its first read, and the last one
+# ends at the last write-back applied
+def cycle_counts(result):
+    layer, count = result.stop
+    last = layer * LAYER_CYCLES + (LAYER_CYCLES - 2) + LAYER_LOOP_CYCLES + 2 * count + 1
+    longest = max(last, ITERATION_CYCLES) if result.iterations > 1 else last
+    return INIT_CYCLES[result.level], longest, LAYER_LOOP_CYCLES
 
 
 # encoder
@@ -387,9 +405,12 @@ def table_writes(page, table):
 
 
 def status_word(tag=0, page=0, level=0, iterations=0, converged=False,
-                status_only=False, event=EVENT_DECODED):
+                status_only=False, event=EVENT_DECODED, cycles=(0, 0, 0)):
+    init_cycles, iteration_cycles, loop_cycles = cycles
     return (tag | (page << 12) | (level << 14) | (iterations << 16)
-            | (int(converged) << 22) | (int(status_only) << 23) | (event << 24))
+            | (int(converged) << 22) | (int(status_only) << 23) | (event << 24)
+            | (min(init_cycles, 0xFFF) << 28) | (min(iteration_cycles, 0xFFF) << 40)
+            | (min(loop_cycles, 0xFF) << 52))
 
 
 def status_fields(word):
@@ -564,7 +585,8 @@ class Block:
             self.tables[slot.page] = reestimate(self.tables[slot.page], level,
                                                 slot.planes, result.decisions)
         self.slots[number] = None
-        status = status_word(slot.tag, slot.page, level, result.iterations, result.converged)
+        status = status_word(slot.tag, slot.page, level, result.iterations, result.converged,
+                             cycles=cycle_counts(result))
         return [("packet", result.decisions[:DATA_COLUMNS] + [status])]
 
 

@@ -55,8 +55,8 @@ def reference_decode(planes, level, table, limit):
                     app[column][(row + shift) % model.Z] = q[position][row]
                 final = layer == model.LAYERS - 1 and count == model.LAYER_DEGREE - 1
                 if (iteration > 1 or final) and model.is_codeword(decisions()):
-                    return model.DecodeResult(decisions(), True, iteration, level)
-    return model.DecodeResult(decisions(), False, limit, level)
+                    return model.DecodeResult(decisions(), True, iteration, level, (layer, count))
+    return model.DecodeResult(decisions(), False, limit, level, (model.LAYERS - 1, model.LAYER_DEGREE - 1))
 
 
 class CodeTest(unittest.TestCase):
@@ -81,6 +81,20 @@ class CodeTest(unittest.TestCase):
         result = gen_code.simulate(code, 3, 216)
         self.assertLessEqual(max(result["iteration_cycles"]), gen_code.ITERATION_BOUND)
         self.assertLess(result["layer_buffer_peak"], gen_code.LAYER_BUFFER_ENTRIES)
+
+    # figures that the status word reports: a clean hard read, a decode that stops at write-back 12 of
+    # layer 15 of its third iteration, and one that runs to its limit at level 2
+    def test_cycle_counts(self):
+        clean = model.DecodeResult([], True, 1, 0, (15, 33))
+        partial = model.DecodeResult([], True, 3, 0, (15, 12))
+        limited = model.DecodeResult([], False, 10, 2, (15, 33))
+        early = model.DecodeResult([], True, 4, 1, (2, 5))
+        if planted("cycle_counts"):
+            partial = partial._replace(stop=(15, 13))
+        self.assertEqual(model.cycle_counts(clean), (144, 1162, 9))
+        self.assertEqual(model.cycle_counts(partial), (144, 1120, 9))
+        self.assertEqual(model.cycle_counts(limited), (216, 1162, 9))
+        self.assertEqual(model.cycle_counts(early), (144, 1088, 9))
 
 
 class ArithmeticTest(unittest.TestCase):

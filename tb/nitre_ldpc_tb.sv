@@ -19,7 +19,6 @@ module nitre_ldpc_tb;
   localparam int DECODER_STOP_EDGES = 4;
   localparam int RESTART_SEGMENT = 4;
   localparam int ALONE_MARGIN = 200;
-  localparam logic [63:0] CYCLE_FIELDS = 64'h0FFF_FFFF_F000_0000;
 
   // case records
   localparam logic [3:0] RECORD_END = 4'd0;
@@ -41,6 +40,8 @@ module nitre_ldpc_tb;
   localparam int CONTROL_FABRIC_RESET = 2;
   localparam int CONTROL_FLASH_HOLD = 3;
   localparam int CONTROL_FLASH_RELEASE = 4;
+  localparam int CONTROL_REQUEST_HOLD = 5;
+  localparam int CONTROL_REQUEST_RELEASE = 6;
 
   // ports
   logic dec_clk = 1'b0;
@@ -100,6 +101,7 @@ module nitre_ldpc_tb;
   int request_stall_percent = 0;
   int request_stall_cycles = 0;
   int flash_delay = 0;
+  bit late_inputs = 1'b0;
   bit verbose = 1'b0;
 
   logic [63:0] random_state = 64'h9E37_79B9_7F4A_7C15;
@@ -276,6 +278,7 @@ module nitre_ldpc_tb;
 
   answer_t flash_queue [$];
   bit flash_hold = 1'b0;
+  bit request_hold = 1'b0;
 
   // reset state seen at the ports
   bit fabric_stop_pending = 1'b0;
@@ -551,9 +554,9 @@ module nitre_ldpc_tb;
     logic [63:0] columns [NUM_COLUMNS];
     int mismatches;
     int first;
-    if ((status & ~CYCLE_FIELDS) != entry.status) begin
-      fail($sformatf("tag %03h status %s, expected %s", entry.tag, describe(status & ~CYCLE_FIELDS),
-                     describe(entry.status)));
+    // the cycle fields too, since the schedule fixes every layer at 68 cycles and the loop at 9
+    if (status !== entry.status) begin
+      fail($sformatf("tag %03h status %s, expected %s", entry.tag, describe(status), describe(entry.status)));
     end
     mismatches = 0;
     first = -1;
@@ -746,6 +749,7 @@ module nitre_ldpc_tb;
   endfunction
 
   function automatic bit request_ready();
+    if (request_hold) return 1'b0;
     if (request_stall_left > 0) begin
       request_stall_left--;
       return 1'b0;
@@ -812,9 +816,15 @@ module nitre_ldpc_tb;
     end
   endfunction
 
+  // idle at the ports for 16 fabric cycles, which the memory checks of tb/nitre_ldpc_probes.sv read
+  int quiet_edges = 0;
+  bit memory_idle = 1'b0;
+
   task automatic fabric_edge();
     bit input_moved;
     fab_cycle++;
+    quiet_edges = quiet() && fab_rst_n && dec_rst_n ? quiet_edges + 1 : 0;
+    memory_idle = quiet_edges >= 16;
     if (fab_cycle == 4) checking = 1'b1;
     check_ports();
     if (m_axis_tvalid && packet_beats.size() == 0 && !(previous_m_valid && !previous_m_ready)) output_start_cycle = fab_cycle;
@@ -854,6 +864,32 @@ module nitre_ldpc_tb;
     drive_input(input_moved);
     m_axis_tready <= sink_ready();
     sr_ready <= request_ready();
+    if (late_inputs) begin
+      fork
+        disturb_inputs();
+      join_none
+    end
+  endtask
+
+  // late inputs
+  // The data and both readies are inverted from 0.1 to 0.7 of the fabric period, over the falling
+  // edge, and settle 0.3 of a period before the rising edge. A register or clock-gate latch that
+  // samples them anywhere but at the rising edge takes a wrong beat or loses one.
+  task automatic disturb_inputs();
+    logic [63:0] data;
+    logic sink;
+    logic request;
+    #(0.1 * fab_period);
+    data = s_axis_tdata;
+    sink = m_axis_tready;
+    request = sr_ready;
+    s_axis_tdata = ~data;
+    m_axis_tready = ~sink;
+    sr_ready = ~request;
+    #(0.6 * fab_period);
+    s_axis_tdata = data;
+    m_axis_tready = sink;
+    sr_ready = request;
   endtask
 
   always @(posedge fab_clk) fabric_edge();
@@ -996,6 +1032,8 @@ module nitre_ldpc_tb;
             end
             CONTROL_FLASH_HOLD: flash_hold = 1'b1;
             CONTROL_FLASH_RELEASE: flash_hold = 1'b0;
+            CONTROL_REQUEST_HOLD: request_hold = 1'b1;
+            CONTROL_REQUEST_RELEASE: request_hold = 1'b0;
             default: fail($sformatf("case file names control %0d", payload[7:0]));
           endcase
           position++;
@@ -1320,6 +1358,7 @@ module nitre_ldpc_tb;
         ready_percent = 50;
         request_ready_percent = 60;
         flash_delay = 200;
+        late_inputs = 1'b1;
         watchdog_ns = 150.0e3;
       end
       "errors": begin

@@ -40,6 +40,8 @@ DECODER_RESET = 1
 FABRIC_RESET = 2
 FLASH_HOLD = 3
 FLASH_RELEASE = 4
+REQUEST_HOLD = 5
+REQUEST_RELEASE = 6
 
 CLEAN_BER = 1e-7
 WORKLOAD_BER = 0.003
@@ -157,6 +159,8 @@ class Script:
         elif operation == FLASH_RELEASE:
             self.hold = False
             self.answer()
+        elif operation not in (REQUEST_HOLD, REQUEST_RELEASE):
+            raise RuntimeError("%s: control %d" % (self.name, operation))
 
     # expected outputs, with the flash sequencer answering every request at once
 
@@ -535,11 +539,14 @@ def backpressure(library):
     script.plane(0x505, 1, 0, quick[1], SLOT)
     script.plane(0x506, 2, 0, slow[2], SLOT)
 
-    # two requests queued behind a held sr_ready
+    # two requests queued behind a held sr_ready, the second in the request skid buffer for about
+    # 5 us while the bench disturbs sr_ready between clock edges
     script.config(limits(1, 6, 10), wait=QUIET)
     pair = find(library, "queued", 2, lambda r: len(r) == 2 and r[-1].converged, SOFT_BER, soft, (1, 6, 10), 880)
+    script.control(REQUEST_HOLD)
     script.plane(0x507, 1, 0, pair[0], SLOT)
     script.plane(0x508, 2, 0, pair[1], SLOT)
+    script.control(REQUEST_RELEASE, delay=400)
     return script
 
 
