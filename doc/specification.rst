@@ -144,6 +144,27 @@ stops right after the first write-back that leaves every parity zero, in
 the middle of an iteration if that is where the decisions become a
 codeword, and the write-backs still in the pipeline are dropped.
 
+Some registers of the layer sequencer and the syndrome unit are wider
+than the tables they index, and a read past the end of a table is unknown
+in simulation. The schedule keeps each index in range in every cycle from
+the second clock edge after reset, and the syndrome unit reads its column
+tables only in a cycle with a lookup. The testbench's probe checks assert
+these bounds in every cycle of every bench run (``tests/probes.sh``). The
+slot scheduler and the other units index only within their vectors.
+
+=============================== ============= ===== =========================
+Index                           Table         Bits  Bound
+=============================== ============= ===== =========================
+read index, write index         read and      10    0 to 543, back to 0 after
+                                write                the last circulant of
+                                schedules            layer 15
+read, write and commit column   scoreboard    8     0 to 143, columns of the
+                                                    schedule
+write position                  entry map     6     0 to 33, a read position
+syndrome column                 column        8     0 to 143 in every cycle
+                                tables              with a lookup
+=============================== ============= ===== =========================
+
 Slots and escalation
 --------------------
 
