@@ -90,8 +90,10 @@ for ``OAI211``, ``NOR2(C, AO22(...))`` for ``AOI221`` and ``NAND2(C, OA22(...))`
 ``OAI221``.
 
 The replacements add 783.5 um2 of cell area. The frozen route fills 52.0 % of the core less
-the keep-out (53,570.6 um2), which leaves 285.7 um2 below the 52.5 % limit, so the ECO has to
-recover about 500 um2 elsewhere or start from an outline laid out at 51.0 % or less.
+the keep-out (53,570.6 um2), which leaves 285.7 um2 below the 52.5 % limit. Downsizing cells
+with large slack recovers little (42.1 um2 on the frozen route, see Area), so the frozen
+layout has to start at 52.5 % less the added area over the core less the keep-out, 51.0 % for
+the frozen outline, to leave the ECO inside the limit.
 
 Flow
 ----
@@ -151,7 +153,15 @@ Routing
 The ECO routes every signal net anew from fresh global routes, the clock nets included. The
 flow's route of the whole block takes under a minute, so an incremental route that keeps the
 untouched wires would save little and brings the pin-access stops that such routes have met
-on this kit. Old wires, guides and fill are removed before.
+on this kit. Fill is removed by the swap, and the old wires just before the global route.
+
+Area
+----
+
+Where the repaired database is over the utilization limit, every cell with more setup slack
+than ``recover_slack`` goes one size down, to the next smaller cell of the same function and
+threshold that the updated kit allows. Clock-tree cells, flops, hold buffers and clock gates
+keep their size, and the repairs then run once more. Each such cell counts as resized.
 
 Change count
 ------------
@@ -181,3 +191,13 @@ Setting                 Value     Use
 ``recover_slack``       150 ps    least setup slack of a cell that is downsized for area
 ``utilization_limit``   52.5 %    utilization above which the repair recovers area
 ======================= ========= ==================================================================
+
+Results
+-------
+
+On the reproduction of route 10 the ECO leaves no banned cell, meets setup at SS (+1.6 ps)
+and hold at FF (+13.3 ps) in both modes on the layout program's extraction with the raised
+rules, breaks no slew, load or fanout limit, and routes with no marker. It changes 2.93 % of
+the frozen cells beyond the replacements, nearly all of them downsized for area, and ends at
+53.35 % utilization, over the 52.5 % limit. The run records "ECO trial" and "ECO route" give
+the figures and what was not checked.
