@@ -12,7 +12,7 @@ ECO_STAGE = FLOW_BUILD=$(ECO_BUILD) FLOW_KIT=$(KIT_DIR) FLOW_SDC=constraints/fun
 .PHONY: eco eco-swap eco-equivalence eco-equivalence-test eco-repair eco-route eco-finish eco-gds eco-reports eco-power eco-final-equivalence
 .PHONY: eco-trial eco-trial-route eco-trial-finish eco-trial-gds eco-trial-reports eco-trial-signoff
 
-eco: eco-gds eco-reports
+eco: eco-gds eco-reports eco-final-equivalence
 
 # replacement of the banned cells
 
@@ -93,10 +93,13 @@ eco-trial-reports: eco-trial-finish
 eco-trial: eco-trial-gds eco-trial-reports
 
 # power and drop, from a scratch copy of the sign-off configuration: $(call eco_power,FOLDER,OUT)
+# The feed points of the configuration follow the grid, so ECO_SIGNOFF_REV names the commit whose
+# configuration matches the grid of ECO_START where the two differ.
+ECO_SIGNOFF_REV ?=
+ECO_SIGNOFF_SOURCE = $(if $(ECO_SIGNOFF_REV),git show $(ECO_SIGNOFF_REV):$(SIGNOFF_CONFIG),cat $(SIGNOFF_CONFIG))
 define eco_power
-sed -e 's|^include = "\(.*\)"|include = "$(CURDIR)/\1"|' -e 's|^synth = .*|synth = "$(ECO_START)/synth.v"|' \
-  -e 's|^def = .*|def = "$(1)/nitre_ldpc.def"|' -e 's|^gds = .*|gds = "$(1)/nitre_ldpc.gds"|' \
-  $(SIGNOFF_CONFIG) > $(1)/power_signoff.toml
+$(ECO_SIGNOFF_SOURCE) | sed -e 's|^include = "\(.*\)"|include = "$(CURDIR)/\1"|' -e 's|^synth = .*|synth = "$(ECO_START)/synth.v"|' \
+  -e 's|^def = .*|def = "$(1)/nitre_ldpc.def"|' -e 's|^gds = .*|gds = "$(1)/nitre_ldpc.gds"|' > $(1)/power_signoff.toml
 signoff run $(1)/power_signoff.toml --only power,ir --out $(2)
 endef
 

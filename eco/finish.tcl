@@ -5,6 +5,12 @@ set final_dir $::env(ECO_FINAL)
 eco_load $source_stage
 eco_timing_setup
 
+# the kit has no antenna rules and no diode, so a violation here means a broken LEF
+set antenna_violations [check_antennas]
+if {$antenna_violations} {
+  error "finish: $antenna_violations antenna violations"
+}
+
 filler_placement $fill_masters
 global_connect
 check_placement

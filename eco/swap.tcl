@@ -85,8 +85,12 @@ proc apply_plan {line} {
       }
     }
     if {$same} {
+      set width [[$inst getMaster] getWidth]
       $inst swapMaster [[ord::get_db] findMaster $master]
       dict set created $name [list $name]
+      if {[[$inst getMaster] getWidth] != $width} {
+        dict set rebuilt $name 1
+      }
       return 0
     }
   }
