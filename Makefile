@@ -18,7 +18,7 @@ NETLIST = $(FLOW_BUILD)/synth/nitre_ldpc.v
 help:
 	@echo "flow: synth floorplan pdn swap gplace place cts grt route finish gds reports kit kit-reports picture picture-route"
 	@echo "checks: ci-flow flow-checks equivalence early check-floorplan check-floorplan-test"
-	@echo "sign-off: signoff signoff-checks check-final scan-shift scan-shift-test clock-report clock-report-test"
+	@echo "sign-off: signoff signoff-checks check-final scan-shift scan-shift-test clock-report clock-report-test slvt-share slvt-share-test feed-points feed-points-test picture-units"
 
 # flow stages; each reruns only when the contents of its inputs change
 
@@ -160,7 +160,7 @@ check-floorplan-test: gplace
 
 # sign-off of the routed block and the checks that it does not make
 
-.PHONY: signoff signoff-checks check-final scan-shift scan-shift-test clock-report clock-report-test
+.PHONY: signoff signoff-checks check-final scan-shift scan-shift-test clock-report clock-report-test feed-points feed-points-test
 
 SIGNOFF_RUN ?= $(SIGNOFF_OUT)/nitre_ldpc
 
@@ -170,7 +170,18 @@ signoff: gds
 	$(MAKE) -k signoff-checks || status=1; \
 	exit $$status
 
-signoff-checks: four-state check-final scan-shift clock-report slvt-share
+signoff-checks: four-state check-final scan-shift clock-report slvt-share feed-points
+
+# the [power] sources must be the M9 straps under the bumps of this grid and outline
+feed-points: finish
+	$(PYTHON_EXE) scripts/feed_points.py $(FINAL).def --check $(SIGNOFF_CONFIG)
+
+# the check must fail on the grid of a layout whose mesh pitch differs
+feed-points-test: finish
+	mkdir -p $(FLOW_BUILD)/logs
+	awk '/^SPECIALNETS/{on=1} on && / M9 [0-9]+ \+ SHAPE STRIPE/{n++; if (n % 2) next} {print}' $(FINAL).def > $(FLOW_BUILD)/logs/feed_points_test.def
+	! $(PYTHON_EXE) scripts/feed_points.py $(FLOW_BUILD)/logs/feed_points_test.def --check $(SIGNOFF_CONFIG) > $(FLOW_BUILD)/logs/feed_points_test.log 2>&1
+	grep "^FAIL VDD feed points differ" $(FLOW_BUILD)/logs/feed_points_test.log
 
 check-final: finish
 	CHECK_DEF=$(FINAL).def CHECK_KEPT=$(FLOW_BUILD)/scan_kept.txt CHECK_ROUTED=1 \
