@@ -123,8 +123,12 @@ Target          Output                             Work
 =============== ================================== ==============================================
 
 ``make eco-trial`` routes, extracts and times the swapped database without repair (into
-``build/eco/trial``), and ``make eco-equivalence`` proves the swapped netlist equal to the
-frozen one, register by register. ``make eco-equivalence-test`` shows that the proof fails on
+``build/eco/trial``). ``make eco-equivalence`` and ``make eco-final-equivalence`` prove the
+swapped and the final netlist equal to the frozen one, register by register, and ``make eco``
+runs the second. ``make eco-power`` and ``make eco-trial-signoff`` run sign-off's power and
+drop checks on a scratch copy of the sign-off configuration under ``build/eco``, taken from
+the commit ``ECO_SIGNOFF_REV`` where the feed points of the working copy no longer match the
+grid of ``ECO_START``. ``make eco-equivalence-test`` shows that the proof fails on
 a copy of the swapped netlist in which one NAND became a NOR.
 
 The verilog netlists leave out taps and fill, as the flow's own do. ``replaced.txt`` has one
