@@ -91,29 +91,34 @@ Commands::
 ``ECO_REPLACED`` and ``ECO_CHANGE_REPORT`` follow ``ECO_FINAL`` (its folder's parent), and
 ``ECO_SCAN_CHAINS``, ``ECO_SCAN_KEPT`` and ``ECO_LIMIT`` can be set as well.
 
-Run on the ECO trial
---------------------
+Runs on the ECO layouts
+-----------------------
 
 The checks were run at commit 306707e by ``make eco-checks`` and ``make eco-checks-test`` on a
 copy of the ECO's trial layout, in which every banned cell is replaced and the design routed
-without repair, against the frozen layout of route 10. The frozen flow's folder was being rebuilt
-at another outline at the time, so ``FROZEN_FINAL`` and the scan files pointed at a saved copy of
-route 10.
+without repair, and by ``make eco-checks`` on the ECO's final layout of the same day, after
+repair. Both start from route 10, and the frozen layout was route 10 in both runs. The frozen
+flow's folder was being rebuilt at another outline at the time, so ``FROZEN_FINAL`` and the scan
+files pointed at a saved copy of route 10. The four-state check was run in the first run only.
 
-=============================== ======================= ==========
-Check                           Figure                  Result
-=============================== ======================= ==========
-Banned instances                0 of 93,236 cells       pass
-Banned cells replaced           37,500 by 47,661 cells  pass
-Other changes                   0 (0.00 %)              pass
-Macros, outline, pins           no difference           pass
-Standard-cell area              11,049.8 to 11,832.2    +782.4 um2
-Utilization, plan's measure     53.4 %                  fail
-SLVT share                      3.7 % of the cells      pass
-Scan shift                      all 9 chains            pass
-Clock tree, SS                  dec_clk skew 135.6 ps   pass
-Four-state reset (RTL)          no unknown output       pass
-=============================== ======================= ==========
+=============================== ======================= ======================= ==========
+Check                           Trial                   Final                   Result
+=============================== ======================= ======================= ==========
+Banned instances                0 of 93,236 cells       0 of 93,259 cells       pass
+Banned cells replaced           37,500 by 47,661 cells  37,500 by 47,653 cells  pass
+Replacements resized later      0                       81                      pass
+Other changes                   0 (0.00 %)              2,438 (2.93 %)          pass
+Added, removed, resized, moved  0, 0, 0, 0              31, 0, 2,407, 4         pass
+Macros, outline, pins           no difference           no difference           pass
+Standard-cell area (um2)        11,832.2                11,791.9                no limit
+Utilization, plan's measure     53.4 %                  53.4 %                  fail
+SLVT share                      3.7 % of the cells      3.7 % of the cells      pass
+Scan shift                      all 9 chains            all 9 chains            pass
+Clock tree, dec_clk skew at SS  135.6 ps                135.8 ps                pass
+Four-state reset (RTL)          no unknown output       not run                 pass
+=============================== ======================= ======================= ==========
+
+Lines of the trial's floorplan check and change report:
 
 .. code-block:: text
 
@@ -123,11 +128,12 @@ Four-state reset (RTL)          no unknown output       pass
    FAx1_ASAP7_75t_R         1,256    256.375      3,747    437.662  XNOR2xp5_ASAP7_75t_R 1256, XOR2xp5_ASAP7_75t_R 1256, ...
    Total                   37,500  3,127.177     47,661  3,909.569  +782.392 um2
 
-The replacement adds 782 um2 in the outline of route 10, which takes the utilization from
-52.0 % to 53.4 % and out of the half-point window around the 52 % target. The ECO therefore
-needs the frozen design at an outline that reads near the lower edge of the window (51.5 %), as
-the die-area goal of the limits foresees. The trial has no repair, so its timing was not judged
-here.
+The replacement adds 782 um2 in the outline of route 10 (742 um2 after repair), which takes
+the utilization from 52.0 % to 53.4 % and out of the half-point window around the 52 % target.
+The ECO therefore needs the frozen design at an outline that reads near the lower edge of the
+window (51.5 %), as the die-area goal of the limits foresees. The repair of the final layout
+resized 2,407 other cells and added 31, well inside the 15 % limit. Timing was not judged by
+these checks.
 
 Sign-off configuration
 ----------------------
