@@ -105,13 +105,13 @@ kit-reports: place kit
 
 .PHONY: ci ci-flow flow-checks equivalence early check-floorplan check-floorplan-test
 
-ci: model-check bench-check four-state ci-flow
+ci: model-check bench-check probe-check four-state ci-flow
 
 # model, testbench and four-state checks
 
 SIGNOFF_OUT ?= build/signoff
 
-.PHONY: model-check bench-check four-state
+.PHONY: model-check bench-check probe-check four-state
 
 model-check:
 	python3 model/test_model.py
@@ -119,6 +119,10 @@ model-check:
 
 bench-check:
 	signoff run signoff/nitre_ldpc.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-bench
+
+# the bench with its probes inside the design, and each probe seen to fail on its fault
+probe-check:
+	tests/probes.sh
 
 four-state:
 	tools/four_state_reset.sh
