@@ -178,13 +178,13 @@ signoff-checks: four-state check-final scan-shift clock-report slvt-share feed-p
 
 # the [power] sources must be the M9 straps under the bumps of this grid and outline
 feed-points: finish
-	$(PYTHON_EXE) scripts/feed_points.py $(FINAL).def --check $(SIGNOFF_CONFIG)
+	$(PYTHON_EXE) scripts/feed_points.py $(FINAL).def --check signoff/nitre_ldpc.common.toml
 
 # the check must fail on the grid of a layout whose mesh pitch differs
 feed-points-test: finish
 	mkdir -p $(FLOW_BUILD)/logs
 	awk '/^SPECIALNETS/{on=1} on && / M9 [0-9]+ \+ SHAPE STRIPE/{n++; if (n % 2) next} {print}' $(FINAL).def > $(FLOW_BUILD)/logs/feed_points_test.def
-	! $(PYTHON_EXE) scripts/feed_points.py $(FLOW_BUILD)/logs/feed_points_test.def --check $(SIGNOFF_CONFIG) > $(FLOW_BUILD)/logs/feed_points_test.log 2>&1
+	! $(PYTHON_EXE) scripts/feed_points.py $(FLOW_BUILD)/logs/feed_points_test.def --check signoff/nitre_ldpc.common.toml > $(FLOW_BUILD)/logs/feed_points_test.log 2>&1
 	grep "^FAIL VDD feed points differ" $(FLOW_BUILD)/logs/feed_points_test.log
 
 check-final: finish
