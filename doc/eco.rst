@@ -201,7 +201,7 @@ Results
 
 On the reproduction of route 10 the ECO leaves no banned cell, meets setup at SS (+1.6 ps)
 and hold at FF (+13.3 ps) in both modes on the layout program's extraction with the raised
-rules, breaks no slew, load or fanout limit, and routes with no marker. It changes 2.93 % of
+rules, breaks no slew, load or fanout limit, routes with no marker, and drops 2.997 % on VDD. It changes 2.93 % of
 the frozen cells beyond the replacements, nearly all of them downsized for area, and ends at
 53.35 % utilization, over the 52.5 % limit. The run records "ECO trial" and "ECO route" give
 the figures and what was not checked.
