@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Check a block abstract against its database: outline, signal and supply pins, keep-out obstructions."""
+"""usage: check_lef.py LEF FACTS"""
 import os
 import sys
 

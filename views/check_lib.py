@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
-"""Check the timing models of one database: one cell with the database's signal pins, a check on every
-data input, an arc to every output, and clock-to-output delays that fall from SS to TT to FF."""
+"""usage: check_lib.py FACTS SS.lib TT.lib FF.lib"""
 import os
 import re
 import sys

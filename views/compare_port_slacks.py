@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Compare the worst setup and hold slack of every port between two sessions; fail above the tolerance."""
+"""usage: compare_port_slacks.py PROJECT HANDOFF LABEL [TOLERANCE_PS]"""
 import math
 import sys
 

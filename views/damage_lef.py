@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write a damaged copy of an abstract for the check's own test: one pin, or every obstruction of one layer, removed."""
+"""usage: damage_lef.py LEF OUT pin|obstruction NAME"""
 import sys
 
 lef_path, out_path, fault, name = sys.argv[1:5]

@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
-"""Fix up the layout program's abstract: obstructions on routing and cut layers only, none that repeat a
-supply pin, and the keep-out on every layer that the database blocks there."""
+"""usage: fix_lef.py WRITTEN_LEF FACTS DATABASE OUT"""
 import os
 import sys
 

@@ -1,4 +1,3 @@
-"""Reading of the block abstract and of the facts that the abstract session writes."""
 import re
 
 

@@ -1,18 +1,5 @@
-source flow/settings.tcl
-set corner $::env(VIEWS_CORNER)
-
-# kit libraries of one corner, as the flow reads them
-foreach vt $thresholds {
-  set tag [expr {$vt eq "R" ? "RVT" : ($vt eq "L" ? "LVT" : "SLVT")}]
-  foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty [lindex [glob $lib_dir/asap7sc7p5t_${group}_${tag}_${corner}_nldm_2*.lib.gz] 0]
-  }
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${tag}_${corner}_nldm_220123.lib
-}
-# the SRAMs have a typical view only, which serves at every corner
-foreach macro $macro_masters {
-  read_liberty $lib_dir/$macro.lib
-}
+source views/libraries.tcl
+read_kit_libraries [list $::env(VIEWS_CORNER)]
 
 read_verilog $::env(VIEWS_NETLIST)
 link_design nitre_ldpc

@@ -1,5 +1,3 @@
-# hand-off views of the frozen and the ECO database
-
 VIEWS_BUILD ?= build/views
 VIEWS_DATABASES ?= frozen eco
 VIEWS_FROM_frozen ?= $(FLOW_BUILD)/final
@@ -9,6 +7,7 @@ VIEWS_CORNERS = SS TT FF
 VIEWS_CHECK_CORNERS = SS FF
 VIEWS_MODES = func shift
 VIEWS_SETUP = flow/settings.tcl flow/setup.tcl
+VIEWS_LIBRARIES = views/libraries.tcl flow/settings.tcl
 VIEWS_HELPER = /opt/signoff/sdc.tcl
 VIEWS_TEST_DATABASE ?= frozen
 STA = sta -threads $(FLOW_THREADS) -no_splash -exit
@@ -30,9 +29,10 @@ VIEWS_DIR_$(1) = $(VIEWS_BUILD)/$(1)
 VIEWS_STAGE_$(1) = FLOW_BUILD=$$(VIEWS_DIR_$(1)) $(STAGE)
 VIEWS_DB_$(1) = $$(VIEWS_FROM_$(1))/nitre_ldpc.odb
 VIEWS_SPEF_$(1) = $$(VIEWS_FROM_$(1))/nitre_ldpc.spef
+VIEWS_NETLIST_$(1) = $$(VIEWS_FROM_$(1))/nitre_ldpc.v
 
 .PHONY: views-$(1) views-$(1)-inputs views-$(1)-copies views-$(1)-sdc views-$(1)-lef views-$(1)-lib
-.PHONY: views-lef-check-$(1) views-sdc-check-$(1) views-copy-$(1)
+.PHONY: views-lef-check-$(1) views-sdc-slacks-$(1) views-sdc-check-$(1) views-copy-$(1)
 
 views-$(1): views-$(1)-copies views-$(1)-sdc views-$(1)-lef views-$(1)-lib
 
@@ -49,15 +49,21 @@ views-$(1)-copies: views-$(1)-inputs
 	    cp $$(VIEWS_FROM_$(1))/nitre_ldpc.$$$$kind $$(VIEWS_DIR_$(1))/nitre_ldpc.$$$$kind || exit 1; \
 	done
 
-# hand-off SDC of each mode, and the variant that the timing models are written from
+# Hand-off SDC of each mode, and the variant that the timing models are written from. Each is
+# written at SS and FF by the sign-off's timer, which the integrator's is taken to be, and takes
+# the reference pin that suits both corners.
 views-$(1)-sdc: views-$(1)-inputs
 	mkdir -p $$(VIEWS_DIR_$(1))/sdc
 	for mode in $(VIEWS_MODES); do \
-	  VIEWS_DB=$$(VIEWS_DB_$(1)) VIEWS_SPEF=$$(VIEWS_SPEF_$(1)) VIEWS_MODE=$$$$mode VIEWS_OUT=$$(VIEWS_DIR_$(1))/sdc/written_$$$$mode.sdc \
-	  $$(VIEWS_STAGE_$(1)) sdc_$$$$mode $$(VIEWS_DIR_$(1))/sdc/written_$$$$mode.sdc \
-	    "$$(VIEWS_DB_$(1)) $$(VIEWS_SPEF_$(1)) constraints/$$$$mode.sdc $(VIEWS_HELPER) views/handoff_sdc.tcl $(VIEWS_SETUP)" -- \
-	    $(PNR) views/handoff_sdc.tcl || exit 1; \
-	  python3 views/handoff_sdc.py $$(VIEWS_DIR_$(1))/sdc/written_$$$$mode.sdc $$$$mode $(1) \
+	  for corner in $(VIEWS_CHECK_CORNERS); do \
+	    VIEWS_NETLIST=$$(VIEWS_NETLIST_$(1)) VIEWS_SPEF=$$(VIEWS_SPEF_$(1)) VIEWS_MODE=$$$$mode VIEWS_CORNER=$$$$corner \
+	    VIEWS_OUT=$$(VIEWS_DIR_$(1))/sdc/written_$$$${mode}_$$$$corner.sdc VIEWS_OFFSETS=$$(VIEWS_DIR_$(1))/sdc/offsets_$$$${mode}_$$$$corner.txt \
+	    $$(VIEWS_STAGE_$(1)) sdc_$$$${mode}_$$$$corner $$(VIEWS_DIR_$(1))/sdc/offsets_$$$${mode}_$$$$corner.txt \
+	      "$$(VIEWS_NETLIST_$(1)) $$(VIEWS_SPEF_$(1)) constraints/$$$$mode.sdc $(VIEWS_HELPER) views/handoff_sdc.tcl $(VIEWS_LIBRARIES)" -- \
+	      $(STA) views/handoff_sdc.tcl || exit 1; \
+	  done; \
+	  python3 views/handoff_sdc.py $(foreach corner,$(VIEWS_CHECK_CORNERS),$$(VIEWS_DIR_$(1))/sdc/written_$$$${mode}_$(corner).sdc) \
+	    $(foreach corner,$(VIEWS_CHECK_CORNERS),$$(VIEWS_DIR_$(1))/sdc/offsets_$$$${mode}_$(corner).txt) $$$$mode $(1) \
 	    $$(VIEWS_DIR_$(1))/nitre_ldpc_$$$$mode.sdc $$(VIEWS_DIR_$(1))/sdc/model_$$$$mode.sdc || exit 1; \
 	done
 
@@ -88,22 +94,24 @@ views-lef-check-$(1): views-$(1)-lef
 
 # Port slacks of every port with the project's SDC and with the hand-off SDC, on the hand-off
 # netlist and parasitics, in one session each.
-views-sdc-check-$(1): views-$(1)-copies views-$(1)-sdc
+views-sdc-slacks-$(1): views-$(1)-copies views-$(1)-sdc
 	mkdir -p $$(VIEWS_DIR_$(1))/sdc_check
 	for mode in $(VIEWS_MODES); do \
 	  for corner in $(VIEWS_CHECK_CORNERS); do \
 	    VIEWS_CORNER=$$$$corner VIEWS_NETLIST=$$(VIEWS_DIR_$(1))/nitre_ldpc.v VIEWS_SPEF=$$(VIEWS_DIR_$(1))/nitre_ldpc.spef \
 	    VIEWS_SDC=constraints/$$$$mode.sdc VIEWS_OUT=$$(VIEWS_DIR_$(1))/sdc_check/project_$$$${mode}_$$$$corner.txt \
 	    $$(VIEWS_STAGE_$(1)) slacks_project_$$$${mode}_$$$$corner $$(VIEWS_DIR_$(1))/sdc_check/project_$$$${mode}_$$$$corner.txt \
-	      "$$(VIEWS_DIR_$(1))/nitre_ldpc.v $$(VIEWS_DIR_$(1))/nitre_ldpc.spef constraints/$$$$mode.sdc $(VIEWS_HELPER) views/port_slacks.tcl flow/settings.tcl" -- \
+	      "$$(VIEWS_DIR_$(1))/nitre_ldpc.v $$(VIEWS_DIR_$(1))/nitre_ldpc.spef constraints/$$$$mode.sdc $(VIEWS_HELPER) views/port_slacks.tcl $(VIEWS_LIBRARIES)" -- \
 	      $(STA) views/port_slacks.tcl || exit 1; \
 	    VIEWS_CORNER=$$$$corner VIEWS_NETLIST=$$(VIEWS_DIR_$(1))/nitre_ldpc.v VIEWS_SPEF=$$(VIEWS_DIR_$(1))/nitre_ldpc.spef VIEWS_STANDALONE=1 \
 	    VIEWS_SDC=$$(VIEWS_DIR_$(1))/nitre_ldpc_$$$$mode.sdc VIEWS_OUT=$$(VIEWS_DIR_$(1))/sdc_check/handoff_$$$${mode}_$$$$corner.txt \
 	    $$(VIEWS_STAGE_$(1)) slacks_handoff_$$$${mode}_$$$$corner $$(VIEWS_DIR_$(1))/sdc_check/handoff_$$$${mode}_$$$$corner.txt \
-	      "$$(VIEWS_DIR_$(1))/nitre_ldpc.v $$(VIEWS_DIR_$(1))/nitre_ldpc.spef $$(VIEWS_DIR_$(1))/nitre_ldpc_$$$$mode.sdc views/port_slacks.tcl flow/settings.tcl" -- \
+	      "$$(VIEWS_DIR_$(1))/nitre_ldpc.v $$(VIEWS_DIR_$(1))/nitre_ldpc.spef $$(VIEWS_DIR_$(1))/nitre_ldpc_$$$$mode.sdc views/port_slacks.tcl $(VIEWS_LIBRARIES)" -- \
 	      $(STA) views/port_slacks.tcl || exit 1; \
 	  done; \
 	done
+
+views-sdc-check-$(1): views-sdc-slacks-$(1)
 	status=0; \
 	for mode in $(VIEWS_MODES); do \
 	  for corner in $(VIEWS_CHECK_CORNERS); do \
@@ -159,7 +167,7 @@ views-lib-check-test: views-$(VIEWS_TEST_DATABASE)-lib
 
 # the comparison must fail on a hand-off SDC that lost the input delay of sr_ready
 VIEWS_SDC_TEST_DIR = $(VIEWS_BUILD)/$(VIEWS_TEST_DATABASE)/sdc_test
-views-sdc-check-test: views-sdc-check-$(VIEWS_TEST_DATABASE)
+views-sdc-check-test: views-sdc-slacks-$(VIEWS_TEST_DATABASE)
 	mkdir -p $(VIEWS_SDC_TEST_DIR)
 	grep -v "^set_input_delay 560\.0* -clock .* -max .*sr_ready" $(VIEWS_BUILD)/$(VIEWS_TEST_DATABASE)/nitre_ldpc_func.sdc \
 	  > $(VIEWS_SDC_TEST_DIR)/no_sr_ready_delay.sdc
