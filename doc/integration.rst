@@ -255,15 +255,21 @@ FF     0.77 V, 0 C   kit Liberty at FF typical view
 The constraints of each mode are the project's own, written out in full
 by OpenSTA from the routed netlist and its parasitics, so they need no
 helper script. Each port budget appears as an input or output delay with
-a ``-reference_pin`` on the register clock pin whose latency lies nearest
-the mean of its clock at all three corners. OpenSTA passes no rising clock
-edge through a clock gate whose test enable is held at 1, so in mode
-``shift`` the reference pins are taken among the registers that the clock
-reaches without such a gate. Times are in ps and capacitance in fF. The
+a ``-reference_pin`` on one register clock pin of its clock. That pin is
+chosen from sessions at SS and FF as the register whose larger offset
+from the clock's mean arrival at the two corners is least. OpenSTA passes
+no rising clock edge through a clock gate whose test enable is held at 1,
+so in mode ``shift`` only the registers that ``fab_clk`` reaches without
+such a gate are candidates (303 on the database of route 10). At TT the
+budgets were not compared. Times are in ps and capacitance in fF. The
 driving cell names no library, so the file reads at every corner. ``make views-sdc-check`` loads each file without any
 helper and compares the worst setup and hold slack of every port, at SS
 and FF in both modes, with a session that reads the project's
-constraints. It fails on a difference above 1 ps.
+constraints. It fails on a difference above 1 ps. On the database of
+route 10 the two agree within 0.80 ps in mode ``func`` but differ by up
+to 1.73 ps in mode ``shift`` (``make views-sdc-check``), although the
+chosen ``fab_clk`` pin there lies 0.86 ps from the mean at both corners.
+The shift file is therefore not yet fit for hand-off.
 
 The timing models are written one corner to a session, from the
 ``func`` constraints without their driving cells. A driving cell would
@@ -337,6 +343,7 @@ Figure                                Source
 Die, core and keep-out of the final   ``make views``, the LEF of each database
 databases
 Port slacks and their comparison      ``make views-sdc-check``
+Shift constraints within 1 ps         ``make views-sdc-check``, open on route 10
 Static IR drop of both databases      sign-off ``ir`` of each configuration
 Chain lengths of the final databases  scan-chain list of each database
 Feed points for the final outline     ``[power]`` sources of the sign-off
