@@ -17,6 +17,7 @@ NETLIST = $(FLOW_BUILD)/synth/nitre_ldpc.v
 .PHONY: help
 help:
 	@echo "flow: synth floorplan pdn swap gplace place cts grt route finish gds reports kit kit-reports picture picture-route"
+	@echo "eco: kit eco eco-swap eco-trial eco-checks eco-checks-test eco-equivalence-test"
 	@echo "checks: ci-flow flow-checks equivalence early check-floorplan check-floorplan-test"
 	@echo "sign-off: signoff signoff-checks check-final scan-shift scan-shift-test clock-report clock-report-test slvt-share slvt-share-test feed-points feed-points-test picture-units"
 
@@ -168,10 +169,15 @@ check-floorplan-test: gplace
 
 SIGNOFF_RUN ?= $(SIGNOFF_OUT)/nitre_ldpc
 
-signoff: gds
+SIGNOFF_ECO_CONFIG ?= signoff/nitre_ldpc-eco.toml
+SIGNOFF_ECO_RUN ?= $(SIGNOFF_OUT)/nitre_ldpc-eco
+
+# both databases, the frozen one and the kit-update ECO on it, each with its own configuration
+signoff: gds eco
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_RUN) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k signoff-checks || status=1; \
+	signoff run $(SIGNOFF_ECO_CONFIG) --out $(SIGNOFF_ECO_RUN) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k signoff-checks eco-checks || status=1; \
 	exit $$status
 
 signoff-checks: four-state check-final scan-shift clock-report slvt-share feed-points
@@ -263,3 +269,7 @@ PICTURE_TITLE ?= nitre_ldpc routed
 picture-units: $(if $(filter $(FINAL).def,$(PICTURE_DEF)),finish)
 	mkdir -p $(dir $(PICTURE_PNG))
 	$(PYTHON_EXE) scripts/picture_units.py $(PICTURE_DEF) $(PICTURE_PNG) --title "$(PICTURE_TITLE)"
+
+# kit-update ECO on the frozen routed database, and its own checks
+include eco/eco.mk
+include eco/checks.mk

@@ -219,6 +219,10 @@ VARIANTS = {
     ],
 }
 
+# stronger sizes of the same function take the same forms, and repair sizes them up where needed
+VARIANTS["AOI211x1"] = VARIANTS["AOI211xp5"]
+VARIANTS["MAJx3"] = VARIANTS["MAJx2"]
+
 
 # liberty
 
