@@ -18,6 +18,7 @@ NETLIST = $(FLOW_BUILD)/synth/nitre_ldpc.v
 help:
 	@echo "flow: synth floorplan pdn swap gplace place cts grt route finish gds reports kit kit-reports picture picture-route"
 	@echo "eco: kit eco eco-swap eco-trial eco-checks eco-checks-test eco-equivalence-test"
+	@echo "views: views views-check views-sdc-check"
 	@echo "checks: ci-flow flow-checks equivalence early check-floorplan check-floorplan-test"
 	@echo "sign-off: signoff signoff-checks check-final scan-shift scan-shift-test clock-report clock-report-test slvt-share slvt-share-test feed-points feed-points-test picture-units"
 
@@ -273,3 +274,6 @@ picture-units: $(if $(filter $(FINAL).def,$(PICTURE_DEF)),finish)
 # kit-update ECO on the frozen routed database, and its own checks
 include eco/eco.mk
 include eco/checks.mk
+
+# hand-off views of both databases
+include views/views.mk
