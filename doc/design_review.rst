@@ -192,3 +192,155 @@ Minor findings
        repair cells.
      - ``LANES`` is set on the placed count.
      - Cell count record in ``runs/``.
+
+Review of the frozen database
+-----------------------------
+
+The signed-off frozen route (route 10) was reviewed once more before the kit-update ECO
+started from it, by a reader who had not laid it out. The findings below were fixed in the
+frozen flow, bench and documents, and the frozen database was rebuilt from them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The static drop of route 10 (2.95 % against 3 %) leaves no room
+       for the ECO, whose trial on the same grid read 3.003 %.
+     - Serious
+     - The M8/M9 mesh, which carried 9.7 of the 20.6 mV, is laid at half
+       the pitch, and the feed points are derived from the grid.
+     - ``runs/grid_outline.rst``; ``ir`` of both sign-offs;
+       ``make feed-points``.
+   * - F2
+     - The SLVT share of route 10 was never measured on its netlist.
+     - Minor
+     - ``scripts/slvt_share.py`` runs in ``make signoff`` on both
+       databases.
+     - ``make slvt-share``, ``slvt-share-test``.
+   * - F3
+     - The README picture drew every wire and hid the macros, channels
+       and units.
+     - Minor
+     - The picture draws macros by role, cells coloured by unit, the
+       keep-out and the pin sides, without routing.
+     - ``make picture-units``.
+   * - F4
+     - Vector reads past their ends in the sequencer and the syndrome are
+       unknown in the RTL and taken as free by equivalence.
+     - Serious
+     - The bound of every such index is stated in the specification and
+       asserted in the bench probes, each probe seen to fail on a forced
+       index. The slot scheduler has no such read. This is bench evidence
+       and not a proof, so equivalence still takes those reads as free.
+     - ``make probe-check``; ``runs/mutants.rst``.
+   * - F5
+     - Five mutants survived: idle SRAM enables, a read stall that only
+       lengthens the iteration, and the request skid's clock.
+     - Serious
+     - The interface specification states when each SRAM may be enabled;
+       the bench compares every status cycle field with the model and
+       drives the fabric inputs between clock edges with the skid loaded.
+     - ``bench`` and ``mutants`` of sign-off; ``make probe-check``;
+       ``runs/mutants.rst``.
+   * - F6
+     - The lane record kept 32 lanes for breaking cycle goals that 16
+       lanes are allowed to miss.
+     - Minor
+     - The reason is the decode rate (0.49 GB/s a decoder), and the
+       planned size is the routed count, about 83,000 cells.
+     - ``runs/lanes.rst``; specification, Targets.
+   * - F7
+     - SRAM clock pins arrive up to 79 ps after the mean register
+       arrival, unexplained.
+     - Minor
+     - Each SRAM is clocked by a copy of its nearest leaf buffer, which
+       keeps that leaf's size; on route 10 the sign RAM's copy was a BUFx2. The worst
+       SRAM paths on both sides of the offset have margin, and the offset
+       is stated in the specification's clocking section.
+     - ``make clock-report`` (SRAM table); ``runs/sram_clock.rst``.
+   * - F8
+     - The frozen design at 52.0 % leaves 0.5 points for the ECO's added
+       area inside the same outline.
+     - Serious
+     - The frozen core is sized for 51.7 %, the lowest that stays inside
+       the target's precision with the spread of routed area. The ECO
+       still adds 1.37 points, which no outline within the locked
+       die-area ceiling can hold, so the ECO's utilization is an open
+       miss.
+     - Utilization checks of both databases; ``signoff/pending``.
+
+Review of the kit-update ECO plan
+---------------------------------
+
+The ECO part of the plan was reviewed after RTL freeze by a reader who had no part in it, with
+the requirements, the plan and the signed-off route 10. Cell widths are from the kit's LEF and
+delays from its SS Liberty; E4 rested on an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - At 52.0 % the ECO's added area (NOR2xp33 to xp67, full adders split)
+       takes the design to about 53.0 %.
+     - Serious
+     - The frozen layout is sized for 51.7 % and the ECO takes the
+       least-area splits, reported by replaced master. The ECO still reads
+       53.0 %.
+     - ``eco-floorplan`` and the change report; open in
+       ``signoff/pending``.
+   * - E2
+     - Same-width swaps move pins, so rerouting only the nets of split
+       cells leaves opens.
+     - Serious
+     - Every signal net is routed again after the swap.
+     - ``routing`` and ``lvs`` of the ECO sign-off.
+   * - E3
+     - A three-group cell split into an AO or OA cell and an inverter adds
+       35 to 44 ps, and chains of them break the sequencer.
+     - Serious
+     - Splits keep the critical input in the inverting stage, and the swap
+       retimes its result and moves near-critical replacements to the fast
+       form.
+     - ``runs/eco_trial.rst``; ``slack`` of the ECO sign-off.
+   * - E4
+     - The swaps raise the drop above 3 % on the frozen grid.
+     - Serious
+     - The frozen grid was changed at the cause of its drop (F1), and the
+       trial's drop was measured first.
+     - ``runs/eco_trial.rst``; ``ir`` of both sign-offs.
+   * - E5
+     - AOI32, AOI33, OAI32 and OAI33 exist only as xp33, and NAND3, NOR3,
+       AOI31 and OAI31 only much wider.
+     - Serious
+     - A replacement table gives every banned master its form, width,
+       input capacitance and stages, printed from the Liberty functions.
+     - :doc:`eco`; ``eco-banned``.
+   * - E6
+     - Refill would swamp the 15 % count.
+     - Minor
+     - Fill, taps and endcaps are outside the base and the count.
+     - Change report.
+   * - E7
+     - Swapped cells are faster at FF and eat the hold margin.
+     - Minor
+     - Hold was timed on the swapped database before repair.
+     - ``runs/eco_trial.rst``.
+   * - E8
+     - The ECO's own checks left out utilization, SLVT, scan shift and
+       four-state.
+     - Minor
+     - ``make eco-checks`` runs them all on the ECO database (four-state
+       on the RTL, which the ECO leaves unchanged).
+     - ``make signoff``.
