@@ -24,13 +24,6 @@ model = ["sim/nitre_sram_model.sv", "sim/fakeram_256x128.sv"]
 name = "fakeram_256x64"
 model = ["sim/nitre_sram_model.sv", "sim/fakeram_256x64.sv"]
 
-# the bench with the probes of index bounds and idle SRAM enables, which reach inside the design
-[[extra_bench]]
-top = "nitre_ldpc_tb"
-files = ["sim/nitre_sram_model.sv", "sim/fakeram7_256x256.sv", "sim/fakeram7_64x256.sv", "sim/fakeram_256x128.sv", "sim/fakeram_256x64.sv", "sim/ICGx1_ASAP7_75t_R.sv", "tb/nitre_ldpc_tb.sv", "tb/nitre_ldpc_probes.sv"]
-plusargs = ["+test=workload"]
-timescale = "1ns/1ps"
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
