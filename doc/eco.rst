@@ -89,11 +89,12 @@ and ``NOR3x1``, ``NOR2(B, AO21(A1, A2, C))`` for ``AOI211``, ``NAND2(B, OA21(A1,
 for ``OAI211``, ``NOR2(C, AO22(...))`` for ``AOI221`` and ``NAND2(C, OA22(...))`` for
 ``OAI221``.
 
-The replacements add 783.5 um2 of cell area. The frozen route fills 52.0 % of the core less
-the keep-out (53,570.6 um2), which leaves 285.7 um2 below the 52.5 % limit. Downsizing cells
-with large slack recovers little (42.1 um2 on the frozen route, see Area), so the frozen
-layout has to start at 52.5 % less the added area over the core less the keep-out, 51.0 % for
-the frozen outline, to leave the ECO inside the limit.
+The replacements add 783.5 um2 of cell area on route 10 and 786.7 um2 on the rebuilt frozen
+database, 1.46 points of utilization. Downsizing cells with large slack recovers little (42.1
+um2 on route 10, see Area), so the ECO would fit below 52.5 % only if the frozen layout started
+at about 51.0 %. The locked die-area ceiling keeps the frozen layout at 51.5 % or above, and
+the frozen flow lays it out at 51.7 % to stay inside the target's precision, so the ECO
+database reads 53.0 %. That miss is listed in the sign-off's pending list.
 
 Flow
 ----
