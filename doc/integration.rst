@@ -136,41 +136,35 @@ straps pass over it. The LEF carries it as an obstruction on each of M1 to
 M7, so the chip's router keeps out of it as well. The east pins end 2 um
 below it.
 
-=========================== ========================= ================================
-Figure                      Route 10                  Final databases
-=========================== ========================= ================================
-Die (um)                    289.440 x 194.400         pending (``SIZE`` of the LEF)
-Core (um)                   285.120 x 190.080         pending (facts of ``make views``)
-Keep-out, from die origin   (262.28, 167.24) to       pending (same run)
-(um)                        (287.28, 192.24)
-=========================== ========================= ================================
+=========================== ==================================
+Figure                      Frozen and ECO databases
+=========================== ==================================
+Die (um)                    290.736 x 194.400
+Core (um)                   286.416 x 190.080 at (2.16, 2.16)
+Keep-out, from die origin   (263.576, 167.240) to
+(um)                        (288.576, 192.240)
+=========================== ==================================
 
-The die and core of route 10 are from its run at the freeze outline (flow
-of commit b6a3cc8, ``make signoff``), and the keep-out from its database.
-The frozen database is being rebuilt for hand-off, so its figures are
-pending. The ECO keeps the frozen outline.
+The die and core are those of the frozen flow of commit ce5247f, and the
+ECO keeps them.
 
 Power
 -----
 
 The grid has rails on M1 and M2, straps on M5, and a top mesh on M8
 (horizontal) and M9 (vertical). The mesh straps are 1.6 um wide at a
-pitch of 10.8 um for each rail, with the ``VDD`` and ``VSS`` straps 5.4 um
+pitch of 5.4 um for each rail, with the ``VDD`` and ``VSS`` straps 2.7 um
 apart, and they are the block's supply pins. The chip connects its own
 grid to the M9 straps.
 
 The static drop was computed with the feed points below, which lie on
 the M9 straps under 16 um bumps. Each rail's bumps are 50 um apart, with
-the ``VSS`` columns 25 um from the ``VDD`` ones. The coordinates are from
-the die origin of route 10 and follow the strap pitch and the outline, so
-they move with the final outline.
-
-==== ===== =================================================================== ================
-Rail Layer x (um)                                                              y (um)
-==== ===== =================================================================== ================
-VDD  M9    21.06, 31.86, 75.06, 118.26, 129.06, 172.26, 226.26, 269.46, 280.26 25, 75, 125, 175
-VSS  M9    48.06, 102.06, 145.26, 156.06, 199.26, 242.46, 253.26               25, 75, 125, 175
-==== ===== =================================================================== ================
+the ``VSS`` columns 25 um from the ``VDD`` ones. The coordinates are from the die origin. They
+are printed from the final DEF by ``scripts/feed_points.py`` and stand as
+the ``[power]`` sources in ``signoff/nitre_ldpc.common.toml`` (68 on
+``VDD`` at x = 18.36 to 282.96 um, 60 on ``VSS`` at x = 42.66 to
+253.26 um, each at y = 25, 75, 125 and 175 um). ``make feed-points`` fails
+when they no longer lie on the grid.
 
 For IR analysis the SRAMs draw 38 mW at 1.0 GHz (6 mW for each 256x256,
 4 mW for each 256x128 and 3 mW for each other macro). The static drop
@@ -181,8 +175,7 @@ that the chip's own grid must leave free.
 Database        Static IR drop, worst rail Run
 =============== ========================== =====================================
 Route 10        2.95% (estimate)           ``make signoff``, flow of b6a3cc8
-Frozen, final   pending                    sign-off ``ir`` of the frozen
-                                           database
+Frozen, final   1.68% (estimate)           sign-off ``ir``, flow of ce5247f
 ECO             pending                    sign-off ``ir`` of the ECO's
                                            configuration
 =============== ========================== =====================================
@@ -197,16 +190,17 @@ are outside the chains, and no chain ends on the first stage of a
 synchronizer.
 
 ====== ========================= ========================== ======= ======================
-Chain  Scan in                   Scan out                   Clock   Flip-flops on route 10
+Chain  Scan in                   Scan out                   Clock   Flip-flops
 ====== ========================= ========================== ======= ======================
 0      ``scan_in[0]``            ``scan_out[0]``            dec_clk 1,724
 1 to 7 ``scan_in[1]`` to ``[7]`` ``scan_out[1]`` to ``[7]`` dec_clk 1,725 each
 8      ``scan_in[8]``            ``scan_out[8]``            fab_clk 976
 ====== ========================= ========================== ======= ======================
 
-The chain lengths of the final databases are pending. They come from the
-scan-chain list of each database, which names every chain's first and
-last flip-flop, and the netlist gives the order in between.
+The chain lengths are those of the frozen database of commit ce5247f and
+of route 10 alike, and the ECO keeps every flip-flop. They come from the
+scan-chain list of the database, which names every chain's first and last
+flip-flop, and the netlist gives the order in between.
 
 To shift, ``scan_en`` is held high and both clocks run at 10 ns. The
 tester drives the scan inputs and strobes the scan outputs 4 ns after the
@@ -332,7 +326,8 @@ Regenerating the views
 checks of the abstract, the timing models and the constraints, with a
 test of each on a damaged input. ``make views-copy-frozen`` and ``make views-copy-eco`` copy
 the LEF and the Liberty of a database into the repository's ``views``
-folder, from which sign-off compares them with the ones just built.
+folder. No copy is committed yet, so sign-off has no ``[[rebuilt]]`` entry
+that compares them with the ones just built.
 
 Pending figures
 ---------------
@@ -340,12 +335,10 @@ Pending figures
 ===================================== ============================================
 Figure                                Source
 ===================================== ============================================
-Die, core and keep-out of the final   ``make views``, the LEF of each database
-databases
 Port slacks and their comparison      ``make views-sdc-check``
-Shift constraints within 1 ps         ``make views-sdc-check``, open on route 10
-Static IR drop of both databases      sign-off ``ir`` of each configuration
-Chain lengths of the final databases  scan-chain list of each database
-Feed points for the final outline     ``[power]`` sources of the sign-off
-                                      configuration
+Constraints within 1 ps               ``make views-sdc-check``; on the frozen
+                                      database of ce5247f mode ``func`` differs
+                                      by up to 1.48 ps at SS (``scan_out[7]``
+                                      hold) and agrees within 0.29 ps at FF
+Static IR drop of the ECO database    sign-off ``ir`` of the ECO's configuration
 ===================================== ============================================
