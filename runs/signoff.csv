@@ -3,16 +3,16 @@ nitre_ldpc,bench_hard2_cycles,2101
 nitre_ldpc,bench_init_cycles,144
 nitre_ldpc,bench_iteration_cycles,1088
 nitre_ldpc,bench_layer_loop_cycles,9
-nitre_ldpc,cell_area_um2,11049.8
-nitre_ldpc,core_area_um2,54195.6
-nitre_ldpc,die_area_um2,56267.1
+nitre_ldpc,cell_area_um2,11022
+nitre_ldpc,core_area_um2,54442
+nitre_ldpc,die_area_um2,56519.1
 nitre_ldpc,excepted_endpoints,708
 nitre_ldpc,exceptions,14
-nitre_ldpc,hold_slack_ns,0.013936
+nitre_ldpc,hold_slack_ns,0.014462
 nitre_ldpc,max_delays_ns,1.8
 nitre_ldpc,period_ns,1
-nitre_ldpc,power_mw,91.7129
-nitre_ldpc,setup_slack_ns,0.050326
+nitre_ldpc,power_mw,91.3094
+nitre_ldpc,setup_slack_ns,0.104964
 nitre_ldpc,synth_cells,66075
 nitre_ldpc,timed_endpoints,63254
-nitre_ldpc,wire_length_um,648158
+nitre_ldpc,wire_length_um,642263
