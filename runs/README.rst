@@ -9,7 +9,8 @@ the built tree. WNS and TNS are setup figures in ps for ``dec_clk`` and ``fab_cl
 the density overflow at the end of global placement, or the global-route overflow for routed
 rows, DRC counts the router markers and the markers of the KLayout deck in its sampled windows,
 area is the standard-cell area in um2 without taps, and cells counts standard cells without taps,
-endcaps and fill.
+endcaps and fill. The two ECO rows on route 10 carry the layout program's own timing on
+extracted wires, because no sign-off of them was run.
 
 ================== =================== ====== ============= ===== ==== ======== ======= ====== ======
 Run                Record              Stage  WNS dec / fab TNS   Hold Overflow DRC     Area   Cells
@@ -25,4 +26,8 @@ grid               grid.rst            grid   none          none  none none     
 47602a8 route 6    first_route.rst     routed 103.2 / 132.9 0 / 0 16.6 0        0 / 314 10,982 81,779
 47602a8 route 9    first_route.rst     routed 108.4 / 240.3 0 / 0 15.0 0        0 / 0   11,018 82,455
 b6a3cc8 route 10   outline_route.rst   routed 50.3 (worst) 0 / 0 13.9 0        0 / 0   11,050 83,075
+b6a3cc8 ECO trial  eco_trial.rst       routed 3.1 / 141.3  0 / 0 13.9 0        0 / n/a 11,832 93,236
+b6a3cc8 ECO        eco_route.rst       routed 1.6 / 132.3  0 / 0 13.3 0        0 / n/a 11,792 93,259
+ce5247f frozen     grid_outline.rst    routed 105.0 (worst) 0 / 0 14.5 3       0 / 0   11,022 82,319
+3b2e534 ECO        release_run.rst     routed 62.6 (worst)  0 / 0 12.6 n/a      0 / 0   11,760 92,494
 ================== =================== ====== ============= ===== ==== ======== ======= ====== ======

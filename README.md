@@ -5,59 +5,90 @@ It decodes 9,216-bit codewords (1 KB of data at rate 8/9, 64-bit
 circulants, 16 layers by 144 block columns) by layered normalized min-sum
 on 32 lanes, escalates from a hard read to two soft reads, and re-estimates
 its LLR tables from every converged decode. It is one flat ASAP7 block with
-a 1.0 GHz decoder clock, an 800 MHz fabric clock and nine SRAMs.
+a 1.0 GHz decoder clock, an 800 MHz fabric clock and nine SRAMs. A late kit
+update is taken as an ECO on the frozen routed database, so the block is
+delivered as two databases, the frozen one and the ECO one.
 
-![routed layout, route 10](runs/route_b6a3cc8.png)
+![frozen routed layout, cells coloured by unit](runs/frozen_3b2e534.png)
 
 ## Targets
 
-Figures are from route 10 (RTL of commit 47602a8, flow of commit b6a3cc8,
-`runs/outline_route.rst`), built and signed off by one `make signoff` from
-a fresh clone. Timing is the sign-off command's, on extracted parasitics
-with 5% derates. Bench figures are from the same run.
+Figures are from one `make signoff` from a fresh clone of commit
+3b2e534, which rebuilt both databases from the checkout and ran both
+sign-off configurations and the project's own checks (`runs/release_run.rst`).
+Timing is the sign-off command's, on extracted parasitics with 5% derates;
+the ECO database is extracted with the updated kit's raised capacitance.
+Drop and SRAM paths rest on typical-only SRAM views and are estimates.
 
-| Target | Required | Measured | Status |
+| Target | Required | Frozen database | ECO database |
 |---|---|---|---|
-| Decoder and fabric clocks, setup at SS 0.63 V 100 C | 1.000 ns and 1.250 ns, 30 and 38 ps uncertainty | worst +50.3 ps (dec_clk, write path) | met |
-| Hold at SS and FF, both modes | 10 ps uncertainty | worst +13.9 ps (FF) | met |
-| Scan shift mode | both clocks at 10 ns | setup +318.6 ps at SS, hold as above | met |
-| Crossings and resets | 0.8 ns from dec_clk, 1.0 ns from fab_clk, 1.0 ns resets | sign-off `constrained` and `slack` pass | met |
-| Port budgets | 500 / 625 / 560 ps | sign-off `sdc` and `slack` pass, port registers 7.1 ps from the mean | met |
-| Routing layers | signals M1 to M7, M8 and M9 for power | signals on M2 to M7, supplies on M8 and M9 | met |
-| Utilization, routed | 52% | 52.0% (51.4% by the sign-off measure) | met |
-| SLVT share | at most 28% of cells | 3.2% on route 9 (route 10 not counted separately) | met |
-| Static IR drop | at most 3% per rail | 2.95% (typical-only SRAM views, an estimate) | met |
-| DRC, LVS, router markers | none | 0, pass, 0 (DRC on the deck's sampled windows) | met |
-| Iteration | at most 1,250 cycles | 1,162 (bench, longest) | met |
-| Initialization | at most 216 cycles | 216 (bench, longest) | met |
-| Sustained two-iteration hard reads | at most 2,750 cycles | 2,101 (bench `workload`) | met |
-| Layer loop | at most 10 cycles | 9 | met, see deviation below |
-| Cells | about 50,000, ceiling 100,000 | 83,075 placed (66,075 synthesized) | over the estimate |
-| Coverage | 90% of lines and branches | 98.7% and 98.4% | met |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | met |
-| Kit-update ECO | no banned cell, at most 15% changed | not started | open |
+| Setup at SS 0.63 V 100 C, both modes | 1.000 ns dec_clk, 1.250 ns fab_clk, 30 and 38 ps uncertainty | +105.0 ps (write-path sum) | +62.6 ps (sequencer free-entry search) |
+| Hold at SS and FF, both modes | 10 ps uncertainty | +14.5 ps (FF, into an APP bank) | +12.6 ps (FF, into the check-node RAM enable) |
+| Scan shift mode | both clocks at 10 ns | setup +355 ps at SS | setup +349 ps at SS |
+| Crossings, resets, port budgets | 0.8 / 1.0 ns crossings, 500 / 625 / 560 ps ports | sign-off `constrained`, `sdc`, `clocks` pass | sign-off `constrained`, `sdc`, `clocks` pass |
+| Routing layers | signals M1 to M7, M8 and M9 for power | signals on M2 to M7 | same |
+| Utilization, routed | 52% | 51.7% | **53.0%, missed** |
+| Die area (locked goal) | at most 56,800 um2 | 56,519 um2 (290.736 x 194.400 um) | same outline |
+| SLVT share | at most 28% of cells | 3.7% | 3.8% |
+| Static IR drop | at most 3% per rail | 1.68% VDD, 1.34% VSS | 1.77% VDD, 1.35% VSS |
+| Power (TT, workload) | none | 91.3 mW | 93.1 mW |
+| DRC, LVS | none, pass | 0, pass (DRC on the deck's sampled windows) | 0, pass (same windows) |
+| Kit-update ECO | no banned cell, at most 15% changed beyond replacements | none | 0 banned, 3.17% changed |
+| Iteration | at most 1,250 cycles | 1,162 (bench, longest) | same RTL |
+| Initialization | at most 216 cycles | 216 (bench, longest) | same RTL |
+| Sustained two-iteration hard reads | at most 2,750 cycles | 2,101 (bench `workload`) | same RTL |
+| Layer loop | at most 10 cycles | 9 | same RTL |
+| Cells | about 83,000 planned, ceiling 100,000 | 82,319 placed | 92,494 placed |
+| Coverage | 90% of lines and branches | 98.7% and 98.4% | same RTL |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | same RTL |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, own checks pass | SIGNOFF PASS; own utilization check fails |
 
 ## Status
 
-Closed: the specification and interface (`doc/`), the reference model and
-schedule generator, the full-size RTL with 32 lanes (frozen at commit
-47602a8, `runs/rtl_freeze.rst`), the self-checking testbench with nine
-runs, the constraints of both modes, and the flow from synthesis to GDS.
-The frozen design is signed off: route 10 gave SIGNOFF PASS and passed the
-project's own scan shift, four-state reset, utilization and clock checks,
-and `signoff/pending` is empty.
+Closed:
+
+- The specification and interface (`doc/`), the reference model and
+  schedule generator, the full-size RTL with 32 lanes (frozen at commit
+  47602a8, `runs/rtl_freeze.rst`), the self-checking testbench with nine
+  runs and its probes of index bounds and idle SRAM enables, the
+  constraints of both modes, and the flow from synthesis to GDS.
+- The frozen database of the flow at commit ce5247f: the M8/M9 mesh at half
+  its former pitch, which took the drop from 2.95% to 1.68%, and the core
+  sized for 51.7% to leave the ECO what room the locked outline allows
+  (`runs/grid_outline.rst`).
+- The kit-update ECO as scripted stages under `eco/` (`make eco`): every
+  banned cell replaced by the table in `doc/eco.rst`, repair, a full
+  reroute, extraction with the raised rules, equivalence of the ECO netlist
+  with the frozen one, and the ECO's own checks (`make eco-checks`: no
+  banned cell, change report within 15%, macros in place, utilization,
+  SLVT, scan shift, clock report, four-state). `runs/eco_trial.rst` and
+  `runs/eco_route.rst` record it.
+- Hand-off views by `make views`: GDS, netlist, SPEF, hand-off SDC for each
+  mode, LEF, and Liberty at SS, TT and FF, each corner in a session of its
+  own, for both databases (`doc/integration.rst`).
 
 Open:
 
-- The kit update is not yet taken as an ECO, so the job is not done. The
-  update itself is built by `eco/kit_update.py`, and the placed design
-  was timed with it (`runs/kit_update.rst`). The drop of 2.95% leaves little
-  room for the ECO's added cells.
-- The hand-off views (LEF, Liberty, SPEF, SDC) have no make target yet.
-- The cell count is far above the plan's estimate of 50,000 because the
-  512-bit write path, the finish pass, the sequencer and the syndrome
-  state do not scale with the lane count. Sixteen lanes would save only 7%
-  and break the cycle goals, so 32 are kept (`runs/lanes.rst`).
+- **The ECO database reads 53.0% utilization against the 52% target**, so it
+  is not signed off by the project's own check (`signoff/pending`,
+  `eco-utilization`). The replacements add 786.7 um2, 1.46 points, against
+  a window of one point, and the locked die-area ceiling keeps the frozen
+  outline at 51.5% or above. Downsizing cells with slack recovers only about
+  50 um2.
+- The shift-mode hand-off SDC gives port slacks up to 1.7 ps away from the
+  project's SDC (the check allows 1 ps); func mode agrees within 0.8 ps.
+  LEF and Liberty are built but not committed, so sign-off has no
+  `[[rebuilt]]` entry yet.
+- Release 1.0 is not cut: `signoff run --release` was not run.
+- Equivalence still takes the RTL's vector reads past their ends as free.
+  The bench probes show that no such read happens in any run, which is bench
+  evidence and not a proof.
+- Three mutants (idle SRAM enables) are caught only by the bench probes,
+  which sign-off's mutant builds cannot reach, so sign-off still counts
+  them as survivors.
+- The DRC deck runs on its sampled windows only. The SRAM clock pins arrive
+  up to 79 ps after the registers (`runs/sram_clock.rst`), which costs no
+  slack but is larger than meant.
 
 Deviation from the requirements' text: the bound of 10 cycles from a
 layer's last APP read to its last write-back cannot hold literally on
@@ -75,24 +106,25 @@ pins.
 | `rtl/` | SystemVerilog RTL, one module per file; `nitre_code_pkg.sv` is generated by `model/gen_code.py` |
 | `sim/` | simulation models of the SRAM macros and the clock-gate cell |
 | `model/` | code and schedule generator, bit-exact reference model and its self-test |
-| `tb/` | self-checking top-level testbench and the four-state reset bench |
-| `tests/` | test inputs written by the project (`tests/cases/`, generated by `tests/gen_cases.py`) |
+| `tb/` | self-checking top-level testbench, its probes, and the four-state reset bench |
+| `tests/` | test inputs written by the project (`tests/cases/`, generated by `tests/gen_cases.py`) and bench scripts |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | Tcl flow by stage: setup, floorplan, power grid, scan, placement, clock tree, routing, finish |
-| `eco/` | the script that builds the updated kit |
+| `eco/` | the updated kit's builder, the ECO stages, the replacement table and the ECO checks' make file |
+| `views/` | hand-off view scripts and their checks |
 | `tools/` | synthesis script, tool include, hooks, equivalence and simulation wrappers, tool versions |
-| `signoff/` | sign-off configuration, the locked limits and the pending list |
-| `scripts/` | the project's own checks: floorplan and scan targets, clock report, GDS merge |
+| `signoff/` | sign-off configurations of both databases, the locked limits and the pending list |
+| `scripts/` | the project's own checks: floorplan and scan targets, clock report, SLVT, feed points, ECO checks, picture, GDS merge |
 | `runs/` | run table and run records |
-| `doc/` | specification, interface, integration notes, design review |
+| `doc/` | specification, interface, integration notes, ECO description, design review |
 
 ## Building and testing
 
-The project needs the installed sign-off command (`signoff`), the
-synthesis, place-and-route, simulation and equivalence tools named in
-`tools/README.rst`, Verilator, OpenROAD, KLayout's Python module and
-Python 3 with NumPy. `build/` holds every result and may be a link to a
-cache folder.
+The project needs the installed sign-off command (`signoff`), which is the
+project's sign-off, the synthesis, place-and-route, simulation and
+equivalence tools named in `tools/README.rst`, Verilator, OpenROAD, OpenSTA,
+KLayout's Python module and Python 3 with NumPy. `build/` holds every result
+and may be a link to a cache folder.
 
 The test command, which `.ci/run` runs step by step, is
 
@@ -100,11 +132,13 @@ The test command, which `.ci/run` runs step by step, is
 
 It runs the model's self-test and schedule check, `signoff run
 signoff/nitre_ldpc.toml --only lock,design,bench,coverage,mutants`, the
-four-state reset check, and the flow through global placement with its
-checks (constraint queries, equivalence of the stitched netlist with the
-RTL, `signoff run --early` on the placed layout, and the floorplan and
-scan check). It takes about 25 minutes on this machine.
+bench with its probes (`make probe-check`), the four-state reset check, and
+the flow through global placement with its checks (constraint queries,
+equivalence of the stitched netlist with the RTL, `signoff run --early` on
+the placed layout, and the floorplan and scan check).
 
-`make signoff` rebuilds every result from the checkout to GDS, runs the
-whole sign-off and then the project's own checks. `make gds` stops after
-the GDS.
+`make signoff` rebuilds both databases from the checkout to GDS, runs both
+sign-off configurations (`signoff/nitre_ldpc.toml`,
+`signoff/nitre_ldpc-eco.toml`) and then the project's own checks of both.
+`make gds` stops after the frozen GDS, `make eco` after the ECO's, and
+`make views` writes the hand-off views of both.
