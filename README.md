@@ -75,8 +75,9 @@ Open:
   a window of one point, and the locked die-area ceiling keeps the frozen
   outline at 51.5% or above. Downsizing cells with slack recovers only about
   50 um2.
-- The shift-mode hand-off SDC gives port slacks up to 1.7 ps away from the
-  project's SDC (the check allows 1 ps); func mode agrees within 0.8 ps.
+- The hand-off SDC gives port slacks up to 1.48 ps away from the project's
+  SDC in mode func at SS and about 1.7 ps in mode shift, against the 1 ps
+  that `make views-sdc-check` allows (`signoff/pending`, `views-sdc-check`).
   LEF and Liberty are built but not committed, so sign-off has no
   `[[rebuilt]]` entry yet.
 - Release 1.0 is not cut: `signoff run --release` was not run.
