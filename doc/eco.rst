@@ -90,11 +90,13 @@ for ``OAI211``, ``NOR2(C, AO22(...))`` for ``AOI221`` and ``NAND2(C, OA22(...))`
 ``OAI221``.
 
 The replacements add 783.5 um2 of cell area on route 10 and 786.7 um2 on the rebuilt frozen
-database, 1.46 points of utilization. Downsizing cells with large slack recovers little (42.1
-um2 on route 10, see Area), so the ECO would fit below 52.5 % only if the frozen layout started
-at about 51.0 %. The locked die-area ceiling keeps the frozen layout at 51.5 % or above, and
-the frozen flow lays it out at 51.7 % to stay inside the target's precision, so the ECO
-database reads 53.0 %. That miss is listed in the sign-off's pending list.
+database, 1.46 points of utilization. The frozen flow lays the frozen database out at 51.7 %
+to stay inside the target's precision, and the locked die-area ceiling keeps it at 51.5 % or
+above, so the ECO must take back at least 0.5 points (about 300 um2) from the frozen cells to
+read below 52.5 %. Downsizing cells with large slack recovers little (45 um2, see Area). The
+rest comes from buffers that the frozen flow put in and that the ECO no longer needs: hold
+buffers padded to the frozen flow's 20 ps placement margin, and setup repair buffers on paths
+with ample slack (see Area).
 
 Flow
 ----
@@ -114,8 +116,10 @@ Target          Output                             Work
                                                    estimates, area recovery, legalization of the
                                                    new and changed cells
 ``eco-route``   ``route.odb``                      global and detailed routing of every signal
-                                                   net, marker repair, a last repair on extracted
-                                                   wires
+                                                   net, marker repair, a repair on extracted
+                                                   wires, removal of spare buffers on extracted
+                                                   wires and routing of the nets they leave,
+                                                   a last repair on extracted wires
 ``eco-finish``  ``final/nitre_ldpc.{odb,def,v,     fill, extraction with the raised rules
                 spef}``
 ``eco-gds``     ``final/nitre_ldpc.gds``           GDS merge
@@ -163,10 +167,33 @@ on this kit. Fill is removed by the swap, and the old wires just before the glob
 Area
 ----
 
-Where the repaired database is over the utilization limit, every cell with more setup slack
-than ``recover_slack`` goes one size down, to the next smaller cell of the same function and
-threshold that the updated kit allows. Clock-tree cells, flops, hold buffers and clock gates
-keep their size, and the repairs then run once more. Each such cell counts as resized.
+The ECO recovers area in two places, each only while the database is above
+``utilization_goal``, a little inside the 52.5 % limit so that routing and repair can add
+a few cells.
+
+In the repair stage, every cell with more setup slack than ``recover_slack`` goes one size
+down, to the next smaller cell of the same function and threshold that the updated kit allows.
+Clock-tree cells, flops, hold buffers and clock gates keep their size, and the repairs then run
+once more. Each such cell counts as resized.
+
+In the route stage, after the routed repair, the wires are extracted with the raised rules and
+timed at SS and FF in one session, with ``scan_en`` free so that the shift paths count too.
+Two kinds of buffer are then removed, the most slack first, until the goal is reached or no
+candidate is left, and the nets they leave are routed again:
+
+- Hold buffers (``hold*``). The frozen flow repaired hold to 20 ps on placement estimates, and
+  the raised RC slows the padded paths further, so many buffers are spare. One goes only where
+  the worst hold path through it keeps at least ``spare_hold_slack`` at SS and at FF once its
+  own delay is taken off.
+- Setup repair buffers of the frozen flow (``rebuffer*``) whose input and output nets have at
+  most ``spare_buffer_fanout`` loads and no port, where every path through them has at least
+  ``spare_setup_slack`` at SS and the hold that remains without them is as above.
+
+Timing is updated after each removal, so buffers of one chain share the slack once. The
+merged net keeps only the driver's part of its extracted wires until it is routed again; the
+estimate is therefore not exact, and the routed repair runs once more after the last round
+and mends what a removal broke (on the release database one setup endpoint and one hold
+endpoint). Each removed buffer counts as removed.
 
 Change count
 ------------
@@ -194,7 +221,14 @@ Setting                 Value     Use
 ``eco_hold_margin``     5 ps      hold margin of the repairs, as the flow keeps after routing
 ``eco_limit_margin``    10 %      slew and load margin of the repairs
 ``recover_slack``       150 ps    least setup slack of a cell that is downsized for area
-``utilization_limit``   52.5 %    utilization above which the repair recovers area
+``spare_hold_slack``    10 ps     least hold slack at SS and FF that a path keeps when a buffer
+                                  on it is removed for area
+``spare_setup_slack``   100 ps    least setup slack at SS of a setup repair buffer that is
+                                  removed for area
+``spare_buffer_fanout`` 4         most loads on the input and output net of such a buffer
+``trim_rounds``         2         rounds of buffer removal, each routed and extracted
+``utilization_limit``   52.5 %    the limit of the ECO checks
+``utilization_goal``    52.2 %    utilization down to which the ECO recovers area
 ======================= ========= ==================================================================
 
 Results

@@ -35,8 +35,8 @@ repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_hold_options
 
 # Area: cells far from any failing path go one size down where the kit has a smaller cell of the
 # same function. Clock cells, flops and hold buffers keep their size.
-set utilization [report_utilization]
-if {$utilization > $utilization_limit} {
+report_utilization
+if {[area_over_goal] > 0} {
   set banned [dict create]
   foreach name [banned_masters] {
     dict set banned $name 1

@@ -16,9 +16,19 @@ set eco_hold_margin 5
 set eco_limit_margin 10
 # cells with more setup slack than this (ps) at SS may be downsized to recover area
 set recover_slack 150
+# a hold buffer may be removed where the worst hold path through it keeps this much slack (ps) at
+# SS and at FF without it, on the routed wires extracted with the raised rules, in this many rounds
+set spare_hold_slack 10
+set trim_rounds 2
+# a setup repair buffer may be removed where every path through it has this much setup slack (ps)
+# at SS, and its input and output nets have at most this many loads
+set spare_setup_slack 100
+set spare_buffer_fanout 4
 
 # limits
 set utilization_limit 0.525
+# the repair recovers area down to this, a little inside the limit, for the spread of routing
+set utilization_goal 0.522
 set change_limit 0.15
 
 # failing paths by class, matched in order on "startpoint endpoint"

@@ -127,3 +127,122 @@ proc report_banned {} {
   puts "banned instances $count"
   return $count
 }
+
+# Area recovery on the routed ECO: hold buffers that the frozen route left with more hold slack
+# than they need. The frozen flow padded hold to 20 ps on placement estimates, and the ECO's
+# raised RC slows the padded paths further, so many buffers are spare. A buffer goes only where
+# the worst hold path through it keeps at least spare_hold_slack at SS and at FF once its own
+# delay is taken off, on wires extracted with the updated kit's rules. The timing is updated
+# after each removal, so that buffers in one chain share the slack once; the merged net keeps
+# the driver's side of its extracted wires until it is routed again, which makes the next
+# estimate on that chain early, so the error lies on the safe side for hold.
+proc hold_after_removal {name} {
+  set worst ""
+  foreach corner $::timing_corners {
+    set paths [find_timing_paths -through [get_pins $name/Y] -path_delay min -corner $corner]
+    if {[llength $paths] == 0} {
+      return ""
+    }
+    set path [lindex $paths 0]
+    set input ""
+    set output ""
+    foreach point [get_property $path points] {
+      set pin_name [get_full_name [get_property $point pin]]
+      if {$pin_name eq "$name/A"} {
+        set input [get_property $point arrival]
+      } elseif {$pin_name eq "$name/Y"} {
+        set output [get_property $point arrival]
+      }
+    }
+    if {$input eq "" || $output eq ""} {
+      return ""
+    }
+    set after [expr {[get_property $path slack] - ($output - $input)}]
+    if {$worst eq "" || $after < $worst} {
+      set worst $after
+    }
+  }
+  return $worst
+}
+
+proc remove_spare_hold_buffers {needed} {
+  global block spare_hold_slack
+  set dbu [$block getDefUnits]
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match HB* [$master getName]] || ![string match hold* [$inst getName]] || [$inst isDoNotTouch]} continue
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] eq "CLOCK"} continue
+    set after [hold_after_removal [$inst getName]]
+    if {$after eq "" || $after < $spare_hold_slack} continue
+    lappend candidates [list [$inst getName] $after [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]]
+  }
+  set removed 0
+  set saved 0.0
+  foreach candidate [lsort -real -decreasing -index 1 $candidates] {
+    if {$saved >= $needed} break
+    lassign $candidate name estimate area
+    set after [hold_after_removal $name]
+    if {$after eq "" || $after < $spare_hold_slack} continue
+    remove_buffers [list [get_cells $name]]
+    incr removed
+    set saved [expr {$saved + $area}]
+  }
+  puts [format "repair: %d of %d spare hold buffers removed for %.1f um2" $removed [llength $candidates] $saved]
+}
+
+# area above the goal, in um2
+proc area_over_goal {} {
+  global block keepout_size utilization_goal
+  set dbu [$block getDefUnits]
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE_SPACER"} {
+      set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu) - $keepout_size * $keepout_size}]
+  return [expr {$area - $utilization_goal * $core_area}]
+}
+
+# Buffers that the frozen flow's setup repair put in (rebuffer*) go the same way where every path
+# through them has spare_setup_slack at SS and the hold that remains without them is as above.
+# Only buffers whose input and output nets have at most spare_buffer_fanout loads are taken, so
+# that the driver does not take over a large load; the routed repair that follows mends any
+# slew, load or timing that a removal breaks.
+proc remove_spare_setup_buffers {needed} {
+  global block spare_hold_slack spare_setup_slack spare_buffer_fanout
+  set dbu [$block getDefUnits]
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![regexp {^(BUF|HB)} [$master getName]] || ![string match rebuffer* [$inst getName]] || [$inst isDoNotTouch]} continue
+    set input [$inst findITerm A]
+    set output [$inst findITerm Y]
+    if {$input eq "NULL" || $output eq "NULL" || [$input getNet] eq "NULL" || [$output getNet] eq "NULL"} continue
+    if {[[$output getNet] getSigType] eq "CLOCK" || [[$input getNet] getSigType] eq "CLOCK"} continue
+    if {[llength [[$output getNet] getITerms]] - 1 > $spare_buffer_fanout} continue
+    if {[llength [[$input getNet] getITerms]] - 1 > $spare_buffer_fanout} continue
+    if {[llength [[$output getNet] getBTerms]] || [llength [[$input getNet] getBTerms]]} continue
+    set setup [get_property [get_pins [$inst getName]/Y] slack_max]
+    if {![string is double -strict $setup] || abs($setup) > 1e20 || $setup < $spare_setup_slack} continue
+    lappend candidates [list [$inst getName] $setup [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]]
+  }
+  set removed 0
+  set saved 0.0
+  foreach candidate [lsort -real -decreasing -index 1 $candidates] {
+    if {$saved >= $needed} break
+    lassign $candidate name estimate area
+    set setup [get_property [get_pins $name/Y] slack_max]
+    if {![string is double -strict $setup] || $setup < $spare_setup_slack} continue
+    set after [hold_after_removal $name]
+    if {$after eq "" || $after < $spare_hold_slack} continue
+    remove_buffers [list [get_cells $name]]
+    incr removed
+    set saved [expr {$saved + $area}]
+  }
+  puts [format "repair: %d of %d spare setup buffers removed for %.1f um2" $removed [llength $candidates] $saved]
+}
