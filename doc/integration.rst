@@ -227,8 +227,9 @@ Netlist         ``nitre_ldpc.v``            flat netlist with the scan chains, w
                                             taps and fill
 Parasitics      ``nitre_ldpc.spef``         extracted from the database's own route, one
                                             file for every corner
-Constraints     ``nitre_ldpc_func.sdc``,    one file for each mode, self-contained
-                ``nitre_ldpc_shift.sdc``
+Constraints     ``nitre_ldpc_func_SS.sdc``  one file for each mode and corner
+                and the same for ``TT``,    (``func`` and ``shift`` at ``SS``, ``TT``
+                ``FF`` and mode ``shift``   and ``FF``), self-contained
 Abstract        ``nitre_ldpc.lef``          outline, signal and supply pins, obstructions
                                             on M1 to M7
 Timing models   ``nitre_ldpc_SS.lib``,      the block as one cell, one file for each
@@ -249,24 +250,19 @@ FF     0.77 V, 0 C   kit Liberty at FF typical view
 The constraints of each mode are the project's own, written out in full
 by OpenSTA from the routed netlist and its parasitics, so they need no
 helper script. Each port budget appears as an input or output delay with
-a ``-reference_pin`` on one register clock pin of its clock. That pin is
-chosen from sessions at SS and FF as the register whose larger offset
-from the clock's mean arrival at the two corners is least. OpenSTA passes
-no rising clock edge through a clock gate whose test enable is held at 1,
-so in mode ``shift`` only the registers that ``fab_clk`` reaches without
-such a gate are candidates (303 on the database of route 10). At TT the
-budgets were not compared. Times are in ps and capacitance in fF. The
-driving cell names no library, so the file reads at every corner. ``make views-sdc-check`` loads each file without any
-helper and compares the worst setup and hold slack of every port, at SS
-and FF in both modes, with a session that reads the project's
-constraints. It fails on a difference above 1 ps. On the database of
-route 10 the two agree within 0.80 ps in mode ``func`` but differ by up
-to 1.73 ps in mode ``shift`` (``make views-sdc-check``), although the
-chosen ``fab_clk`` pin there lies 0.86 ps from the mean at both corners.
-The shift file is therefore not yet fit for hand-off.
+a ``-reference_pin`` on one register clock pin of its clock: the register
+that sign-off's helper takes as nearest the clock's mean arrival. That
+arrival differs by corner, and so does the register, so each corner has
+its own file, written in a session with that corner alone loaded. Load
+the file of the corner being timed. Times are in ps and capacitance in
+fF. The driving cell names no library. ``make views-sdc-check`` loads
+each file without any helper and compares the worst setup and hold slack
+of every port, at SS, TT and FF in both modes, with a session that reads
+the project's constraints; it fails on a difference above 1 ps. On the
+frozen database of ce5247f the two agree to 0.00 ps in all six cases.
 
-The timing models are written one corner to a session, from the
-``func`` constraints without their driving cells. A driving cell would
+The timing models are written one corner to a session, from that
+corner's ``func`` constraints without their driving cells. A driving cell would
 be counted into every arc of the model, the clock port's included, and
 the chip times its own drivers. ``scan_en`` is left free in the model,
 so that the one model of each corner holds the checks of the scan ports as
@@ -276,17 +272,24 @@ should not be applied to this cell again. Exceptions within the block
 that name an end point are not carried into the models, which affects
 only paths that stay inside it.
 
-========================================= ======= =======
-Figure                                    Frozen  ECO
-========================================= ======= =======
-Worst port slack, setup at SS, ``func``   pending pending
-Worst port slack, hold at FF, ``func``    pending pending
-Largest port slack difference, hand-off   pending pending
-against the project's constraints
-========================================= ======= =======
+=========================================== ====================== ======================
+Figure                                      Frozen                 ECO
+=========================================== ====================== ======================
+Worst port slack, setup at SS, ``func``     +123.9 ps              +79.6 ps
+                                            (``m_axis_tready``)    (``m_axis_tready``)
+Worst port slack, hold at FF, ``func``      +20.3 ps               +9.6 ps
+                                            (``scan_in[7]``)       (``s_axis_tdata[14]``)
+Largest port slack difference, hand-off     0.00 ps                0.00 ps
+against the project's constraints, every
+mode and corner
+=========================================== ====================== ======================
 
 These figures come from ``make views-sdc-check``, which keeps the slack of
-every port of both sessions under the database's build folder.
+every port of both sessions under the database's build folder, on the
+databases that ``make signoff`` rebuilt from this checkout (the flow of
+commit ce5247f and the ECO with buffer removal). Clock ports and
+``scan_en``, which mode ``func`` holds at 0, are left out of the worst
+figures.
 
 Estimates
 ---------
@@ -325,20 +328,8 @@ Regenerating the views
 ``views/frozen`` and ``views/eco`` there. ``make views-check`` runs the
 checks of the abstract, the timing models and the constraints, with a
 test of each on a damaged input. ``make views-copy-frozen`` and ``make views-copy-eco`` copy
-the LEF and the Liberty of a database into the repository's ``views``
-folder. No copy is committed yet, so sign-off has no ``[[rebuilt]]`` entry
-that compares them with the ones just built.
-
-Pending figures
----------------
-
-===================================== ============================================
-Figure                                Source
-===================================== ============================================
-Port slacks and their comparison      ``make views-sdc-check``
-Constraints within 1 ps               ``make views-sdc-check``; on the frozen
-                                      database of ce5247f mode ``func`` differs
-                                      by up to 1.48 ps at SS (``scan_out[7]``
-                                      hold) and agrees within 0.29 ps at FF
-Static IR drop of the ECO database    sign-off ``ir`` of the ECO's configuration
-===================================== ============================================
+the LEF and the Liberty of a database into the repository's ``views/frozen``
+and ``views/eco`` folders, where they are committed. Each sign-off
+configuration has ``[[rebuilt]]`` entries that hold the committed files to
+the ones just built, and ``make signoff`` builds the views before it runs
+sign-off.

@@ -1,9 +1,15 @@
 #!/usr/bin/env python3
-"""usage: handoff_sdc.py WRITTEN_SS WRITTEN_FF OFFSETS_SS OFFSETS_FF MODE DATABASE HANDOFF_SDC MODEL_SDC"""
+"""usage: handoff_sdc.py WRITTEN OFFSETS MODE CORNER DATABASE HANDOFF_SDC MODEL_SDC
+
+Turns the constraints that the sign-off's timer wrote for one mode at one corner into the hand-off
+SDC of that mode and corner, and into the variant that the corner's timing model is written from.
+The port budgets in WRITTEN already name the register that the sign-off helper chose at this
+corner; OFFSETS (clock, register clock pin, offset from the clock's mean arrival in ps, as the
+helper measures it) shows how near that register lies to the mean."""
 import re
 import sys
 
-written_slow, written_fast, offsets_slow, offsets_fast, mode, database, handoff, model = sys.argv[1:9]
+written, offsets_path, mode, corner, database, handoff, model = sys.argv[1:8]
 reference = re.compile(r"-reference_pin \[get_pins \{([^}]*)\}\]")
 clock_of = re.compile(r"-clock \[get_clocks \{([^}]*)\}\]")
 
@@ -20,44 +26,40 @@ def read_offsets(path):
     return offsets
 
 
-lines = open(written_slow).read().splitlines()
-fast_lines = open(written_fast).read().splitlines()
+lines = open(written).read().splitlines()
 if not any(line.startswith("create_clock") for line in lines):
-    sys.exit(f"handoff_sdc: {written_slow} has no create_clock")
-# both corners must have written the same constraints but for the reference pins
-if [reference.sub("", line) for line in lines] != [reference.sub("", line) for line in fast_lines]:
-    sys.exit(f"handoff_sdc: {written_slow} and {written_fast} differ beyond their reference pins")
+    sys.exit(f"handoff_sdc: {written} has no create_clock")
 for line in lines:
-    # a library name would tie the file to the corner that wrote it
+    # a library name would tie the file to the library that wrote it
     if line.startswith("set_driving_cell") and " -library " in line:
-        sys.exit(f"handoff_sdc: {written_slow} names a library: {line}")
+        sys.exit(f"handoff_sdc: {written} names a library: {line}")
     if line.split()[:1] == ["source"] or "at_mean_arrival" in line:
-        sys.exit(f"handoff_sdc: {written_slow} still needs the sign-off helper: {line}")
+        sys.exit(f"handoff_sdc: {written} still needs the sign-off helper: {line}")
 
-# Each corner's session takes the register nearest its own mean, so the hand-off takes the one
-# whose worse offset of the two corners is least.
-slow = read_offsets(offsets_slow)
-fast = read_offsets(offsets_fast)
+# every port budget against the clock tree names one register of its clock, the same for the clock
+offsets = read_offsets(offsets_path)
 chosen = {}
-for clock in sorted({clock for clock, _ in slow}):
-    pins = [pin for (name, pin) in slow if name == clock and (name, pin) in fast]
-    if not pins:
-        sys.exit(f"handoff_sdc: no register of {clock} is measured at both corners")
-    pin = min(pins, key=lambda pin: (max(abs(slow[(clock, pin)]), abs(fast[(clock, pin)])), pin))
-    chosen[clock] = pin
-    print(f"handoff_sdc: {mode} {clock} reference {pin}, {slow[(clock, pin)]:+.2f} ps at SS, {fast[(clock, pin)]:+.2f} ps at FF")
+for number, line in enumerate(lines, 1):
+    match = reference.search(line)
+    if not match:
+        continue
+    clock = clock_of.search(line)
+    if not clock:
+        sys.exit(f"handoff_sdc: {written} line {number} has a reference pin but no clock: {line}")
+    name, pin = clock.group(1), match.group(1)
+    if chosen.setdefault(name, pin) != pin:
+        sys.exit(f"handoff_sdc: {written} line {number} names {pin} for {name}, where earlier lines name {chosen[name]}")
+    if (name, pin) not in offsets:
+        sys.exit(f"handoff_sdc: {written} line {number}: {pin} is no measured register of {name}")
+if not chosen:
+    sys.exit(f"handoff_sdc: {written} has no port budget against the clock tree")
+for name, pin in sorted(chosen.items()):
+    print(f"handoff_sdc: {mode} {corner} {name} reference {pin}, {offsets[(name, pin)]:+.2f} ps from the mean arrival")
 
-kept = [f"# nitre_ldpc, mode {mode}, {database} database, written by make views (views/views.mk)",
-        "# the project's constraints with the port budgets expanded against the routed clock tree",
+kept = [f"# nitre_ldpc, mode {mode}, corner {corner}, {database} database, written by make views (views/views.mk)",
+        "# the project's constraints with the port budgets expanded against the routed clock tree at this corner",
         "# times in ps, capacitance in fF"]
-for line in lines:
-    if reference.search(line):
-        clock = clock_of.search(line)
-        if not clock or clock.group(1) not in chosen:
-            sys.exit(f"handoff_sdc: no reference for the clock of: {line}")
-        line = reference.sub(lambda match: f"-reference_pin [get_pins {{{chosen[clock.group(1)]}}}]", line)
-    kept.append(line)
-
+kept += lines
 with open(handoff, "w") as out:
     out.write("\n".join(kept) + "\n")
 

@@ -4,7 +4,7 @@ VIEWS_FROM_frozen ?= $(FLOW_BUILD)/final
 VIEWS_FROM_eco ?= build/eco/final
 VIEWS_CHANGE_REPORT ?= build/eco/change_report.txt
 VIEWS_CORNERS = SS TT FF
-VIEWS_CHECK_CORNERS = SS FF
+VIEWS_CHECK_CORNERS = $(VIEWS_CORNERS)
 VIEWS_MODES = func shift
 VIEWS_SETUP = flow/settings.tcl flow/setup.tcl
 VIEWS_LIBRARIES = views/libraries.tcl flow/settings.tcl
@@ -49,22 +49,23 @@ views-$(1)-copies: views-$(1)-inputs
 	    cp $$(VIEWS_FROM_$(1))/nitre_ldpc.$$$$kind $$(VIEWS_DIR_$(1))/nitre_ldpc.$$$$kind || exit 1; \
 	done
 
-# Hand-off SDC of each mode, and the variant that the timing models are written from. Each is
-# written at SS and FF by the sign-off's timer, which the integrator's is taken to be, and takes
-# the reference pin that suits both corners.
+# Hand-off SDC of each mode at each corner, and the variant that the timing models are written
+# from. The port budgets follow the routed clock tree, whose mean arrival differs by corner, so
+# each corner's file is written by the sign-off's timer with that corner alone loaded and keeps
+# the reference pin that the sign-off helper chose there.
 views-$(1)-sdc: views-$(1)-inputs
 	mkdir -p $$(VIEWS_DIR_$(1))/sdc
 	for mode in $(VIEWS_MODES); do \
-	  for corner in $(VIEWS_CHECK_CORNERS); do \
+	  for corner in $(VIEWS_CORNERS); do \
 	    VIEWS_NETLIST=$$(VIEWS_NETLIST_$(1)) VIEWS_SPEF=$$(VIEWS_SPEF_$(1)) VIEWS_MODE=$$$$mode VIEWS_CORNER=$$$$corner \
 	    VIEWS_OUT=$$(VIEWS_DIR_$(1))/sdc/written_$$$${mode}_$$$$corner.sdc VIEWS_OFFSETS=$$(VIEWS_DIR_$(1))/sdc/offsets_$$$${mode}_$$$$corner.txt \
 	    $$(VIEWS_STAGE_$(1)) sdc_$$$${mode}_$$$$corner $$(VIEWS_DIR_$(1))/sdc/offsets_$$$${mode}_$$$$corner.txt \
 	      "$$(VIEWS_NETLIST_$(1)) $$(VIEWS_SPEF_$(1)) constraints/$$$$mode.sdc $(VIEWS_HELPER) views/handoff_sdc.tcl $(VIEWS_LIBRARIES)" -- \
 	      $(STA) views/handoff_sdc.tcl || exit 1; \
+	    python3 views/handoff_sdc.py $$(VIEWS_DIR_$(1))/sdc/written_$$$${mode}_$$$$corner.sdc \
+	      $$(VIEWS_DIR_$(1))/sdc/offsets_$$$${mode}_$$$$corner.txt $$$$mode $$$$corner $(1) \
+	      $$(VIEWS_DIR_$(1))/nitre_ldpc_$$$${mode}_$$$$corner.sdc $$(VIEWS_DIR_$(1))/sdc/model_$$$${mode}_$$$$corner.sdc || exit 1; \
 	  done; \
-	  python3 views/handoff_sdc.py $(foreach corner,$(VIEWS_CHECK_CORNERS),$$(VIEWS_DIR_$(1))/sdc/written_$$$${mode}_$(corner).sdc) \
-	    $(foreach corner,$(VIEWS_CHECK_CORNERS),$$(VIEWS_DIR_$(1))/sdc/offsets_$$$${mode}_$(corner).txt) $$$$mode $(1) \
-	    $$(VIEWS_DIR_$(1))/nitre_ldpc_$$$$mode.sdc $$(VIEWS_DIR_$(1))/sdc/model_$$$$mode.sdc || exit 1; \
 	done
 
 # abstract, fixed up and checked before it takes the hand-off name
@@ -81,10 +82,10 @@ views-$(1)-lef: views-$(1)-inputs
 # one session a corner, from the functional SDC without driving cells
 views-$(1)-lib: views-$(1)-sdc
 	for corner in $(VIEWS_CORNERS); do \
-	  VIEWS_DB=$$(VIEWS_DB_$(1)) VIEWS_SPEF=$$(VIEWS_SPEF_$(1)) VIEWS_SDC=$$(VIEWS_DIR_$(1))/sdc/model_func.sdc \
+	  VIEWS_DB=$$(VIEWS_DB_$(1)) VIEWS_SPEF=$$(VIEWS_SPEF_$(1)) VIEWS_SDC=$$(VIEWS_DIR_$(1))/sdc/model_func_$$$$corner.sdc \
 	  VIEWS_CORNER=$$$$corner VIEWS_DATABASE=$(1) VIEWS_OUT=$$(VIEWS_DIR_$(1))/nitre_ldpc_$$$$corner.lib \
 	  $$(VIEWS_STAGE_$(1)) lib_$$$$corner $$(VIEWS_DIR_$(1))/nitre_ldpc_$$$$corner.lib \
-	    "$$(VIEWS_DB_$(1)) $$(VIEWS_SPEF_$(1)) $$(VIEWS_DIR_$(1))/sdc/model_func.sdc views/timing_model.tcl $(VIEWS_SETUP)" -- \
+	    "$$(VIEWS_DB_$(1)) $$(VIEWS_SPEF_$(1)) $$(VIEWS_DIR_$(1))/sdc/model_func_$$$$corner.sdc views/timing_model.tcl $(VIEWS_SETUP)" -- \
 	    $(PNR) views/timing_model.tcl || exit 1; \
 	done
 	python3 views/check_lib.py $$(VIEWS_DIR_$(1))/lef/facts.txt $(addprefix $$(VIEWS_DIR_$(1))/nitre_ldpc_,$(addsuffix .lib,$(VIEWS_CORNERS)))
@@ -104,9 +105,9 @@ views-sdc-slacks-$(1): views-$(1)-copies views-$(1)-sdc
 	      "$$(VIEWS_DIR_$(1))/nitre_ldpc.v $$(VIEWS_DIR_$(1))/nitre_ldpc.spef constraints/$$$$mode.sdc $(VIEWS_HELPER) views/port_slacks.tcl $(VIEWS_LIBRARIES)" -- \
 	      $(STA) views/port_slacks.tcl || exit 1; \
 	    VIEWS_CORNER=$$$$corner VIEWS_NETLIST=$$(VIEWS_DIR_$(1))/nitre_ldpc.v VIEWS_SPEF=$$(VIEWS_DIR_$(1))/nitre_ldpc.spef VIEWS_STANDALONE=1 \
-	    VIEWS_SDC=$$(VIEWS_DIR_$(1))/nitre_ldpc_$$$$mode.sdc VIEWS_OUT=$$(VIEWS_DIR_$(1))/sdc_check/handoff_$$$${mode}_$$$$corner.txt \
+	    VIEWS_SDC=$$(VIEWS_DIR_$(1))/nitre_ldpc_$$$${mode}_$$$$corner.sdc VIEWS_OUT=$$(VIEWS_DIR_$(1))/sdc_check/handoff_$$$${mode}_$$$$corner.txt \
 	    $$(VIEWS_STAGE_$(1)) slacks_handoff_$$$${mode}_$$$$corner $$(VIEWS_DIR_$(1))/sdc_check/handoff_$$$${mode}_$$$$corner.txt \
-	      "$$(VIEWS_DIR_$(1))/nitre_ldpc.v $$(VIEWS_DIR_$(1))/nitre_ldpc.spef $$(VIEWS_DIR_$(1))/nitre_ldpc_$$$$mode.sdc views/port_slacks.tcl $(VIEWS_LIBRARIES)" -- \
+	      "$$(VIEWS_DIR_$(1))/nitre_ldpc.v $$(VIEWS_DIR_$(1))/nitre_ldpc.spef $$(VIEWS_DIR_$(1))/nitre_ldpc_$$$${mode}_$$$$corner.sdc views/port_slacks.tcl $(VIEWS_LIBRARIES)" -- \
 	      $(STA) views/port_slacks.tcl || exit 1; \
 	  done; \
 	done
@@ -169,9 +170,9 @@ views-lib-check-test: views-$(VIEWS_TEST_DATABASE)-lib
 VIEWS_SDC_TEST_DIR = $(VIEWS_BUILD)/$(VIEWS_TEST_DATABASE)/sdc_test
 views-sdc-check-test: views-sdc-slacks-$(VIEWS_TEST_DATABASE)
 	mkdir -p $(VIEWS_SDC_TEST_DIR)
-	grep -v "^set_input_delay 560\.0* -clock .* -max .*sr_ready" $(VIEWS_BUILD)/$(VIEWS_TEST_DATABASE)/nitre_ldpc_func.sdc \
+	grep -v "^set_input_delay 560\.0* -clock .* -max .*sr_ready" $(VIEWS_BUILD)/$(VIEWS_TEST_DATABASE)/nitre_ldpc_func_SS.sdc \
 	  > $(VIEWS_SDC_TEST_DIR)/no_sr_ready_delay.sdc
-	test $$(( $$(wc -l < $(VIEWS_BUILD)/$(VIEWS_TEST_DATABASE)/nitre_ldpc_func.sdc) - $$(wc -l < $(VIEWS_SDC_TEST_DIR)/no_sr_ready_delay.sdc) )) -eq 1
+	test $$(( $$(wc -l < $(VIEWS_BUILD)/$(VIEWS_TEST_DATABASE)/nitre_ldpc_func_SS.sdc) - $$(wc -l < $(VIEWS_SDC_TEST_DIR)/no_sr_ready_delay.sdc) )) -eq 1
 	VIEWS_CORNER=SS VIEWS_NETLIST=$(VIEWS_BUILD)/$(VIEWS_TEST_DATABASE)/nitre_ldpc.v VIEWS_SPEF=$(VIEWS_BUILD)/$(VIEWS_TEST_DATABASE)/nitre_ldpc.spef \
 	VIEWS_STANDALONE=1 VIEWS_SDC=$(VIEWS_SDC_TEST_DIR)/no_sr_ready_delay.sdc VIEWS_OUT=$(VIEWS_SDC_TEST_DIR)/handoff_func_SS.txt \
 	  $(STA) views/port_slacks.tcl > $(VIEWS_SDC_TEST_DIR)/session.log 2>&1
