@@ -174,8 +174,11 @@ SIGNOFF_ECO_CONFIG ?= signoff/nitre_ldpc-eco.toml
 SIGNOFF_ECO_RUN ?= $(SIGNOFF_OUT)/nitre_ldpc-eco
 
 # both databases, the frozen one and the kit-update ECO on it, each with its own configuration
+# The change report and the hand-off views come first: each configuration holds the committed LEF
+# and Liberty to the ones just built.
 signoff: gds eco
 	status=0; \
+	$(MAKE) eco-changes views || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_RUN) $(SIGNOFF_ARGS) || status=1; \
 	signoff run $(SIGNOFF_ECO_CONFIG) --out $(SIGNOFF_ECO_RUN) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k signoff-checks eco-checks || status=1; \

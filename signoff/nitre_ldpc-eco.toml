@@ -26,3 +26,12 @@ rcx = "build/kit/rcx_patterns.rules"
 [frozen]
 start = "build/flow/final/nitre_ldpc.def"
 keep = ["ports", "pins", "outline", "clock_tree"]
+
+# the committed hand-off abstract and timing models of this database (make views-copy-eco)
+[[rebuilt]]
+committed = "views/eco/*.lef"
+built = "build/views/eco/*.lef"
+
+[[rebuilt]]
+committed = "views/eco/*.lib"
+built = "build/views/eco/*.lib"
