@@ -184,16 +184,23 @@ candidate is left, and the nets they leave are routed again:
 - Hold buffers (``hold*``). The frozen flow repaired hold to 20 ps on placement estimates, and
   the raised RC slows the padded paths further, so many buffers are spare. One goes only where
   the worst hold path through it keeps at least ``spare_hold_slack`` at SS and at FF once its
-  own delay is taken off.
+  own delay is taken off, and ``spare_macro_hold_extra`` more where that path ends at an SRAM
+  pin: on the first ECO database with buffer removal, sign-off read hold into the SRAMs about
+  4 ps below the layout program (+1.5 ps against +5.4 ps at FF), and elsewhere about 1.5 ps
+  below.
 - Setup repair buffers of the frozen flow (``rebuffer*``) whose input and output nets have at
-  most ``spare_buffer_fanout`` loads and no port, where every path through them has at least
-  ``spare_setup_slack`` at SS and the hold that remains without them is as above.
+  most ``spare_buffer_fanout`` loads and no port, and whose output net spans at most
+  ``spare_buffer_span`` (half the perimeter of the box round its pins' cells), where every
+  path through them has at least ``spare_setup_slack`` at SS and the hold that remains without
+  them is as above. Without the span bound, removals left drivers with long wires: setup fell
+  to -87 ps before the repair, and the cells that the repair then sized up took hold into the
+  check-node state RAM down to +5.5 ps.
 
 Timing is updated after each removal, so buffers of one chain share the slack once. The
-merged net keeps only the driver's part of its extracted wires until it is routed again; the
-estimate is therefore not exact, and the routed repair runs once more after the last round
-and mends what a removal broke (on the release database one setup endpoint and one hold
-endpoint). Each removed buffer counts as removed.
+merged net keeps only the driver's part of its extracted wires until it is routed again, so
+the estimate is not exact. After the last round the routed repair runs once more, with a hold
+margin of ``eco_routed_hold_margin``, and mends what a removal broke. Each removed buffer
+counts as removed.
 
 Change count
 ------------
@@ -212,24 +219,27 @@ Settings
 The ECO's settings are in ``eco/settings.tcl``; the layout settings of the flow apply
 unchanged.
 
-======================= ========= ==================================================================
-Setting                 Value     Use
-======================= ========= ==================================================================
-``critical_slack``      15 ps     below it a replacement takes its fastest form
-``swap_rounds``         3         rounds of that check on placement estimates
-``eco_setup_margin``    0 ps      setup margin of the repairs
-``eco_hold_margin``     5 ps      hold margin of the repairs, as the flow keeps after routing
-``eco_limit_margin``    10 %      slew and load margin of the repairs
-``recover_slack``       150 ps    least setup slack of a cell that is downsized for area
-``spare_hold_slack``    10 ps     least hold slack at SS and FF that a path keeps when a buffer
-                                  on it is removed for area
-``spare_setup_slack``   100 ps    least setup slack at SS of a setup repair buffer that is
-                                  removed for area
-``spare_buffer_fanout`` 4         most loads on the input and output net of such a buffer
-``trim_rounds``         2         rounds of buffer removal, each routed and extracted
-``utilization_limit``   52.5 %    the limit of the ECO checks
-``utilization_goal``    52.2 %    utilization down to which the ECO recovers area
-======================= ========= ==================================================================
+============================ ========= ==================================================================
+Setting                      Value     Use
+============================ ========= ==================================================================
+``critical_slack``           15 ps     below it a replacement takes its fastest form
+``swap_rounds``              3         rounds of that check on placement estimates
+``eco_setup_margin``         0 ps      setup margin of the repairs
+``eco_hold_margin``          5 ps      hold margin of the repairs, as the flow keeps after routing
+``eco_limit_margin``         10 %      slew and load margin of the repairs
+``recover_slack``            150 ps    least setup slack of a cell that is downsized for area
+``spare_hold_slack``         8 ps      least hold slack at SS and FF that a path keeps when a buffer
+                                       on it is removed for area
+``spare_macro_hold_extra``   6 ps      more hold slack kept on paths that end at an SRAM pin
+``spare_setup_slack``        60 ps     least setup slack at SS of a setup repair buffer that is
+                                       removed for area
+``spare_buffer_fanout``      4         most loads on the input and output net of such a buffer
+``spare_buffer_span``        30 um     longest output net of such a buffer
+``trim_rounds``              2         rounds of buffer removal, each routed and extracted
+``eco_routed_hold_margin``   9 ps      hold margin of the routed repair after the buffer removal
+``utilization_limit``        52.5 %    the limit of the ECO checks
+``utilization_goal``         52.2 %    utilization down to which the ECO recovers area
+============================ ========= ==================================================================
 
 Results
 -------

@@ -43,6 +43,7 @@ if {$eco_routed_repair} {
     detailed_route -output_drc $eco_dir/reports/${target_stage}_drc.rpt -droute_end_iter $detail_route_end -verbose 1
     eco_close_route
   }
+  set eco_hold_margin $eco_routed_hold_margin
   run_hook eco_detail_route_end
   report_utilization
 }

@@ -18,12 +18,18 @@ set eco_limit_margin 10
 set recover_slack 150
 # a hold buffer may be removed where the worst hold path through it keeps this much slack (ps) at
 # SS and at FF without it, on the routed wires extracted with the raised rules, in this many rounds
-set spare_hold_slack 10
+set spare_hold_slack 8
+# and this much more (ps) where the path ends at an SRAM pin
+set spare_macro_hold_extra 6
 set trim_rounds 2
 # a setup repair buffer may be removed where every path through it has this much setup slack (ps)
 # at SS, and its input and output nets have at most this many loads
-set spare_setup_slack 100
+set spare_setup_slack 60
 set spare_buffer_fanout 4
+set spare_buffer_span 30
+# hold margin of the routed repair after the buffer removal: sign-off reads hold into the SRAMs
+# about 4 ps below the layout program
+set eco_routed_hold_margin 9
 
 # limits
 set utilization_limit 0.525

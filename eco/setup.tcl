@@ -158,6 +158,12 @@ proc hold_after_removal {name} {
       return ""
     }
     set after [expr {[get_property $path slack] - ($output - $input)}]
+    # sign-off read hold into the SRAMs about 4 ps below the layout program, against about
+    # 1.5 ps elsewhere, so those paths keep more
+    set endpoint [get_property $path endpoint]
+    if {![$endpoint is_top_level_port] && [[[[sta::sta_to_db_pin $endpoint] getInst] getMaster] isBlock]} {
+      set after [expr {$after - $::spare_macro_hold_extra}]
+    }
     if {$worst eq "" || $after < $worst} {
       set worst $after
     }
@@ -210,11 +216,29 @@ proc area_over_goal {} {
 
 # Buffers that the frozen flow's setup repair put in (rebuffer*) go the same way where every path
 # through them has spare_setup_slack at SS and the hold that remains without them is as above.
-# Only buffers whose input and output nets have at most spare_buffer_fanout loads are taken, so
-# that the driver does not take over a large load; the routed repair that follows mends any
-# slew, load or timing that a removal breaks.
+# Only buffers whose input and output nets have at most spare_buffer_fanout loads, and whose
+# output net spans at most spare_buffer_span um (half perimeter of its pins' cells), are taken,
+# so that the driver does not take over a large load or a long wire; the routed repair that
+# follows mends any slew, load or timing that a removal breaks.
+proc net_span {net} {
+  set dbu [$::block getDefUnits]
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] < 2} {
+    return 0.0
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  return [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double($dbu)}]
+}
+
 proc remove_spare_setup_buffers {needed} {
-  global block spare_hold_slack spare_setup_slack spare_buffer_fanout
+  global block spare_hold_slack spare_setup_slack spare_buffer_fanout spare_buffer_span
   set dbu [$block getDefUnits]
   set candidates {}
   foreach inst [$block getInsts] {
@@ -227,6 +251,7 @@ proc remove_spare_setup_buffers {needed} {
     if {[llength [[$output getNet] getITerms]] - 1 > $spare_buffer_fanout} continue
     if {[llength [[$input getNet] getITerms]] - 1 > $spare_buffer_fanout} continue
     if {[llength [[$output getNet] getBTerms]] || [llength [[$input getNet] getBTerms]]} continue
+    if {[net_span [$output getNet]] > $spare_buffer_span} continue
     set setup [get_property [get_pins [$inst getName]/Y] slack_max]
     if {![string is double -strict $setup] || abs($setup) > 1e20 || $setup < $spare_setup_slack} continue
     lappend candidates [list [$inst getName] $setup [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]]
