@@ -275,10 +275,10 @@ only paths that stay inside it.
 =========================================== ====================== ======================
 Figure                                      Frozen                 ECO
 =========================================== ====================== ======================
-Worst port slack, setup at SS, ``func``     +123.9 ps              +79.6 ps
+Worst port slack, setup at SS, ``func``     +123.9 ps              +79.9 ps
                                             (``m_axis_tready``)    (``m_axis_tready``)
-Worst port slack, hold at FF, ``func``      +20.3 ps               +9.6 ps
-                                            (``scan_in[7]``)       (``s_axis_tdata[14]``)
+Worst port slack, hold at FF, ``func``      +20.3 ps               +8.8 ps
+                                            (``scan_in[7]``)       (``s_axis_tdata[8]``)
 Largest port slack difference, hand-off     0.00 ps                0.00 ps
 against the project's constraints, every
 mode and corner
@@ -287,7 +287,7 @@ mode and corner
 These figures come from ``make views-sdc-check``, which keeps the slack of
 every port of both sessions under the database's build folder, on the
 databases that ``make signoff`` rebuilt from this checkout (the flow of
-commit ce5247f and the ECO with buffer removal). Clock ports and
+commit ce5247f and the ECO of commit adb21e3). Clock ports and
 ``scan_en``, which mode ``func`` holds at 0, are left out of the worst
 figures.
 
