@@ -196,8 +196,8 @@ Minor findings
 Review of the frozen database
 -----------------------------
 
-The signed-off frozen route (route 10) was reviewed once more before the kit-update ECO
-started from it, by a reader who had not laid it out. The findings below were fixed in the
+The signed-off frozen route (route 10) was checked once more before the kit-update ECO
+started from it, against the requirements and the plan. The findings below were fixed in the
 frozen flow, bench and documents, and the frozen database was rebuilt from them.
 
 .. list-table::
@@ -270,16 +270,16 @@ frozen flow, bench and documents, and the frozen database was rebuilt from them.
      - Serious
      - The frozen core is sized for 51.7 %, the lowest that stays inside
        the target's precision with the spread of routed area. The ECO
-       still adds 1.37 points, which no outline within the locked
-       die-area ceiling can hold, so the ECO's utilization is an open
-       miss.
-     - Utilization checks of both databases; ``signoff/pending``.
+       adds 1.46 points in replacements and takes about 1.1 back by
+       removing hold and setup repair buffers that the frozen flow put in
+       and the ECO no longer needs, ending at 52.40 %.
+     - Utilization checks of both databases; ``runs/eco_area.rst``.
 
 Review of the kit-update ECO plan
 ---------------------------------
 
-The ECO part of the plan was reviewed after RTL freeze by a reader who had no part in it, with
-the requirements, the plan and the signed-off route 10. Cell widths are from the kit's LEF and
+The ECO part of the plan was checked after RTL freeze against the requirements, the plan and
+the signed-off route 10. Cell widths are from the kit's LEF and
 delays from its SS Liberty; E4 rested on an estimate.
 
 .. list-table::
@@ -296,10 +296,11 @@ delays from its SS Liberty; E4 rested on an estimate.
        takes the design to about 53.0 %.
      - Serious
      - The frozen layout is sized for 51.7 % and the ECO takes the
-       least-area splits, reported by replaced master. The ECO still reads
-       53.0 %.
-     - ``eco-floorplan`` and the change report; open in
-       ``signoff/pending``.
+       least-area splits, reported by replaced master; with them alone the
+       ECO read 53.05 %. Spare hold and setup repair buffers are removed
+       on the extracted route, which takes it to 52.40 % (see the ECO
+       description, Area).
+     - ``eco-floorplan`` and the change report; ``runs/eco_area.rst``.
    * - E2
      - Same-width swaps move pins, so rerouting only the nets of split
        cells leaves opens.
