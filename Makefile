@@ -184,6 +184,17 @@ signoff: gds eco
 	$(MAKE) -k signoff-checks eco-checks || status=1; \
 	exit $$status
 
+# Release: the release bars on both configurations, each in a run of its own, on the databases and
+# views that make signoff built (sign-off refuses --record with --release, so the figures are
+# recorded by make signoff SIGNOFF_ARGS=--record first and committed).
+SIGNOFF_RELEASE_OUT ?= $(SIGNOFF_OUT)/release
+release: gds eco
+	status=0; \
+	$(MAKE) eco-changes views || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_RELEASE_OUT)/nitre_ldpc || status=1; \
+	signoff run $(SIGNOFF_ECO_CONFIG) --release --out $(SIGNOFF_RELEASE_OUT)/nitre_ldpc-eco || status=1; \
+	exit $$status
+
 signoff-checks: four-state check-final scan-shift clock-report slvt-share feed-points
 
 # the [power] sources must be the M9 straps under the bumps of this grid and outline

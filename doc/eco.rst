@@ -244,9 +244,11 @@ Setting                      Value     Use
 Results
 -------
 
-On the reproduction of route 10 the ECO leaves no banned cell, meets setup at SS (+1.6 ps)
-and hold at FF (+13.3 ps) in both modes on the layout program's extraction with the raised
-rules, breaks no slew, load or fanout limit, routes with no marker, and drops 2.997 % on VDD. It changes 2.93 % of
-the frozen cells beyond the replacements, nearly all of them downsized for area, and ends at
-53.35 % utilization, over the 52.5 % limit. The run records "ECO trial" and "ECO route" give
-the figures and what was not checked.
+On the reproduction of route 10 the ECO left no banned cell and met timing on the layout
+program's extraction, but ended at 53.35 % utilization (the run records "ECO trial" and "ECO
+route"). With the buffer removal above, the ECO of the rebuilt frozen database (ECO scripts of
+adb21e3) reads 52.40 % and changes 10.39 % of the frozen cells beyond the replacements (16
+added, 5,959 removed, 2,576 resized); the run record "ECO area recovery" gives the runs that set
+its margins. Its sign-off (configuration ``nitre_ldpc-eco``, the release run of 218b5cb) gives
+setup +60.0 ps at SS, hold +7.4 ps at FF (an input port's budget into its skid register), and
+a drop of 1.77 % on VDD and 1.35 % on VSS at 93.0 mW.

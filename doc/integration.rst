@@ -176,8 +176,8 @@ Database        Static IR drop, worst rail Run
 =============== ========================== =====================================
 Route 10        2.95% (estimate)           ``make signoff``, flow of b6a3cc8
 Frozen, final   1.68% (estimate)           sign-off ``ir``, flow of ce5247f
-ECO             pending                    sign-off ``ir`` of the ECO's
-                                           configuration
+ECO             1.77% (estimate)           sign-off ``ir`` of the ECO's
+                                           configuration, ECO of adb21e3
 =============== ========================== =====================================
 
 Test
@@ -316,7 +316,11 @@ three input groups and every xp33 size) is replaced in place, and the
 changed nets are routed again. The wires are extracted with the raised
 capacitance of the update (12% more per unit length on M1 to M3 and 6% on
 M4 to M7, resistance unchanged), so the ECO's SPEF, timing models and
-port slacks are its own. Pins, outline and macros are those of the
+port slacks are its own. To stay inside the utilization target, the ECO also removes hold
+buffers and setup repair buffers of the frozen flow where the timing on
+the raised RC no longer needs them, so hold margins are smaller than in
+the frozen database (worst +7.4 ps at FF, on the input budget of
+``s_axis_tdata[8]``, against +14.5 ps). Pins, outline and macros are those of the
 frozen database, so the two LEFs have the same size and pins. :doc:`eco`
 gives the replacements, and the change report that goes out with the
 ECO's views gives what the ECO changed.

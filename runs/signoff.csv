@@ -20,16 +20,16 @@ nitre_ldpc-eco,bench_hard2_cycles,2101
 nitre_ldpc-eco,bench_init_cycles,144
 nitre_ldpc-eco,bench_iteration_cycles,1088
 nitre_ldpc-eco,bench_layer_loop_cycles,9
-nitre_ldpc-eco,cell_area_um2,11759.7
+nitre_ldpc-eco,cell_area_um2,11408.3
 nitre_ldpc-eco,core_area_um2,54442
 nitre_ldpc-eco,die_area_um2,56519.1
 nitre_ldpc-eco,excepted_endpoints,708
 nitre_ldpc-eco,exceptions,14
-nitre_ldpc-eco,hold_slack_ns,0.012646
+nitre_ldpc-eco,hold_slack_ns,0.007396
 nitre_ldpc-eco,max_delays_ns,1.8
 nitre_ldpc-eco,period_ns,1
-nitre_ldpc-eco,power_mw,93.1388
-nitre_ldpc-eco,setup_slack_ns,0.062649
+nitre_ldpc-eco,power_mw,92.9557
+nitre_ldpc-eco,setup_slack_ns,0.059953
 nitre_ldpc-eco,synth_cells,66075
 nitre_ldpc-eco,timed_endpoints,63254
-nitre_ldpc-eco,wire_length_um,656505
+nitre_ldpc-eco,wire_length_um,654373
