@@ -25,10 +25,10 @@ grid               grid.rst            grid   none          none  none none     
 6fbc20f 16 lanes   lanes.rst           placed 47.9 / 250.8  0 / 0 -5.6 0.100    not run 9,748  67,156
 47602a8 route 6    first_route.rst     routed 103.2 / 132.9 0 / 0 16.6 0        0 / 314 10,982 81,779
 47602a8 route 9    first_route.rst     routed 108.4 / 240.3 0 / 0 15.0 0        0 / 0   11,018 82,455
-b6a3cc8 route 10   outline_route.rst   routed 50.3 (worst) 0 / 0 13.9 0        0 / 0   11,050 83,075
-b6a3cc8 ECO trial  eco_trial.rst       routed 3.1 / 141.3  0 / 0 13.9 0        0 / n/a 11,832 93,236
-b6a3cc8 ECO        eco_route.rst       routed 1.6 / 132.3  0 / 0 13.3 0        0 / n/a 11,792 93,259
-ce5247f frozen     grid_outline.rst    routed 105.0 (worst) 0 / 0 14.5 3       0 / 0   11,022 82,319
+b6a3cc8 route 10   outline_route.rst   routed 50.3 (worst)  0 / 0 13.9 0        0 / 0   11,050 83,075
+b6a3cc8 ECO trial  eco_trial.rst       routed 3.1 / 141.3   0 / 0 13.9 0        0 / n/a 11,832 93,236
+b6a3cc8 ECO        eco_route.rst       routed 1.6 / 132.3   0 / 0 13.3 0        0 / n/a 11,792 93,259
+ce5247f frozen     grid_outline.rst    routed 105.0 (worst) 0 / 0 14.5 3        0 / 0   11,022 82,319
 3b2e534 ECO        release_run.rst     routed 62.6 (worst)  0 / 0 12.6 n/a      0 / 0   11,760 92,494
 8ae7707 ECO D      eco_area.rst        routed 32.9 (worst)  0 / 0 1.5  n/a      0 / 0   11,425 86,815
 218b5cb ECO        release_1_0.rst     routed 60.0 (worst)  0 / 0 7.4  n/a      0 / 0   11,408 86,529

@@ -9,39 +9,57 @@ a 1.0 GHz decoder clock, an 800 MHz fabric clock and nine SRAMs. A late kit
 update is taken as an ECO on the frozen routed database, so the block is
 delivered as two databases, the frozen one and the ECO one.
 
-![frozen routed layout, cells coloured by unit](runs/frozen_3b2e534.png)
+![frozen routed layout, cells coloured by unit (drawn from 3b2e534, whose frozen database the release rebuilt unchanged)](runs/frozen_3b2e534.png)
+
+![ECO routed layout, cells coloured by unit](runs/eco_218b5cb.png)
 
 ## Targets
 
-Figures are from one `make signoff` from a fresh clone of commit
-3b2e534, which rebuilt both databases from the checkout and ran both
-sign-off configurations and the project's own checks (`runs/release_run.rst`).
+Figures are from one fresh clone of commit 218b5cb (`runs/release_1_0.rst`):
+`make signoff` rebuilt both databases, their views and the project's own
+checks from the checkout, `signoff run --record` recorded the ECO's figures
+(committed as 7b29ee5, which changes no input of a database), and `make
+release` then ran `signoff run --release` on both configurations.
 Timing is the sign-off command's, on extracted parasitics with 5% derates;
 the ECO database is extracted with the updated kit's raised capacitance.
 Drop and SRAM paths rest on typical-only SRAM views and are estimates.
 
 | Target | Required | Frozen database | ECO database |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C, both modes | 1.000 ns dec_clk, 1.250 ns fab_clk, 30 and 38 ps uncertainty | +105.0 ps (write-path sum) | +62.6 ps (sequencer free-entry search) |
-| Hold at SS and FF, both modes | 10 ps uncertainty | +14.5 ps (FF, into an APP bank) | +12.6 ps (FF, into the check-node RAM enable) |
+| Setup at SS 0.63 V 100 C, both modes | 1.000 ns dec_clk, 1.250 ns fab_clk, 30 and 38 ps uncertainty | +105.0 ps (write-path sum) | +60.0 ps (sequencer free-entry search) |
+| Hold at SS, TT and FF, both modes | 10 ps uncertainty | +14.5 ps (FF, into an APP bank) | +7.4 ps (FF, input port `s_axis_tdata[8]` to its skid register) |
 | Scan shift mode | both clocks at 10 ns | setup +355 ps at SS | setup +349 ps at SS |
 | Crossings, resets, port budgets | 0.8 / 1.0 ns crossings, 500 / 625 / 560 ps ports | sign-off `constrained`, `sdc`, `clocks` pass | sign-off `constrained`, `sdc`, `clocks` pass |
 | Routing layers | signals M1 to M7, M8 and M9 for power | signals on M2 to M7 | same |
-| Utilization, routed | 52% | 51.7% | **53.0%, missed** |
+| Utilization, routed | 52% | 51.7% | 52.4% (52.40%) |
 | Die area (locked goal) | at most 56,800 um2 | 56,519 um2 (290.736 x 194.400 um) | same outline |
-| SLVT share | at most 28% of cells | 3.7% | 3.8% |
+| SLVT share | at most 28% of cells | 3.7% | 4.0% |
 | Static IR drop | at most 3% per rail | 1.68% VDD, 1.34% VSS | 1.77% VDD, 1.35% VSS |
-| Power (TT, workload) | none | 91.3 mW | 93.1 mW |
+| Power (TT, workload) | none | 91.3 mW | 93.0 mW |
 | DRC, LVS | none, pass | 0, pass (DRC on the deck's sampled windows) | 0, pass (same windows) |
-| Kit-update ECO | no banned cell, at most 15% changed beyond replacements | none | 0 banned, 3.17% changed |
+| Kit-update ECO | no banned cell, at most 15% changed beyond replacements | none | 0 banned, 10.39% changed (16 added, 5,959 removed, 2,576 resized) |
 | Iteration | at most 1,250 cycles | 1,162 (bench, longest) | same RTL |
 | Initialization | at most 216 cycles | 216 (bench, longest) | same RTL |
 | Sustained two-iteration hard reads | at most 2,750 cycles | 2,101 (bench `workload`) | same RTL |
 | Layer loop | at most 10 cycles | 9 | same RTL |
-| Cells | about 83,000 planned, ceiling 100,000 | 82,319 placed | 92,494 placed |
+| Cells | about 83,000 planned, ceiling 100,000 | 82,319 placed | 86,529 placed |
 | Coverage | 90% of lines and branches | 98.7% and 98.4% | same RTL |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | same RTL |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, own checks pass | SIGNOFF PASS; own utilization check fails |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | same |
+| Hand-off views | LEF, Liberty SS/TT/FF, SDC, SPEF, GDS, netlist | built; LEF and Liberty committed, `rebuilt` passes | same |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS at `--release` (30 passed), own checks pass | SIGNOFF PASS at `--release` (31 passed), own checks pass |
+
+## Release 1.0
+
+Release 1.0 is the commit that adds this section. Both databases were
+rebuilt from a fresh clone of 218b5cb, whose inputs it keeps, and `signoff run --release` gave
+SIGNOFF PASS on both configurations, `nitre_ldpc` and `nitre_ldpc-eco`,
+with nothing open: `signoff/pending` is empty and `tb/pending` does not
+exist (`runs/release_1_0.rst`). It hands off, for each database, the GDS,
+netlist, SPEF, an SDC for each mode and corner, LEF and Liberty at SS, TT
+and FF, and for the ECO its change report (`doc/integration.rst`). The
+kit-update ECO changes 10.39% of the frozen cells beyond the replacements
+of banned cells; its worst setup is +60.0 ps at SS, its worst hold +7.4 ps
+at FF and its static drop 1.77% on VDD.
 
 ## Status
 
@@ -58,38 +76,41 @@ Closed:
   (`runs/grid_outline.rst`).
 - The kit-update ECO as scripted stages under `eco/` (`make eco`): every
   banned cell replaced by the table in `doc/eco.rst`, repair, a full
-  reroute, extraction with the raised rules, equivalence of the ECO netlist
-  with the frozen one, and the ECO's own checks (`make eco-checks`: no
-  banned cell, change report within 15%, macros in place, utilization,
-  SLVT, scan shift, clock report, four-state). `runs/eco_trial.rst` and
-  `runs/eco_route.rst` record it.
-- Hand-off views by `make views`: GDS, netlist, SPEF, hand-off SDC for each
-  mode, LEF, and Liberty at SS, TT and FF, each corner in a session of its
-  own, for both databases (`doc/integration.rst`).
+  reroute, removal of the hold and setup repair buffers that the frozen
+  flow put in and the ECO no longer needs (which takes utilization from
+  53.05% to 52.40%, `runs/eco_area.rst`), extraction with the raised rules,
+  equivalence of the ECO netlist with the frozen one, and the ECO's own
+  checks (`make eco-checks`: no banned cell, change report within 15%,
+  macros in place, utilization, SLVT, scan shift, clock report,
+  four-state).
+- Hand-off views of both databases by `make views`: GDS, netlist, SPEF, an
+  SDC for each mode and corner that stands without sign-off's helper and
+  gives sign-off's port slacks to 0.00 ps, LEF, and Liberty at SS, TT and
+  FF, each corner in a session of its own, plus the ECO's change report
+  (`doc/integration.rst`). LEF and Liberty are committed under `views/` and
+  held to the rebuilt ones by sign-off's `rebuilt` check.
 
 Open:
 
-- **The ECO database reads 53.0% utilization against the 52% target**, so it
-  is not signed off by the project's own check (`signoff/pending`,
-  `eco-utilization`). The replacements add 786.7 um2, 1.46 points, against
-  a window of one point, and the locked die-area ceiling keeps the frozen
-  outline at 51.5% or above. Downsizing cells with slack recovers only about
-  50 um2.
-- The hand-off SDC gives port slacks up to 1.48 ps away from the project's
-  SDC in mode func at SS and about 1.7 ps in mode shift, against the 1 ps
-  that `make views-sdc-check` allows (`signoff/pending`, `views-sdc-check`).
-  LEF and Liberty are built but not committed, so sign-off has no
-  `[[rebuilt]]` entry yet.
-- Release 1.0 is not cut: `signoff run --release` was not run.
+- The ECO database's margins are smaller than the frozen one's: to reach
+  52.40% utilization it removes 5,401 hold buffers and 567 setup repair
+  buffers of the frozen flow, so its worst hold is +7.4 ps at FF (frozen
+  +14.5 ps) and its utilization lies 0.1 point inside the 52.5% bound
+  (`runs/eco_area.rst`). SRAM paths rest on typical-only SRAM views.
 - Equivalence still takes the RTL's vector reads past their ends as free.
   The bench probes show that no such read happens in any run, which is bench
   evidence and not a proof.
 - Three mutants (idle SRAM enables) are caught only by the bench probes,
   which sign-off's mutant builds cannot reach, so sign-off still counts
-  them as survivors.
-- The DRC deck runs on its sampled windows only. The SRAM clock pins arrive
-  up to 79 ps after the registers (`runs/sram_clock.rst`), which costs no
-  slack but is larger than meant.
+  them as survivors (29 of 30 and 18 of 20, both above their bars).
+- Sign-off's DRC of this kit runs the flow's deck on a sample of 10 um
+  windows (a fifth of the die), not on the whole layout. No own check
+  stands in for the rest.
+- The SRAM clock pins arrive up to 79 ps after the registers
+  (`runs/sram_clock.rst`), which costs no slack but is larger than meant;
+  mending it changes the frozen flow, so it waits for a new frozen database.
+- `make views-sdc-check` is not part of `make signoff`; it ran on the
+  release databases in the development checkout.
 
 Deviation from the requirements' text: the bound of 10 cycles from a
 layer's last APP read to its last write-back cannot hold literally on
@@ -112,9 +133,9 @@ pins.
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | Tcl flow by stage: setup, floorplan, power grid, scan, placement, clock tree, routing, finish |
 | `eco/` | the updated kit's builder, the ECO stages, the replacement table and the ECO checks' make file |
-| `views/` | hand-off view scripts and their checks |
+| `views/` | hand-off view scripts and their checks; the committed LEF and Liberty of both databases (`views/frozen`, `views/eco`, generated by `make views-copy-frozen` and `views-copy-eco`) |
 | `tools/` | synthesis script, tool include, hooks, equivalence and simulation wrappers, tool versions |
-| `signoff/` | sign-off configurations of both databases, the locked limits and the pending list |
+| `signoff/` | sign-off configurations of both databases, the locked limits and the pending list (empty) |
 | `scripts/` | the project's own checks: floorplan and scan targets, clock report, SLVT, feed points, ECO checks, picture, GDS merge |
 | `runs/` | run table and run records |
 | `doc/` | specification, interface, integration notes, ECO description, design review |
@@ -138,8 +159,12 @@ the flow through global placement with its checks (constraint queries,
 equivalence of the stitched netlist with the RTL, `signoff run --early` on
 the placed layout, and the floorplan and scan check).
 
-`make signoff` rebuilds both databases from the checkout to GDS, runs both
-sign-off configurations (`signoff/nitre_ldpc.toml`,
-`signoff/nitre_ldpc-eco.toml`) and then the project's own checks of both.
-`make gds` stops after the frozen GDS, `make eco` after the ECO's, and
-`make views` writes the hand-off views of both.
+`make signoff` rebuilds both databases from the checkout to GDS, writes the
+ECO's change report and the hand-off views, runs both sign-off
+configurations (`signoff/nitre_ldpc.toml`, `signoff/nitre_ldpc-eco.toml`)
+and then the project's own checks of both. `SIGNOFF_ARGS=--record` writes
+the figures to `runs/signoff.csv`; a release is then `signoff run
+signoff/nitre_ldpc.toml --release` and the same for `nitre_ldpc-eco`, each
+in a run of its own, since sign-off refuses `--record` together with
+`--release`. `make gds` stops after the frozen GDS, `make eco` after the
+ECO's, and `make views` writes the hand-off views of both.
