@@ -31,5 +31,6 @@ b6a3cc8 ECO        eco_route.rst       routed 1.6 / 132.3   0 / 0 13.3 0        
 ce5247f frozen     grid_outline.rst    routed 105.0 (worst) 0 / 0 14.5 3        0 / 0   11,022 82,319
 3b2e534 ECO        release_run.rst     routed 62.6 (worst)  0 / 0 12.6 n/a      0 / 0   11,760 92,494
 8ae7707 ECO D      eco_area.rst        routed 32.9 (worst)  0 / 0 1.5  n/a      0 / 0   11,425 86,815
+218b5cb frozen     release_1_0.rst     routed 105.0 (worst) 0 / 0 14.5 n/a      0 / 0   11,022 82,319
 218b5cb ECO        release_1_0.rst     routed 60.0 (worst)  0 / 0 7.4  n/a      0 / 0   11,408 86,529
 ================== =================== ====== ============= ===== ==== ======== ======= ====== ======

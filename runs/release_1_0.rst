@@ -25,6 +25,13 @@ clone's two runs were killed by the kernel for want of memory and left nothing. 
 two, the ECO run finished with every check passing but ``record`` (its figures had not been
 recorded yet); the frozen run was killed. Step 2 was then run alone.
 
+Layouts: ``runs/eco_218b5cb.png`` (the ECO database, cells coloured by unit, drawn by ``make
+picture-units`` from the development checkout's ECO DEF, byte for byte the clone's) and
+``runs/frozen_3b2e534.png`` (the frozen database, which the clone rebuilt unchanged: every
+figure of its release run equals the record of 3b2e534).
+
+.. image:: eco_218b5cb.png
+
 Own checks (step 1)
 -------------------
 

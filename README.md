@@ -20,41 +20,49 @@ Figures are from one fresh clone of commit 218b5cb (`runs/release_1_0.rst`):
 checks from the checkout, `signoff run --record` recorded the ECO's figures
 (committed as 7b29ee5, which changes no input of a database), and `make
 release` then ran `signoff run --release` on both configurations.
+The Source column names the run of each figure: R is the release run
+(`signoff run --release`) of that database in the clone, at 7b29ee5; C is
+the project's own check run by `make signoff` in the clone, at 218b5cb; D
+is the development checkout at 218b5cb, on databases equal to the clone's.
+The frozen database's figures equal those recorded from 3b2e534, whose
+frozen database the clone rebuilt unchanged.
 Timing is the sign-off command's, on extracted parasitics with 5% derates;
 the ECO database is extracted with the updated kit's raised capacitance.
 Drop and SRAM paths rest on typical-only SRAM views and are estimates.
 
-| Target | Required | Frozen database | ECO database |
-|---|---|---|---|
-| Setup at SS 0.63 V 100 C, both modes | 1.000 ns dec_clk, 1.250 ns fab_clk, 30 and 38 ps uncertainty | +105.0 ps (write-path sum) | +60.0 ps (sequencer free-entry search) |
-| Hold at SS, TT and FF, both modes | 10 ps uncertainty | +14.5 ps (FF, into an APP bank) | +7.4 ps (FF, input port `s_axis_tdata[8]` to its skid register) |
-| Scan shift mode | both clocks at 10 ns | setup +355 ps at SS | setup +349 ps at SS |
-| Crossings, resets, port budgets | 0.8 / 1.0 ns crossings, 500 / 625 / 560 ps ports | sign-off `constrained`, `sdc`, `clocks` pass | sign-off `constrained`, `sdc`, `clocks` pass |
-| Routing layers | signals M1 to M7, M8 and M9 for power | signals on M2 to M7 | same |
-| Utilization, routed | 52% | 51.7% | 52.4% (52.40%) |
-| Die area (locked goal) | at most 56,800 um2 | 56,519 um2 (290.736 x 194.400 um) | same outline |
-| SLVT share | at most 28% of cells | 3.7% | 4.0% |
-| Static IR drop | at most 3% per rail | 1.68% VDD, 1.34% VSS | 1.77% VDD, 1.35% VSS |
-| Power (TT, workload) | none | 91.3 mW | 93.0 mW |
-| DRC, LVS | none, pass | 0, pass (DRC on the deck's sampled windows) | 0, pass (same windows) |
-| Kit-update ECO | no banned cell, at most 15% changed beyond replacements | none | 0 banned, 10.39% changed (16 added, 5,959 removed, 2,576 resized) |
-| Iteration | at most 1,250 cycles | 1,162 (bench, longest) | same RTL |
-| Initialization | at most 216 cycles | 216 (bench, longest) | same RTL |
-| Sustained two-iteration hard reads | at most 2,750 cycles | 2,101 (bench `workload`) | same RTL |
-| Layer loop | at most 10 cycles | 9 | same RTL |
-| Cells | about 83,000 planned, ceiling 100,000 | 82,319 placed | 86,529 placed |
-| Coverage | 90% of lines and branches | 98.7% and 98.4% | same RTL |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | same |
-| Hand-off views | LEF, Liberty SS/TT/FF, SDC, SPEF, GDS, netlist | built; LEF and Liberty committed, `rebuilt` passes | same |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS at `--release` (30 passed), own checks pass | SIGNOFF PASS at `--release` (31 passed), own checks pass |
+| Target | Required | Frozen database | ECO database | Source |
+|---|---|---|---|---|
+| Setup at SS 0.63 V 100 C, both modes | 1.000 ns dec_clk, 1.250 ns fab_clk, 30 and 38 ps uncertainty | +105.0 ps (write-path sum) | +60.0 ps (sequencer free-entry search) | R: `slack` |
+| Hold at SS, TT and FF, both modes | 10 ps uncertainty | +14.5 ps (FF, into an APP bank) | +7.4 ps (FF, input port `s_axis_tdata[8]` to its skid register) | R: `slack` |
+| Scan shift mode | both clocks at 10 ns | setup +355 ps at SS | setup +349 ps at SS | R: `slack`, mode shift |
+| Crossings, resets, port budgets | 0.8 / 1.0 ns crossings, 500 / 625 / 560 ps ports | sign-off `constrained`, `sdc`, `clocks` pass | sign-off `constrained`, `sdc`, `clocks` pass | R: `constrained`, `sdc`, `clocks`, `crossings` |
+| Routing layers | signals M1 to M7, M8 and M9 for power | signals on M2 to M7 | same | R: `routing` |
+| Utilization, routed | 52% | 51.7% | 52.4% (52.40%) | C: `make check-final`, `make eco-floorplan` |
+| Die area (locked goal) | at most 56,800 um2 | 56,519 um2 (290.736 x 194.400 um) | same outline | R: `goals` |
+| SLVT share | at most 28% of cells | 3.7% | 4.0% | C: `make slvt-share`, `make eco-slvt-share` |
+| Static IR drop | at most 3% per rail | 1.68% VDD, 1.34% VSS | 1.77% VDD, 1.35% VSS | R: `ir` |
+| Power (TT, workload) | none | 91.3 mW | 93.0 mW | R: `power` |
+| DRC, LVS | none, pass | 0, pass (DRC on the deck's sampled windows) | 0, pass (same windows) | R: `drc`, `lvs` |
+| Kit-update ECO | no banned cell, at most 15% changed beyond replacements | none | 0 banned, 10.39% changed (16 added, 5,959 removed, 2,576 resized) | C: `make eco-banned`, `make eco-changes` |
+| Iteration | at most 1,250 cycles | 1,162 (bench, longest) | same RTL | R: `goals` (bench) |
+| Initialization | at most 216 cycles | 216 (bench, longest) | same RTL | R: `goals` (bench) |
+| Sustained two-iteration hard reads | at most 2,750 cycles | 2,101 (bench `workload`) | same RTL | R: `goals` (bench) |
+| Layer loop | at most 10 cycles | 9 | same RTL | R: bench figure `bench_layer_loop_cycles` |
+| Cells | about 83,000 planned, ceiling 100,000 | 82,319 placed | 86,529 placed | R: `placement` |
+| Coverage | 90% of lines and branches | 98.7% and 98.4% | same RTL | R: `coverage` |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | same | R: `mutants` |
+| Hand-off views | LEF, Liberty SS/TT/FF, SDC, SPEF, GDS, netlist | built; LEF and Liberty committed, `rebuilt` passes | same | R: `rebuilt`; D: `make views-sdc-check` (0.00 ps) |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS at `--release` (30 passed), own checks pass | SIGNOFF PASS at `--release` (31 passed), own checks pass | R; C |
 
 ## Release 1.0
 
 Release 1.0 is the commit that adds this section. Both databases were
 rebuilt from a fresh clone of 218b5cb, whose inputs it keeps, and `signoff run --release` gave
 SIGNOFF PASS on both configurations, `nitre_ldpc` and `nitre_ldpc-eco`,
-with nothing open: `signoff/pending` is empty and `tb/pending` does not
-exist (`runs/release_1_0.rst`). It hands off, for each database, the GDS,
+with nothing open: `signoff/pending` was empty and `tb/pending` does not
+exist (`runs/release_1_0.rst`). After the release runs, `signoff/pending`
+took one row of the project's own for each weakness listed under Open
+below, with its figure and reason; none is a sign-off check's key. It hands off, for each database, the GDS,
 netlist, SPEF, an SDC for each mode and corner, LEF and Liberty at SS, TT
 and FF, and for the ECO its change report (`doc/integration.rst`). The
 kit-update ECO changes 10.39% of the frozen cells beyond the replacements
@@ -90,7 +98,7 @@ Closed:
   (`doc/integration.rst`). LEF and Liberty are committed under `views/` and
   held to the rebuilt ones by sign-off's `rebuilt` check.
 
-Open:
+Open (each also a row of the project's own in `signoff/pending`):
 
 - The ECO database's margins are smaller than the frozen one's: to reach
   52.40% utilization it removes 5,401 hold buffers and 567 setup repair
@@ -135,7 +143,7 @@ pins.
 | `eco/` | the updated kit's builder, the ECO stages, the replacement table and the ECO checks' make file |
 | `views/` | hand-off view scripts and their checks; the committed LEF and Liberty of both databases (`views/frozen`, `views/eco`, generated by `make views-copy-frozen` and `views-copy-eco`) |
 | `tools/` | synthesis script, tool include, hooks, equivalence and simulation wrappers, tool versions |
-| `signoff/` | sign-off configurations of both databases, the locked limits and the pending list (empty) |
+| `signoff/` | sign-off configurations of both databases, the locked limits and the pending list (the project's own rows only) |
 | `scripts/` | the project's own checks: floorplan and scan targets, clock report, SLVT, feed points, ECO checks, picture, GDS merge |
 | `runs/` | run table and run records |
 | `doc/` | specification, interface, integration notes, ECO description, design review |
