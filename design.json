@@ -71,6 +71,9 @@
       "tb/nitre_ldpc_tb.sv"
     ],
     "inc": [],
+    "defines": {
+      "FAB_PERIOD_NS": "1.25"
+    },
     "data": [
       "tests/cases"
     ],

@@ -86,6 +86,22 @@ module nitre_ldpc_tb;
     .scan_out      (scan_out)
   );
 
+  // Each clock's period is a setting: the decoder's comes from +period_ns, which sign-off passes
+  // from the first clock of the level's design description, and the fabric's from the bench
+  // define FAB_PERIOD_NS in the same description. Without the define the bench stops at once.
+`ifdef FAB_PERIOD_NS
+  localparam real FAB_PERIOD_NS = `FAB_PERIOD_NS;
+`else
+  localparam real FAB_PERIOD_NS = 0.0;
+  initial begin
+    $display("BENCH FAIL: the bench define FAB_PERIOD_NS is not set");
+    $fatal(1);
+  end
+`endif
+  // the fabric runs this much slower than its stated period, so that its edges never line up
+  // with the decoder's
+  localparam real FAB_PERIOD_OFFSET = 1.000707107;
+
   // run settings
   string test_name = "workload";
   real dec_period = 1.0;
@@ -1324,7 +1340,7 @@ module nitre_ldpc_tb;
     end
     void'($value$plusargs("period_ns=%f", dec_period));
     verbose = $test$plusargs("verbose");
-    fab_period = dec_period * 1.25 * 1.000707107;
+    fab_period = FAB_PERIOD_NS * FAB_PERIOD_OFFSET;
     fab_start = 0.3183 * dec_period;
     minimum_reset = 16.0 * fab_period;
 

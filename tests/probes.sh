@@ -9,10 +9,11 @@ status=0
 PROBES=1 tests/bench.sh probes || status=1
 
 build=build/verif/probes
+period=$(python3 -c 'import json; print(json.load(open("'"${DESIGN_JSON:-design.json}"'"))["clocks"][0]["period_ns"])')
 for fault in read_index write_index read_column write_column write_position commit_column syndrome_column \
     idle_enable; do
   log=$build/fault_$fault.log
-  timeout 300 "$build/obj/bench" +verilator+seed+1 +test=workload +probe_fault=$fault +period_ns=1 > "$log" 2>&1
+  timeout 300 "$build/obj/bench" +verilator+seed+1 +test=workload +probe_fault=$fault +period_ns=$period > "$log" 2>&1
   if grep -q 'BENCH PASS' "$log" || ! grep -q '%Error.*\(bounds\|memory\): ' "$log"; then
     echo "FAIL  fault $fault was not seen ($log)"
     status=1
