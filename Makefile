@@ -8,6 +8,15 @@ export FLOW_BUILD FLOW_THREADS FLOW_KIT
 
 include tools/tools.mk
 
+# The level's constraint settings (both clocks' functional periods and the crossing limit, in ps),
+# which constraints/func.sdc and shift.sdc read, from the modes of the level's sign-off
+# configuration, so that the flow and the sign-off time the same constraints.
+LEVEL_SETTINGS := $(shell python3 scripts/level_settings.py $(SIGNOFF_CONFIG))
+ifeq ($(LEVEL_SETTINGS),)
+$(error the level's settings could not be read from $(SIGNOFF_CONFIG))
+endif
+$(foreach setting,$(LEVEL_SETTINGS),$(eval export $(setting)))
+
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 STAGE = flow/stage.sh
 FLOW_COMMON = flow/settings.tcl flow/setup.tcl
@@ -107,13 +116,13 @@ kit-reports: place kit
 
 .PHONY: ci ci-flow flow-checks equivalence early check-floorplan check-floorplan-test
 
-ci: model-check bench-check probe-check four-state ci-flow
+ci: model-check bench-check bench-check-1200 probe-check four-state ci-flow
 
 # model, testbench and four-state checks
 
 SIGNOFF_OUT ?= build/signoff
 
-.PHONY: model-check bench-check probe-check four-state
+.PHONY: model-check bench-check bench-check-1200 probe-check four-state
 
 model-check:
 	python3 model/test_model.py
@@ -121,6 +130,10 @@ model-check:
 
 bench-check:
 	signoff run signoff/nitre_ldpc.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-bench
+
+# the same bench at the periods of the 1,200 MHz grade, from the grade's own design description
+bench-check-1200:
+	signoff run signoff/nitre_ldpc_1200.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci-bench-1200
 
 # the bench with its probes inside the design, and each probe seen to fail on its fault
 probe-check:
@@ -199,13 +212,13 @@ signoff-checks: four-state check-final scan-shift clock-report slvt-share feed-p
 
 # the [power] sources must be the M9 straps under the bumps of this grid and outline
 feed-points: finish
-	$(PYTHON_EXE) scripts/feed_points.py $(FINAL).def --check signoff/nitre_ldpc.common.toml
+	$(PYTHON_EXE) scripts/feed_points.py $(FINAL).def --check signoff/nitre_ldpc.level.toml
 
 # the check must fail on the grid of a layout whose mesh pitch differs
 feed-points-test: finish
 	mkdir -p $(FLOW_BUILD)/logs
 	awk '/^SPECIALNETS/{on=1} on && / M9 [0-9]+ \+ SHAPE STRIPE/{n++; if (n % 2) next} {print}' $(FINAL).def > $(FLOW_BUILD)/logs/feed_points_test.def
-	! $(PYTHON_EXE) scripts/feed_points.py $(FLOW_BUILD)/logs/feed_points_test.def --check signoff/nitre_ldpc.common.toml > $(FLOW_BUILD)/logs/feed_points_test.log 2>&1
+	! $(PYTHON_EXE) scripts/feed_points.py $(FLOW_BUILD)/logs/feed_points_test.def --check signoff/nitre_ldpc.level.toml > $(FLOW_BUILD)/logs/feed_points_test.log 2>&1
 	grep "^FAIL VDD feed points differ" $(FLOW_BUILD)/logs/feed_points_test.log
 
 check-final: finish

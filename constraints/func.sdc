@@ -1,8 +1,25 @@
 # times in ps, capacitance in fF
 
+# The level's settings, in ps: the functional period of each clock and the specification's limit
+# on any crossing or reset bound. The sign-off configuration of each level gives them as variables
+# of its modes, and make passes the same values to the flow from that configuration. Every bound
+# below is derived from them.
+foreach setting {DEC_PERIOD_PS FAB_PERIOD_PS CROSSING_LIMIT_PS} {
+  if {[info exists ::$setting]} {
+    set nitre_setting($setting) [set ::$setting]
+  } elseif {[info exists ::env($setting)]} {
+    set nitre_setting($setting) $::env($setting)
+  } else {
+    error "constraints: $setting is not set; the level's sign-off configuration gives it"
+  }
+}
+set dec_period $nitre_setting(DEC_PERIOD_PS)
+set fab_period $nitre_setting(FAB_PERIOD_PS)
+set crossing_limit $nitre_setting(CROSSING_LIMIT_PS)
+
 # clocks
-create_clock -name dec_clk -period 1000 [get_ports dec_clk]
-create_clock -name fab_clk -period 1250 [get_ports fab_clk]
+create_clock -name dec_clk -period $dec_period [get_ports dec_clk]
+create_clock -name fab_clk -period $fab_period [get_ports fab_clk]
 set_clock_uncertainty -setup 30 [get_clocks dec_clk]
 set_clock_uncertainty -setup 38 [get_clocks fab_clk]
 set_clock_uncertainty -hold 10 [get_clocks {dec_clk fab_clk}]
@@ -67,20 +84,28 @@ set_input_delay {*}$fabric -min 0 [get_ports {scan_in[8]}]
 set_output_delay {*}$fabric -max 400 [get_ports {scan_out[8]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[8]}]
 
+# Crossing and reset bounds, from the functional periods in either mode: each Gray-pointer bound
+# is 0.8 of its source period in whole ps, rounded down, the reset release bound is one decoder
+# period, and none exceeds the level's limit. At 1.0 GHz: 800 ps from dec_clk, 1000 ps from
+# fab_clk and 1000 ps for the resets; at 1,200 MHz: 666, 800 and 800 ps.
+set dec_launched_bound [expr {min($dec_period * 4 / 5, $crossing_limit)}]
+set fab_launched_bound [expr {min($fab_period * 4 / 5, $crossing_limit)}]
+set reset_bound [expr {min($dec_period, $crossing_limit)}]
+
 set resets [get_ports {dec_rst_n fab_rst_n}]
 # Both resets are asserted asynchronously and enter reset synchronizers only, so their release
 # is bounded to one decoder cycle instead of being timed to a clock.
-set_max_delay 1000 -ignore_clock_latency -from $resets
+set_max_delay $reset_bound -ignore_clock_latency -from $resets
 # the synchronizers take the release two cycles later, so hold has no meaning here
 set_false_path -hold -from $resets
 
 # Gray pointers and synchronizer inputs launched by the decoder. The bound is shorter than either
 # period, so launch skew cannot let one pointer increment overtake the one before it.
-set_max_delay 800 -ignore_clock_latency -from [get_clocks dec_clk] -to [get_clocks fab_clk]
+set_max_delay $dec_launched_bound -ignore_clock_latency -from [get_clocks dec_clk] -to [get_clocks fab_clk]
 # the receiving synchronizer resolves any hold window
 set_false_path -hold -from [get_clocks dec_clk] -to [get_clocks fab_clk]
 
 # Gray pointers and synchronizer inputs launched by the fabric, bounded for the same reason.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks dec_clk]
+set_max_delay $fab_launched_bound -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks dec_clk]
 # the receiving synchronizer resolves any hold window
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks dec_clk]

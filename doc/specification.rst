@@ -227,6 +227,27 @@ Three gray-pointer FIFOs cross between the clocks: input (66 bits), output
 ``fab_clk``. Bounds below the source period keep launch skew from letting
 one gray increment overtake the one before.
 
+The constraints take each level's periods as settings (``DEC_PERIOD_PS``
+and ``FAB_PERIOD_PS``, the functional periods in ps) together with the
+specification's limit on any crossing or reset bound (``CROSSING_LIMIT_PS``),
+which the level's sign-off configuration gives as variables of its modes,
+and derive every bound from them, in both modes: each Gray-pointer bound is
+0.8 of its source period in whole ps, rounded down, the release of either
+reset is bounded to one decoder period, and no bound exceeds the limit.
+
+========================= ========= ========= ==================================
+Bound                     1.0 GHz   1,200 MHz What binds at 1,200 MHz
+========================= ========= ========= ==================================
+Launched by ``dec_clk``   800 ps    666 ps    0.8 x 833 ps, rounded down
+Launched by ``fab_clk``   1,000 ps  800 ps    the limit (0.8 x 1,250 ps is 1,000)
+Reset release             1,000 ps  800 ps    the limit (one period is 833 ps)
+Limit                     1,000 ps  800 ps    the specification's limit
+========================= ========= ========= ==================================
+
+At the 1,200 MHz grade (``dec_clk`` at 0.833 ns, ``fab_clk`` at 1.25 ns)
+every bound is therefore shorter than both periods, and the decoder-launched
+pointers keep 167 ps below their source period.
+
 The SRAM clock pins are taken off the clock root before the tree is built.
 Each is then driven by its own copy of the nearest register leaf buffer,
 fed from that leaf's branch and placed at the macro pin, so an SRAM clock

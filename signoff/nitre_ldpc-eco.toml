@@ -1,4 +1,4 @@
-include = ["signoff/nitre_ldpc.limits.toml", "signoff/nitre_ldpc.common.toml"]
+include = ["signoff/nitre_ldpc.limits.toml", "signoff/nitre_ldpc.common.toml", "signoff/nitre_ldpc.level.toml"]
 name = "nitre_ldpc-eco"
 
 # The ECO swaps cells in the routed layout and changes no function, so equivalence keeps the

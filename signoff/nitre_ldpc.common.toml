@@ -1,12 +1,6 @@
-design = "design.json"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
+# What every level of the block shares: the SRAM macros, the inserted scan ports, the port budgets
+# of the scan ports and of test mode shift, and the clock crossings. Each level's configuration
+# names its own design description, its modes with its periods, and its feed points.
 
 [[macro]]
 name = "fakeram7_256x256"
@@ -95,45 +89,3 @@ scheme = "other"
 modes = ["shift"]
 from = ["fab_rst_n", "u_fabric.decoder_hold*"]
 reason = "in shift mode the scan multiplexers bypass the synchronous resets, and no reset is applied while shifting"
-
-[power]
-workload = "test=workload"
-# Feed points lie on the M9 straps under 16 um bumps, each rail's bumps 50 um apart with the
-# VSS columns 25 um from the VDD ones. The lists are printed by scripts/feed_points.py from the
-# final DEF, and make feed-points fails when they no longer match the grid.
-sources.VDD = [
-  ["M9", 18.36, 25], ["M9", 18.36, 75], ["M9", 18.36, 125], ["M9", 18.36, 175],
-  ["M9", 23.76, 25], ["M9", 23.76, 75], ["M9", 23.76, 125], ["M9", 23.76, 175],
-  ["M9", 29.16, 25], ["M9", 29.16, 75], ["M9", 29.16, 125], ["M9", 29.16, 175],
-  ["M9", 72.36, 25], ["M9", 72.36, 75], ["M9", 72.36, 125], ["M9", 72.36, 175],
-  ["M9", 77.76, 25], ["M9", 77.76, 75], ["M9", 77.76, 125], ["M9", 77.76, 175],
-  ["M9", 120.96, 25], ["M9", 120.96, 75], ["M9", 120.96, 125], ["M9", 120.96, 175],
-  ["M9", 126.36, 25], ["M9", 126.36, 75], ["M9", 126.36, 125], ["M9", 126.36, 175],
-  ["M9", 131.76, 25], ["M9", 131.76, 75], ["M9", 131.76, 125], ["M9", 131.76, 175],
-  ["M9", 169.56, 25], ["M9", 169.56, 75], ["M9", 169.56, 125], ["M9", 169.56, 175],
-  ["M9", 174.96, 25], ["M9", 174.96, 75], ["M9", 174.96, 125], ["M9", 174.96, 175],
-  ["M9", 180.36, 25], ["M9", 180.36, 75], ["M9", 180.36, 125], ["M9", 180.36, 175],
-  ["M9", 218.16, 25], ["M9", 218.16, 75], ["M9", 218.16, 125], ["M9", 218.16, 175],
-  ["M9", 223.56, 25], ["M9", 223.56, 75], ["M9", 223.56, 125], ["M9", 223.56, 175],
-  ["M9", 228.96, 25], ["M9", 228.96, 75], ["M9", 228.96, 125], ["M9", 228.96, 175],
-  ["M9", 272.16, 25], ["M9", 272.16, 75], ["M9", 272.16, 125], ["M9", 272.16, 175],
-  ["M9", 277.56, 25], ["M9", 277.56, 75], ["M9", 277.56, 125], ["M9", 277.56, 175],
-  ["M9", 282.96, 25], ["M9", 282.96, 75], ["M9", 282.96, 125], ["M9", 282.96, 175],
-]
-sources.VSS = [
-  ["M9", 42.66, 25], ["M9", 42.66, 75], ["M9", 42.66, 125], ["M9", 42.66, 175],
-  ["M9", 48.06, 25], ["M9", 48.06, 75], ["M9", 48.06, 125], ["M9", 48.06, 175],
-  ["M9", 53.46, 25], ["M9", 53.46, 75], ["M9", 53.46, 125], ["M9", 53.46, 175],
-  ["M9", 96.66, 25], ["M9", 96.66, 75], ["M9", 96.66, 125], ["M9", 96.66, 175],
-  ["M9", 102.06, 25], ["M9", 102.06, 75], ["M9", 102.06, 125], ["M9", 102.06, 175],
-  ["M9", 107.46, 25], ["M9", 107.46, 75], ["M9", 107.46, 125], ["M9", 107.46, 175],
-  ["M9", 145.26, 25], ["M9", 145.26, 75], ["M9", 145.26, 125], ["M9", 145.26, 175],
-  ["M9", 150.66, 25], ["M9", 150.66, 75], ["M9", 150.66, 125], ["M9", 150.66, 175],
-  ["M9", 156.06, 25], ["M9", 156.06, 75], ["M9", 156.06, 125], ["M9", 156.06, 175],
-  ["M9", 193.86, 25], ["M9", 193.86, 75], ["M9", 193.86, 125], ["M9", 193.86, 175],
-  ["M9", 199.26, 25], ["M9", 199.26, 75], ["M9", 199.26, 125], ["M9", 199.26, 175],
-  ["M9", 204.66, 25], ["M9", 204.66, 75], ["M9", 204.66, 125], ["M9", 204.66, 175],
-  ["M9", 242.46, 25], ["M9", 242.46, 75], ["M9", 242.46, 125], ["M9", 242.46, 175],
-  ["M9", 247.86, 25], ["M9", 247.86, 75], ["M9", 247.86, 125], ["M9", 247.86, 175],
-  ["M9", 253.26, 25], ["M9", 253.26, 75], ["M9", 253.26, 125], ["M9", 253.26, 175],
-]

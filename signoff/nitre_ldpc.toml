@@ -1,4 +1,4 @@
-include = ["signoff/nitre_ldpc.limits.toml", "signoff/nitre_ldpc.common.toml"]
+include = ["signoff/nitre_ldpc.limits.toml", "signoff/nitre_ldpc.common.toml", "signoff/nitre_ldpc.level.toml"]
 
 [files]
 synth = "build/flow/synth/nitre_ldpc.v"
