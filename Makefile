@@ -17,7 +17,7 @@ $(error the level's settings could not be read from $(SIGNOFF_CONFIG))
 endif
 $(foreach setting,$(LEVEL_SETTINGS),$(eval export $(setting)))
 
-RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 STAGE = flow/stage.sh
 FLOW_COMMON = flow/settings.tcl flow/setup.tcl
 STAMPS = $(FLOW_BUILD)/stamps
@@ -28,7 +28,7 @@ help:
 	@echo "flow: synth floorplan pdn swap gplace place cts grt route finish gds reports kit kit-reports picture picture-route"
 	@echo "eco: kit eco eco-swap eco-trial eco-checks eco-checks-test eco-equivalence-test"
 	@echo "views: views views-check views-sdc-check"
-	@echo "checks: ci-flow flow-checks equivalence early check-floorplan check-floorplan-test"
+	@echo "checks: ci-flow flow-checks equivalence early check-floorplan check-floorplan-test process-check rebuild-check"
 	@echo "sign-off: signoff signoff-checks check-final scan-shift scan-shift-test clock-report clock-report-test slvt-share slvt-share-test feed-points feed-points-test picture-units"
 
 # flow stages; each reruns only when the contents of its inputs change
@@ -116,7 +116,7 @@ kit-reports: place kit
 
 .PHONY: ci ci-flow flow-checks equivalence early check-floorplan check-floorplan-test
 
-ci: model-check bench-check bench-check-1200 probe-check four-state ci-flow
+ci: model-check bench-check bench-check-1200 probe-check four-state process-check ci-flow
 
 # model, testbench and four-state checks
 
@@ -188,27 +188,57 @@ SIGNOFF_ECO_RUN ?= $(SIGNOFF_OUT)/nitre_ldpc-eco
 
 # both databases, the frozen one and the kit-update ECO on it, each with its own configuration
 # The change report and the hand-off views come first: each configuration holds the committed LEF
-# and Liberty to the ones just built.
+# and Liberty to the ones just built. Every part runs even where another fails (make -k), and each
+# sign-off run is alone. No recipe line here runs anything but make, so make -n runs nothing.
+.PHONY: signoff-parts signoff-inputs signoff-frozen signoff-eco
 signoff: gds eco
-	status=0; \
-	$(MAKE) eco-changes views || status=1; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_RUN) $(SIGNOFF_ARGS) || status=1; \
-	signoff run $(SIGNOFF_ECO_CONFIG) --out $(SIGNOFF_ECO_RUN) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k signoff-checks eco-checks || status=1; \
-	exit $$status
+	$(MAKE) -k signoff-parts
+
+signoff-parts: signoff-frozen signoff-eco signoff-checks eco-checks
+# one part at a time, also under -j: two sign-off runs side by side exhaust the memory
+.NOTPARALLEL: signoff-parts release-parts
+
+signoff-inputs: eco-changes views
+
+signoff-frozen: signoff-inputs
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_RUN) $(SIGNOFF_ARGS)
+
+signoff-eco: signoff-inputs
+	signoff run $(SIGNOFF_ECO_CONFIG) --out $(SIGNOFF_ECO_RUN) $(SIGNOFF_ARGS)
 
 # Release: the release bars on both configurations, each in a run of its own, on the databases and
 # views that make signoff built (sign-off refuses --record with --release, so the figures are
 # recorded by make signoff SIGNOFF_ARGS=--record first and committed).
+.PHONY: release-parts release-frozen release-eco
 SIGNOFF_RELEASE_OUT ?= $(SIGNOFF_OUT)/release
 release: gds eco
-	status=0; \
-	$(MAKE) eco-changes views || status=1; \
-	signoff run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_RELEASE_OUT)/nitre_ldpc || status=1; \
-	signoff run $(SIGNOFF_ECO_CONFIG) --release --out $(SIGNOFF_RELEASE_OUT)/nitre_ldpc-eco || status=1; \
-	exit $$status
+	$(MAKE) -k release-parts
 
-signoff-checks: four-state check-final scan-shift clock-report slvt-share feed-points
+release-parts: release-frozen release-eco
+
+release-frozen: signoff-inputs
+	signoff run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_RELEASE_OUT)/nitre_ldpc
+
+release-eco: signoff-inputs
+	signoff run $(SIGNOFF_ECO_CONFIG) --release --out $(SIGNOFF_RELEASE_OUT)/nitre_ldpc-eco
+
+# A dry run of make signoff and make release runs nothing (tests/dry_run.sh, which also fails on
+# the recipes of release 1.0), and the build comparison finds each fault of its test.
+.PHONY: process-check rebuild-check
+process-check:
+	tests/dry_run.sh
+	MAKEFILE_DIR=tests/cases/makefile_1_0 tests/dry_run.sh release > $(dir $(FLOW_BUILD))dry_run_test.log 2>&1; \
+	  test $$? -eq 1 && grep "^FAIL make -n release ran .* programs that reading the Makefiles does not" $(dir $(FLOW_BUILD))dry_run_test.log
+	tests/compare_builds_test.sh
+
+# This build's databases against those of another build folder, such as a release commit's,
+# file by file (scripts/compare_builds.py).
+rebuild-check:
+	@test -n "$(REFERENCE_BUILD)" || { echo "rebuild-check: give REFERENCE_BUILD, the build folder to compare with"; exit 1; }
+	python3 scripts/compare_builds.py $(REFERENCE_BUILD) $(dir $(FLOW_BUILD)) --out $(dir $(FLOW_BUILD))rebuild_check.txt
+
+# the project's own checks of the frozen database, and the hand-off SDC of both databases
+signoff-checks: four-state check-final scan-shift clock-report slvt-share feed-points views-sdc-check
 
 # the [power] sources must be the M9 straps under the bumps of this grid and outline
 feed-points: finish

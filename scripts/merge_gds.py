@@ -39,7 +39,10 @@ def main():
     if unexpected:
         sys.exit(f"merge_gds: cells without layout: {' '.join(sorted(unexpected)[:10])}")
 
-    layout.write(gds_file)
+    # without the write time in the library and cell headers, so that a rebuild gives the same bytes
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(gds_file, save)
     print(f"merge_gds: {gds_file} with {sum(1 for _ in top.each_inst())} instances, "
           f"empty cells {' '.join(sorted(empty)) or 'none'}")
 
