@@ -28,7 +28,7 @@ help:
 	@echo "flow: synth floorplan pdn swap gplace place cts grt route finish gds reports kit kit-reports picture picture-route"
 	@echo "eco: kit eco eco-swap eco-trial eco-checks eco-checks-test eco-equivalence-test"
 	@echo "views: views views-check views-sdc-check"
-	@echo "checks: ci-flow flow-checks equivalence early check-floorplan check-floorplan-test process-check rebuild-check"
+	@echo "checks: ci-flow flow-checks equivalence equivalence-final equivalence-final-test early check-floorplan check-floorplan-test process-check rebuild-check"
 	@echo "sign-off: signoff signoff-checks check-final scan-shift scan-shift-test clock-report clock-report-test slvt-share slvt-share-test feed-points feed-points-test picture-units"
 
 # flow stages; each reruns only when the contents of its inputs change
@@ -157,6 +157,27 @@ flow-checks: gplace
 equivalence: gplace
 	$(EQUIVALENCE) $(FLOW_BUILD)/gplace.v $(FLOW_BUILD)/synth/stages $(FLOW_BUILD)/equivalence $(RTL_FILES)
 
+# Both final netlists against the RTL, by the same job as equivalence: every output and macro input
+# from reset, with registers free. It stands beside sign-off's rtl check, which leaves some points
+# of the finish pass's column counters to random cycles.
+.PHONY: equivalence-final equivalence-final-test
+equivalence-final: finish eco-finish
+	$(EQUIVALENCE) $(FINAL).v $(FLOW_BUILD)/synth/stages $(FLOW_BUILD)/equivalence_final $(RTL_FILES)
+	$(EQUIVALENCE) $(ECO_DB).v $(FLOW_BUILD)/synth/stages $(ECO_DIR)/equivalence_rtl $(RTL_FILES)
+
+# The job must end with the exit code of a difference on a copy of the frozen final netlist whose
+# output buffer of m_axis_tvalid became an inverter. (A NAND2 turned NOR deep inside ran out of its
+# 600 s budget with exit 2, no answer, which is no pass either.)
+equivalence-final-test: finish
+	mkdir -p $(FLOW_BUILD)/equivalence_final_test
+	awk '{line[NR] = $$0} END {for (i = 1; i <= NR; i++) {if (!done && index(line[i + 1], ".Y(m_axis_tvalid));")) \
+	  {sub(/^ *[A-Za-z0-9_]+ /, " INVx1_ASAP7_75t_R ", line[i]); done = 1} print line[i]}}' \
+	  $(FINAL).v > $(FLOW_BUILD)/equivalence_final_test/broken.v
+	test $$(diff $(FINAL).v $(FLOW_BUILD)/equivalence_final_test/broken.v | grep -c '^> .*INVx1_ASAP7_75t_R') -eq 1
+	status=0; $(EQUIVALENCE) $(FLOW_BUILD)/equivalence_final_test/broken.v $(FLOW_BUILD)/synth/stages \
+	  $(FLOW_BUILD)/equivalence_final_test/work $(RTL_FILES) > $(FLOW_BUILD)/equivalence_final_test/run.log 2>&1 || status=$$?; \
+	  echo "exit $$status"; test $$status -eq 1
+
 early: gplace
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/gplace.def
 
@@ -237,8 +258,8 @@ rebuild-check:
 	@test -n "$(REFERENCE_BUILD)" || { echo "rebuild-check: give REFERENCE_BUILD, the build folder to compare with"; exit 1; }
 	python3 scripts/compare_builds.py $(REFERENCE_BUILD) $(dir $(FLOW_BUILD)) --out $(dir $(FLOW_BUILD))rebuild_check.txt
 
-# the project's own checks of the frozen database, and the hand-off SDC of both databases
-signoff-checks: four-state check-final scan-shift clock-report slvt-share feed-points views-sdc-check
+# the project's own checks of the frozen database, and the hand-off SDC and RTL equivalence of both
+signoff-checks: four-state check-final scan-shift clock-report slvt-share feed-points views-sdc-check equivalence-final
 
 # the [power] sources must be the M9 straps under the bumps of this grid and outline
 feed-points: finish

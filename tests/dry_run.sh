@@ -26,7 +26,13 @@ fi
 mkdir -p "$scratch/build"
 # Should a recipe run all the same, the heavy tools are stubs here that stop at once.
 mkdir -p "$scratch/.stubs"
-for tool in signoff laypnr openroad sta gatesyn eqcheck poppy verilator klayout; do
+# the flow's own programs, as tools/tools.mk names them, and the others that recipes call
+flow_tools=$(sed -n -E 's/^[A-Z]+_TOOL \?= ([^ ]+)$/\1/p' tools/tools.mk)
+if [ "$(echo "$flow_tools" | wc -w)" -lt 4 ]; then
+  echo "DRY RUN FAIL: tools/tools.mk names fewer than four programs"
+  exit 1
+fi
+for tool in signoff openroad sta verilator klayout $flow_tools; do
   printf '#!/bin/sh\necho "stub: %s must not run in a dry run" >&2\nexit 1\n' "$tool" > "$scratch/.stubs/$tool"
   chmod +x "$scratch/.stubs/$tool"
 done
