@@ -345,3 +345,96 @@ delays from its SS Liberty; E4 rested on an estimate.
      - ``make eco-checks`` runs them all on the ECO database (four-state
        on the RTL, which the ECO leaves unchanged).
      - ``make signoff``.
+
+Review of the speed-grade plan
+------------------------------
+
+The plan for the 1,200 MHz grade (``nitre_ldpc_1200``, the frozen RTL on the updated kit) and
+its limits were checked after release 1.0 against the requirements, the plan and the released
+design. Delays are from the kit's SS Liberty; figures of 1.0 are from its run records. G1, G2
+and G4 are done ahead of the grade's layout and are covered by the runs in
+``runs/grade_settings.rst``; G3, G5, G6 and G7 are covered by the grade's own runs, which have
+not been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The bench set the fabric period to 1.25 x 1.000707 times the
+       decoder period, so at ``+period_ns=0.833`` the fabric would run at
+       1.042 ns against its 1.25 ns clock, and only a 208 ps tighter fabric
+       clock would pass sign-off's period check.
+     - Serious
+     - The bench takes each clock's period as a setting: the decoder's from
+       ``+period_ns``, the fabric's from the bench define ``FAB_PERIOD_NS``
+       of the level's design description, with the offset of 1.000707 that
+       keeps the edges from lining up. The 1.0 runs are unchanged.
+     - ``signoff run signoff/nitre_ldpc_1200.toml --only
+       lock,design,bench`` and the nine 1.0 runs (``make bench-check`` and
+       ``make bench-check-1200`` in CI); ``runs/grade_settings.rst``.
+   * - G2
+     - Decoder-launched Gray pointers kept their 0.8 ns bound against an
+       833 ps source period: one bit of increment k at 950 ps and another
+       of increment k+1 at 833 + 50 ps lets the fabric sample a code that
+       is neither count. A reset bound of one 1.0 GHz cycle is 1.2 cycles
+       at the grade.
+     - Serious
+     - The constraints derive every bound from the level's periods: 0.8 of
+       the source period for each Gray pointer, one decoder period for the
+       reset release, none above the level's limit (1.0 ns at 1.0 GHz,
+       0.8 ns at the grade). At the grade: 666, 800 and 800 ps.
+     - Sign-off ``sdc``, ``constrained`` and ``exceptions`` on both 1.0
+       configurations (unchanged); on the grade at its first layout.
+   * - G3
+     - The grade's limits hold no area bound, so a larger outline (5 %
+       each way reads about 47 %) passes every locked check and buys
+       timing.
+     - Serious
+     - The 52 % target is held by the project's own utilization check on
+       the grade; a die-area ceiling is locked once the grade's first route
+       fixes its outline.
+     - Own utilization check on the grade's runs (to come).
+   * - G4
+     - The common sign-off settings named one design description (decoder
+       clock 1.0 ns), one set of modes (``create_clock -period 1000``) and
+       one set of feed points (the 290.7 um die), and included files cannot
+       override each other, so the grade would be timed at 1,000 ps.
+     - Serious
+     - The common file keeps the macros, crossings, inserted scan ports and
+       port budgets of the scan ports and of mode shift. Each level names
+       its own design description, modes (with its periods as variables)
+       and feed points: ``signoff/nitre_ldpc.level.toml`` for both 1.0
+       databases, ``signoff/nitre_ldpc_1200.toml`` for the grade.
+     - Sign-off ``lock``, ``design``, ``bench``, ``sdc``, ``constrained``,
+       ``clocks`` and ``exceptions`` on both 1.0 configurations, and the
+       grade's bench run; ``runs/grade_settings.rst``.
+   * - G5
+     - SLVT gains only about 15 % over LVT (INVx2 at SS: 28.7 ps RVT, 23.2
+       LVT, 19.6 SLVT), so the 28 % cap finds 107 ps only on paths with
+       about 690 ps of LVT delay.
+     - Minor
+     - RVT to LVT, unrestricted, is the first lever (79 % of placed cells
+       are RVT); SLVT goes to the failing cones.
+     - SLVT share on every routed run of the grade (to come).
+   * - G6
+     - Four decoders on a 2,400 MT/s channel need at most 2,304 cycles a
+       codeword; the 1.0 bound of 2,750 admits 84 % of the channel.
+     - Minor
+     - The grade's limit is 2,304 cycles.
+     - Bench goal on the grade. The grade's bench run of
+       ``runs/grade_settings.rst`` gives its figure; the goal is judged
+       in the grade's sign-off (to come).
+   * - G7
+     - The raised-capacitance extraction lives only in the project's
+       corner entries, not in a locked file.
+     - Minor
+     - Every corner of the grade's configuration takes the updated kit's
+       extraction rules.
+     - Sign-off ``corners`` and ``parasitics`` notes on the grade (to come;
+       the configuration has no corner entries until its first layout).

@@ -161,7 +161,7 @@ The static drop was computed with the feed points below, which lie on
 the M9 straps under 16 um bumps. Each rail's bumps are 50 um apart, with
 the ``VSS`` columns 25 um from the ``VDD`` ones. The coordinates are from the die origin. They
 are printed from the final DEF by ``scripts/feed_points.py`` and stand as
-the ``[power]`` sources in ``signoff/nitre_ldpc.common.toml`` (68 on
+the ``[power]`` sources in ``signoff/nitre_ldpc.level.toml`` (68 on
 ``VDD`` at x = 18.36 to 282.96 um, 60 on ``VSS`` at x = 42.66 to
 253.26 um, each at y = 25, 75, 125 and 175 um). ``make feed-points`` fails
 when they no longer lie on the grid.

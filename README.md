@@ -7,7 +7,9 @@ on 32 lanes, escalates from a hard read to two soft reads, and re-estimates
 its LLR tables from every converged decode. It is one flat ASAP7 block with
 a 1.0 GHz decoder clock, an 800 MHz fabric clock and nine SRAMs. A late kit
 update is taken as an ECO on the frozen routed database, so the block is
-delivered as two databases, the frozen one and the ECO one.
+delivered as two databases, the frozen one and the ECO one. A 1,200 MHz
+speed grade of the same RTL (`nitre_ldpc_1200`) has its configuration and
+passing bench, and no layout yet (see 1,200 MHz grade below).
 
 ![frozen routed layout, cells coloured by unit (drawn from 3b2e534, whose frozen database the release rebuilt unchanged)](runs/frozen_3b2e534.png)
 
@@ -69,6 +71,42 @@ kit-update ECO changes 10.39% of the frozen cells beyond the replacements
 of banned cells; its worst setup is +60.0 ps at SS, its worst hold +7.4 ps
 at FF and its static drop 1.77% on VDD.
 
+## 1,200 MHz grade: settings before its layout
+
+The grade is a third sign-off level, `nitre_ldpc_1200`: the frozen RTL on
+the updated kit, `dec_clk` at 0.833 ns and `fab_clk` at 1.25 ns, with the
+specification's grade limits in `signoff/nitre_ldpc_1200.limits.toml`
+(crossing and reset bounds at most 0.8 ns, sustained two-iteration hard
+reads at most 2,304 cycles). What the 1.0 levels shared and the grade
+needs to differ now takes the period as a setting (`runs/grade_settings.rst`):
+
+- The bench takes the decoder period from `+period_ns` and the fabric
+  period from its define `FAB_PERIOD_NS` in each level's design
+  description (`design.json`, `designs/nitre_ldpc_1200.json`). `signoff run
+  signoff/nitre_ldpc_1200.toml --only lock,design,bench` passes: 9 runs,
+  `bench_hard2_cycles` 2,134 (2,101 at 1.0 GHz, where the fabric's 128
+  output beats take fewer decoder cycles).
+- The constraints read the periods and the crossing limit from variables
+  of each level's modes and derive every bound: at the grade 666 ps from
+  `dec_clk`, 800 ps from `fab_clk` and 800 ps for the resets
+  (`doc/specification.rst`, Clocks, resets and test). At 1.0 GHz they give
+  the numbers written before.
+- `signoff/nitre_ldpc.common.toml` keeps only what every level shares; each
+  level names its own design description, modes and feed points
+  (`signoff/nitre_ldpc.level.toml` for both 1.0 databases,
+  `signoff/nitre_ldpc_1200.toml` for the grade).
+- Both 1.0 databases rebuild bit for bit: from a fresh clone of COMMIT_NEW
+  the synthesized netlist, and the final DEF, netlist and GDS of the frozen
+  and ECO databases have the SHA-256 of a fresh build of the release commit
+  a984e08 at 4 threads (the GDS compared with its header write times
+  cleared, since release 1.0 wrote them; the flow now writes none).
+  `signoff run --only lock,design,bench,sdc,constrained,clocks,exceptions`
+  passes on both 1.0 configurations, with the release's bench figures.
+
+The grade's own review cases G3, G5, G6 and G7 (`doc/design_review.rst`)
+are covered only by its runs to come: it has no floorplan, layout, feed
+points or corner entries yet.
+
 ## Status
 
 Closed:
@@ -117,8 +155,21 @@ Open (each also a row of the project's own in `signoff/pending`):
 - The SRAM clock pins arrive up to 79 ps after the registers
   (`runs/sram_clock.rst`), which costs no slack but is larger than meant;
   mending it changes the frozen flow, so it waits for a new frozen database.
-- `make views-sdc-check` is not part of `make signoff`; it ran on the
-  release databases in the development checkout.
+- Sign-off's `rtl` check proves 14,739 of 14,779 register next states of
+  the frozen database equal to the RTL (14,745 for the ECO) and leaves 40
+  (34) compare points to 20,000 random cycles ("not a full proof"; release
+  runs of `runs/release_1_0.rst`). All lie in the finish pass's statistics
+  counters, bits 2 to 6 of `u_decoder.u_finish.u_counter.g_class[*].column_count`:
+  each is the sum of eight 4-bit group counts, which the RTL adds as a tree
+  of small adders and synthesis maps to a carry-save tree of 24 full adders
+  (`FAx1`, frozen netlist; the ECO splits the banned full adders), so the
+  middle sum bits share no inner signal with the RTL and the check's SAT
+  sweep, limited to 3,000 conflicts a point (its ABC log), ends undecided.
+  The project's own equivalence run (`make equivalence-final`, the job of
+  `tools/equivalence.sh`) proves both final netlists equal to the RTL at
+  every output and macro input from reset, with registers free: these
+  registers are proved through everything they reach, not one to one. `signoff/pending` row
+  `rtl-random-points`.
 
 Deviation from the requirements' text: the bound of 10 cycles from a
 layer's last APP read to its last write-back cannot hold literally on
@@ -137,13 +188,14 @@ pins.
 | `sim/` | simulation models of the SRAM macros and the clock-gate cell |
 | `model/` | code and schedule generator, bit-exact reference model and its self-test |
 | `tb/` | self-checking top-level testbench, its probes, and the four-state reset bench |
-| `tests/` | test inputs written by the project (`tests/cases/`, generated by `tests/gen_cases.py`) and bench scripts |
+| `tests/` | test inputs written by the project (`tests/cases/`; the bench cases are generated by `tests/gen_cases.py`), bench scripts, and the checks of the make process and the build comparison |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | Tcl flow by stage: setup, floorplan, power grid, scan, placement, clock tree, routing, finish |
 | `eco/` | the updated kit's builder, the ECO stages, the replacement table and the ECO checks' make file |
 | `views/` | hand-off view scripts and their checks; the committed LEF and Liberty of both databases (`views/frozen`, `views/eco`, generated by `make views-copy-frozen` and `views-copy-eco`) |
 | `tools/` | synthesis script, tool include, hooks, equivalence and simulation wrappers, tool versions |
-| `signoff/` | sign-off configurations of both databases, the locked limits and the pending list (the project's own rows only) |
+| `signoff/` | sign-off configurations of both 1.0 databases and of the 1,200 MHz grade, the settings shared by every level (`nitre_ldpc.common.toml`) and by the 1.0 level (`nitre_ldpc.level.toml`), the locked limits and the pending list (the project's own rows only) |
+| `designs/` | the design description of the 1,200 MHz grade (the 1.0 level's is `design.json`) |
 | `scripts/` | the project's own checks: floorplan and scan targets, clock report, SLVT, feed points, ECO checks, picture, GDS merge |
 | `runs/` | run table and run records |
 | `doc/` | specification, interface, integration notes, ECO description, design review |
@@ -162,17 +214,32 @@ The test command, which `.ci/run` runs step by step, is
 
 It runs the model's self-test and schedule check, `signoff run
 signoff/nitre_ldpc.toml --only lock,design,bench,coverage,mutants`, the
-bench with its probes (`make probe-check`), the four-state reset check, and
-the flow through global placement with its checks (constraint queries,
-equivalence of the stitched netlist with the RTL, `signoff run --early` on
-the placed layout, and the floorplan and scan check).
+same bench at the grade's periods (`signoff run signoff/nitre_ldpc_1200.toml
+--only lock,design,bench`), the bench with its probes (`make
+probe-check`), the four-state reset check, `make process-check` (a traced
+`make -n signoff` and `make -n release` run nothing, and the build
+comparison fails on each of its bad cases), and the flow through global
+placement with its checks (constraint queries, equivalence of the
+stitched netlist with the RTL, `signoff run --early` on the placed layout,
+and the floorplan and scan check).
 
 `make signoff` rebuilds both databases from the checkout to GDS, writes the
 ECO's change report and the hand-off views, runs both sign-off
-configurations (`signoff/nitre_ldpc.toml`, `signoff/nitre_ldpc-eco.toml`)
-and then the project's own checks of both. `SIGNOFF_ARGS=--record` writes
-the figures to `runs/signoff.csv`; a release is then `signoff run
-signoff/nitre_ldpc.toml --release` and the same for `nitre_ldpc-eco`, each
-in a run of its own, since sign-off refuses `--record` together with
-`--release`. `make gds` stops after the frozen GDS, `make eco` after the
-ECO's, and `make views` writes the hand-off views of both.
+configurations (`signoff/nitre_ldpc.toml`, `signoff/nitre_ldpc-eco.toml`),
+one after the other, and then the project's own checks of both, among them
+the hand-off SDC check (`make views-sdc-check`) and the equivalence of both
+final netlists with the RTL (`make equivalence-final`). Every part runs
+even where another fails, and make exits non-zero if any failed.
+`SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv`; `make
+release` then runs `signoff run --release` on both configurations, each in
+a run of its own, since sign-off refuses `--record` together with
+`--release`. `make -n signoff` and `make -n release` only print. `make gds`
+stops after the frozen GDS, `make eco` after the ECO's, and `make views`
+writes the hand-off views of both. `make rebuild-check
+REFERENCE_BUILD=DIR` compares this build's databases with those of another
+build folder, file by file.
+
+The constraints read each level's periods and crossing limit from the
+modes of its sign-off configuration: make takes them from
+`SIGNOFF_CONFIG` (default `signoff/nitre_ldpc.toml`) and exports them to
+the flow.
