@@ -28,7 +28,7 @@ help:
 	@echo "flow: synth floorplan pdn swap gplace place cts grt route finish gds reports kit kit-reports picture picture-route"
 	@echo "eco: kit eco eco-swap eco-trial eco-checks eco-checks-test eco-equivalence-test"
 	@echo "views: views views-check views-sdc-check"
-	@echo "checks: ci-flow flow-checks equivalence equivalence-final equivalence-final-test early check-floorplan check-floorplan-test process-check rebuild-check"
+	@echo "checks: ci-flow constraints-check constraints-check-test flow-checks equivalence equivalence-final equivalence-final-test early check-floorplan check-floorplan-test process-check rebuild-check"
 	@echo "sign-off: signoff signoff-checks check-final scan-shift scan-shift-test clock-report clock-report-test slvt-share slvt-share-test feed-points feed-points-test picture-units"
 
 # flow stages; each reruns only when the contents of its inputs change
@@ -143,11 +143,54 @@ four-state:
 	tools/four_state_reset.sh
 
 ci-flow: gplace
+	$(MAKE) constraints-check
+	$(MAKE) constraints-check-test
 	$(MAKE) flow-checks
 	$(MAKE) equivalence
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-test
+
+# The constraints of each level as the timer holds them, every variable and bound evaluated, written
+# from the synthesized netlist with the level's settings, must equal tests/cases/constraints/.
+# The 1.0 GHz files there were written from the constraints of release 1.0, which gave every
+# period and bound as a number, so the check holds the 1.0 level to them.
+.PHONY: constraints-check constraints-check-test
+CONSTRAINT_LEVELS = nitre_ldpc nitre_ldpc_1200
+CONSTRAINTS_DIR = $(FLOW_BUILD)/constraints
+constraints-check: synth
+	mkdir -p $(CONSTRAINTS_DIR)
+	status=0; \
+	for level in $(CONSTRAINT_LEVELS); do \
+	  settings=$$(python3 scripts/level_settings.py signoff/$$level.toml) || exit 1; \
+	  for mode in func shift; do \
+	    written=$(CONSTRAINTS_DIR)/$${level}_$$mode.sdc; \
+	    if ! env $$settings CHECK_NETLIST=$(NETLIST) CHECK_SDC=constraints/$$mode.sdc CHECK_OUT=$$written \
+	        sta -no_splash -exit scripts/write_constraints.tcl > $(CONSTRAINTS_DIR)/$${level}_$$mode.log 2>&1 \
+	        || [ ! -s $$written ]; then \
+	      echo "FAIL  $$level $$mode: the timer did not write the constraints ($(CONSTRAINTS_DIR)/$${level}_$$mode.log)"; status=1; \
+	    elif cmp -s tests/cases/constraints/$${level}_$$mode.sdc $$written; then \
+	      echo "pass  $$level $$mode ($$settings)"; \
+	    else \
+	      echo "FAIL  $$level $$mode differs from tests/cases/constraints/$${level}_$$mode.sdc:"; \
+	      diff tests/cases/constraints/$${level}_$$mode.sdc $$written | head -8; status=1; \
+	    fi; \
+	  done; \
+	done; \
+	exit $$status
+
+# A crossing limit of 900 ps at 1.0 GHz must change two bounds, and constraints without settings
+# must stop the timer.
+constraints-check-test: synth
+	mkdir -p $(CONSTRAINTS_DIR)/test
+	env DEC_PERIOD_PS=1000 FAB_PERIOD_PS=1250 CROSSING_LIMIT_PS=900 CHECK_NETLIST=$(NETLIST) CHECK_SDC=constraints/func.sdc \
+	  CHECK_OUT=$(CONSTRAINTS_DIR)/test/limit_900.sdc sta -no_splash -exit scripts/write_constraints.tcl > $(CONSTRAINTS_DIR)/test/limit_900.log 2>&1
+	test $$(diff tests/cases/constraints/nitre_ldpc_func.sdc $(CONSTRAINTS_DIR)/test/limit_900.sdc | grep -c '^> .* 900\.000') -eq 2
+	rm -f $(CONSTRAINTS_DIR)/test/unset.sdc
+	env -u DEC_PERIOD_PS -u FAB_PERIOD_PS -u CROSSING_LIMIT_PS CHECK_NETLIST=$(NETLIST) CHECK_SDC=constraints/func.sdc \
+	  CHECK_OUT=$(CONSTRAINTS_DIR)/test/unset.sdc sta -no_splash -exit scripts/write_constraints.tcl > $(CONSTRAINTS_DIR)/test/unset.log 2>&1; true
+	grep "constraints: DEC_PERIOD_PS is not set" $(CONSTRAINTS_DIR)/test/unset.log
+	test ! -s $(CONSTRAINTS_DIR)/test/unset.sdc || ! grep -q create_clock $(CONSTRAINTS_DIR)/test/unset.sdc
 
 flow-checks: gplace
 	for mode in func shift; do \
