@@ -294,6 +294,7 @@ process-check:
 	MAKEFILE_DIR=tests/cases/makefile_1_0 tests/dry_run.sh release > $(dir $(FLOW_BUILD))dry_run_test.log 2>&1; \
 	  test $$? -eq 1 && grep "^FAIL make -n release ran .* programs that reading the Makefiles does not" $(dir $(FLOW_BUILD))dry_run_test.log
 	tests/compare_builds_test.sh
+	tests/compare_reports_test.sh
 
 # This build's databases against those of another build folder, such as a release commit's,
 # file by file (scripts/compare_builds.py).
