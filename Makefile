@@ -287,7 +287,8 @@ release-eco: signoff-inputs
 	signoff run $(SIGNOFF_ECO_CONFIG) --release --out $(SIGNOFF_RELEASE_OUT)/nitre_ldpc-eco
 
 # A dry run of make signoff and make release runs nothing (tests/dry_run.sh, which also fails on
-# the recipes of release 1.0), and the build comparison finds each fault of its test.
+# the shape of release 1.0's recipe), the build and report comparisons find each fault of their
+# tests, and the grade's design description differs from the 1.0 level's only in dec_clk.
 .PHONY: process-check rebuild-check
 process-check:
 	tests/dry_run.sh
@@ -295,6 +296,7 @@ process-check:
 	  test $$? -eq 1 && grep "^FAIL make -n release ran .* programs that reading the Makefiles does not" $(dir $(FLOW_BUILD))dry_run_test.log
 	tests/compare_builds_test.sh
 	tests/compare_reports_test.sh
+	tests/check_descriptions_test.sh
 
 # This build's databases against those of another build folder, such as a release commit's,
 # file by file (scripts/compare_builds.py).
