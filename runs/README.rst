@@ -10,7 +10,9 @@ the density overflow at the end of global placement, or the global-route overflo
 rows, DRC counts the router markers and the markers of the KLayout deck in its sampled windows,
 area is the standard-cell area in um2 without taps, and cells counts standard cells without taps,
 endcaps and fill. The two ECO rows on route 10 carry the layout program's own timing on
-extracted wires, because no sign-off of them was run.
+extracted wires, because no sign-off of them was run. The two rows of fa931cf are make signoff in a
+fresh clone, on rebuilds whose DEF, netlist and GDS equal those of 218b5cb byte for byte (the GDS
+without write times); every figure of both sign-off runs equals the 218b5cb release runs'.
 
 ================== =================== ====== ============= ===== ==== ======== ======= ====== ======
 Run                Record              Stage  WNS dec / fab TNS   Hold Overflow DRC     Area   Cells
@@ -33,4 +35,6 @@ ce5247f frozen     grid_outline.rst    routed 105.0 (worst) 0 / 0 14.5 3        
 8ae7707 ECO D      eco_area.rst        routed 32.9 (worst)  0 / 0 1.5  n/a      0 / 0   11,425 86,815
 218b5cb frozen     release_1_0.rst     routed 105.0 (worst) 0 / 0 14.5 n/a      0 / 0   11,022 82,319
 218b5cb ECO        release_1_0.rst     routed 60.0 (worst)  0 / 0 7.4  n/a      0 / 0   11,408 86,529
+fa931cf frozen     grade_settings.rst  routed 105.0 (worst) 0 / 0 14.5 n/a      0 / 0   11,022 82,319
+fa931cf ECO        grade_settings.rst  routed 60.0 (worst)  0 / 0 7.4  n/a      0 / 0   11,408 86,529
 ================== =================== ====== ============= ===== ==== ======== ======= ====== ======

@@ -17,7 +17,9 @@ passing bench, and no layout yet (see 1,200 MHz grade below).
 
 ## Targets
 
-Figures are from one fresh clone of commit 218b5cb (`runs/release_1_0.rst`):
+Figures are from one fresh clone of commit 218b5cb (`runs/release_1_0.rst`).
+Later commits rebuild both databases bit for bit and leave the figures
+unchanged (`runs/grade_settings.rst`). In that clone
 `make signoff` rebuilt both databases, their views and the project's own
 checks from the checkout, `signoff run --record` recorded the ECO's figures
 (committed as 7b29ee5, which changes no input of a database), and `make
@@ -95,17 +97,28 @@ needs to differ now takes the period as a setting (`runs/grade_settings.rst`):
   level names its own design description, modes and feed points
   (`signoff/nitre_ldpc.level.toml` for both 1.0 databases,
   `signoff/nitre_ldpc_1200.toml` for the grade).
-- Both 1.0 databases rebuild bit for bit: from a fresh clone of COMMIT_NEW
-  the synthesized netlist, and the final DEF, netlist and GDS of the frozen
-  and ECO databases have the SHA-256 of a fresh build of the release commit
-  a984e08 at 4 threads (the GDS compared with its header write times
-  cleared, since release 1.0 wrote them; the flow now writes none).
-  `signoff run --only lock,design,bench,sdc,constrained,clocks,exceptions`
-  passes on both 1.0 configurations, with the release's bench figures.
+- Both 1.0 databases rebuild bit for bit: in fresh clones of 4894522 and
+  fa931cf the synthesized netlist, and the final DEF, netlist and GDS of
+  the frozen and ECO databases have the SHA-256 of a fresh build of the
+  release commit a984e08, all at 4 threads (`make rebuild-check`; the
+  release's GDS compared with its header write times cleared, since
+  release 1.0 wrote them; the flow now writes none, and the two new builds
+  are equal byte for byte). `signoff run --only
+  lock,design,bench,sdc,constrained,clocks,exceptions` passes on both 1.0
+  configurations (4894522), every item and figure equal to the release
+  runs'; `make signoff` in a fresh clone of fa931cf gives SIGNOFF PASS on
+  both (30 and 31 passed) with every figure of the release runs, and all
+  own checks pass. `make constraints-check` holds both modes' constraints
+  at 1.0 GHz, as the timer reads them, to those of release 1.0, byte for
+  byte. CI (`.ci/run`, empty HOME) passed from a fresh clone of d18dc88
+  in 767 s.
 
-The grade's own review cases G3, G5, G6 and G7 (`doc/design_review.rst`)
-are covered only by its runs to come: it has no floorplan, layout, feed
-points or corner entries yet.
+Open for the grade: its review cases G3, G5, G6 and G7
+(`doc/design_review.rst`) are covered only by its runs to come, since it
+has no floorplan, layout, feed points or corner entries yet; the
+four-state reset check (`make four-state`) still runs its own bench at the
+1.0 GHz periods only; and its design description repeats `design.json`
+but for `dec_clk`, which `make process-check` holds to that.
 
 ## Status
 
@@ -129,6 +142,13 @@ Closed:
   checks (`make eco-checks`: no banned cell, change report within 15%,
   macros in place, utilization, SLVT, scan shift, clock report,
   four-state).
+- Settings by level ahead of the 1,200 MHz grade (`runs/grade_settings.rst`):
+  the bench's clock periods, the constraints' bounds and the sign-off
+  settings come from each level, the grade's configuration and design
+  description exist and its bench passes, and release 1.0's databases
+  rebuild bit for bit. `make -n signoff` and `make -n release` run nothing
+  (`make process-check`), and `make signoff` includes the hand-off SDC check
+  and the equivalence of both final netlists with the RTL.
 - Hand-off views of both databases by `make views`: GDS, netlist, SPEF, an
   SDC for each mode and corner that stands without sign-off's helper and
   gives sign-off's port slacks to 0.00 ps, LEF, and Liberty at SS, TT and
@@ -168,8 +188,8 @@ Open (each also a row of the project's own in `signoff/pending`):
   The project's own equivalence run (`make equivalence-final`, the job of
   `tools/equivalence.sh`) proves both final netlists equal to the RTL at
   every output and macro input from reset, with registers free: these
-  registers are proved through everything they reach, not one to one. `signoff/pending` row
-  `rtl-random-points`.
+  registers are proved through everything they reach, not one to one.
+  `make signoff` of fa931cf gives the same note and the same proofs.
 
 Deviation from the requirements' text: the bound of 10 cycles from a
 layer's last APP read to its last write-back cannot hold literally on
