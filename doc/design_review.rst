@@ -389,8 +389,11 @@ not been made yet.
        the source period for each Gray pointer, one decoder period for the
        reset release, none above the level's limit (1.0 ns at 1.0 GHz,
        0.8 ns at the grade). At the grade: 666, 800 and 800 ps.
-     - Sign-off ``sdc``, ``constrained`` and ``exceptions`` on both 1.0
+     - ``make constraints-check`` (both levels' constraints as the timer
+       holds them; at 1.0 GHz byte for byte those of release 1.0); sign-off
+       ``sdc``, ``constrained`` and ``exceptions`` on both 1.0
        configurations (unchanged); on the grade at its first layout.
+       ``runs/grade_settings.rst``.
    * - G3
      - The grade's limits hold no area bound, so a larger outline (5 %
        each way reads about 47 %) passes every locked check and buys
@@ -428,8 +431,8 @@ not been made yet.
      - Minor
      - The grade's limit is 2,304 cycles.
      - Bench goal on the grade. The grade's bench run of
-       ``runs/grade_settings.rst`` gives its figure; the goal is judged
-       in the grade's sign-off (to come).
+       ``runs/grade_settings.rst`` gives 2,134 cycles; the goal is judged
+       in the grade's full sign-off (to come).
    * - G7
      - The raised-capacitance extraction lives only in the project's
        corner entries, not in a locked file.

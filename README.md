@@ -110,8 +110,8 @@ needs to differ now takes the period as a setting (`runs/grade_settings.rst`):
   both (30 and 31 passed) with every figure of the release runs, and all
   own checks pass. `make constraints-check` holds both modes' constraints
   at 1.0 GHz, as the timer reads them, to those of release 1.0, byte for
-  byte. CI (`.ci/run`, empty HOME) passed from a fresh clone of d18dc88
-  in 767 s.
+  byte. CI (`.ci/run`, empty HOME) passed from fresh clones of d18dc88
+  (767 s) and b79b9c6 (753 s, 7 passed, 0 failed).
 
 Open for the grade: its review cases G3, G5, G6 and G7
 (`doc/design_review.rst`) are covered only by its runs to come, since it
