@@ -400,7 +400,7 @@ not been made yet.
        timing.
      - Serious
      - The 52 % target is held by the project's own utilization check on
-       the grade; a die-area ceiling is locked once the grade's first route
+       the grade; a die-area ceiling joins the specification's limits once the grade's first route
        fixes its outline.
      - Own utilization check on the grade's runs (to come).
    * - G4
