@@ -237,10 +237,12 @@ signoff/nitre_ldpc.toml --only lock,design,bench,coverage,mutants`, the
 same bench at the grade's periods (`signoff run signoff/nitre_ldpc_1200.toml
 --only lock,design,bench`), the bench with its probes (`make
 probe-check`), the four-state reset check, `make process-check` (a traced
-`make -n signoff` and `make -n release` run nothing, and the build
-comparison fails on each of its bad cases), and the flow through global
-placement with its checks (constraint queries, equivalence of the
-stitched netlist with the RTL, `signoff run --early` on the placed layout,
+`make -n signoff` and `make -n release` run nothing, the build and report
+comparisons and the design-description check fail on each of their bad
+cases), and the flow through global placement with its checks (both
+levels' constraints against `tests/cases/constraints/`, constraint
+queries, equivalence of the stitched netlist with the RTL, `signoff run
+--early` on the placed layout,
 and the floorplan and scan check).
 
 `make signoff` rebuilds both databases from the checkout to GDS, writes the
