@@ -116,13 +116,13 @@ kit-reports: place kit
 
 .PHONY: ci ci-flow flow-checks equivalence early check-floorplan check-floorplan-test
 
-ci: model-check bench-check bench-check-1200 probe-check four-state process-check ci-flow
+ci: model-check bench-check bench-check-1200 probe-check four-state four-state-1200 process-check ci-flow
 
 # model, testbench and four-state checks
 
 SIGNOFF_OUT ?= build/signoff
 
-.PHONY: model-check bench-check bench-check-1200 probe-check four-state
+.PHONY: model-check bench-check bench-check-1200 probe-check four-state four-state-1200
 
 model-check:
 	python3 model/test_model.py
@@ -141,6 +141,10 @@ probe-check:
 
 four-state:
 	tools/four_state_reset.sh
+
+# the same check at the periods of the 1,200 MHz grade's design description
+four-state-1200:
+	DESIGN_JSON=designs/nitre_ldpc_1200.json tools/four_state_reset.sh
 
 ci-flow: gplace
 	$(MAKE) constraints-check

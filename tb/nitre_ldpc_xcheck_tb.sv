@@ -42,11 +42,24 @@ module nitre_ldpc_xcheck_tb;
     .scan_out      (scan_out)
   );
 
-  always #0.5 dec_clk = ~dec_clk;
+  // Half periods of the clocks: 0.5 and 0.6254 ns at the 1.0 GHz level. +period_ns and
+  // +fab_period_ns give another level's periods (the fabric's with the bench's offset of
+  // 1.000707, so that the edges never line up).
+  real dec_half = 0.5;
+  real fab_half = 0.6254;
 
   initial begin
-    #0.3183;
-    forever #0.6254 fab_clk = ~fab_clk;
+    real period;
+    if ($value$plusargs("period_ns=%f", period)) dec_half = period / 2.0;
+    if ($value$plusargs("fab_period_ns=%f", period)) fab_half = period * 1.000707107 / 2.0;
+    $display("four-state check: dec_clk period %0.4f ns, fab_clk period %0.4f ns", 2.0 * dec_half, 2.0 * fab_half);
+    fork
+      forever #(dec_half) dec_clk = ~dec_clk;
+      begin
+        #0.3183;
+        forever #(fab_half) fab_clk = ~fab_clk;
+      end
+    join_none
   end
 
   // control outputs are judged from the fourth fabric edge of the first reset on
