@@ -54,6 +54,11 @@ cycles at 833 ps. The bench with its probes (``DESIGN_JSON=designs/nitre_ldpc_12
 tests/probes.sh``, development checkout at d18dc88) passes all nine runs and sees each of its
 eight faults.
 
+The four-state reset check, whose own bench now takes the periods as plusargs (595c931), passes
+at the grade's periods in the development checkout (``make four-state-1200``: "dec_clk period
+0.8330 ns, fab_clk period 1.2509 ns", "no control output unknown after reset", FOUR-STATE PASS)
+and at 1.0 GHz unchanged (1.0000 and 1.2508 ns).
+
 At 1.0 GHz the nine runs in the same CI run (``make bench-check``) give the release's figures
 (2101, 144, 1088, 9) and the release's coverage and mutant results (29 of 30, 18 of 20, the
 same three survivors).

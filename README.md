@@ -115,10 +115,10 @@ needs to differ now takes the period as a setting (`runs/grade_settings.rst`):
 
 Open for the grade: its review cases G3, G5, G6 and G7
 (`doc/design_review.rst`) are covered only by its runs to come, since it
-has no floorplan, layout, feed points or corner entries yet; the
-four-state reset check (`make four-state`) still runs its own bench at the
-1.0 GHz periods only; and its design description repeats `design.json`
-but for `dec_clk`, which `make process-check` holds to that.
+has no floorplan, layout, feed points or corner entries yet; and its
+design description repeats `design.json` but for `dec_clk`, which `make
+process-check` holds to that. The four-state reset check also runs at the
+grade's periods (`make four-state-1200`).
 
 ## Status
 
@@ -236,7 +236,8 @@ It runs the model's self-test and schedule check, `signoff run
 signoff/nitre_ldpc.toml --only lock,design,bench,coverage,mutants`, the
 same bench at the grade's periods (`signoff run signoff/nitre_ldpc_1200.toml
 --only lock,design,bench`), the bench with its probes (`make
-probe-check`), the four-state reset check, `make process-check` (a traced
+probe-check`), the four-state reset check at both levels' periods, `make
+process-check` (a traced
 `make -n signoff` and `make -n release` run nothing, the build and report
 comparisons and the design-description check fail on each of their bad
 cases), and the flow through global placement with its checks (both
