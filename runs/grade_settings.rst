@@ -13,7 +13,11 @@ without write times, build comparison), e45fdea (``make equivalence-final``), fa
 below is named with the commit it ran on. All builds ran with 4 threads.
 
 Layouts: neither database changed (see Rebuild), so the pictures of release 1.0 stand:
-``runs/frozen_3b2e534.png`` and ``runs/eco_218b5cb.png``.
+``runs/frozen_3b2e534.png`` and ``runs/eco_218b5cb.png`` (cells coloured by unit).
+
+.. image:: frozen_3b2e534.png
+
+.. image:: eco_218b5cb.png
 
 Bench at both grades (G1)
 -------------------------

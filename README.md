@@ -19,7 +19,10 @@ passing bench, and no layout yet (see 1,200 MHz grade below).
 
 Figures are from one fresh clone of commit 218b5cb (`runs/release_1_0.rst`).
 Later commits rebuild both databases bit for bit and leave the figures
-unchanged (`runs/grade_settings.rst`). In that clone
+unchanged: `make signoff` in a fresh clone of fa931cf gave SIGNOFF PASS on
+both configurations with every figure below (`runs/grade_settings.rst`).
+The 1,200 MHz grade has no figures here yet; its bench figure (2,134
+cycles against 2,304) is in the grade's section below. In the 218b5cb clone
 `make signoff` rebuilt both databases, their views and the project's own
 checks from the checkout, `signoff run --record` recorded the ECO's figures
 (committed as 7b29ee5, which changes no input of a database), and `make
@@ -157,6 +160,13 @@ Closed:
   held to the rebuilt ones by sign-off's `rebuilt` check.
 
 Open (each also a row of the project's own in `signoff/pending`):
+
+- The 1,200 MHz grade has no floorplan, layout, feed points or corner
+  entries; review cases G3, G5, G6 and G7 wait for its runs (see above).
+- `make equivalence-final-test` uses an output-buffer fault, which the
+  equivalence job finds (exit 1); a NAND2 turned NOR deep in the netlist
+  ended with no answer at the job's 600 s budget (exit 2), which the
+  target counts as no pass, so deep faults may take the job past its budget.
 
 - The ECO database's margins are smaller than the frozen one's: to reach
   52.40% utilization it removes 5,401 hold buffers and 567 setup repair
