@@ -262,6 +262,7 @@ CI
 ``.ci/run`` from a fresh clone of d18dc88 with an empty HOME: "7 passed, 0 failed", exit 0,
 767 s; from a fresh clone of b79b9c6, which adds the design-description check to make
 process-check: "7 passed, 0 failed", exit 0, 753 s; from a fresh clone of 46ea8df, which adds
-``make four-state-1200``: "8 passed, 0 failed", exit 0, 803 s (model check, bench check, the grade's bench check, probe check, four-state, process
+``make four-state-1200``: "8 passed, 0 failed", exit 0, 803 s; from a fresh clone of 7d6b38b
+(pending rows and documents added): "8 passed, 0 failed", exit 0, 771 s (model check, bench check, the grade's bench check, probe check, four-state, process
 check, and the flow through global placement with constraints-check and its test, flow
 checks, equivalence, early sign-off and the floorplan check and its test).

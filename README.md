@@ -114,7 +114,8 @@ needs to differ now takes the period as a setting (`runs/grade_settings.rst`):
   own checks pass. `make constraints-check` holds both modes' constraints
   at 1.0 GHz, as the timer reads them, to those of release 1.0, byte for
   byte. CI (`.ci/run`, empty HOME) passed from fresh clones of d18dc88
-  (767 s), b79b9c6 (753 s) and 46ea8df (803 s, 8 passed, 0 failed).
+  (767 s), b79b9c6 (753 s), 46ea8df (803 s) and 7d6b38b (771 s, 8 passed,
+  0 failed).
 
 Open for the grade: its review cases G3, G5, G6 and G7
 (`doc/design_review.rst`) are covered only by its runs to come, since it
