@@ -1,3 +1,11 @@
+# A level other than 1.0 GHz names its settings file, which sets its build folder, thread count,
+# kit, design description, sign-off configuration and flow settings (make LEVEL=nitre_ldpc_1200 X,
+# or make X-1200).
+LEVEL ?=
+ifneq ($(LEVEL),)
+include flow/levels/$(LEVEL).mk
+endif
+
 FLOW_BUILD ?= build/flow
 FLOW_THREADS ?= 4
 DESIGN_JSON ?= design.json
@@ -5,6 +13,11 @@ KIT_DIR ?= build/kit
 SIGNOFF_CONFIG ?= signoff/nitre_ldpc.toml
 FLOW_KIT ?=
 export FLOW_BUILD FLOW_THREADS FLOW_KIT
+# the level's own flow settings (Tcl), read after flow/settings.tcl; none for the 1.0 GHz level
+FLOW_SETTINGS ?=
+ifneq ($(FLOW_SETTINGS),)
+export FLOW_SETTINGS
+endif
 
 include tools/tools.mk
 
@@ -19,9 +32,13 @@ $(foreach setting,$(LEVEL_SETTINGS),$(eval export $(setting)))
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 STAGE = flow/stage.sh
-FLOW_COMMON = flow/settings.tcl flow/setup.tcl
+FLOW_COMMON = flow/settings.tcl flow/setup.tcl $(FLOW_SETTINGS)
 STAMPS = $(FLOW_BUILD)/stamps
 NETLIST = $(FLOW_BUILD)/synth/nitre_ldpc.v
+
+# the 1,200 MHz grade's targets: make synth-1200 ... gds-1200 signoff-1200 and the rest
+%-1200:
+	$(MAKE) LEVEL=nitre_ldpc_1200 $*
 
 .PHONY: help
 help:
@@ -29,13 +46,13 @@ help:
 	@echo "eco: kit eco eco-swap eco-trial eco-checks eco-checks-test eco-equivalence-test"
 	@echo "views: views views-check views-sdc-check"
 	@echo "checks: ci-flow constraints-check constraints-check-test flow-checks equivalence equivalence-final equivalence-final-test early check-floorplan check-floorplan-test process-check rebuild-check"
-	@echo "sign-off: signoff signoff-checks check-final scan-shift scan-shift-test clock-report clock-report-test slvt-share slvt-share-test feed-points feed-points-test picture-units"
+	@echo "sign-off: signoff signoff-checks check-final scan-shift scan-shift-test clock-report clock-report-test slvt-share slvt-share-test feed-points feed-points-test picture-units hold-buffers hold-buffers-test hold-error"
 
 # flow stages; each reruns only when the contents of its inputs change
 
 .PHONY: synth floorplan pdn swap gplace place
 
-synth:
+synth: $(if $(FLOW_KIT),kit)
 	$(STAGE) synth $(NETLIST) "$(DESIGN_JSON) $(RTL_FILES) constraints/func.sdc tools/synth.tcl $(if $(FLOW_KIT),$(FLOW_KIT)/dont_use.txt)" -- \
 	  $(SYNTHESIZE) $(FLOW_BUILD)/synth constraints/func.sdc $(RTL_FILES)
 
@@ -337,6 +354,26 @@ scan-shift-test: finish
 	  $(FLOW_BUILD)/scan_shift_swapped > $(FLOW_BUILD)/scan_shift_swapped/result.log 2>&1
 	grep "^FAIL chain 0" $(FLOW_BUILD)/scan_shift_swapped/result.log
 	grep "^FAIL chain 1" $(FLOW_BUILD)/scan_shift_swapped/result.log
+
+# hold buffers by the class of their final loads: scan stitch, SRAM data, ports, functional
+.PHONY: hold-buffers hold-buffers-test hold-error
+HOLD_NETLIST ?= $(FINAL).v
+HOLD_REPORT ?= $(FLOW_BUILD)/reports/hold_buffers.rpt
+
+hold-buffers: $(if $(filter $(FINAL).v,$(HOLD_NETLIST)),finish)
+	mkdir -p $(dir $(HOLD_REPORT))
+	$(PYTHON_EXE) scripts/hold_buffers.py $(HOLD_NETLIST) --out $(HOLD_REPORT)
+
+hold-buffers-test:
+	tests/hold_buffers_test.sh
+
+# hold slack on placement estimates against extraction, endpoint by endpoint, one corner a session
+hold-error: finish
+	mkdir -p $(FLOW_BUILD)/reports
+	for corner in FF SS; do \
+	  FLOW_SDC=constraints/func.sdc CHECK_CORNER=$$corner CHECK_REPORT=$(FLOW_BUILD)/reports/hold_error_$$corner.rpt \
+	    $(PNR) scripts/hold_error.tcl || exit 1; \
+	done
 
 .PHONY: slvt-share slvt-share-test
 

@@ -83,6 +83,7 @@ foreach net [$block getNets] {
 }
 
 set sram_copies 0
+set sram_copies_made {}
 foreach {inst port} $sram_clocks {
   set pin [$inst findITerm $sram_clock_pin]
   lassign [$pin getAvgXY] found pin_x pin_y
@@ -117,16 +118,76 @@ foreach {inst port} $sram_clocks {
   [$copy findITerm A] connect $branch
   [$copy findITerm Y] connect $copy_net
   $pin connect $copy_net
+  lappend sram_copies_made $copy $inst
   puts [format "cts: %s clocked by a copy of %s, which stands %.1f um away" [$inst getName] \
     [$leaf_buffer getName] [expr {$best_distance / double([$block getDefUnits])}]]
 }
 global_connect
+
+if {$scan_leaf_order} {
+  set scan_step leaves
+  source [file dirname [info script]]/scan.tcl
+}
 
 # port budgets follow the tree from here on
 set ::clock_tree_built 1
 read_constraints 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Each SRAM's clock buffer takes the feed and size whose arrival at the pin comes nearest the
+# mean register arrival of its clock. The feed is the leaf's branch or the net one buffer above
+# it, since a copy on the branch, placed at the macro, cannot arrive earlier than the leaf.
+if {$sram_clock_sizing} {
+  foreach clock {dec_clk fab_clk} {
+    set arrivals {}
+    foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+      set ref [get_property [get_cells -of_objects $pin] ref_name]
+      if {[string match fakeram* $ref] || [string match ICG* $ref]} continue
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+    set register_mean($clock) [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+  }
+  foreach {copy inst} $sram_copies_made {
+    set clock_pin [get_pins [$inst getName]/$sram_clock_pin]
+    set clock [get_full_name [lindex [get_property $clock_pin clocks] 0]]
+    regexp {_ASAP7_75t_\w+$} [[$copy getMaster] getName] suffix
+    set branch [[$copy findITerm A] getNet]
+    set feeds [list $branch]
+    foreach iterm [$branch getITerms] {
+      if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+        set above [[[$iterm getInst] findITerm A] getNet]
+        if {$above ne "NULL" && ![llength [$above getBTerms]]} {
+          lappend feeds $above
+        }
+      }
+    }
+    set best ""
+    foreach feed $feeds {
+      [$copy findITerm A] disconnect
+      [$copy findITerm A] connect $feed
+      estimate_parasitics -placement
+      foreach size $sram_clock_buffers {
+        set master [[ord::get_db] findMaster $size$suffix]
+        if {$master eq "NULL"} continue
+        $copy swapMaster $master
+        set offset [expr {[get_property $clock_pin arrival_max_rise] - $register_mean($clock)}]
+        if {$best eq "" || abs($offset) < abs($best_offset)} {
+          set best $master
+          set best_feed $feed
+          set best_offset $offset
+        }
+      }
+    }
+    [$copy findITerm A] disconnect
+    [$copy findITerm A] connect $best_feed
+    $copy swapMaster $best
+    estimate_parasitics -placement
+    set best_offset [expr {[get_property $clock_pin arrival_max_rise] - $register_mean($clock)}]
+    puts [format "cts: %s clock buffer %s on %s, %+.1f ps from the mean register arrival of %s" \
+      [$inst getName] [$best getName] [$best_feed getName] $best_offset $clock]
+  }
+}
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min

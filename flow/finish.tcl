@@ -25,7 +25,7 @@ write_verilog -remove_cells [list $tap_master {*}$fill_masters] $final_dir/nitre
 
 # A route with opens or shorts gets no parasitics, and the outputs above stay for sign-off to judge.
 file delete $final_dir/nitre_ldpc.spef
-if {[catch {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules} message]} {
+if {[catch {extract_parasitics -ext_model_file $rcx_rules} message]} {
   puts "finish: no parasitics, $message"
   exit
 }

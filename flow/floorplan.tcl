@@ -52,6 +52,10 @@ set height [expr {max(round($height / $height_step), ceil($least_core_height / $
 # the width comes from the area rather than the aspect ratio, so that the height step does not
 # leave the routed design a point or two short of the target
 set width [expr {ceil($core_area / $height / $macro_x_step) * $macro_x_step}]
+# a level whose outline is fixed keeps it, whatever the netlist
+if {[info exists fixed_core]} {
+  lassign $fixed_core width height
+}
 set core_x0 $core_margin
 set core_y0 $core_margin
 set core_x1 [expr {$core_x0 + $width}]

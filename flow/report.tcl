@@ -45,6 +45,30 @@ foreach {unit slack} [lsort -stride 2 -index 1 -real [dict get $units]] {
   puts $handle [format "  unit %8.1f %s" $slack $unit]
 }
 
+# worst setup slack by path class (timing_classes), with the count of failing endpoints
+set class_worst [dict create]
+set class_failing [dict create]
+foreach path [find_timing_paths -path_delay max -sort_by_slack -group_path_count 100000 -endpoint_path_count 1 -slack_max 150] {
+  set text "[get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]"
+  foreach {class patterns} $timing_classes {
+    if {[llength [lmap pattern $patterns { expr {[string match $pattern $text] ? 1 : [continue]} }]]} break
+  }
+  set slack [get_property $path slack]
+  if {![dict exists $class_worst $class]} {
+    dict set class_worst $class [list $slack $text]
+    dict set class_failing $class 0
+  }
+  if {$slack < 0} { dict incr class_failing $class }
+}
+foreach {class patterns} $timing_classes {
+  if {[dict exists $class_worst $class]} {
+    lassign [dict get $class_worst $class] slack text
+    puts $handle [format "  class %-13s %8.1f failing %d  %s" $class $slack [dict get $class_failing $class] $text]
+  } else {
+    puts $handle [format "  class %-13s     none within 150 ps" $class]
+  }
+}
+
 # cells by kind and threshold
 set block [ord::get_db_block]
 set counts [dict create cells 0 flops 0 buffers 0 taps 0 macros 0 SL 0 L 0 R 0 banned 0]

@@ -200,3 +200,143 @@ if {$scan_step eq "stitch"} {
     odb::dbNet_destroy $net
   }
 }
+
+# After the clock tree: each chain keeps its flops, and the flops that share a clock leaf follow
+# each other, so that a stitch from Q to SI crosses no leaf where placement allows.
+proc clock_leaf {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  return [expr {$net eq "NULL" ? "" : [$net getName]}]
+}
+
+# the flop whose SI the net reaches, through buffers and inverters that repair put in
+proc next_in_chain {net output_net} {
+  set nets [list $net]
+  for {set index 0} {$index < [llength $nets] && $index < 64} {incr index} {
+    set current [lindex $nets $index]
+    if {$current eq $output_net} {
+      return ""
+    }
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return $inst
+      }
+      if {[[$iterm getMTerm] getName] eq "A" && [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
+        set out [[$inst findITerm Y] getNet]
+        if {$out ne "NULL"} {
+          lappend nets $out
+        }
+      }
+    }
+  }
+  error "scan: the chain is lost after [$net getName]"
+}
+
+if {$scan_step eq "leaves"} {
+  set handle [open $build_dir/scan_chains.txt]
+  set listed [split [string trim [read $handle]] \n]
+  close $handle
+
+  set written {}
+  set old_nets [dict create]
+  set stitches 0
+  set shared_before 0
+  set shared_after 0
+  foreach line $listed {
+    lassign $line - port clock
+    set input_net [[$block findBTerm "scan_in\[$port\]"] getNet]
+    set output [$block findBTerm "scan_out\[$port\]"]
+    set output_net [$output getNet]
+    set flops {}
+    set net $input_net
+    while {[set inst [next_in_chain $net $output_net]] ne ""} {
+      lappend flops $inst
+      set net [[$inst findITerm QN] getNet]
+    }
+
+    # groups of flops by leaf, in the order of their first flop on the chain
+    set order {}
+    set group [dict create]
+    set previous ""
+    foreach inst $flops {
+      set leaf [clock_leaf $inst]
+      if {![dict exists $group $leaf]} {
+        lappend order $leaf
+      }
+      dict lappend group $leaf $inst
+      if {$previous ne ""} {
+        incr stitches
+        if {$leaf eq $previous} { incr shared_before }
+      }
+      set previous $leaf
+    }
+    set ordered {}
+    foreach leaf $order {
+      lappend ordered {*}[dict get $group $leaf]
+    }
+
+    # the chain must still not end on a synchronizer's first stage or a crossing
+    set last [lindex $ordered end]
+    set source [driver_flop [$last findITerm D]]
+    set crossing [expr {$source ne "" && [clock_root [$source findITerm CLK]] ne $clock}]
+    if {$crossing || [string match $first_stage_pattern [$last getName]]} {
+      set ordered [lreplace $ordered end-1 end [lindex $ordered end] [lindex $ordered end-1]]
+    }
+
+    # stitch again from the port; buffers left without loads go
+    set previous $input_net
+    set leaf_before ""
+    foreach inst $ordered {
+      set si [$inst findITerm SI]
+      set old [$si getNet]
+      if {$old ne "NULL"} {
+        dict set old_nets [$old getName] 1
+      }
+      $si disconnect
+      $si connect $previous
+      set previous [[$inst findITerm QN] getNet]
+      set leaf [clock_leaf $inst]
+      if {$leaf eq $leaf_before} { incr shared_after }
+      set leaf_before $leaf
+    }
+    set old [$output getNet]
+    if {$old ne "NULL" && $old ne $previous} {
+      $output disconnect
+      dict set old_nets [$old getName] 1
+    }
+    $output connect $previous
+    lappend written "chain $port $clock [llength $ordered] [[lindex $ordered 0] getName] [[lindex $ordered end] getName]"
+  }
+
+  # buffers of the old stitches that now drive nothing
+  set removed 0
+  set old_nets [dict keys $old_nets]
+  for {set index 0} {$index < [llength $old_nets]} {incr index} {
+    set net [$block findNet [lindex $old_nets $index]]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads || $driver eq "" || ![regexp {^(BUF|HB|INV|CKINV)} [[$driver getMaster] getName]]} continue
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+    if {$input ne "NULL"} {
+      lappend old_nets [$input getName]
+    }
+  }
+
+  set handle [open $build_dir/scan_chains.txt w]
+  puts $handle [join $written \n]
+  close $handle
+  puts [format "scan: %d of %d stitches under one clock leaf before, %d after; %d stitch buffers removed" \
+    $shared_before $stitches $shared_after $removed]
+}

@@ -92,6 +92,11 @@ set fast_corner FF
 set clock_wire_layer M5
 set clock_max_skew 25
 set sram_clock_pin clk
+set sram_clock_sizing 0
+# the clock report fails an SRAM whose clock pin arrives outside the register arrivals
+set sram_clock_within_skew 0
+set sram_clock_buffers {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+set scan_leaf_order 0
 
 # routing
 set route_adjustment 0.25
@@ -99,3 +104,21 @@ set limit_margin 15
 set routed_hold_margin 5
 set fill_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set detail_route_end 64
+
+# reports: worst paths by class, matched in order on "startpoint endpoint"
+set timing_classes {
+  write-back     {*u_write_path*}
+  rotate         {*u_forward* *u_return* *u_rotate* *u_app_bank* *u_layer_buf*}
+  free-entry     {*u_sequencer.entry_map*}
+  layer-loop     {*u_sequencer* *u_check_state* *u_syndrome* *u_edge_sign*}
+  min-tracker    {*u_lanes*}
+  popcount       {*u_finish.u_counter*}
+  east-outputs   {*m_axis_* *sr_*}
+  fabric-ports   {*s_axis_* *u_fabric*}
+  other          {*}
+}
+
+# a level's own settings (FLOW_SETTINGS), which override the ones above; none at 1.0 GHz
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
+}

@@ -2,6 +2,8 @@ source [file dirname [info script]]/settings.tcl
 
 set build_dir $::env(FLOW_BUILD)
 set kit_dir [expr {[info exists ::env(FLOW_KIT)] ? $::env(FLOW_KIT) : ""}]
+# extraction rules: the updated kit's raised capacitance where the level takes that kit
+set rcx_rules [expr {$kit_dir ne "" ? "$kit_dir/rcx_patterns.rules" : "$platform_dir/rcx_patterns.rules"}]
 
 # libraries
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef

@@ -86,6 +86,7 @@ foreach clock {dec_clk fab_clk} {
   }
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
   dict set register_arrivals $clock $mean
+  dict set register_range $clock [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
   note [format "registers of %s at %s: %d, arrival %.1f to %.1f ps, mean %.1f ps" $clock $corner \
     [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean]
 }
@@ -125,6 +126,12 @@ foreach sram $srams {
     }
   }
   note [format "%-36s %-8s %8.1f %+8.1f  %s" $name $clock $arrival $offset $driver]
+  lassign [dict get $register_range $clock] earliest latest
+  if {$sram_clock_within_skew && ($arrival < $earliest || $arrival > $latest)} {
+    puts [format "FAIL %s: clock pin at %.1f ps, outside the register arrivals of %s (%.1f to %.1f ps)" \
+      $name $arrival $clock $earliest $latest]
+    incr failures
+  }
   lappend rows [list $name $clock $arrival $offset]
 }
 
