@@ -34,6 +34,10 @@ if {[info exists env(FLOW_KIT)] && $env(FLOW_KIT) ne ""} {
   lappend barred {*}[read $handle]
   close $handle
 }
+# and the thresholds that the level leaves out of synthesis (FLOW_SYNTH_DONT_USE, patterns)
+if {[info exists env(FLOW_SYNTH_DONT_USE)]} {
+  lappend barred {*}$env(FLOW_SYNTH_DONT_USE)
+}
 set_dont_use $barred
 
 # registers as written, stored in their own polarity

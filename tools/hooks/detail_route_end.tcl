@@ -15,6 +15,6 @@ close_route
 # once more on extracted parasitics. Hold keeps a smaller margin here, because the extraction
 # reads hold within a few ps of sign-off.
 repair_routed_timing -setup_margin $::setup_margin -hold_margin $::routed_hold_margin \
-  -extract_args [list -ext_model_file $::platform_dir/rcx_patterns.rules] \
+  -extract_args [list -ext_model_file $::rcx_rules] \
   -design_args [list -slew_margin $::limit_margin -cap_margin $::limit_margin]
 close_route
