@@ -330,13 +330,13 @@ signoff-checks: four-state check-final scan-shift clock-report slvt-share feed-p
 
 # the [power] sources must be the M9 straps under the bumps of this grid and outline
 feed-points: finish
-	$(PYTHON_EXE) scripts/feed_points.py $(FINAL).def --check signoff/nitre_ldpc.level.toml
+	$(PYTHON_EXE) scripts/feed_points.py $(FINAL).def --check $(FEED_CONFIG)
 
 # the check must fail on the grid of a layout whose mesh pitch differs
 feed-points-test: finish
 	mkdir -p $(FLOW_BUILD)/logs
 	awk '/^SPECIALNETS/{on=1} on && / M9 [0-9]+ \+ SHAPE STRIPE/{n++; if (n % 2) next} {print}' $(FINAL).def > $(FLOW_BUILD)/logs/feed_points_test.def
-	! $(PYTHON_EXE) scripts/feed_points.py $(FLOW_BUILD)/logs/feed_points_test.def --check signoff/nitre_ldpc.level.toml > $(FLOW_BUILD)/logs/feed_points_test.log 2>&1
+	! $(PYTHON_EXE) scripts/feed_points.py $(FLOW_BUILD)/logs/feed_points_test.def --check $(FEED_CONFIG) > $(FLOW_BUILD)/logs/feed_points_test.log 2>&1
 	grep "^FAIL VDD feed points differ" $(FLOW_BUILD)/logs/feed_points_test.log
 
 check-final: finish
@@ -354,6 +354,51 @@ scan-shift-test: finish
 	  $(FLOW_BUILD)/scan_shift_swapped > $(FLOW_BUILD)/scan_shift_swapped/result.log 2>&1
 	grep "^FAIL chain 0" $(FLOW_BUILD)/scan_shift_swapped/result.log
 	grep "^FAIL chain 1" $(FLOW_BUILD)/scan_shift_swapped/result.log
+
+# The project's own checks of a level's database (make level-checks-1200), and each check seen to
+# fail on a bad input (make level-checks-test-1200). The 1.0 GHz databases have theirs in make
+# signoff.
+.PHONY: level-checks level-checks-test four-state-level banned banned-test equivalence-level clock-report-skew-test
+FEED_CONFIG ?= signoff/nitre_ldpc.level.toml
+level-checks: four-state-level check-final slvt-share scan-shift clock-report feed-points banned equivalence-level hold-buffers hold-error
+level-checks-test: check-floorplan-test check-utilization-test scan-shift-test slvt-share-test feed-points-test clock-report-test \
+  clock-report-skew-test banned-test equivalence-final-test hold-buffers-test
+
+four-state-level:
+	DESIGN_JSON=$(DESIGN_JSON) tools/four_state_reset.sh
+
+banned: finish kit
+	python3 scripts/eco_banned.py $(KIT_DIR)/dont_use.txt $(FINAL).v $(FINAL).def
+
+# the check must fail on a copy of the final netlist with one cell made a banned full adder
+banned-test: finish kit
+	mkdir -p $(FLOW_BUILD)/logs
+	awk '!done && /^ *NAND2xp5_ASAP7_75t_[RL] /{sub(/NAND2xp5/, "AOI211xp5"); done=1} {print}' $(FINAL).v > $(FLOW_BUILD)/logs/banned_test.v
+	! python3 scripts/eco_banned.py $(KIT_DIR)/dont_use.txt $(FLOW_BUILD)/logs/banned_test.v > $(FLOW_BUILD)/logs/banned_test.log 2>&1
+	grep "^ECO BANNED FAIL" $(FLOW_BUILD)/logs/banned_test.log
+
+equivalence-level: finish
+	$(EQUIVALENCE) $(FINAL).v $(FLOW_BUILD)/synth/stages $(FLOW_BUILD)/equivalence_final $(RTL_FILES)
+
+# the routed utilization must fail once 3,000 cells are taken out of the final layout
+.PHONY: check-utilization-test
+check-utilization-test: finish
+	mkdir -p $(FLOW_BUILD)/logs
+	CHECK_DEF=$(FINAL).def CHECK_KEPT=$(FLOW_BUILD)/scan_kept.txt CHECK_ROUTED=1 CHECK_CHANGES=tests/cases/floorplan/fewer_cells.tcl \
+	  openroad -exit -no_splash -threads $(FLOW_THREADS) scripts/check_floorplan.tcl > $(FLOW_BUILD)/logs/check_utilization_test.log 2>&1; \
+	  echo "exit $$?" >> $(FLOW_BUILD)/logs/check_utilization_test.log
+	grep -q "^exit 1$$" $(FLOW_BUILD)/logs/check_utilization_test.log
+	grep "^FAIL routed utilization .* misses the 52 % target" $(FLOW_BUILD)/logs/check_utilization_test.log
+
+# where the level asks for SRAM clock pins within the register arrivals, the report must fail on a
+# copy of the final layout whose first SRAM clock buffer became a hold buffer
+clock-report-skew-test: finish
+	mkdir -p $(FLOW_BUILD)/logs
+	sed 's/^\( *- sram_clkbuf_1 \)BUF[A-Za-z0-9]*_ASAP7_75t_\([RL]\)/\1HB4xp67_ASAP7_75t_\2/' $(FINAL).def > $(FLOW_BUILD)/logs/clock_skew_test.def
+	test $$(diff $(FINAL).def $(FLOW_BUILD)/logs/clock_skew_test.def | grep -c '^> .*HB4xp67') -eq 1
+	! CHECK_DEF=$(FLOW_BUILD)/logs/clock_skew_test.def CHECK_CORNER=SS \
+	  openroad -exit -no_splash -threads $(FLOW_THREADS) scripts/clock_report.tcl > $(FLOW_BUILD)/logs/clock_skew_test.log 2>&1
+	grep "^FAIL .*: clock pin at .* ps, outside the register arrivals of dec_clk" $(FLOW_BUILD)/logs/clock_skew_test.log
 
 # hold buffers by the class of their final loads: scan stitch, SRAM data, ports, functional
 .PHONY: hold-buffers hold-buffers-test hold-error

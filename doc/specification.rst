@@ -380,6 +380,71 @@ flash channel and thirty-two match the 15.75 GB/s of a PCIe Gen5 x4 link.
 The planned size is therefore the routed count of the frozen design,
 about 83,000 placed cells without taps (83,075 in route 10).
 
+Speed grade
+-----------
+
+The 1,200 MHz grade, ``nitre_ldpc_1200``, is the frozen RTL on the updated
+kit from synthesis on. It runs the frozen database's flow scripts with
+settings of its own (``flow/levels/nitre_ldpc_1200.mk`` and ``.tcl``) in
+``build/grade``, and its make targets carry the suffix ``-1200``. The
+banned cells are never mapped, and placement RC and extraction take the
+raised capacitance. ``dec_clk`` is at 833 ps and every crossing and reset
+bound at most 800 ps (table above).
+
+Synthesis maps to LVT alone, with the RTL's clock gates in RVT. The layout
+repairs may use RVT and LVT, and swap cells that have slack back to RVT.
+SLVT stays barred unless a cone fails, so the share of at most 28% is a
+reserve. On the first route the share was 0%.
+
+The outline is the grade's own. With 9,156 um2 of cells in the synthesized
+netlist, 1,077 um2 more for the scan flops, 13% growth to the routed
+design, the taps and 16,559 um2 of macros at 52%, plus the keep-out, the
+core is 287.712 x 192.240 um inside a die of 292.032 x 196.560 um (3:2
+within 0.2%). The outline was fixed from the first route, which read
+51.8% by the measure above.
+
+The column order of release 1.0 stays, after the paths between the macro
+columns were timed on the grade's first placement at SS with the raised RC.
+The 512-bit buses leave the APP banks on their east edges, into the lane
+channel, so neither the forward rotate nor the return crosses a macro. The
+paths that bind lie inside the lane channel and the finish pass.
+
+=============================================== ============ =============
+Path (placed, SS, raised RC, 833 ps)            Columns      Setup slack
+=============================================== ============ =============
+APP read data to the lanes' read register       APP to lane  388.6 ps
+Forward rotate (read register to lane input)    lane         152.2 ps
+Return (write-back sum to APP write data)       lane         106.4 ps
+Write data into the APP banks                   lane to APP  405.1 ps
+Layer-buffer read into the write path           layer to     404.2 ps
+                                                lane
+Lane rows into the layer buffers                lane to      436.9 ps
+                                                layer
+Min tracker (lane input to row registers)       lane         40.9 ps
+Column popcounts of the finish pass             finish       42.9 ps
+Write-back adder                                lane         45.4 ps
+=============================================== ============ =============
+
+Pins keep their 1.0 sides, and the grid and its bump feed points are those
+of release 1.0 on the new outline. The static drop is judged with the
+SRAM power scaled to 1,200 MHz.
+
+The clock tree is built as at 1.0 GHz. Each SRAM clock pin then gets a
+buffer whose feed (the nearest register leaf's branch, or the net one
+buffer above it) and size are chosen so that its arrival comes nearest the
+mean register arrival of its clock, because a copy of the leaf buffer on
+the branch arrives later than the leaf. The clock report fails an SRAM
+whose clock pin arrives outside the register arrivals at SS or FF.
+
+Hold is planned against the measured error of the estimates. After the
+tree, each scan chain keeps its flops but orders them by clock leaf, so
+that a stitch from Q to SI stays under one leaf (13,736 of 14,766 stitches
+on the first route, against 5,185 in the placement order). Hold is
+repaired on placement estimates to 10 ps, the 99th percentile of the
+estimate's error against extraction at FF over the 24,126 endpoints below
+50 ps of hold slack (mean +0.1 ps), and again on the extracted wires to
+5 ps after detailed routing. There is no RTL change in the grade.
+
 Kit update
 ----------
 

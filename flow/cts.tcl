@@ -136,17 +136,50 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Each SRAM's clock buffer takes the feed and size whose arrival at the pin comes nearest the
-# mean register arrival of its clock. The feed is the leaf's branch or the net one buffer above
-# it, since a copy on the branch, placed at the macro, cannot arrive earlier than the leaf.
+# mean register arrival of its clock at SS and FF together. The feed is the leaf's branch or the
+# net one buffer above it, since a copy on the branch, placed at the macro, cannot arrive earlier
+# than the leaf.
+proc late_arrival {pin corner} {
+  sta::redirect_string_begin
+  report_arrival -scene $corner -digits 3 $pin
+  set text [sta::redirect_string_end]
+  if {![regexp {\^\) r [-\d.]+:([-\d.]+)} $text -> late]} {
+    error "cts: no rising arrival at [get_full_name $pin] at $corner"
+  }
+  return $late
+}
+
+proc sram_offset {clock_pin clock} {
+  global register_mean timing_corners
+  set worst 0.0
+  foreach corner $timing_corners {
+    set offset [expr {[late_arrival $clock_pin $corner] - $register_mean($clock,$corner)}]
+    if {abs($offset) > abs($worst)} {
+      set worst $offset
+    }
+  }
+  return $worst
+}
+
 if {$sram_clock_sizing} {
+  # the mean over every 20th register clock pin
   foreach clock {dec_clk fab_clk} {
-    set arrivals {}
+    set pins {}
+    set index 0
     foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
       set ref [get_property [get_cells -of_objects $pin] ref_name]
       if {[string match fakeram* $ref] || [string match ICG* $ref]} continue
-      lappend arrivals [get_property $pin arrival_max_rise]
+      if {[incr index] % 20 == 1} {
+        lappend pins $pin
+      }
     }
-    set register_mean($clock) [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+    foreach corner $timing_corners {
+      set total 0.0
+      foreach pin $pins {
+        set total [expr {$total + [late_arrival $pin $corner]}]
+      }
+      set register_mean($clock,$corner) [expr {$total / [llength $pins]}]
+    }
   }
   foreach {copy inst} $sram_copies_made {
     set clock_pin [get_pins [$inst getName]/$sram_clock_pin]
@@ -171,7 +204,7 @@ if {$sram_clock_sizing} {
         set master [[ord::get_db] findMaster $size$suffix]
         if {$master eq "NULL"} continue
         $copy swapMaster $master
-        set offset [expr {[get_property $clock_pin arrival_max_rise] - $register_mean($clock)}]
+        set offset [sram_offset $clock_pin $clock]
         if {$best eq "" || abs($offset) < abs($best_offset)} {
           set best $master
           set best_feed $feed
@@ -183,8 +216,8 @@ if {$sram_clock_sizing} {
     [$copy findITerm A] connect $best_feed
     $copy swapMaster $best
     estimate_parasitics -placement
-    set best_offset [expr {[get_property $clock_pin arrival_max_rise] - $register_mean($clock)}]
-    puts [format "cts: %s clock buffer %s on %s, %+.1f ps from the mean register arrival of %s" \
+    set best_offset [sram_offset $clock_pin $clock]
+    puts [format "cts: %s clock buffer %s on %s, %+.1f ps from the mean register arrival of %s at the worse corner" \
       [$inst getName] [$best getName] [$best_feed getName] $best_offset $clock]
   }
 }

@@ -48,7 +48,7 @@ foreach {unit slack} [lsort -stride 2 -index 1 -real [dict get $units]] {
 # worst setup slack by path class (timing_classes), with the count of failing endpoints
 set class_worst [dict create]
 set class_failing [dict create]
-foreach path [find_timing_paths -path_delay max -sort_by_slack -group_path_count 100000 -endpoint_path_count 1 -slack_max 150] {
+foreach path [find_timing_paths -path_delay max -sort_by_slack -group_path_count 100000 -endpoint_path_count 1 -slack_max 1000] {
   set text "[get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]"
   foreach {class patterns} $timing_classes {
     if {[llength [lmap pattern $patterns { expr {[string match $pattern $text] ? 1 : [continue]} }]]} break
@@ -65,7 +65,7 @@ foreach {class patterns} $timing_classes {
     lassign [dict get $class_worst $class] slack text
     puts $handle [format "  class %-13s %8.1f failing %d  %s" $class $slack [dict get $class_failing $class] $text]
   } else {
-    puts $handle [format "  class %-13s     none within 150 ps" $class]
+    puts $handle [format "  class %-13s     no path" $class]
   }
 }
 

@@ -276,13 +276,19 @@ if {$scan_step eq "leaves"} {
       lappend ordered {*}[dict get $group $leaf]
     }
 
-    # the chain must still not end on a synchronizer's first stage or a crossing
-    set last [lindex $ordered end]
-    set source [driver_flop [$last findITerm D]]
-    set crossing [expr {$source ne "" && [clock_root [$source findITerm CLK]] ne $clock}]
-    if {$crossing || [string match $first_stage_pattern [$last getName]]} {
-      set ordered [lreplace $ordered end-1 end [lindex $ordered end] [lindex $ordered end-1]]
+    # The chain must still not end on a synchronizer's first stage or a crossing. Leaf order puts
+    # the first stages of one synchronizer side by side, so the last flop that is neither moves
+    # to the end.
+    for {set index [expr {[llength $ordered] - 1}]} {$index >= 0} {incr index -1} {
+      set candidate [lindex $ordered $index]
+      set source [driver_flop [$candidate findITerm D]]
+      set crossing [expr {$source ne "" && [clock_root [$source findITerm CLK]] ne $clock}]
+      if {!$crossing && ![string match $first_stage_pattern [$candidate getName]]} break
     }
+    if {$index < 0} {
+      error "scan: every flop of chain $port is a first stage or a crossing"
+    }
+    set ordered [concat [lreplace $ordered $index $index] [list $candidate]]
 
     # stitch again from the port; buffers left without loads go
     set previous $input_net

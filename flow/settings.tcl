@@ -107,8 +107,8 @@ set detail_route_end 64
 
 # reports: worst paths by class, matched in order on "startpoint endpoint"
 set timing_classes {
+  rotate         {*u_lanes.app_read*lane_app* *u_write_path.sum*app_wdata* *u_app_bank* *u_layer_buf*}
   write-back     {*u_write_path*}
-  rotate         {*u_forward* *u_return* *u_rotate* *u_app_bank* *u_layer_buf*}
   free-entry     {*u_sequencer.entry_map*}
   layer-loop     {*u_sequencer* *u_check_state* *u_syndrome* *u_edge_sign*}
   min-tracker    {*u_lanes*}

@@ -23,8 +23,16 @@ set estimated [endpoint_slacks]
 read_spef $build_dir/final/nitre_ldpc.spef
 set extracted [endpoint_slacks]
 
-# errors on the endpoints that hold repair works on: extracted slack under 50 ps
+# errors on the endpoints that hold repair works on: extracted slack under 50 ps, in all and by
+# the class of the endpoint
+proc endpoint_class {endpoint} {
+  if {[string match *u_ram/* $endpoint]} { return "SRAM inputs" }
+  if {[string match */SI $endpoint]} { return "scan inputs" }
+  if {[string first / $endpoint] < 0} { return "output ports" }
+  return "other"
+}
 set errors {}
+set by_class [dict create]
 set missing 0
 dict for {endpoint slack} $extracted {
   if {$slack >= 50} continue
@@ -32,24 +40,36 @@ dict for {endpoint slack} $extracted {
     incr missing
     continue
   }
-  lappend errors [expr {[dict get $estimated $endpoint] - $slack}]
+  set error [expr {[dict get $estimated $endpoint] - $slack}]
+  lappend errors $error
+  dict lappend by_class [endpoint_class $endpoint] $error
 }
 if {![llength $errors]} {
   puts "FAIL no endpoint under 50 ps of hold slack to compare"
   exit 1
 }
-set errors [lsort -real $errors]
-set count [llength $errors]
-proc share {fraction} {
-  global errors count
-  lindex $errors [expr {min($count - 1, int(ceil($fraction * $count)) - 1)}]
+
+proc spread {values} {
+  set values [lsort -real $values]
+  set count [llength $values]
+  set mean [expr {[tcl::mathop::+ {*}$values] / double($count)}]
+  set share {}
+  foreach fraction {0.5 0.9 0.99} {
+    lappend share [lindex $values [expr {min($count - 1, int(ceil($fraction * $count)) - 1)}]]
+  }
+  format "%d endpoints, mean %+.1f ps, median %+.1f, 90%% %+.1f, 99%% %+.1f, largest %+.1f, smallest %+.1f" \
+    $count $mean {*}$share [lindex $values end] [lindex $values 0]
 }
-set mean [expr {[tcl::mathop::+ {*}$errors] / double($count)}]
-set text [format "hold error at %s, placement estimate less extraction over %d endpoints under 50 ps: mean %+.1f ps, median %+.1f, 90%% %+.1f, 99%% %+.1f, largest %+.1f, smallest %+.1f; %d endpoints without an estimate" \
-  $::env(CHECK_CORNER) $count $mean [share 0.5] [share 0.9] [share 0.99] [lindex $errors end] [lindex $errors 0] $missing]
-puts $text
+set lines [list [format "hold error at %s, placement estimate less extraction, endpoints under 50 ps: %s; %d endpoints without an estimate" \
+  $::env(CHECK_CORNER) [spread $errors] $missing]]
+foreach class {"SRAM inputs" "scan inputs" "output ports" "other"} {
+  if {[dict exists $by_class $class]} {
+    lappend lines [format "  %-13s %s" $class [spread [dict get $by_class $class]]]
+  }
+}
+puts [join $lines \n]
 if {[info exists ::env(CHECK_REPORT)]} {
   set handle [open $::env(CHECK_REPORT) w]
-  puts $handle $text
+  puts $handle [join $lines \n]
   close $handle
 }

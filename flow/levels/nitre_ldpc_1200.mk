@@ -14,3 +14,4 @@ SIGNOFF_RUN := build/signoff/nitre_ldpc_1200
 # failing cones only.
 FLOW_SYNTH_DONT_USE := *_ASAP7_75t_R *_ASAP7_75t_SL
 export FLOW_SYNTH_DONT_USE
+FEED_CONFIG := signoff/nitre_ldpc_1200.toml

@@ -8,9 +8,11 @@ lappend dont_use_cells *_ASAP7_75t_SL
 # The grade is not the base of an ECO, so its core is sized for the 52% target itself.
 set layout_utilization 0.52
 
-# The grade's own outline, fixed from its first route, which read 51.8% by the specification's
-# measure: a core of 287.712 x 192.240 um inside a die of 292.032 x 196.560 um.
-set fixed_core {287.712 192.240}
+# The grade's own outline: a core of 285.120 x 190.080 um in a die of 289.440 x 194.400 um
+# (1.489:1). The height keeps the 2.16 um step. Exactly 3:2 at this height (core 287.280 um
+# wide) read 51.4% on the route, below the 52% band, and the next step down (core 187.920 um
+# high) gives about 52.7%.
+set fixed_core {285.120 190.080}
 
 # clock tree
 set sram_clock_sizing 1
