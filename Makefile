@@ -45,6 +45,7 @@ help:
 	@echo "flow: synth floorplan pdn swap gplace place cts grt route finish gds reports kit kit-reports picture picture-route"
 	@echo "eco: kit eco eco-swap eco-trial eco-checks eco-checks-test eco-equivalence-test"
 	@echo "views: views views-check views-sdc-check"
+	@echo "levels: any target with the suffix -1200 (make gds-1200), signoff-1200 level-signoff level-checks level-checks-test ci-grade"
 	@echo "checks: ci-flow constraints-check constraints-check-test flow-checks equivalence equivalence-final equivalence-final-test early check-floorplan check-floorplan-test process-check rebuild-check"
 	@echo "sign-off: signoff signoff-checks check-final scan-shift scan-shift-test clock-report clock-report-test slvt-share slvt-share-test feed-points feed-points-test picture-units hold-buffers hold-buffers-test hold-error"
 
@@ -133,7 +134,13 @@ kit-reports: place kit
 
 .PHONY: ci ci-flow flow-checks equivalence early check-floorplan check-floorplan-test
 
-ci: model-check bench-check bench-check-1200 probe-check four-state four-state-1200 process-check ci-flow
+ci: model-check bench-check bench-check-1200 probe-check four-state four-state-1200 process-check ci-flow ci-grade
+
+# the 1,200 MHz grade's placement: its early sign-off, and the floorplan and scan check
+.PHONY: ci-grade
+ci-grade:
+	$(MAKE) early-1200
+	$(MAKE) check-floorplan-1200
 
 # model, testbench and four-state checks
 
@@ -354,6 +361,18 @@ scan-shift-test: finish
 	  $(FLOW_BUILD)/scan_shift_swapped > $(FLOW_BUILD)/scan_shift_swapped/result.log 2>&1
 	grep "^FAIL chain 0" $(FLOW_BUILD)/scan_shift_swapped/result.log
 	grep "^FAIL chain 1" $(FLOW_BUILD)/scan_shift_swapped/result.log
+
+# A level's sign-off run and then its own checks, each part alone and every part run even where
+# another fails (make signoff-1200; SIGNOFF_ARGS=--record records the figures).
+.PHONY: signoff-1200 level-signoff level-signoff-parts
+signoff-1200:
+	$(MAKE) -k LEVEL=nitre_ldpc_1200 level-signoff-parts
+
+level-signoff-parts: level-signoff level-checks
+.NOTPARALLEL: level-signoff-parts
+
+level-signoff: gds
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_RUN) $(SIGNOFF_ARGS)
 
 # The project's own checks of a level's database (make level-checks-1200), and each check seen to
 # fail on a bad input (make level-checks-test-1200). The 1.0 GHz databases have theirs in make

@@ -290,8 +290,16 @@ if {$scan_step eq "leaves"} {
     }
     set ordered [concat [lreplace $ordered $index $index] [list $candidate]]
 
-    # stitch again from the port; buffers left without loads go
+    # Stitch again from the port, behind the port buffer that placement gave it. Buffers left
+    # without loads go.
     set previous $input_net
+    set port_loads [$input_net getITerms]
+    if {[llength $port_loads] == 1} {
+      set port_buffer [[lindex $port_loads 0] getInst]
+      if {[regexp {^(BUF|HB)} [[$port_buffer getMaster] getName]]} {
+        set previous [[$port_buffer findITerm Y] getNet]
+      }
+    }
     set leaf_before ""
     foreach inst $ordered {
       set si [$inst findITerm SI]
@@ -306,12 +314,27 @@ if {$scan_step eq "leaves"} {
       if {$leaf eq $leaf_before} { incr shared_after }
       set leaf_before $leaf
     }
+    # The scan output keeps the port buffer that placement gave it, now fed by the new last flop.
     set old [$output getNet]
-    if {$old ne "NULL" && $old ne $previous} {
+    set port_buffer ""
+    foreach iterm [$old getITerms] {
+      if {[$iterm isOutputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        set port_buffer [$iterm getInst]
+      }
+    }
+    if {$port_buffer ne ""} {
+      set buffer_input [$port_buffer findITerm A]
+      set fed [$buffer_input getNet]
+      if {$fed ne $previous} {
+        $buffer_input disconnect
+        $buffer_input connect $previous
+        dict set old_nets [$fed getName] 1
+      }
+    } elseif {$old ne $previous} {
       $output disconnect
       dict set old_nets [$old getName] 1
+      $output connect $previous
     }
-    $output connect $previous
     lappend written "chain $port $clock [llength $ordered] [[lindex $ordered 0] getName] [[lindex $ordered end] getName]"
   }
 
