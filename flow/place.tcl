@@ -27,6 +27,18 @@ if {$step eq "detail"} {
   estimate_parasitics -placement
 
   buffer_ports
+  # Timing repair may remove a buffer that stands between a port and its logic, which sign-off's
+  # port buffer rule forbids, so a level can hold the data ports' nets as they are.
+  if {$keep_port_buffers} {
+    set port_nets {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      set net [$bterm getNet]
+      if {$net ne "NULL" && [$bterm getName] ni {dec_clk fab_clk} && [$net getSigType] ni {POWER GROUND}} {
+        lappend port_nets [$net getName]
+      }
+    }
+    set_dont_touch [get_nets $port_nets]
+  }
   repair_design
   detailed_placement
 

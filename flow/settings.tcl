@@ -85,6 +85,7 @@ set first_stage_pattern {*sync*stage1*}
 set place_density 0.60
 set place_seed [expr {[info exists ::env(FLOW_SEED)] ? $::env(FLOW_SEED) : 1}]
 set hold_margin 20
+set keep_port_buffers 0
 set setup_margin 0
 
 # clock tree

@@ -24,3 +24,7 @@ set scan_leaf_order 1
 # over the 24,126 endpoints under 50 ps, 99% of the estimates lay within 9.3 ps above the
 # extracted slack (mean +0.1 ps). The routed repair on extraction takes the rest.
 set hold_margin 10
+
+# Timing repair removed the buffer behind sr_ready, which sign-off's port buffer rule failed, so
+# the nets of the data ports are held once the ports are buffered.
+set keep_port_buffers 1
