@@ -353,8 +353,8 @@ The plan for the 1,200 MHz grade (``nitre_ldpc_1200``, the frozen RTL on the upd
 its limits were checked after release 1.0 against the requirements, the plan and the released
 design. Delays are from the kit's SS Liberty; figures of 1.0 are from its run records. G1, G2
 and G4 are done ahead of the grade's layout and are covered by the runs in
-``runs/grade_settings.rst``; G3, G5, G6 and G7 are covered by the grade's own runs, which have
-not been made yet.
+``runs/grade_settings.rst``; G3, G5, G6 and G7 are covered by the grade's first pass
+(``runs/grade_first_pass.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -402,7 +402,10 @@ not been made yet.
      - The 52 % target is held by the project's own utilization check on
        the grade; a die-area ceiling joins the specification's limits once the grade's first route
        fixes its outline.
-     - Own utilization check on the grade's runs (to come).
+     - ``make check-final-1200`` on every routed run of the grade (52.0 %
+       on the signed-off route, die 289.440 x 194.400 um), and its test
+       ``make check-utilization-test-1200``. Open until the die area joins
+       the grade's limits (pending row ``grade-die-area``).
    * - G4
      - The common sign-off settings named one design description (decoder
        clock 1.0 ns), one set of modes (``create_clock -period 1000``) and
@@ -424,20 +427,112 @@ not been made yet.
      - Minor
      - RVT to LVT, unrestricted, is the first lever (79 % of placed cells
        are RVT); SLVT goes to the failing cones.
-     - SLVT share on every routed run of the grade (to come).
+     - ``make slvt-share-1200`` on the grade's routed runs: 0 % SLVT, since
+       LVT synthesis and the placer's own threshold choice met the period
+       (placed +46.8 ps).
    * - G6
      - Four decoders on a 2,400 MT/s channel need at most 2,304 cycles a
        codeword; the 1.0 bound of 2,750 admits 84 % of the channel.
      - Minor
      - The grade's limit is 2,304 cycles.
-     - Bench goal on the grade. The grade's bench run of
-       ``runs/grade_settings.rst`` gives 2,134 cycles; the goal is judged
-       in the grade's full sign-off (to come).
+     - Sign-off ``goals`` in the grade's full sign-off run: 2,134 cycles
+       against 2,304 (``runs/grade_first_pass.rst``).
    * - G7
      - The raised-capacitance extraction lives only in the project's
        corner entries, not in a locked file.
      - Minor
      - Every corner of the grade's configuration takes the updated kit's
        extraction rules.
-     - Sign-off ``corners`` and ``parasitics`` notes on the grade (to come;
-       the configuration has no corner entries until its first layout).
+     - Sign-off ``corners`` and ``parasitics`` on the grade: SS, TT and FF
+       each take ``build/kit/rcx_patterns.rules`` (``runs/grade_first_pass.rst``).
+
+Review of the grade's layout plan
+---------------------------------
+
+The grade's plan (the Speed grade section of the specification, the flow settings of the level,
+the clock, hold and threshold plans) was checked by a reviewer who had no part in it, with the
+requirements and the databases of the grade's trial routes, before the route that was signed
+off. The reviewer ran one timing session of its own (the hold estimate error at FF) and read
+the DEF, netlists, chain lists and reports of those routes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The outline fixed from the first route (core 287.712 x 192.240 um)
+       read 51.0 % once chains were ordered by leaf and hold took its
+       measured margin: 27,898.5 um2 of cells, taps and macros over
+       54,684.8 um2. The routed cells were 8.5 % above the scan netlist,
+       not 13 %, and the own check's 0.5-point band fails.
+     - Serious
+     - The outline is fixed from the route of the final flow: a core of
+       285.120 x 190.080 um, which reads 52.0 %.
+     - ``make check-final-1200`` (utilization within half a point of
+       52 %), seen to fail at 51.0 % and 51.4 % on the way.
+   * - P2
+     - The die was 292.032 x 196.560 um (1.486:1), and the specification
+       claimed 3:2 within 0.2 %, which held only for the core.
+     - Minor
+     - Exactly 3:2 at the 2.16 um height step (core 287.280 um wide) read
+       51.4 %, outside the utilization band, so the die is 289.440 x
+       194.400 um (1.489:1, within the check's 3 %) and the specification
+       says so.
+     - ``make check-final-1200`` (outline ratio and utilization).
+   * - P3
+     - The 10 ps hold margin rests on a 99th percentile that hides classes:
+       of 24,234 endpoints under 50 ps at FF, 159 err by more than 10 ps,
+       124 of them SRAM inputs (``u_layer_buf0`` ``addr_in[2]`` at
+       +37.9 ps) and the first stitch of chains 0 to 7. The figures cited
+       for the margin came from a build that was replaced, and the error of
+       the global-route estimate was never measured.
+     - Minor
+     - The estimate error is reported by endpoint class on every run of
+       the level checks (``make hold-error-1200``), with the figures of the
+       signed-off route in the specification. Endpoints above the margin
+       are left to the repair on extracted wires, and sign-off judges hold
+       at every corner. The global-route estimate stays unmeasured, which
+       the specification states.
+     - ``make hold-error-1200``; sign-off ``slack`` on the grade.
+   * - P4
+     - Leaf order puts a synchronizer's first stages side by side (chain 0
+       positions 260 and 261 hold ``u_in_fifo.u_wr_gray_sync.stage1[3]``
+       and ``[2]`` on one leaf), and the end-of-chain guard only swapped
+       the last two flops, so such a pair at a chain's end would leave a
+       first stage last.
+     - Serious
+     - The flop that ends a chain is the last one that is neither a first
+       stage nor a crossing, moved to the end.
+     - ``make check-final-1200`` (no chain ends on a first stage) and
+       sign-off ``crossings`` on the grade.
+   * - P5
+     - SRAM clock buffers were chosen on the SS arrival alone; at FF
+       ``u_layer_buf1`` arrived 3.9 ps after the earliest register, and the
+       next build had two SRAMs 0.1 and 1.5 ps before it.
+     - Minor
+     - The feed and size are chosen on the worse offset of SS and FF, each
+       read with its own corner.
+     - ``make clock-report-1200`` at SS and FF (fails an SRAM outside the
+       register arrivals), and ``make clock-report-skew-test-1200``.
+   * - P6
+     - The specification said every SRAM clock copy keeps its leaf
+       buffer's size, with offsets up to 79 ps, while the grade sizes and
+       feeds them.
+     - Minor
+     - The specification states the behaviour of each level.
+     - Document.
+   * - P7
+     - ``make feed-points-1200`` compared the grade's grid with the 1.0
+       level's feed points. Three VDD feed points (x 272.16 to 282.96 um,
+       y 175 um) lie over the keep-out, so one bump sits above the
+       process monitor.
+     - Minor
+     - The check takes the level's configuration (``FEED_CONFIG``). The
+       bump over the keep-out is listed in the integration notes for the
+       package designer; nothing in the requirements forbids it.
+     - ``make feed-points-1200`` and ``make feed-points-test-1200``.

@@ -337,3 +337,29 @@ and ``views/eco`` folders, where they are committed. Each sign-off
 configuration has ``[[rebuilt]]`` entries that hold the committed files to
 the ones just built, and ``make signoff`` builds the views before it runs
 sign-off.
+
+1,200 MHz grade
+---------------
+
+The 1,200 MHz grade (``nitre_ldpc_1200``) has its first layout, and no
+views are handed off for it before its release. It has the ports, budgets,
+pin edges, layers and grid of the 1.0 level, with ``dec_clk`` at 0.833 ns and
+every crossing and reset release bounded to at most 0.8 ns (666 ps on paths
+launched by ``dec_clk``). Its outline differs and is its own.
+
+=========================== ==================================
+Figure                      1,200 MHz grade, first pass
+=========================== ==================================
+Die (um)                    289.440 x 194.400
+Core (um)                   285.120 x 190.080 at (2.16, 2.16)
+Keep-out, from die origin   (262.280, 167.240) to
+(um)                        (287.280, 192.240)
+SRAM power for IR analysis  45.6 mW (1.2 times the 1.0 figures)
+=========================== ==================================
+
+The feed points of its IR analysis use the same bump grid as the 1.0
+level and are listed in ``signoff/nitre_ldpc_1200.toml``. In both levels
+the bump at x = 275 um, y = 175 um stands above the process-monitor
+keep-out, so three ``VDD`` feed points (x = 272.16, 277.56 and 282.96 um)
+lie over it on M9. Nothing in the block forbids a bump there, but the
+package design should confirm it.

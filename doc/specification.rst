@@ -258,6 +258,8 @@ from the paths out of it, which keep ample slack. Its size is not designed,
 because each copy keeps the size of the leaf buffer it was taken from. On
 route 10 the offsets at SS are 5.5 to 24.8 ps, and 79.0 ps at the edge-sign
 memory, whose copy is a BUFx2 (run record "SRAM clock arrival on route 10").
+This holds for both databases of release 1.0. The 1,200 MHz grade chooses
+the feed and size of each SRAM clock buffer instead (Speed grade below).
 
 ``fab_rst_n`` is the reset of the fabric and of the block's peers on both
 streams, and it resets the whole block. The decoder domain takes it through
@@ -278,7 +280,8 @@ synchronized reset, so gated registers see a reset edge.
 Scan is full in both domains: eight chains on ``dec_clk``
 (``scan_in[7:0]``, ``scan_out[7:0]``) and one on ``fab_clk``
 (``scan_in[8]``, ``scan_out[8]``), with ``scan_en``. The chains are
-stitched by location after the first global placement. No chain mixes
+stitched by location after the first global placement, and at the
+1,200 MHz grade ordered by clock leaf once the tree is built. No chain mixes
 clocks or ends on a synchronizer's first stage, and the reset synchronizer
 flip-flops stay out of the chains. Clock gates are the kit's integrated
 clock gate with its test enable tied to ``scan_en``, one for each enable
@@ -399,9 +402,14 @@ reserve. On the first route the share was 0%.
 The outline is the grade's own. With 9,156 um2 of cells in the synthesized
 netlist, 1,077 um2 more for the scan flops, 13% growth to the routed
 design, the taps and 16,559 um2 of macros at 52%, plus the keep-out, the
-core is 287.712 x 192.240 um inside a die of 292.032 x 196.560 um (3:2
-within 0.2%). The outline was fixed from the first route, which read
-51.8% by the measure above.
+first estimate was a core of 287.712 x 192.240 um. Its route read 51.8%,
+but once the chains were ordered by leaf and hold took its measured margin,
+the routed cells fell to 8.5% above the scan netlist and the same outline
+read 51.0%. The outline is therefore fixed from the route of the final
+flow: a core of 285.120 x 190.080 um in a die of 289.440 x 194.400 um,
+which reads 52.0%. The height keeps the 2.16 um step of the macro
+columns. Exactly 3:2 at that height (a core 287.280 um wide) read 51.4%,
+and the next step down would give about 52.7%, so the die is 1.489:1.
 
 The column order of release 1.0 stays, after the paths between the macro
 columns were timed on the grade's first placement at SS with the raised RC.
@@ -426,7 +434,9 @@ Write-back adder                                lane         45.4 ps
 =============================================== ============ =============
 
 Pins keep their 1.0 sides, and the grid and its bump feed points are those
-of release 1.0 on the new outline. The static drop is judged with the
+of release 1.0 on the new outline. Once the ports are buffered, the nets of
+every port but the clocks are held, because setup repair removed the buffer
+behind ``sr_ready`` and left the port on logic. The static drop is judged with the
 SRAM power scaled to 1,200 MHz.
 
 The clock tree is built as at 1.0 GHz. Each SRAM clock pin then gets a
@@ -438,12 +448,31 @@ whose clock pin arrives outside the register arrivals at SS or FF.
 
 Hold is planned against the measured error of the estimates. After the
 tree, each scan chain keeps its flops but orders them by clock leaf, so
-that a stitch from Q to SI stays under one leaf (13,736 of 14,766 stitches
-on the first route, against 5,185 in the placement order). Hold is
-repaired on placement estimates to 10 ps, the 99th percentile of the
-estimate's error against extraction at FF over the 24,126 endpoints below
-50 ps of hold slack (mean +0.1 ps), and again on the extracted wires to
-5 ps after detailed routing. There is no RTL change in the grade.
+that a stitch from Q to SI stays under one leaf (13,845 of 14,766 stitches
+on the final route, against 5,965 in the placement order). A chain still
+ends on a flop that is neither a synchronizer's first stage nor a crossing.
+Hold is repaired on placement estimates to 10 ps and again on the extracted
+wires to 5 ps after detailed routing. The 10 ps is the 99th percentile of
+the estimate's error against extraction at FF, measured endpoint by
+endpoint (``make hold-error-1200``).
+
+=================== ========= ========= ============= =================
+Endpoints below 50  Count     Mean      99th          Largest error
+ps of hold at FF                        percentile
+=================== ========= ========= ============= =================
+All                 25,215    +0.2 ps   +7.4 ps       +55.0 ps
+Scan inputs (SI)    14,674    +0.0 ps   +4.4 ps       +55.0 ps
+SRAM inputs         1,692     +0.5 ps   +21.9 ps      +32.5 ps
+Other               8,849     +0.3 ps   +6.9 ps       +18.8 ps
+=================== ========= ========= ============= =================
+
+The figures are those of the route of commit 80b585f. The endpoints whose
+estimate errs by more than the margin, mostly SRAM inputs and the first
+stitch from each scan-in port, are left
+to the repair on extracted wires, which sees them as sign-off does.
+The error of the global-route estimate, which the repair after global
+routing uses with the same margin, was not measured. There is no RTL
+change in the grade.
 
 Kit update
 ----------

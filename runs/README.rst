@@ -13,28 +13,36 @@ endcaps and fill. The two ECO rows on route 10 carry the layout program's own ti
 extracted wires, because no sign-off of them was run. The two rows of fa931cf are make signoff in a
 fresh clone, on rebuilds whose DEF, netlist and GDS equal those of 218b5cb byte for byte (the GDS
 without write times); every figure of both sign-off runs equals the 218b5cb release runs'.
+The 1,200 MHz rows are full sign-off runs of ``signoff/nitre_ldpc_1200.toml``, timed at 833 ps
+on the updated kit's raised RC; run 1 was in a copy of the development checkout before the
+grade's outline was fixed, the others in fresh clones of the commit named. The e40cba6 and
+f257f81 runs failed ``electrical`` on ports without a buffer.
 
-================== =================== ====== ============= ===== ==== ======== ======= ====== ======
-Run                Record              Stage  WNS dec / fab TNS   Hold Overflow DRC     Area   Cells
-================== =================== ====== ============= ===== ==== ======== ======= ====== ======
-grid               grid.rst            grid   none          none  none none     not run none   none
-6fbc20f first halo first_placement.rst placed 113.4 / 255.0 0 / 0 -5.6 0.099    not run 10,223 71,883
-6fbc20f            first_placement.rst placed 55.3 / 297.3  0 / 0 -5.6 0.100    not run 10,246 72,129
-6fbc20f seed 2     first_placement.rst placed 67.1 / 257.7  0 / 0 -5.7 0.099    not run 10,218 71,572
-6fbc20f seed 3     first_placement.rst placed 59.5 / 313.7  0 / 0 -5.4 0.099    not run 10,256 72,157
-6fbc20f kit RC     kit_update.rst      placed 48.2 / 293.9  0 / 0 -5.4 0.100    not run 10,246 72,129
-6fbc20f kit trial  kit_update.rst      placed 54.4 / 305.2  0 / 0 -5.7 0.099    not run 10,863 78,034
-6fbc20f 16 lanes   lanes.rst           placed 47.9 / 250.8  0 / 0 -5.6 0.100    not run 9,748  67,156
-47602a8 route 6    first_route.rst     routed 103.2 / 132.9 0 / 0 16.6 0        0 / 314 10,982 81,779
-47602a8 route 9    first_route.rst     routed 108.4 / 240.3 0 / 0 15.0 0        0 / 0   11,018 82,455
-b6a3cc8 route 10   outline_route.rst   routed 50.3 (worst)  0 / 0 13.9 0        0 / 0   11,050 83,075
-b6a3cc8 ECO trial  eco_trial.rst       routed 3.1 / 141.3   0 / 0 13.9 0        0 / n/a 11,832 93,236
-b6a3cc8 ECO        eco_route.rst       routed 1.6 / 132.3   0 / 0 13.3 0        0 / n/a 11,792 93,259
-ce5247f frozen     grid_outline.rst    routed 105.0 (worst) 0 / 0 14.5 3        0 / 0   11,022 82,319
-3b2e534 ECO        release_run.rst     routed 62.6 (worst)  0 / 0 12.6 n/a      0 / 0   11,760 92,494
-8ae7707 ECO D      eco_area.rst        routed 32.9 (worst)  0 / 0 1.5  n/a      0 / 0   11,425 86,815
-218b5cb frozen     release_1_0.rst     routed 105.0 (worst) 0 / 0 14.5 n/a      0 / 0   11,022 82,319
-218b5cb ECO        release_1_0.rst     routed 60.0 (worst)  0 / 0 7.4  n/a      0 / 0   11,408 86,529
-fa931cf frozen     grade_settings.rst  routed 105.0 (worst) 0 / 0 14.5 n/a      0 / 0   11,022 82,319
-fa931cf ECO        grade_settings.rst  routed 60.0 (worst)  0 / 0 7.4  n/a      0 / 0   11,408 86,529
-================== =================== ====== ============= ===== ==== ======== ======= ====== ======
+================== ==================== ====== ============= ===== ==== ======== ======= ====== ======
+Run                Record               Stage  WNS dec / fab TNS   Hold Overflow DRC     Area   Cells
+================== ==================== ====== ============= ===== ==== ======== ======= ====== ======
+grid               grid.rst             grid   none          none  none none     not run none   none
+6fbc20f first halo first_placement.rst  placed 113.4 / 255.0 0 / 0 -5.6 0.099    not run 10,223 71,883
+6fbc20f            first_placement.rst  placed 55.3 / 297.3  0 / 0 -5.6 0.100    not run 10,246 72,129
+6fbc20f seed 2     first_placement.rst  placed 67.1 / 257.7  0 / 0 -5.7 0.099    not run 10,218 71,572
+6fbc20f seed 3     first_placement.rst  placed 59.5 / 313.7  0 / 0 -5.4 0.099    not run 10,256 72,157
+6fbc20f kit RC     kit_update.rst       placed 48.2 / 293.9  0 / 0 -5.4 0.100    not run 10,246 72,129
+6fbc20f kit trial  kit_update.rst       placed 54.4 / 305.2  0 / 0 -5.7 0.099    not run 10,863 78,034
+6fbc20f 16 lanes   lanes.rst            placed 47.9 / 250.8  0 / 0 -5.6 0.100    not run 9,748  67,156
+47602a8 route 6    first_route.rst      routed 103.2 / 132.9 0 / 0 16.6 0        0 / 314 10,982 81,779
+47602a8 route 9    first_route.rst      routed 108.4 / 240.3 0 / 0 15.0 0        0 / 0   11,018 82,455
+b6a3cc8 route 10   outline_route.rst    routed 50.3 (worst)  0 / 0 13.9 0        0 / 0   11,050 83,075
+b6a3cc8 ECO trial  eco_trial.rst        routed 3.1 / 141.3   0 / 0 13.9 0        0 / n/a 11,832 93,236
+b6a3cc8 ECO        eco_route.rst        routed 1.6 / 132.3   0 / 0 13.3 0        0 / n/a 11,792 93,259
+ce5247f frozen     grid_outline.rst     routed 105.0 (worst) 0 / 0 14.5 3        0 / 0   11,022 82,319
+3b2e534 ECO        release_run.rst      routed 62.6 (worst)  0 / 0 12.6 n/a      0 / 0   11,760 92,494
+8ae7707 ECO D      eco_area.rst         routed 32.9 (worst)  0 / 0 1.5  n/a      0 / 0   11,425 86,815
+218b5cb frozen     release_1_0.rst      routed 105.0 (worst) 0 / 0 14.5 n/a      0 / 0   11,022 82,319
+218b5cb ECO        release_1_0.rst      routed 60.0 (worst)  0 / 0 7.4  n/a      0 / 0   11,408 86,529
+fa931cf frozen     grade_settings.rst   routed 105.0 (worst) 0 / 0 14.5 n/a      0 / 0   11,022 82,319
+fa931cf ECO        grade_settings.rst   routed 60.0 (worst)  0 / 0 7.4  n/a      0 / 0   11,408 86,529
+1200 run 1         grade_first_pass.rst routed 50.3 (worst)  0 / 0 16.7 0        0 / 0   11,553 86,697
+e40cba6 1200       grade_first_pass.rst routed 22.1 (worst)  0 / 0 9.6  0        0 / 0   11,091 79,702
+f257f81 1200       grade_first_pass.rst routed 40.6 (worst)  0 / 0 8.0  0        0 / 0   11,080 79,647
+80b585f 1200       grade_first_pass.rst routed 39.7 (worst)  0 / 0 8.2  0        0 / 0   11,095 79,876
+================== ==================== ====== ============= ===== ==== ======== ======= ====== ======

@@ -33,3 +33,20 @@ nitre_ldpc-eco,setup_slack_ns,0.059953
 nitre_ldpc-eco,synth_cells,66075
 nitre_ldpc-eco,timed_endpoints,63254
 nitre_ldpc-eco,wire_length_um,654373
+nitre_ldpc_1200,bench_hard2_cycles,2134
+nitre_ldpc_1200,bench_init_cycles,144
+nitre_ldpc_1200,bench_iteration_cycles,1088
+nitre_ldpc_1200,bench_layer_loop_cycles,9
+nitre_ldpc_1200,cell_area_um2,11095
+nitre_ldpc_1200,core_area_um2,54195.6
+nitre_ldpc_1200,die_area_um2,56267.1
+nitre_ldpc_1200,excepted_endpoints,708
+nitre_ldpc_1200,exceptions,14
+nitre_ldpc_1200,hold_slack_ns,0.0082
+nitre_ldpc_1200,max_delays_ns,1.466
+nitre_ldpc_1200,period_ns,0.833
+nitre_ldpc_1200,power_mw,110.258
+nitre_ldpc_1200,setup_slack_ns,0.039739
+nitre_ldpc_1200,synth_cells,71256
+nitre_ldpc_1200,timed_endpoints,63254
+nitre_ldpc_1200,wire_length_um,642559

@@ -8,8 +8,8 @@ its LLR tables from every converged decode. It is one flat ASAP7 block with
 a 1.0 GHz decoder clock, an 800 MHz fabric clock and nine SRAMs. A late kit
 update is taken as an ECO on the frozen routed database, so the block is
 delivered as two databases, the frozen one and the ECO one. A 1,200 MHz
-speed grade of the same RTL (`nitre_ldpc_1200`) has its configuration and
-passing bench, and no layout yet (see 1,200 MHz grade below).
+speed grade of the same RTL (`nitre_ldpc_1200`) has its first full layout,
+which gives SIGNOFF PASS (see 1,200 MHz grade below).
 
 ![frozen routed layout, cells coloured by unit (drawn from 3b2e534, whose frozen database the release rebuilt unchanged)](runs/frozen_3b2e534.png)
 
@@ -21,8 +21,8 @@ Figures are from one fresh clone of commit 218b5cb (`runs/release_1_0.rst`).
 Later commits rebuild both databases bit for bit and leave the figures
 unchanged: `make signoff` in a fresh clone of fa931cf gave SIGNOFF PASS on
 both configurations with every figure below (`runs/grade_settings.rst`).
-The 1,200 MHz grade has no figures here yet; its bench figure (2,134
-cycles against 2,304) is in the grade's section below. In the 218b5cb clone
+The figures of the 1,200 MHz grade are in its own section below. In the
+218b5cb clone
 `make signoff` rebuilt both databases, their views and the project's own
 checks from the checkout, `signoff run --record` recorded the ECO's figures
 (committed as 7b29ee5, which changes no input of a database), and `make
@@ -76,53 +76,65 @@ kit-update ECO changes 10.39% of the frozen cells beyond the replacements
 of banned cells; its worst setup is +60.0 ps at SS, its worst hold +7.4 ps
 at FF and its static drop 1.77% on VDD.
 
-## 1,200 MHz grade: settings before its layout
+## 1,200 MHz grade: first pass
 
 The grade is a third sign-off level, `nitre_ldpc_1200`: the frozen RTL on
-the updated kit, `dec_clk` at 0.833 ns and `fab_clk` at 1.25 ns, with the
-specification's grade limits in `signoff/nitre_ldpc_1200.limits.toml`
-(crossing and reset bounds at most 0.8 ns, sustained two-iteration hard
-reads at most 2,304 cycles). What the 1.0 levels shared and the grade
-needs to differ now takes the period as a setting (`runs/grade_settings.rst`):
+the updated kit from synthesis on, `dec_clk` at 0.833 ns and `fab_clk` at
+1.25 ns, with the specification's grade limits in
+`signoff/nitre_ldpc_1200.limits.toml`. It runs the frozen database's flow
+scripts with settings of its own (`flow/levels/nitre_ldpc_1200.mk` and
+`.tcl`) in `build/grade`, through make targets with the suffix `-1200`:
+`make gds-1200` builds it to GDS, `make signoff-1200` runs its sign-off and
+then its own checks (`make level-checks-1200`), and `make
+level-checks-test-1200` sees each own check fail on a bad input. Its plan
+is the specification's Speed grade section, reviewed before the signed-off
+route (`doc/design_review.rst`, P1 to P7), and its runs are in
+`runs/grade_first_pass.rst`.
 
-- The bench takes the decoder period from `+period_ns` and the fabric
-  period from its define `FAB_PERIOD_NS` in each level's design
-  description (`design.json`, `designs/nitre_ldpc_1200.json`). `signoff run
-  signoff/nitre_ldpc_1200.toml --only lock,design,bench` passes: 9 runs,
-  `bench_hard2_cycles` 2,134 (2,101 at 1.0 GHz, where the fabric's 128
-  output beats take fewer decoder cycles).
-- The constraints read the periods and the crossing limit from variables
-  of each level's modes and derive every bound: at the grade 666 ps from
-  `dec_clk`, 800 ps from `fab_clk` and 800 ps for the resets
-  (`doc/specification.rst`, Clocks, resets and test). At 1.0 GHz they give
-  the numbers written before.
-- `signoff/nitre_ldpc.common.toml` keeps only what every level shares; each
-  level names its own design description, modes and feed points
-  (`signoff/nitre_ldpc.level.toml` for both 1.0 databases,
-  `signoff/nitre_ldpc_1200.toml` for the grade).
-- Both 1.0 databases rebuild bit for bit: in fresh clones of 4894522 and
-  fa931cf the synthesized netlist, and the final DEF, netlist and GDS of
-  the frozen and ECO databases have the SHA-256 of a fresh build of the
-  release commit a984e08, all at 4 threads (`make rebuild-check`; the
-  release's GDS compared with its header write times cleared, since
-  release 1.0 wrote them; the flow now writes none, and the two new builds
-  are equal byte for byte). `signoff run --only
-  lock,design,bench,sdc,constrained,clocks,exceptions` passes on both 1.0
-  configurations (4894522), every item and figure equal to the release
-  runs'; `make signoff` in a fresh clone of fa931cf gives SIGNOFF PASS on
-  both (30 and 31 passed) with every figure of the release runs, and all
-  own checks pass. `make constraints-check` holds both modes' constraints
-  at 1.0 GHz, as the timer reads them, to those of release 1.0, byte for
-  byte. CI (`.ci/run`, empty HOME) passed from fresh clones of d18dc88
-  (767 s), b79b9c6 (753 s), 46ea8df (803 s) and 7d6b38b (771 s, 8 passed,
-  0 failed).
+![1,200 MHz grade, first pass, cells coloured by unit](runs/grade_e40cba6.png)
 
-Open for the grade: its review cases G3, G5, G6 and G7
-(`doc/design_review.rst`) are covered only by its runs to come, since it
-has no floorplan, layout, feed points or corner entries yet; and its
-design description repeats `design.json` but for `dec_clk`, which `make
-process-check` holds to that. The four-state reset check also runs at the
-grade's periods (`make four-state-1200`).
+The figures below come from commit 80b585f: `signoff run
+signoff/nitre_ldpc_1200.toml --record` in a fresh clone (S), whose grade
+database equals the development build byte for byte, and the project's own
+checks on that database (C, `make level-checks-1200`).
+
+| Target | Required | 1,200 MHz grade, first pass | Source |
+|---|---|---|---|
+| Setup at SS, both modes | 0.833 ns dec_clk, 1.250 ns fab_clk | +39.7 ps (func SS, finish-pass popcount); shift +316.6 ps | S: `slack` |
+| Hold at SS, TT and FF | 10 ps uncertainty | +8.2 ps (FF, `scan_in[1]` to its first SI); +15.2 TT, +23.4 SS | S: `slack` |
+| Crossings, resets, ports | 0.666 / 0.8 ns crossings, 0.8 ns resets | `constrained`, `sdc`, `clocks`, `exceptions`, `crossings` pass | S |
+| Outline | own 3:2 at 52% | die 289.440 x 194.400 um (1.489:1, 56,267 um2), 52.0% | C: `make check-final-1200` |
+| Cells | ceiling 100,000 | 71,256 at synthesis, 79,876 placed after routing (1.0: 82,319) | S: `size`, `placement` |
+| Banned cells | none | 0 | C: `make banned-1200` |
+| SLVT share | at most 28% | 0% (75% RVT and 25% LVT when placed) | C: `make slvt-share-1200` |
+| SRAM clock pins | within the register arrivals | all nine, at SS and FF | C: `make clock-report-1200` |
+| Hold buffers | by class against 1.0 | 3,074: 574 scan stitch, 1,392 SRAM data, 0 ports, 1,108 functional (1.0: 9,860, of them 7,200 on scan stitches) | C: `make hold-buffers-1200` |
+| Static IR drop | at most 3% per rail | 2.07% VDD, 1.47% VSS | S: `ir` |
+| Power (TT, workload) | none | 110.3 mW (76.8 mW in the SRAMs) | S: `power` |
+| DRC, LVS, routing | pass | 0, pass (DRC on the deck's sampled windows), no overflow | S: `drc`, `lvs`, `routing` |
+| Iteration, initialization, hard reads | 1,250 / 216 / 2,304 cycles | 1,162 / 216 / 2,134 | S: `goals` |
+| Equivalence | final netlist equal to the RTL | sign-off `rtl` passes (35 of 46,370 points left to random cycles, as at 1.0 GHz); own job EQUIVALENT | S: `rtl`; C: `make equivalence-level-1200` |
+| Scan | every chain shifts | 9 chains shift; 13,845 of 14,766 stitches under one clock leaf | C: `make scan-shift-1200`, `make check-final-1200` |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (28 passed); own checks pass | S |
+
+Release 1.0 is unchanged: in fresh clones of e40cba6 and 80b585f the synthesized
+netlist and the final DEF, netlist and GDS of the frozen and ECO databases
+equal those of a fresh build of the release commit at 4 threads (`make
+rebuild-check`, BUILDS EQUAL; the grade's settings leave every 1.0 default
+as it was). The grade's settings before its layout (bench periods,
+constraints and sign-off settings by level) are in
+`runs/grade_settings.rst`.
+
+Open for the grade, each a row in `signoff/pending`: its outline is held
+only by the own utilization check until the die area joins its locked
+limits (`grade-die-area`, review case G3); the error of the global-route
+estimate of hold was not measured, and SRAM inputs, whose placement
+estimate errs by up to about 30 ps, rest on the repair on extracted wires
+(`grade-route-hold-estimate`); the SRAM clock buffers are chosen on
+placement estimates against a sample of the registers
+(`grade-sram-clock-sample`). The release-1.0 rows on DRC windows,
+typical-only SRAM views, probe-only mutants and free vector reads hold for
+the grade too.
 
 ## Status
 
@@ -153,6 +165,11 @@ Closed:
   rebuild bit for bit. `make -n signoff` and `make -n release` run nothing
   (`make process-check`), and `make signoff` includes the hand-off SDC check
   and the equivalence of both final netlists with the RTL.
+- The 1,200 MHz grade's first pass (`runs/grade_first_pass.rst`): its own
+  outline at 52.0%, LVT synthesis on the updated kit, chains ordered by
+  clock leaf, hold repaired to a measured margin, SRAM clock pins within the
+  register arrivals, SIGNOFF PASS at 80b585f, and every own check passing
+  and seen to fail on a bad input.
 - Hand-off views of both databases by `make views`: GDS, netlist, SPEF, an
   SDC for each mode and corner that stands without sign-off's helper and
   gives sign-off's port slacks to 0.00 ps, LEF, and Liberty at SS, TT and
@@ -162,8 +179,10 @@ Closed:
 
 Open (each also a row of the project's own in `signoff/pending`):
 
-- The 1,200 MHz grade has no floorplan, layout, feed points or corner
-  entries; review cases G3, G5, G6 and G7 wait for its runs (see above).
+- The 1,200 MHz grade's outline is held only by the own utilization check
+  until the die area joins its locked limits; the global-route estimate of
+  hold was not measured, SRAM inputs rest on the repair on extracted wires,
+  and the SRAM clock buffers are chosen on placement estimates (see above).
 - `make equivalence-final-test` uses an output-buffer fault, which the
   equivalence job finds (exit 1); a NAND2 turned NOR deep in the netlist
   ended with no answer at the job's 600 s budget (exit 2), which the
@@ -221,7 +240,7 @@ pins.
 | `tb/` | self-checking top-level testbench, its probes, and the four-state reset bench |
 | `tests/` | test inputs written by the project (`tests/cases/`; the bench cases are generated by `tests/gen_cases.py`), bench scripts, and the checks of the make process and the build comparison |
 | `constraints/` | SDC by mode (`func`, `shift`) |
-| `flow/` | Tcl flow by stage: setup, floorplan, power grid, scan, placement, clock tree, routing, finish |
+| `flow/` | Tcl flow by stage: setup, floorplan, power grid, scan, placement, clock tree, routing, finish; `flow/levels/` holds the 1,200 MHz grade's settings |
 | `eco/` | the updated kit's builder, the ECO stages, the replacement table and the ECO checks' make file |
 | `views/` | hand-off view scripts and their checks; the committed LEF and Liberty of both databases (`views/frozen`, `views/eco`, generated by `make views-copy-frozen` and `views-copy-eco`) |
 | `tools/` | synthesis script, tool include, hooks, equivalence and simulation wrappers, tool versions |
@@ -255,7 +274,9 @@ cases), and the flow through global placement with its checks (both
 levels' constraints against `tests/cases/constraints/`, constraint
 queries, equivalence of the stitched netlist with the RTL, `signoff run
 --early` on the placed layout,
-and the floorplan and scan check).
+and the floorplan and scan check), and the same early sign-off and
+floorplan and scan check on the 1,200 MHz grade's placement (`make
+ci-grade`).
 
 `make signoff` rebuilds both databases from the checkout to GDS, writes the
 ECO's change report and the hand-off views, runs both sign-off
@@ -272,6 +293,10 @@ stops after the frozen GDS, `make eco` after the ECO's, and `make views`
 writes the hand-off views of both. `make rebuild-check
 REFERENCE_BUILD=DIR` compares this build's databases with those of another
 build folder, file by file.
+
+`make gds-1200` builds the 1,200 MHz grade in `build/grade`, and `make
+signoff-1200` runs its sign-off and then its own checks; any flow or check
+target takes the suffix `-1200` (`make LEVEL=nitre_ldpc_1200 TARGET`).
 
 The constraints read each level's periods and crossing limit from the
 modes of its sign-off configuration: make takes them from
