@@ -155,8 +155,10 @@ model-check:
 bench-check:
 	signoff run signoff/nitre_ldpc.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-bench
 
-# the same bench at the periods of the 1,200 MHz grade, from the grade's own design description
-bench-check-1200:
+# The same bench at the periods of the 1,200 MHz grade, from the grade's own design description.
+# The grade's corners name the updated kit's extraction rules, which every run of its
+# configuration must find.
+bench-check-1200: kit
 	signoff run signoff/nitre_ldpc_1200.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci-bench-1200
 
 # the bench with its probes inside the design, and each probe seen to fail on its fault
