@@ -250,7 +250,7 @@ synthesis), 11,095 um2 of cells, no router or DRC violation (the deck on 116 of 
 ``bench_hard2_cycles`` 2,134 against 2,304. The ``rtl`` check leaves 35 of 46,370 compare points
 to random cycles, in the finish pass's column counters as at 1.0 GHz. The own checks of the same
 database pass (``make level-checks-1200``), and each fails on its bad input (``make
-level-checks-test-1200``, run on e40cba6's database).
+level-checks-test-1200``, run on the databases of e40cba6 and 80b585f).
 
 Release 1.0 is unchanged: a fresh clone of 80b585f rebuilt the frozen and ECO databases at 4
 threads, and ``make rebuild-check`` against a fresh build of the release commit gave BUILDS EQUAL

@@ -121,7 +121,9 @@ Release 1.0 is unchanged: in fresh clones of e40cba6 and 80b585f the synthesized
 netlist and the final DEF, netlist and GDS of the frozen and ECO databases
 equal those of a fresh build of the release commit at 4 threads (`make
 rebuild-check`, BUILDS EQUAL; the grade's settings leave every 1.0 default
-as it was). The grade's settings before its layout (bench periods,
+as it was). CI (`.ci/run`, empty HOME) from a fresh clone of e91c539: 9 steps passed,
+0 failed, in 779 s, the grade's placement checks (`make ci-grade`) among
+them. The grade's settings before its layout (bench periods,
 constraints and sign-off settings by level) are in
 `runs/grade_settings.rst`.
 
