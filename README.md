@@ -204,11 +204,14 @@ Open (each also a row of the project's own in `signoff/pending`):
 - Sign-off's DRC of this kit runs the flow's deck on a sample of 10 um
   windows (a fifth of the die), not on the whole layout. No own check
   stands in for the rest.
-- The SRAM clock pins arrive up to 79 ps after the registers
-  (`runs/sram_clock.rst`), which costs no slack but is larger than meant;
-  mending it changes the frozen flow, so it waits for a new frozen database.
+- In both release 1.0 databases the SRAM clock pins arrive up to 79 ps
+  after the registers (`runs/sram_clock.rst`), which costs no slack but is
+  larger than meant; mending it changes the frozen flow, so it waits for a
+  new frozen database. The 1,200 MHz grade's pins lie within the register
+  arrivals.
 - Sign-off's `rtl` check proves 14,739 of 14,779 register next states of
-  the frozen database equal to the RTL (14,745 for the ECO) and leaves 40
+  the frozen database equal to the RTL (14,745 for the ECO, 14,744 for the
+  1,200 MHz grade at 80b585f, which leaves 35) and leaves 40
   (34) compare points to 20,000 random cycles ("not a full proof"; release
   runs of `runs/release_1_0.rst`). All lie in the finish pass's statistics
   counters, bits 2 to 6 of `u_decoder.u_finish.u_counter.g_class[*].column_count`:
