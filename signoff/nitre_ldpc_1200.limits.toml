@@ -80,3 +80,8 @@ max = 216
 [[goal]]
 figure = "bench_hard2_cycles"
 max = 2304
+
+# the grade's own outline, 289.440 x 194.400 um, at which its routed design reads 52%
+[[goal]]
+figure = "die_area_um2"
+max = 56300
