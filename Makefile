@@ -288,7 +288,7 @@ SIGNOFF_ECO_RUN ?= $(SIGNOFF_OUT)/nitre_ldpc-eco
 signoff: gds eco
 	$(MAKE) -k signoff-parts
 
-signoff-parts: signoff-frozen signoff-eco signoff-checks eco-checks
+signoff-parts: signoff-frozen signoff-eco signoff-checks eco-checks signoff-grade
 # one part at a time, also under -j: two sign-off runs side by side exhaust the memory
 .NOTPARALLEL: signoff-parts release-parts
 
@@ -308,7 +308,7 @@ SIGNOFF_RELEASE_OUT ?= $(SIGNOFF_OUT)/release
 release: gds eco
 	$(MAKE) -k release-parts
 
-release-parts: release-frozen release-eco
+release-parts: release-frozen release-eco release-grade
 
 release-frozen: signoff-inputs
 	signoff run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_RELEASE_OUT)/nitre_ldpc
@@ -339,14 +339,20 @@ signoff-checks: four-state check-final scan-shift clock-report slvt-share feed-p
 
 # the [power] sources must be the M9 straps under the bumps of this grid and outline
 feed-points: finish
-	$(PYTHON_EXE) scripts/feed_points.py $(FINAL).def --check $(FEED_CONFIG)
+	$(PYTHON_EXE) scripts/feed_points.py $(FINAL).def $(FEED_ARGS) --check $(FEED_CONFIG)
 
 # the check must fail on the grid of a layout whose mesh pitch differs
 feed-points-test: finish
 	mkdir -p $(FLOW_BUILD)/logs
 	awk '/^SPECIALNETS/{on=1} on && / M9 [0-9]+ \+ SHAPE STRIPE/{n++; if (n % 2) next} {print}' $(FINAL).def > $(FLOW_BUILD)/logs/feed_points_test.def
-	! $(PYTHON_EXE) scripts/feed_points.py $(FLOW_BUILD)/logs/feed_points_test.def --check $(FEED_CONFIG) > $(FLOW_BUILD)/logs/feed_points_test.log 2>&1
+	! $(PYTHON_EXE) scripts/feed_points.py $(FLOW_BUILD)/logs/feed_points_test.def $(FEED_ARGS) --check $(FEED_CONFIG) > $(FLOW_BUILD)/logs/feed_points_test.log 2>&1
 	grep "^FAIL VDD feed points differ" $(FLOW_BUILD)/logs/feed_points_test.log
+ifneq ($(filter --clear-keep-out,$(FEED_ARGS)),)
+	@# and, where the level keeps its bumps off the keep-out, on the points of the plain grid
+	{ echo "[power]"; $(PYTHON_EXE) scripts/feed_points.py $(FINAL).def; } > $(FLOW_BUILD)/logs/feed_points_plain.toml
+	! $(PYTHON_EXE) scripts/feed_points.py $(FINAL).def $(FEED_ARGS) --check $(FLOW_BUILD)/logs/feed_points_plain.toml > $(FLOW_BUILD)/logs/feed_points_keep_out_test.log 2>&1
+	grep "^FAIL VDD feed points over the keep-out" $(FLOW_BUILD)/logs/feed_points_keep_out_test.log
+endif
 
 check-final: finish
 	CHECK_DEF=$(FINAL).def CHECK_KEPT=$(FLOW_BUILD)/scan_kept.txt CHECK_ROUTED=1 \
@@ -364,17 +370,24 @@ scan-shift-test: finish
 	grep "^FAIL chain 0" $(FLOW_BUILD)/scan_shift_swapped/result.log
 	grep "^FAIL chain 1" $(FLOW_BUILD)/scan_shift_swapped/result.log
 
-# A level's sign-off run and then its own checks, each part alone and every part run even where
-# another fails (make signoff-1200; SIGNOFF_ARGS=--record records the figures).
-.PHONY: signoff-1200 level-signoff level-signoff-parts
-signoff-1200:
+# A level's sign-off run and then its own checks and the check of its hand-off SDC, each part alone
+# and every part run even where another fails (make signoff-1200; SIGNOFF_ARGS=--record records
+# the figures). make signoff runs the grade's as its last part, and make release its release run.
+.PHONY: signoff-1200 signoff-grade release-grade level-signoff level-signoff-parts level-release
+signoff-1200 signoff-grade:
 	$(MAKE) -k LEVEL=nitre_ldpc_1200 level-signoff-parts
 
-level-signoff-parts: level-signoff level-checks
+release-grade:
+	$(MAKE) LEVEL=nitre_ldpc_1200 level-release
+
+level-signoff-parts: level-signoff level-checks views-sdc-check
 .NOTPARALLEL: level-signoff-parts
 
-level-signoff: gds
+level-signoff: gds views
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_RUN) $(SIGNOFF_ARGS)
+
+level-release: gds views
+	signoff run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_RELEASE_OUT)/$(notdir $(SIGNOFF_RUN))
 
 # The project's own checks of a level's database (make level-checks-1200), and each check seen to
 # fail on a bad input (make level-checks-test-1200). The 1.0 GHz databases have theirs in make
@@ -383,7 +396,7 @@ level-signoff: gds
 FEED_CONFIG ?= signoff/nitre_ldpc.level.toml
 level-checks: four-state-level check-final slvt-share scan-shift clock-report feed-points banned equivalence-level hold-buffers hold-error
 level-checks-test: check-floorplan-test check-utilization-test scan-shift-test slvt-share-test feed-points-test clock-report-test \
-  clock-report-skew-test banned-test equivalence-final-test hold-buffers-test
+  clock-report-skew-test banned-test equivalence-final-test hold-buffers-test hold-error-test
 
 four-state-level:
 	DESIGN_JSON=$(DESIGN_JSON) tools/four_state_reset.sh
@@ -433,13 +446,30 @@ hold-buffers: $(if $(filter $(FINAL).v,$(HOLD_NETLIST)),finish)
 hold-buffers-test:
 	tests/hold_buffers_test.sh
 
-# hold slack on placement estimates against extraction, endpoint by endpoint, one corner a session
+# hold slack on the placement and the global-route estimates against extraction, endpoint by
+# endpoint, one estimate and corner a session
+HOLD_ERROR_ESTIMATES ?= placement global
+HOLD_ERROR_CORNERS ?= FF SS
 hold-error: finish
 	mkdir -p $(FLOW_BUILD)/reports
-	for corner in FF SS; do \
-	  FLOW_SDC=constraints/func.sdc CHECK_CORNER=$$corner CHECK_REPORT=$(FLOW_BUILD)/reports/hold_error_$$corner.rpt \
-	    $(PNR) scripts/hold_error.tcl || exit 1; \
+	for estimate in $(HOLD_ERROR_ESTIMATES); do \
+	  for corner in $(HOLD_ERROR_CORNERS); do \
+	    FLOW_SDC=constraints/func.sdc CHECK_CORNER=$$corner CHECK_ESTIMATE=$$estimate \
+	    CHECK_REPORT=$(FLOW_BUILD)/reports/hold_error_$${estimate}_$$corner.rpt \
+	      $(PNR) scripts/hold_error.tcl || exit 1; \
+	  done; \
 	done
+
+# the check must fail where the repair after global routing keeps a margin of 5 ps, below the
+# SRAM inputs' 99th percentile error
+.PHONY: hold-error-test
+hold-error-test: finish
+	mkdir -p $(FLOW_BUILD)/logs
+	FLOW_SDC=constraints/func.sdc CHECK_CORNER=FF CHECK_ESTIMATE=global CHECK_ROUTE_MARGIN=5 \
+	  $(PNR) scripts/hold_error.tcl > $(FLOW_BUILD)/logs/hold_error_test.log 2>&1; \
+	  echo "exit $$?" >> $(FLOW_BUILD)/logs/hold_error_test.log
+	grep -q "^exit 1$$" $(FLOW_BUILD)/logs/hold_error_test.log
+	grep "^FAIL SRAM inputs: 99% of the global-route estimates lie up to .* over the 5.0 ps margin" $(FLOW_BUILD)/logs/hold_error_test.log
 
 .PHONY: slvt-share slvt-share-test
 

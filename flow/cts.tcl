@@ -162,16 +162,13 @@ proc sram_offset {clock_pin clock} {
 }
 
 if {$sram_clock_sizing} {
-  # the mean over every 20th register clock pin
+  # the mean over every register clock pin of the clock (SRAMs and clock gates left out)
   foreach clock {dec_clk fab_clk} {
     set pins {}
-    set index 0
     foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
       set ref [get_property [get_cells -of_objects $pin] ref_name]
       if {[string match fakeram* $ref] || [string match ICG* $ref]} continue
-      if {[incr index] % 20 == 1} {
-        lappend pins $pin
-      }
+      lappend pins $pin
     }
     foreach corner $timing_corners {
       set total 0.0
@@ -179,6 +176,8 @@ if {$sram_clock_sizing} {
         set total [expr {$total + [late_arrival $pin $corner]}]
       }
       set register_mean($clock,$corner) [expr {$total / [llength $pins]}]
+      puts [format "cts: mean register arrival of %s at %s %.1f ps over %d clock pins" \
+        $clock $corner $register_mean($clock,$corner) [llength $pins]]
     }
   }
   foreach {copy inst} $sram_copies_made {

@@ -30,7 +30,7 @@ if {$step eq "global"} {
   global_route -start_incremental
   repair_design -slew_margin $limit_margin -cap_margin $limit_margin
   repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin [expr {$route_hold_margin eq "" ? $hold_margin : $route_hold_margin}]
   detailed_placement
   global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repaired.rpt
   check_placement

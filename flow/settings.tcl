@@ -103,6 +103,8 @@ set scan_leaf_order 0
 set route_adjustment 0.25
 set limit_margin 15
 set routed_hold_margin 5
+# margin of the hold repair after global routing; empty takes hold_margin
+set route_hold_margin ""
 set fill_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set detail_route_end 64
 

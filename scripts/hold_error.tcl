@@ -1,6 +1,10 @@
-# usage: FLOW_BUILD=... FLOW_SDC=constraints/func.sdc CHECK_CORNER=FF [CHECK_REPORT=FILE] PNR hold_error.tcl
-# Hold slack of every endpoint on placement estimates against the extracted wires of the final
-# database, at one corner, with the constraints that the flow repairs to (scan_en free).
+# usage: FLOW_BUILD=... FLOW_SDC=constraints/func.sdc CHECK_CORNER=FF [CHECK_ESTIMATE=placement|global]
+#        [CHECK_REPORT=FILE] PNR hold_error.tcl
+# Hold slack of every endpoint on an estimate of the wires against the extracted wires of the final
+# database, at one corner, with the constraints that the flow repairs to (scan_en free). The
+# estimate is the placement one (the repairs after placement and after the clock tree work on it)
+# or the global route's (the repair after global routing works on it): the final placement is
+# routed globally again with the flow's own layer settings, as the global-route stage does.
 set timing_corners [list $::env(CHECK_CORNER)]
 source [file dirname [info script]]/../flow/setup.tcl
 read_db $build_dir/final/nitre_ldpc.odb
@@ -18,7 +22,17 @@ proc endpoint_slacks {} {
   return $slacks
 }
 
-estimate_parasitics -placement
+set estimate [expr {[info exists ::env(CHECK_ESTIMATE)] ? $::env(CHECK_ESTIMATE) : "placement"}]
+if {$estimate eq "placement"} {
+  estimate_parasitics -placement
+} elseif {$estimate eq "global"} {
+  set_global_routing_layer_adjustment $signal_layers $route_adjustment
+  global_route
+  estimate_parasitics -global_routing
+} else {
+  puts "FAIL unknown estimate $estimate"
+  exit 1
+}
 set estimated [endpoint_slacks]
 read_spef $build_dir/final/nitre_ldpc.spef
 set extracted [endpoint_slacks]
@@ -60,11 +74,34 @@ proc spread {values} {
   format "%d endpoints, mean %+.1f ps, median %+.1f, 90%% %+.1f, 99%% %+.1f, largest %+.1f, smallest %+.1f" \
     $count $mean {*}$share [lindex $values end] [lindex $values 0]
 }
-set lines [list [format "hold error at %s, placement estimate less extraction, endpoints under 50 ps: %s; %d endpoints without an estimate" \
-  $::env(CHECK_CORNER) [spread $errors] $missing]]
+set lines [list [format "hold error at %s, %s estimate less extraction, endpoints under 50 ps: %s; %d endpoints without an estimate" \
+  $::env(CHECK_CORNER) $estimate [spread $errors] $missing]]
 foreach class {"SRAM inputs" "scan inputs" "output ports" "other"} {
   if {[dict exists $by_class $class]} {
     lappend lines [format "  %-13s %s" $class [spread [dict get $by_class $class]]]
+  }
+}
+# The global-route estimate is the last one that hold is repaired on before extraction, so at the
+# fast corner, where hold binds, each class's 99th percentile must lie within the margin that the
+# flow gives it there (route.tcl), which is one for all classes. At the slow corner the figures are printed and not judged: few
+# endpoints lie under 50 ps there, and the repair on extracted wires takes their misses. A test
+# sets the margin through CHECK_ROUTE_MARGIN.
+set failed 0
+if {$estimate eq "global" && $::env(CHECK_CORNER) ne $fast_corner} {
+  lappend lines "not judged: the margins are held to the global-route estimate at $fast_corner only"
+}
+if {$estimate eq "global" && $::env(CHECK_CORNER) eq $fast_corner} {
+  set margin [expr {$route_hold_margin eq "" ? $hold_margin : $route_hold_margin}]
+  if {[info exists ::env(CHECK_ROUTE_MARGIN)]} { set margin $::env(CHECK_ROUTE_MARGIN) }
+  dict for {class values} $by_class {
+    set values [lsort -real $values]
+    set high [lindex $values [expr {min([llength $values] - 1, int(ceil(0.99 * [llength $values])) - 1)}]]
+    if {$high > $margin} {
+      lappend lines [format "FAIL %s: 99%% of the global-route estimates lie up to %+.1f ps above extraction, over the %.1f ps margin of the repair" $class $high $margin]
+      set failed 1
+    } else {
+      lappend lines [format "PASS %s: 99%% within %+.1f ps, inside the %.1f ps margin of the repair" $class $high $margin]
+    }
   }
 }
 puts [join $lines \n]
@@ -73,3 +110,4 @@ if {[info exists ::env(CHECK_REPORT)]} {
   puts $handle [join $lines \n]
   close $handle
 }
+exit $failed

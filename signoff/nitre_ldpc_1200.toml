@@ -11,6 +11,15 @@ synth = "build/grade/flow/synth/nitre_ldpc.v"
 def = "build/grade/flow/final/nitre_ldpc.def"
 gds = "build/grade/flow/final/nitre_ldpc.gds"
 
+# the committed hand-off LEF and Liberty must equal the ones that make views-1200 builds
+[[rebuilt]]
+committed = "views/grade/*.lef"
+built = "build/grade/views/grade/*.lef"
+
+[[rebuilt]]
+committed = "views/grade/*.lib"
+built = "build/grade/views/grade/*.lib"
+
 # The constraints derive every clock, crossing and reset bound from these variables, in ps: the
 # functional periods of both clocks and the specification's limit on any crossing or reset bound.
 # The bounds become 666 ps from dec_clk, 800 ps from fab_clk and 800 ps for the resets.
@@ -40,8 +49,11 @@ rcx = "build/kit/rcx_patterns.rules"
 [power]
 workload = "test=workload"
 # Feed points lie on the M9 straps under 16 um bumps, each rail's bumps 50 um apart with the
-# VSS columns 25 um from the VDD ones. The lists are printed by scripts/feed_points.py from the
-# grade's final DEF, and make feed-points-1200 fails when they no longer match its grid.
+# VSS columns 25 um from the VDD ones. The VDD bump that would sit over the process monitor's
+# keep-out (x 275, y 175 um) moves half a pitch down to y 150 um, 25 um from its neighbours as
+# the grid's own bumps are. The lists are printed by scripts/feed_points.py --clear-keep-out from
+# the grade's final DEF, and make feed-points-1200 fails when they no longer match its grid or
+# when a point lies over the keep-out.
 sources.VDD = [
   ["M9", 18.36, 25], ["M9", 18.36, 75], ["M9", 18.36, 125], ["M9", 18.36, 175],
   ["M9", 23.76, 25], ["M9", 23.76, 75], ["M9", 23.76, 125], ["M9", 23.76, 175],
@@ -57,9 +69,9 @@ sources.VDD = [
   ["M9", 218.16, 25], ["M9", 218.16, 75], ["M9", 218.16, 125], ["M9", 218.16, 175],
   ["M9", 223.56, 25], ["M9", 223.56, 75], ["M9", 223.56, 125], ["M9", 223.56, 175],
   ["M9", 228.96, 25], ["M9", 228.96, 75], ["M9", 228.96, 125], ["M9", 228.96, 175],
-  ["M9", 272.16, 25], ["M9", 272.16, 75], ["M9", 272.16, 125], ["M9", 272.16, 175],
-  ["M9", 277.56, 25], ["M9", 277.56, 75], ["M9", 277.56, 125], ["M9", 277.56, 175],
-  ["M9", 282.96, 25], ["M9", 282.96, 75], ["M9", 282.96, 125], ["M9", 282.96, 175],
+  ["M9", 272.16, 25], ["M9", 272.16, 75], ["M9", 272.16, 125], ["M9", 272.16, 150],
+  ["M9", 277.56, 25], ["M9", 277.56, 75], ["M9", 277.56, 125], ["M9", 277.56, 150],
+  ["M9", 282.96, 25], ["M9", 282.96, 75], ["M9", 282.96, 125], ["M9", 282.96, 150],
 ]
 sources.VSS = [
   ["M9", 42.66, 25], ["M9", 42.66, 75], ["M9", 42.66, 125], ["M9", 42.66, 175],
