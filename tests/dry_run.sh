@@ -5,7 +5,9 @@
 # other commands would run them. Each dry run is traced (strace, execve only) in a scratch copy of
 # the checkout with an empty build folder, and so is make -n help, whose recipe is only echo
 # lines: every program that the dry run starts, other than make, must also start under make -n
-# help, that is, while the Makefiles are read. MAKEFILE_DIR takes the Makefiles from another
+# help, that is, while the Makefiles are read. A target that runs a level's part (make LEVEL=...)
+# reads that level's Makefiles too, so make -n LEVEL=NAME help of each level in flow/levels adds
+# to those reads. MAKEFILE_DIR takes the Makefiles from another
 # folder (to see the check fail on a bad one).
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -45,24 +47,37 @@ started() {
 }
 
 trace_dry_run() {
-  (cd "$scratch" && strace -f -qq -s 300 -e trace=execve -e signal=none -o "$scratch/trace_$1.txt" \
-    make -n "$1" > "$scratch/dry_$1.log" 2>&1)
+  local name=$1
+  shift
+  (cd "$scratch" && strace -f -qq -s 300 -e trace=execve -e signal=none -o "$scratch/trace_$name.txt" \
+    make -n "$@" > "$scratch/dry_$name.log" 2>&1)
 }
 
 status=0
-if ! trace_dry_run help; then
+if ! trace_dry_run help help; then
   echo "FAIL make -n help failed"
   tail -5 "$scratch/dry_help.log"
   exit 1
 fi
 started "$scratch/trace_help.txt" > "$scratch/reads.txt"
+for level_file in "$scratch"/flow/levels/*.mk; do
+  [ -e "$level_file" ] || continue
+  level=$(basename "$level_file" .mk)
+  if ! trace_dry_run "help_$level" LEVEL="$level" help; then
+    echo "FAIL make -n LEVEL=$level help failed"
+    tail -5 "$scratch/dry_help_$level.log"
+    exit 1
+  fi
+  started "$scratch/trace_help_$level.txt" >> "$scratch/reads.txt"
+done
+sort -u -o "$scratch/reads.txt" "$scratch/reads.txt"
 if ! grep -q -E 'execve\("[^"]*/make", .* = 0$' "$scratch/trace_help.txt"; then
   echo "FAIL the trace of make -n help shows no make"
   exit 1
 fi
 
 for target in "${targets[@]}"; do
-  if ! trace_dry_run "$target"; then
+  if ! trace_dry_run "$target" "$target"; then
     echo "FAIL make -n $target failed"
     tail -5 "$scratch/dry_$target.log"
     status=1
