@@ -536,3 +536,40 @@ the DEF, netlists, chain lists and reports of those routes.
        bump over the keep-out is listed in the integration notes for the
        package designer; nothing in the requirements forbids it.
      - ``make feed-points-1200`` and ``make feed-points-test-1200``.
+
+Reading of the grade's first pass
+---------------------------------
+
+The specification's reading of the first pass names three cases open
+before the grade's release. Each is worked below; the runs are in
+``runs/grade_release.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Id
+     - Failing case
+     - Fix
+     - Covered by
+   * - H1
+     - Three VDD feed points (x 272.16 to 282.96 um, y 175 um) lay over the
+       process-monitor keep-out (review case P7 left them there).
+     - The bump over the keep-out moves half a pitch down, to y 150 um
+       (``scripts/feed_points.py --clear-keep-out``, the grade's
+       ``FEED_ARGS``); the 1.0 databases keep theirs.
+     - Sign-off ``ir`` on the grade; ``make feed-points-1200``, which fails
+       on a point over the keep-out, and ``make feed-points-test-1200``.
+   * - H2
+     - The repair after global routing took the margin measured for the
+       placement estimate; the global-route estimate was never measured.
+     - Measured by class at FF (99%: SRAM inputs +9.5 ps, scan +3.6,
+       other +4.3); the repair's one margin, 10 ps, is set by the SRAM
+       inputs. A per-class margin cost 352 more hold buffers and was dropped.
+       At SS the scan inputs' 99th percentile (+16.7 ps) lies past the
+       margin and stays listed (``grade-hold-estimate-ss``).
+     - ``make hold-error-1200`` (fails where a class at FF lies past the
+       margin) and ``make hold-error-test-1200``; sign-off ``slack`` hold.
+   * - H3
+     - The outline passed only the own utilization check.
+     - The grade's locked limits hold the die area at most 56,300 um2.
+     - Sign-off ``goals`` on the grade.

@@ -341,25 +341,99 @@ sign-off.
 1,200 MHz grade
 ---------------
 
-The 1,200 MHz grade (``nitre_ldpc_1200``) has its first layout, and no
-views are handed off for it before its release. It has the ports, budgets,
-pin edges, layers and grid of the 1.0 level, with ``dec_clk`` at 0.833 ns and
-every crossing and reset release bounded to at most 0.8 ns (666 ps on paths
-launched by ``dec_clk``). Its outline differs and is its own.
+The 1,200 MHz grade (``nitre_ldpc_1200``) is a third database, built from
+the frozen RTL on the updated kit from synthesis on. It is not an ECO of
+the 1.0 databases, and its files must not be mixed with theirs.
+
+Clocks and constraints
+~~~~~~~~~~~~~~~~~~~~~~
+
+``dec_clk`` runs at 0.833 ns in ``func``; ``fab_clk`` stays at 1.25 ns.
+Every crossing and reset release is bounded to at most 0.8 ns (666 ps on
+paths launched by ``dec_clk``). The modes, the port budgets, the driving
+cell and the output load are those of the 1.0 level (see Ports). The
+grade's constraints are the project's ``constraints/func.sdc`` and
+``shift.sdc`` with ``DEC_PERIOD_PS`` = 833, ``FAB_PERIOD_PS`` = 1250 and
+``CROSSING_LIMIT_PS`` = 800; its hand-off SDC files have the numbers
+written in.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
 
 =========================== ==================================
-Figure                      1,200 MHz grade, first pass
+Figure                      1,200 MHz grade
 =========================== ==================================
-Die (um)                    289.440 x 194.400
+Die (um)                    289.440 x 194.400 (56,267 um2)
 Core (um)                   285.120 x 190.080 at (2.16, 2.16)
 Keep-out, from die origin   (262.280, 167.240) to
 (um)                        (287.280, 192.240)
 SRAM power for IR analysis  45.6 mW (1.2 times the 1.0 figures)
 =========================== ==================================
 
-The feed points of its IR analysis use the same bump grid as the 1.0
-level and are listed in ``signoff/nitre_ldpc_1200.toml``. In both levels
-the bump at x = 275 um, y = 175 um stands above the process-monitor
-keep-out, so three ``VDD`` feed points (x = 272.16, 277.56 and 282.96 um)
-lie over it on M9. Nothing in the block forbids a bump there, but the
-package design should confirm it.
+The die is 1.296 um narrower than the 1.0 databases' (290.736 um); the
+height is the same. The pins keep the 1.0 sides and layers (west
+``s_axis_*`` on M4; east ``m_axis_*`` and ``sr_*`` on M4, below the
+keep-out; south clocks, resets and scan on M5), but their positions come
+from the pin placement on the grade's own placement. Comparing the two
+LEFs: the west edge keeps the 1.0 order, each pin within 15.7 um of its
+1.0 position; the east edge keeps its pins within 16.8 um but not their
+order; on the south edge ``scan_in[3]`` to ``scan_in[5]`` sit at the east
+end with ``scan_in[6]`` to ``scan_in[8]`` (at the west end in 1.0), and the
+``scan_out`` pins come in another order. Take every position from the
+grade's LEF. The SRAMs keep the 1.0 columns and orientations.
+
+Views
+~~~~~
+
+``make views-1200`` writes the same set as for 1.0 (GDS, netlist, SPEF,
+an SDC for each mode and corner, LEF, and Liberty at SS, TT and FF, each
+corner in a session of its own) under ``build/grade/views/grade``. The
+LEF and Liberty are committed under ``views/grade``.
+
+=========================================== ======================
+Figure                                      1,200 MHz grade
+=========================================== ======================
+Worst port slack, setup at SS, ``func``     +90.5 ps (``scan_in[0]``)
+Worst port slack, hold at FF, ``func``      +9.8 ps (``scan_in[1]``)
+Largest port slack difference, hand-off     0.00 ps
+against the project's constraints, every
+mode and corner
+=========================================== ======================
+
+These figures come from ``make views-sdc-check-1200`` on the grade's
+database of commit 09178f8 (byte for byte that of 80b585f), in the
+development checkout; clock ports and ``scan_en`` are left out of the
+worst figures, as for 1.0.
+
+For the integrator, the grade differs from the 1.0 databases in these
+ways:
+
+- It is built on the updated kit throughout: no banned cell is mapped, and
+  its SPEF is extracted with the raised capacitance. There is no ECO and
+  no change report.
+- Its timing models are characterized with its own constraints, at the
+  0.833 ns ``dec_clk``; a chip that runs it at 1.0 GHz takes the 1.0 views.
+- It has its own outline (above), grid on that outline, and feed points.
+- Its cells are LVT and RVT only (no SLVT); the SRAMs' clock buffers are
+  sized to bring each SRAM clock pin within the register arrivals.
+
+As for the 1.0 databases, the SRAMs have a typical view only: every
+SRAM path slack and the static drop of the grade are estimates (see
+Estimates).
+
+Feed points
+~~~~~~~~~~~
+
+The grade's bumps follow the 1.0 grid (16 um bumps, each rail's 50 um
+apart, VSS columns 25 um right of VDD, rows from y = 25 um) with one
+change: the VDD bump at x = 275, y = 175 um would stand above the
+process-monitor keep-out, so it moves down half a pitch, to y = 150 um,
+25 um from its neighbours. Its three feed points on the M9 straps are at
+x = 272.16, 277.56 and 282.96 um, y = 150 um. The full lists are in
+``signoff/nitre_ldpc_1200.toml``; ``make feed-points-1200`` holds them to
+the grade's grid and fails on any point over the keep-out. The static drop
+with these feed points is 2.07% on VDD and 1.47% on VSS (estimate; sign-off ``ir``, record run
+of 09178f8), as with the bump over the keep-out: the worst point lies
+elsewhere. The 1.0 databases keep their feed points, in which the bump
+at x = 275, y = 175 um stands above the keep-out; the package design must
+confirm that bump for them.

@@ -470,9 +470,31 @@ The figures are those of the route of commit 80b585f. The endpoints whose
 estimate errs by more than the margin, mostly SRAM inputs and the first
 stitch from each scan-in port, are left
 to the repair on extracted wires, which sees them as sign-off does.
-The error of the global-route estimate, which the repair after global
-routing uses with the same margin, was not measured. There is no RTL
-change in the grade.
+The repair after global routing works on the global-route estimate, whose
+error was measured the same way (the final placement routed globally
+again):
+
+=================== ========= ========= ============= =================
+Endpoints below 50  Count     Mean      99th          Largest error
+ps of hold at FF                        percentile
+=================== ========= ========= ============= =================
+All                 25,215    +0.0 ps   +5.2 ps       +18.8 ps
+Scan inputs (SI)    14,674    +0.0 ps   +3.6 ps       +14.8 ps
+SRAM inputs         1,692     +0.5 ps   +9.5 ps       +18.8 ps
+Other               8,849     -0.0 ps   +4.3 ps       +8.8 ps
+=================== ========= ========= ============= =================
+
+The repair takes one margin for all endpoints, so the SRAM inputs set it:
+10 ps (``route_hold_margin``). A smaller margin for the other classes,
+with the SRAM inputs kept at 10 ps by a larger hold uncertainty on their
+clock pins, made the repair insert 352 more hold buffers and was dropped
+(``runs/grade_release.rst``). ``make hold-error-1200`` fails where any
+class's 99th percentile at FF lies past that margin. At SS the
+global-route estimate of the 204 scan inputs under 50 ps erred up to
++16.7 ps at the 99th percentile; SS is reported and not judged, and those
+endpoints rest on the repair on extracted wires. The SRAM clock buffers
+are chosen against the mean arrival of every register clock pin of their
+clock. There is no RTL change in the grade.
 
 Kit update
 ----------

@@ -16,7 +16,9 @@ without write times); every figure of both sign-off runs equals the 218b5cb rele
 The 1,200 MHz rows are full sign-off runs of ``signoff/nitre_ldpc_1200.toml``, timed at 833 ps
 on the updated kit's raised RC; run 1 was in a copy of the development checkout before the
 grade's outline was fixed, the others in fresh clones of the commit named. The e40cba6 and
-f257f81 runs failed ``electrical`` on ports without a buffer.
+f257f81 runs failed ``electrical`` on ports without a buffer. The "1200 trial" row is a
+trial of per-class hold margins after global routing on the development checkout, with the
+layout program's own timing at the end of the flow (no sign-off run); it was dropped.
 
 ================== ==================== ====== ============= ===== ==== ======== ======= ====== ======
 Run                Record               Stage  WNS dec / fab TNS   Hold Overflow DRC     Area   Cells
@@ -45,4 +47,6 @@ fa931cf ECO        grade_settings.rst   routed 60.0 (worst)  0 / 0 7.4  n/a     
 e40cba6 1200       grade_first_pass.rst routed 22.1 (worst)  0 / 0 9.6  0        0 / 0   11,091 79,702
 f257f81 1200       grade_first_pass.rst routed 40.6 (worst)  0 / 0 8.0  0        0 / 0   11,080 79,647
 80b585f 1200       grade_first_pass.rst routed 39.7 (worst)  0 / 0 8.2  0        0 / 0   11,095 79,876
+1200 trial         grade_release.rst    routed 29.4 (flow)   n/a   9.9  n/a      not run n/a    80,228
+09178f8 1200       grade_release.rst    routed 39.7 (worst)  0 / 0 8.2  0        0 / 0   11,095 79,876
 ================== ==================== ====== ============= ===== ==== ======== ======= ====== ======
