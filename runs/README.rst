@@ -49,4 +49,6 @@ f257f81 1200       grade_first_pass.rst routed 40.6 (worst)  0 / 0 8.0  0       
 80b585f 1200       grade_first_pass.rst routed 39.7 (worst)  0 / 0 8.2  0        0 / 0   11,095 79,876
 1200 trial         grade_release.rst    routed 29.4 (flow)   n/a   9.9  n/a      not run n/a    80,228
 09178f8 1200       grade_release.rst    routed 39.7 (worst)  0 / 0 8.2  0        0 / 0   11,095 79,876
+c5a38fd frozen     release_1_1.rst      routed 105.0 (worst) 0 / 0 14.5 n/a      0 / 0   11,022 82,319
+c5a38fd 1200       release_1_1.rst      routed 39.7 (worst)  0 / 0 8.2  0        0 / 0   11,095 79,876
 ================== ==================== ====== ============= ===== ==== ======== ======= ====== ======

@@ -48,15 +48,18 @@ the same database. Both 1.0 databases rebuild byte for byte from 09178f8
 | Iteration / init / sustained hard reads | 1,250 / 216 / 2,750 (grade 2,304) cycles | 1,162 / 216 / 2,101 (R10) | same RTL | 1,162 / 216 / 2,134 (G) |
 | Coverage, mutants | 90%; 85% of 30, 70% of 20 | 98.7% / 98.4%; 29 of 30, 18 of 20 (R10) | same | same RTL and bench |
 | Hand-off views | GDS, netlist, SPEF, SDC, LEF, Liberty SS/TT/FF | `rebuilt` passes (R10) | same | `rebuilt` passes (G) |
-| Verdict | SIGNOFF PASS | PASS at `--release` (R10) | PASS at `--release` (R10) | SIGNOFF PASS, 29 passed (G) |
+| Verdict | SIGNOFF PASS | PASS at `--release` (R10; again at c5a38fd, 30 passed) | PASS at `--release` (R10) | PASS at `--release` at c5a38fd (30 passed); record run (G) 29 passed |
 
 ## Releases
 
 - 1.0, commit a984e08: the frozen and ECO databases, SIGNOFF PASS at
   `--release` on both configurations from a fresh clone of 218b5cb
   (`runs/release_1_0.rst`).
-- 1.1 (frozen, ECO and grade): not made yet; the grade's record run gave
-  SIGNOFF PASS at 09178f8 (`runs/grade_release.rst`).
+- 1.1 (frozen, ECO and grade): not made yet. At c5a38fd, `signoff run
+  --release` gave SIGNOFF PASS on the frozen configuration (30 passed) and
+  the grade (30 passed); the ECO's `--release` run and one
+  whole `make signoff` from a fresh clone are still to run
+  (`runs/release_1_1.rst`).
 
 ## Open
 
@@ -77,6 +80,9 @@ Each is a row in `signoff/pending`, with its figure and reason:
   fault, but a deep fault ended undecided within its budget.
 - `mutants-probe-only`: three mutants are caught only by the bench probes.
 - `drc-sampled-windows`: sign-off's DRC runs on sampled windows.
+
+Release 1.1 itself is open: the ECO's `--release` run and a whole `make
+signoff` from a fresh clone (`runs/release_1_1.rst`).
 
 ## Deviation from the requirements' text
 
