@@ -61,6 +61,20 @@ the same database. Both 1.0 databases rebuild byte for byte from 09178f8
   whole `make signoff` from a fresh clone are still to run
   (`runs/release_1_1.rst`).
 
+## Closed
+
+- Release 1.0's frozen and ECO databases, rebuilt byte for byte from
+  09178f8 (`runs/grade_release.rst`).
+- The 1,200 MHz grade: SIGNOFF PASS at its record run (09178f8) and at
+  `--release` (c5a38fd), inside its locked die area; own checks pass
+  (`make level-checks-1200`), each seen to fail on a bad input.
+- The grade's hold margin after global routing, set from the measured
+  error of the global-route estimate by class; its SRAM clock buffers
+  chosen against every register; its feed points off the keep-out.
+- Hand-off views of all three databases (`doc/integration.rst`).
+- CI: `.ci/run` with an empty HOME from a fresh clone of 8cac348, 9 steps
+  passed in 1,115 s.
+
 ## Open
 
 Each is a row in `signoff/pending`, with its figure and reason:
