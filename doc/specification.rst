@@ -407,7 +407,8 @@ but once the chains were ordered by leaf and hold took its measured margin,
 the routed cells fell to 8.5% above the scan netlist and the same outline
 read 51.0%. The outline is therefore fixed from the route of the final
 flow: a core of 285.120 x 190.080 um in a die of 289.440 x 194.400 um,
-which reads 52.0%. The height keeps the 2.16 um step of the macro
+which read 52.0% on that route and reads 52.1% on the released database
+(own check in release 1.1's run). The height keeps the 2.16 um step of the macro
 columns. Exactly 3:2 at that height (a core 287.280 um wide) read 51.4%,
 and the next step down would give about 52.7%, so the die is 1.489:1.
 

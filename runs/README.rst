@@ -19,6 +19,8 @@ grade's outline was fixed, the others in fresh clones of the commit named. The e
 f257f81 runs failed ``electrical`` on ports without a buffer. The "1200 trial" row is a
 trial of per-class hold margins after global routing on the development checkout, with the
 layout program's own timing at the end of the flow (no sign-off run); it was dropped.
+The three 06a1879 rows are release 1.1: ``make signoff`` with ``--record`` and then ``make
+release`` in one fresh clone, with equal figures in both runs of each configuration.
 
 ================== ==================== ====== ============= ===== ==== ======== ======= ====== ======
 Run                Record               Stage  WNS dec / fab TNS   Hold Overflow DRC     Area   Cells
@@ -51,4 +53,7 @@ f257f81 1200       grade_first_pass.rst routed 40.6 (worst)  0 / 0 8.0  0       
 09178f8 1200       grade_release.rst    routed 39.7 (worst)  0 / 0 8.2  0        0 / 0   11,095 79,876
 c5a38fd frozen     release_1_1.rst      routed 105.0 (worst) 0 / 0 14.5 n/a      0 / 0   11,022 82,319
 c5a38fd 1200       release_1_1.rst      routed 39.7 (worst)  0 / 0 8.2  0        0 / 0   11,095 79,876
+06a1879 frozen     release_1_1.rst      routed 105.0 (worst) 0 / 0 14.5 n/a      0 / 0   11,022 82,319
+06a1879 ECO        release_1_1.rst      routed 60.0 (worst)  0 / 0 7.4  n/a      0 / 0   11,408 86,529
+06a1879 1200       release_1_1.rst      routed 39.7 (worst)  0 / 0 8.2  0        0 / 0   11,095 79,876
 ================== ==================== ====== ============= ===== ==== ======== ======= ====== ======

@@ -139,8 +139,9 @@ equal those of 80b585f, so ``runs/signoff.csv`` is unchanged.
 
 Moving the bump off the keep-out left the drop where it was: the worst points of both rails lie
 far from the north-east corner. Power 110.3 mW at TT on the workload (76.8 mW in the SRAMs);
-placed cells 79,876; sign-off's whole-core utilization 51.45% (52.0% by the specification's
-measure, ``make check-final-1200``).
+placed cells 79,876; sign-off's whole-core utilization 51.45% (52.1% by the specification's
+measure, ``make check-final-1200`` in release 1.1's ``make signoff``, ``release_1_1.rst``; this
+record gave 52.0% before).
 
 Release 1.0 databases
 ---------------------

@@ -23,50 +23,55 @@ byte that of 80b585f). The 1.0 databases are drawn in
 Timing is the sign-off command's, on extracted parasitics with 5% derates;
 the ECO and the grade are extracted with the updated kit's raised
 capacitance. SRAM paths and the static drop rest on typical-only SRAM views
-and are estimates. Sources: R10 is the release 1.0 run (`signoff run
---release`) of a fresh clone of 218b5cb at 7b29ee5 (`runs/release_1_0.rst`);
-G is the grade's record run (`signoff run --record`) in a fresh clone of
-09178f8 (`runs/grade_release.rst`); C names the project's own check of
-the same database. Both 1.0 databases rebuild byte for byte from 09178f8
-(`make rebuild-check`, `runs/grade_release.rst`).
+and are estimates. Source R11 is release 1.1: `make release` (`signoff run
+--release`, each configuration alone) in a fresh clone of 06a1879, after
+`make signoff SIGNOFF_ARGS=--record` in the same clone; its `record` check
+found every recorded figure unchanged (`runs/release_1_1.rst`). C names the
+project's own check of the same database in that `make signoff`, except
+where another run is named. The frozen and ECO databases are byte for byte
+release 1.0's (`make rebuild-check` in the same clone).
 
 | Target | Required | Frozen | ECO | 1,200 MHz grade |
 |---|---|---|---|---|
-| Setup at SS, both modes | `dec_clk` 1.000 ns (grade 0.833), `fab_clk` 1.250 ns | +105.0 ps, write-path sum (R10) | +60.0 ps, free-entry search (R10) | +39.7 ps, finish-pass popcount (G) |
-| Hold at SS, TT, FF | 10 ps uncertainty | +14.5 ps at FF, into an APP bank (R10) | +7.4 ps at FF, `s_axis_tdata[8]` (R10) | +8.2 ps at FF, `scan_in[1]` to its first SI (G) |
-| Scan shift mode | both clocks at 10 ns | setup +355 ps (R10) | +349 ps (R10) | setup +316.6 ps, output FIFO read (G) |
-| Crossings, resets, port budgets | 0.8 / 1.0 ns (grade 0.8 / 0.8 ns), 500 / 625 / 560 ps | pass (R10) | pass (R10) | pass (G) |
-| Utilization, routed | 52% | 51.7% (C) | 52.4% (C) | 52.0% (C, `make check-final-1200`) |
-| Die area | at most 56,800 um2 (grade 56,300) | 56,519 um2 (R10) | same outline | 56,267 um2, 289.440 x 194.400 um (G) |
+| Setup at SS, both modes | `dec_clk` 1.000 ns (grade 0.833), `fab_clk` 1.250 ns | +105.0 ps, write-path sum (R11) | +60.0 ps, free-entry search (R11) | +39.7 ps, finish-pass popcount (R11) |
+| Hold at SS, TT, FF | 10 ps uncertainty | +14.5 ps at FF, into an APP bank (R11) | +7.4 ps at FF, `s_axis_tdata[8]` (R11) | +8.2 ps at FF, `scan_in[1]` to its first SI (R11) |
+| Scan shift mode | both clocks at 10 ns | setup +355 ps (R11) | +349 ps (R11) | setup +316.6 ps, output FIFO read (R11) |
+| Crossings, resets, port budgets | 0.8 / 1.0 ns (grade 0.8 / 0.8 ns), 500 / 625 / 560 ps | pass (R11) | pass (R11) | pass (R11) |
+| Utilization, routed | 52% | 51.7% (C) | 52.4% (C) | 52.1% (C) |
+| Die area | at most 56,800 um2 (grade 56,300) | 56,519 um2 (R11) | same outline | 56,267 um2, 289.440 x 194.400 um (R11) |
 | SLVT share | at most 28% of cells | 3.7% (C) | 4.0% (C) | 0.0% (C) |
-| Static IR drop | at most 3% per rail | 1.68% VDD, 1.34% VSS (R10) | 1.77%, 1.35% (R10) | 2.07% VDD, 1.47% VSS (G, feed points off the keep-out) |
-| Power, TT, workload | none | 91.3 mW (R10) | 93.0 mW (R10) | 110.3 mW (76.8 mW SRAMs) (G) |
-| Cells, placed | ceiling 100,000 | 82,319 (R10) | 86,529 (R10) | 79,876 (G) |
-| Hold buffers by class: scan / SRAM / ports / other | none | 7,200 / 2,104 / 47 / 509 (C) | not counted | 574 / 1,392 / 0 / 1,108 (C) |
+| Static IR drop | at most 3% per rail | 1.68% VDD, 1.34% VSS (R11) | 1.77%, 1.35% (R11) | 2.07% VDD, 1.47% VSS (R11, feed points off the keep-out) |
+| Power, TT, workload | none | 91.3 mW (R11) | 93.0 mW (R11) | 110.3 mW (76.8 mW SRAMs) (R11) |
+| Cells, placed | ceiling 100,000 | 82,319 (R11) | 86,529 (R11) | 79,876 (R11) |
+| Hold buffers by class: scan / SRAM / ports / other | none | 7,200 / 2,104 / 47 / 509 (own count, `runs/grade_first_pass.rst`) | not counted | 574 / 1,392 / 0 / 1,108 (C) |
 | Kit-update ECO | no banned cell, at most 15% changed | none | 0 banned, 10.39% (C) | 0 banned (C) |
-| DRC, LVS | none, pass | 0, pass (R10) | 0, pass (R10) | 0, pass (G) |
-| Iteration / init / sustained hard reads | 1,250 / 216 / 2,750 (grade 2,304) cycles | 1,162 / 216 / 2,101 (R10) | same RTL | 1,162 / 216 / 2,134 (G) |
-| Coverage, mutants | 90%; 85% of 30, 70% of 20 | 98.7% / 98.4%; 29 of 30, 18 of 20 (R10) | same | same RTL and bench |
-| Hand-off views | GDS, netlist, SPEF, SDC, LEF, Liberty SS/TT/FF | `rebuilt` passes (R10) | same | `rebuilt` passes (G) |
-| Verdict | SIGNOFF PASS | PASS at `--release` (R10; again at c5a38fd, 30 passed) | PASS at `--release` (R10) | PASS at `--release` at c5a38fd (30 passed); record run (G) 29 passed |
+| DRC, LVS | none, pass | 0, pass (R11) | 0, pass (R11) | 0, pass (R11) |
+| Iteration / init / sustained hard reads | 1,250 / 216 / 2,750 (grade 2,304) cycles | 1,162 / 216 / 2,101 (R11) | same RTL | 1,162 / 216 / 2,134 (R11) |
+| Coverage, mutants | 90%; 85% of 30, 70% of 20 | 98.7% / 98.4%; 29 of 30, 18 of 20 (R11) | same | same RTL and bench |
+| Hand-off views | GDS, netlist, SPEF, SDC, LEF, Liberty SS/TT/FF | `rebuilt` passes (R11) | same | `rebuilt` passes (R11) |
+| Verdict | SIGNOFF PASS | PASS at `--release` (R11, 30 passed) | PASS at `--release` (R11, 31 passed) | PASS at `--release` (R11, 30 passed) |
 
 ## Releases
 
 - 1.0, commit a984e08: the frozen and ECO databases, SIGNOFF PASS at
   `--release` on both configurations from a fresh clone of 218b5cb
   (`runs/release_1_0.rst`).
-- 1.1 (frozen, ECO and grade): not made yet. At c5a38fd, `signoff run
-  --release` gave SIGNOFF PASS on the frozen configuration (30 passed) and
-  the grade (30 passed); the ECO's `--release` run and one
-  whole `make signoff` from a fresh clone are still to run
+- 1.1, the commit that records it (the one after 06a1879, which adds
+  `runs/release_1_1.rst`): the frozen, ECO and 1,200 MHz grade databases,
+  built from a fresh clone of 06a1879 by one `make signoff` (exit 0) and
+  SIGNOFF PASS at `--release` on all three configurations
   (`runs/release_1_1.rst`).
 
 ## Closed
 
-- Release 1.0's frozen and ECO databases, rebuilt byte for byte from
-  09178f8 (`runs/grade_release.rst`).
-- The 1,200 MHz grade: SIGNOFF PASS at its record run (09178f8) and at
-  `--release` (c5a38fd), inside its locked die area; own checks pass
+- Release 1.1: one `make signoff` from a fresh clone of 06a1879 rebuilt
+  the three databases and their views, ran the three sign-off
+  configurations and every own check (exit 0, 9,044 s); `make release`
+  then passed on all three (`runs/release_1_1.rst`).
+- Release 1.0's frozen and ECO databases, rebuilt byte for byte in the same
+  clone (`make rebuild-check`: BUILDS EQUAL).
+- The 1,200 MHz grade: SIGNOFF PASS at `--release` (R11), inside its
+  locked die area; own checks pass
   (`make level-checks-1200`), each seen to fail on a bad input.
 - The grade's hold margin after global routing, set from the measured
   error of the global-route estimate by class; its SRAM clock buffers
@@ -94,9 +99,6 @@ Each is a row in `signoff/pending`, with its figure and reason:
   fault, but a deep fault ended undecided within its budget.
 - `mutants-probe-only`: three mutants are caught only by the bench probes.
 - `drc-sampled-windows`: sign-off's DRC runs on sampled windows.
-
-Release 1.1 itself is open: the ECO's `--release` run and a whole `make
-signoff` from a fresh clone (`runs/release_1_1.rst`).
 
 ## Deviation from the requirements' text
 
