@@ -77,8 +77,8 @@ release 1.0's (`make rebuild-check` in the same clone).
   error of the global-route estimate by class; its SRAM clock buffers
   chosen against every register; its feed points off the keep-out.
 - Hand-off views of all three databases (`doc/integration.rst`).
-- CI: `.ci/run` with an empty HOME from a fresh clone of 8cac348, 9 steps
-  passed in 1,115 s.
+- CI: `.ci/run` with an empty HOME from a fresh clone of 10fa080 (the
+  release 1.1 record), 9 steps passed in 900 s.
 
 ## Open
 
