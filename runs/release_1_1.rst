@@ -128,6 +128,8 @@ steps; ``--release`` refused none of them.
 Layouts: ``runs/grade_09178f8.png`` (the grade, byte for byte this database),
 ``runs/eco_218b5cb.png`` and ``runs/frozen_3b2e534.png`` (both rebuilt unchanged, step 2).
 
+.. image:: grade_09178f8.png
+
 Earlier runs towards the release
 --------------------------------
 
