@@ -13,3 +13,9 @@ export FLOW_HOOKS
 
 # equivalence of a flow netlist with the RTL: tools/equivalence.sh NETLIST STAGES WORK FILES
 EQUIVALENCE = tools/equivalence.sh
+
+# synthesis with the modules of FLOW_KEEP_MODULES kept: tools/synth_keep.tcl OUT_DIR SDC FILES
+SYNTHESIZE_KEEP = $(SYNTH_TOOL) tools/synth_keep.tcl
+
+# one module built for least area: tools/synth_area.tcl OUT.v TOP FILES
+SYNTHESIZE_AREA = $(SYNTH_TOOL) tools/synth_area.tcl
