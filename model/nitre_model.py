@@ -28,9 +28,19 @@ TABLE_ENTRIES = 16
 RESET_LIMIT = 20
 RESET_HIGHEST_LEVEL = 2
 RESET_REESTIMATE = True
+RESET_CODE = 0
+
+# normalized magnitude of each code for m = 0 to 15, as doc/interface.rst lists them
+NORMALIZATION = (
+    (0, 1, 2, 3, 3, 4, 5, 6, 6, 7, 8, 9, 9, 10, 11, 12),
+    (0, 1, 2, 3, 4, 5, 6, 7, 7, 8, 9, 10, 11, 12, 13, 14),
+    (0, 1, 2, 2, 3, 4, 4, 5, 5, 6, 7, 7, 8, 9, 9, 10),
+    (0, 1, 1, 2, 2, 3, 3, 4, 4, 5, 5, 6, 6, 7, 7, 8),
+)
 
 ADDRESS_LIMIT = 0x100
 ADDRESS_POLICY = 0x110
+ADDRESS_NORMALIZATION = 0x120
 
 KIND_PLANE = 0x1
 KIND_CONFIG = 0x2
@@ -112,8 +122,11 @@ def saturate(value, limit=APP_LIMIT):
     return max(-limit, min(limit, value))
 
 
-def normalize(magnitude):
-    return magnitude - (magnitude >> 2)
+NORMALIZATION_ARRAYS = [np.array(row, dtype=np.int16) for row in NORMALIZATION]
+
+
+def normalize(magnitude, code=RESET_CODE):
+    return NORMALIZATION[code][magnitude]
 
 
 def track_minima(magnitudes):
@@ -130,7 +143,7 @@ def track_minima(magnitudes):
     return minimum1, minimum2, index
 
 
-def check_messages(q_values):
+def check_messages(q_values, code=RESET_CODE):
     magnitudes = [min(abs(q), MAGNITUDE_LIMIT) for q in q_values]
     signs = [1 if q < 0 else 0 for q in q_values]
     minimum1, minimum2, index = track_minima(magnitudes)
@@ -139,12 +152,12 @@ def check_messages(q_values):
         row_sign ^= sign
     messages = []
     for edge, sign in enumerate(signs):
-        magnitude = normalize(minimum2 if edge == index else minimum1)
+        magnitude = normalize(minimum2 if edge == index else minimum1, code)
         messages.append(-magnitude if row_sign ^ sign else magnitude)
     return messages
 
 
-def _layer_update(q):
+def _layer_update(q, code=RESET_CODE):
     magnitudes = np.minimum(np.abs(q), MAGNITUDE_LIMIT)
     smallest = np.partition(magnitudes, 1, axis=0)
     minimum1 = smallest[0]
@@ -152,13 +165,14 @@ def _layer_update(q):
     index = np.argmin(magnitudes, axis=0)
     signs = q < 0
     row_sign = np.bitwise_xor.reduce(signs, axis=0)
-    magnitude = np.where(EDGE == index[None, :], normalize(minimum2), normalize(minimum1))
+    scaled = NORMALIZATION_ARRAYS[code]
+    magnitude = np.where(EDGE == index[None, :], scaled[minimum2], scaled[minimum1])
     return np.where(signs ^ row_sign[None, :], -magnitude, magnitude)
 
 
-def layer_step(values, old_messages):
+def layer_step(values, old_messages, code=RESET_CODE):
     q = np.clip(values.astype(np.int16) - old_messages, -APP_LIMIT, APP_LIMIT)
-    messages = _layer_update(q)
+    messages = _layer_update(q, code)
     return q, messages, np.clip(q + messages, -APP_LIMIT, APP_LIMIT)
 
 
@@ -176,7 +190,9 @@ def channel_llrs(planes, level, table):
     return entries[read_bins(planes, level)]
 
 
-def decode(planes, level, table, limit, trace=None):
+# the old messages that a layer removes are the new messages of the iteration before, so one code
+# serves both
+def decode(planes, level, table, limit, trace=None, code=RESET_CODE):
     limit = max(1, limit)
     app = channel_llrs(planes, level, table).astype(np.int16)
     checks = [np.zeros((LAYER_DEGREE, Z), dtype=np.int16) for _ in range(LAYERS)]
@@ -187,7 +203,7 @@ def decode(planes, level, table, limit, trace=None):
     for iteration in range(1, limit + 1):
         for layer in range(LAYERS):
             columns, index, write_order = LAYER_TABLES[layer]
-            q, messages, updated = layer_step(app[columns[:, None], index], checks[layer])
+            q, messages, updated = layer_step(app[columns[:, None], index], checks[layer], code)
             checks[layer] = messages
             app[columns[:, None], index] = updated
             values = app[columns]
@@ -348,10 +364,11 @@ def make_codeword(seed, raw_ber, thresholds=THRESHOLDS):
     return Codeword(seed, data, codeword, read_planes(codeword, [seed, 2], raw_ber, thresholds))
 
 
-def attempts(planes, table, limits=(RESET_LIMIT,) * 3, highest_level=RESET_HIGHEST_LEVEL):
+def attempts(planes, table, limits=(RESET_LIMIT,) * 3, highest_level=RESET_HIGHEST_LEVEL,
+             codes=(RESET_CODE,) * 3):
     results = []
     for level in range(highest_level + 1):
-        result = decode(planes, level, table, limits[level])
+        result = decode(planes, level, table, limits[level], code=codes[level])
         results.append(result)
         if result.converged:
             break
@@ -359,11 +376,11 @@ def attempts(planes, table, limits=(RESET_LIMIT,) * 3, highest_level=RESET_HIGHE
 
 
 def search(wanted, raw_ber, table, count=1, limits=(RESET_LIMIT,) * 3,
-           thresholds=THRESHOLDS, first_seed=0, seeds=2000):
+           thresholds=THRESHOLDS, first_seed=0, seeds=2000, codes=(RESET_CODE,) * 3):
     found = []
     for seed in range(first_seed, first_seed + seeds):
         codeword = make_codeword(seed, raw_ber, thresholds)
-        if wanted(attempts(codeword.planes, table, limits)):
+        if wanted(attempts(codeword.planes, table, limits, codes=codes)):
             found.append(codeword)
             if len(found) == count:
                 break
@@ -404,6 +421,10 @@ def table_writes(page, table):
     return [(16 * page + e, table[e] & 0x1F) for e in range(14)]
 
 
+def code_writes(codes):
+    return [(ADDRESS_NORMALIZATION + level, code) for level, code in enumerate(codes)]
+
+
 def status_word(tag=0, page=0, level=0, iterations=0, converged=False,
                 status_only=False, event=EVENT_DECODED, cycles=(0, 0, 0)):
     init_cycles, iteration_cycles, loop_cycles = cycles
@@ -437,11 +458,12 @@ def request_fields(word):
 
 
 class Slot:
-    def __init__(self, tag, page, table, limits, highest_level, reestimate_enabled):
+    def __init__(self, tag, page, table, limits, highest_level, reestimate_enabled, codes):
         self.tag = tag
         self.page = page
         self.table = table
         self.limits = limits
+        self.codes = codes
         self.highest_level = highest_level
         self.reestimate_enabled = reestimate_enabled
         self.planes = [None, None, None]
@@ -455,6 +477,7 @@ class Block:
     def reset_registers(self):
         self.tables = [reset_table() for _ in range(4)]
         self.limits = [RESET_LIMIT] * 3
+        self.codes = [RESET_CODE] * 3
         self.highest_level = RESET_HIGHEST_LEVEL
         self.reestimate_enabled = RESET_REESTIMATE
 
@@ -553,6 +576,8 @@ class Block:
             elif address == ADDRESS_POLICY:
                 self.highest_level = min(value & 3, 2)
                 self.reestimate_enabled = bool((value >> 2) & 1)
+            elif ADDRESS_NORMALIZATION <= address < ADDRESS_NORMALIZATION + 3:
+                self.codes[address - ADDRESS_NORMALIZATION] = value & 3
 
     def taking_slot(self, tag, plane):
         for number, slot in enumerate(self.slots):
@@ -566,7 +591,7 @@ class Block:
         if plane == 0:
             slot = Slot(tag, page, list(self.tables[page]),
                         [max(1, limit) for limit in self.limits],
-                        self.highest_level, self.reestimate_enabled)
+                        self.highest_level, self.reestimate_enabled, list(self.codes))
             slot.planes[0] = list(columns)
             self.slots[number] = slot
             return self.attempt(number, 0)
@@ -577,7 +602,7 @@ class Block:
 
     def attempt(self, number, level):
         slot = self.slots[number]
-        result = decode(slot.planes, level, slot.table, slot.limits[level])
+        result = decode(slot.planes, level, slot.table, slot.limits[level], code=slot.codes[level])
         if not result.converged and level < slot.highest_level:
             slot.waiting_level = level + 1
             return [("request", request_word(slot.tag, slot.page, level + 1))]

@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 import os
+import re
 import sys
 import unittest
+from fractions import Fraction
 from pathlib import Path
 
 os.environ.setdefault("OPENBLAS_NUM_THREADS", "1")
@@ -11,6 +13,8 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import gen_code
 import nitre_model as model
+
+INTERFACE = Path(__file__).resolve().parent.parent / "doc" / "interface.rst"
 
 # NITRE_MODEL_PLANT=<test name> feeds that test a bad input, to show that it fails
 PLANT = os.environ.get("NITRE_MODEL_PLANT", "")
@@ -25,8 +29,33 @@ def random_data(seed):
     return [int(v) for v in rng.integers(0, 1 << 62, model.DATA_COLUMNS, dtype=np.uint64) << np.uint64(2)]
 
 
+# the simple table of doc/interface.rst whose header starts with the given words, as rows of cells
+def interface_table(heading):
+    lines = INTERFACE.read_text().splitlines()
+    for start, line in enumerate(lines):
+        if not (set(line) <= {"=", " "} and "=" in line):
+            continue
+        if not lines[start + 1].split()[:len(heading)] == heading:
+            continue
+        spans = [(m.start(), m.end()) for m in re.finditer("=+", line)]
+        rows = []
+        for body in lines[start + 3:]:
+            if set(body) <= {"=", " "}:
+                return rows
+            cells = [body[a:b if k < len(spans) - 1 else None].strip() for k, (a, b) in enumerate(spans)]
+            rows.append(cells)
+    raise LookupError("no table headed %s in %s" % (" ".join(heading), INTERFACE))
+
+
+def normalization_rows():
+    rows = {}
+    for code, factor, _, magnitudes in interface_table(["Code", "Factor"]):
+        rows[int(code)] = (Fraction(factor), tuple(int(m) for m in magnitudes.split()))
+    return rows
+
+
 # row by row, with the parity checks recomputed after every write-back
-def reference_decode(planes, level, table, limit):
+def reference_decode(planes, level, table, limit, code=0):
     bits = [[[(planes[p][c] >> j) & 1 for p in range(level + 1)] for j in range(model.Z)]
             for c in range(model.COLUMNS)]
     app = [[table[model.LEVEL_BASE[level] + sum(b << p for p, b in enumerate(bits[c][j]))]
@@ -45,7 +74,7 @@ def reference_decode(planes, level, table, limit):
                 for edge, (column, shift) in enumerate(order):
                     old = checks.get((layer, edge, row), 0)
                     values.append(model.saturate(app[column][(row + shift) % model.Z] - old))
-                messages = model.check_messages(values)
+                messages = model.check_messages(values, code)
                 for edge, (column, shift) in enumerate(order):
                     checks[(layer, edge, row)] = messages[edge]
                     q[edge][row] = model.saturate(values[edge] + messages[edge])
@@ -136,13 +165,41 @@ class ArithmeticTest(unittest.TestCase):
             self.assertEqual(messages[:, row].tolist(), model.check_messages(q[:, row].tolist()))
 
     def test_against_reference(self):
-        cases = [(model.make_codeword(0, 0.004), 0, model.reset_table(), 4),
-                 (model.make_codeword(3, 0.016), 2, model.soft_table(0.016), 2)]
-        for codeword, level, table, limit in cases:
-            result = model.decode(codeword.planes, level, table, limit)
+        cases = [(model.make_codeword(0, 0.004), 0, model.reset_table(), 4, 0),
+                 (model.make_codeword(3, 0.016), 2, model.soft_table(0.016), 2, 0),
+                 (model.make_codeword(4, 0.006), 0, [15, -15] + [0] * 14, 3, 2),
+                 (model.make_codeword(6, 0.016), 1, model.soft_table(0.016), 2, 3)]
+        for codeword, level, table, limit, code in cases:
+            result = model.decode(codeword.planes, level, table, limit, code=code)
             if planted("against_reference"):
                 table = model.reset_table()
-            self.assertEqual(result, reference_decode(codeword.planes, level, table, limit))
+            self.assertEqual(result, reference_decode(codeword.planes, level, table, limit, code))
+
+    def test_normalization_table(self):
+        rows = normalization_rows()
+        tables = [list(row) for row in model.NORMALIZATION]
+        if planted("normalization_table"):
+            tables[2] = [(m >> 1) + (m >> 3) for m in range(16)]
+        self.assertEqual(sorted(rows), [0, 1, 2, 3])
+        for code, (factor, magnitudes) in rows.items():
+            self.assertEqual(tables[code], list(magnitudes))
+            self.assertEqual([model.normalize(m, code) for m in range(16)], tables[code])
+            self.assertEqual(list(magnitudes), [-(-factor * m // 1) for m in range(16)])
+        self.assertEqual(model.normalize(15), 12)
+        for m in range(16):
+            self.assertTrue(tables[1][m] >= tables[0][m] >= tables[2][m] >= tables[3][m])
+        self.assertEqual([m for m in range(16) if tables[0][m] != tables[1][m]][0], 4)
+        self.assertEqual([m for m in range(16) if tables[2][m] != tables[3][m]][0], 2)
+
+    def test_vector_codes(self):
+        rng = np.random.default_rng(4)
+        q = rng.integers(-18, 19, (model.LAYER_DEGREE, model.Z)).astype(np.int16)
+        for code in range(4):
+            messages = model._layer_update(q, code)
+            if planted("vector_codes") and code == 3:
+                messages = model._layer_update(q, 2)
+            for row in range(model.Z):
+                self.assertEqual(messages[:, row].tolist(), model.check_messages(q[:, row].tolist(), code))
 
     def test_saturation(self):
         self.assertEqual(model.saturate(200), 127)
@@ -300,6 +357,36 @@ class BlockTest(unittest.TestCase):
         self.assertEqual(block.send(model.plane_packet(8, 1, 1, second.planes[1])),
                          [("packet", [model.status_word(8, 1, 1, status_only=True,
                                                         event=model.EVENT_BEFORE_RESTART)])])
+
+    def test_normalization_codes(self):
+        raw_ber = 0.016
+        table = model.soft_table(raw_ber)
+        codes = (3, 1, 2)
+        codeword = model.search(model.converges_at(2), raw_ber, table, seeds=40, codes=codes)[0]
+        block = model.Block()
+        block.send(model.config_packet(model.table_writes(1, table) + model.code_writes(codes), restart=True))
+        self.assertEqual(block.codes, list(codes))
+        block.send(model.config_packet([(0x123, 3), (0x120, 0x7)]))
+        self.assertEqual(block.codes, [3, 1, 2])
+        block.send(model.plane_packet(4, 1, 0, codeword.planes[0]))
+
+        # the slot keeps the codes of its hard plane
+        later = (0, 0, 0)
+        block.send(model.config_packet(model.code_writes(later)))
+        if planted("normalization_codes"):
+            block.slots[0].codes = list(later)
+        block.send(model.plane_packet(4, 1, 1, codeword.planes[1]))
+        words = block.send(model.plane_packet(4, 1, 2, codeword.planes[2]))[0][1]
+        expected = model.attempts(codeword.planes, table, codes=codes)[-1]
+        self.assertEqual(words[:model.DATA_COLUMNS], expected.decisions[:model.DATA_COLUMNS])
+        self.assertEqual(model.status_fields(words[-1])["iterations"], expected.iterations)
+        self.assertNotEqual(model.attempts(codeword.planes, table, codes=later)[-1][:3], expected[:3])
+
+        block.reset_decoder()
+        self.assertEqual(block.codes, [0, 0, 0])
+        block.send(model.config_packet(model.code_writes(codes), restart=True))
+        block.reset_fabric()
+        self.assertEqual(block.codes, [0, 0, 0])
 
     def test_run(self):
         raw_ber = 0.016

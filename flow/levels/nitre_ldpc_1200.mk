@@ -14,7 +14,7 @@ SIGNOFF_RUN := build/signoff/nitre_ldpc_1200
 # failing cones only.
 FLOW_SYNTH_DONT_USE := *_ASAP7_75t_R *_ASAP7_75t_SL
 export FLOW_SYNTH_DONT_USE
-FEED_CONFIG := signoff/nitre_ldpc_1200.toml
+FEED_CONFIG := signoff/nitre_ldpc_1200.level.toml
 # the grade's bumps stay off the process monitor's keep-out
 FEED_ARGS := --clear-keep-out
 # hand-off views of the grade's database (make views-1200), committed under views/grade

@@ -1,0 +1,413 @@
+diff -ruN a/rtl/nitre_check_state.sv b/rtl/nitre_check_state.sv
+--- a/rtl/nitre_check_state.sv
++++ b/rtl/nitre_check_state.sv
+@@ -6,6 +6,11 @@
+   input  logic                rst,
+   input  logic                scan_en,
+ 
++  // normalization code of the attempt, taken by the copies in the cycle of
++  // norm_load (normalization ECO)
++  input  logic                norm_load,
++  input  logic [1:0]          norm_code,
++
+   // old state of the layer being read, from the check-node memory; bit 15
+   // of every row is written as 0 and never read
+   /* verilator lint_off UNUSEDSIGNAL */
+@@ -28,10 +33,6 @@
+   output logic [319:0]        r_new
+ );
+ 
+-  function automatic logic [3:0] normalize(input logic [3:0] magnitude);
+-    return magnitude - {2'b00, magnitude[3:2]};
+-  endfunction
+-
+   // memory word to rows: row 16k+j at bits [16j+14:16j]
+   logic [239:0] rdata_rows;
+ 
+@@ -114,14 +115,39 @@
+     assign cns_wdata[16*row +: 16] = {1'b0, final_state[15*(16*cns_word+row) +: 15]};
+   end
+ 
++  // copies of the attempt's normalization code beside each group of 16
++  // rows, on the ungated clock with a load enable; all load in one cycle
++  // from the one per-attempt register
++  logic [1:0] row_code [4];
++
++  for (genvar copy = 0; copy < 4; copy++) begin : g_code
++    logic [1:0] code_q;
++
++    always_ff @(posedge clk) begin
++      if (norm_load) begin
++        code_q <= norm_code;
++      end
++    end
++
++    assign row_code[copy] = code_q;
++  end
++
+   // new messages, signed
+   for (genvar row = 0; row < 64; row++) begin : g_new
+     logic [14:0] state;
++    logic [3:0]  selected;
+     logic [3:0]  magnitude;
+     logic [4:0]  message;
+ 
+     assign state = final_state[15*row +: 15];
+-    assign magnitude = normalize(state[13:8] == new_position ? state[7:4] : state[3:0]);
++    assign selected = state[13:8] == new_position ? state[7:4] : state[3:0];
++
++    nitre_normalize u_normalize (
++      .magnitude  (selected),
++      .code       (row_code[row / 16]),
++      .normalized (magnitude)
++    );
++
+     assign message = state[14] ^ q_signs[row] ? 5'd0 - {1'b0, magnitude} : {1'b0, magnitude};
+ 
+     always_ff @(posedge clk) begin
+diff -ruN a/rtl/nitre_config.sv b/rtl/nitre_config.sv
+--- a/rtl/nitre_config.sv
++++ b/rtl/nitre_config.sv
+@@ -15,7 +15,8 @@
+   output logic [279:0] table_entries,
+   output logic [17:0]  iteration_limits,
+   output logic [1:0]   highest_level,
+-  output logic         reestimate_enable
++  output logic         reestimate_enable,
++  output logic [5:0]   norm_codes
+ );
+ 
+   localparam int PAGES = 4;
+@@ -28,6 +29,7 @@
+   logic       config_table;
+   logic       config_limit;
+   logic       config_policy;
++  logic       config_norm;
+   logic [4:0] config_llr;
+ 
+   assign config_page = config_address[5:4];
+@@ -36,6 +38,7 @@
+   assign config_table = config_valid && config_address[11:6] == 6'd0 && config_entry < 4'd14;
+   assign config_limit = config_valid && config_address[11:2] == 10'h040 && config_level != 2'd3;
+   assign config_policy = config_valid && config_address == 12'h110;
++  assign config_norm = config_valid && config_address[11:2] == 10'h048 && config_level != 2'd3;
+ 
+   // -16 has no place in the symmetric LLR range, so it is stored as -15
+   assign config_llr = (config_value[4:0] == 5'b10000) ? 5'b10001 : config_value[4:0];
+@@ -83,9 +86,10 @@
+   logic       policy_write;
+   logic       policy_clk;
+   logic [5:0] limit [3];
++  logic [1:0] norm [3];
+   logic [5:0] config_iterations;
+ 
+-  assign policy_write = config_limit || config_policy;
++  assign policy_write = config_limit || config_policy || config_norm;
+   assign config_iterations = (config_value[5:0] == 6'd0) ? 6'd1 : config_value[5:0];
+ 
+   nitre_clock_gate u_policy_gate (
+@@ -103,6 +107,9 @@
+       limit[2] <= 6'd20;
+       highest_level <= 2'd2;
+       reestimate_enable <= 1'b1;
++      norm[0] <= 2'd0;
++      norm[1] <= 2'd0;
++      norm[2] <= 2'd0;
+     end else begin
+       if (config_limit) begin
+         limit[config_level] <= config_iterations;
+@@ -111,9 +118,14 @@
+         highest_level <= (config_value[1:0] == 2'd3) ? 2'd2 : config_value[1:0];
+         reestimate_enable <= config_value[2];
+       end
++      // normalization codes (normalization ECO), on the policy gate
++      if (config_norm) begin
++        norm[config_level] <= config_value[1:0];
++      end
+     end
+   end
+ 
+   assign iteration_limits = {limit[2], limit[1], limit[0]};
++  assign norm_codes = {norm[2], norm[1], norm[0]};
+ 
+ endmodule
+diff -ruN a/rtl/nitre_core.sv b/rtl/nitre_core.sv
+--- a/rtl/nitre_core.sv
++++ b/rtl/nitre_core.sv
+@@ -10,6 +10,7 @@
+   // attempt
+   input  logic         start,
+   input  logic [5:0]   iter_limit,
++  input  logic [1:0]   norm_code,
+   output logic         busy,
+   output logic         done,
+   output logic         converged,
+@@ -172,6 +173,8 @@
+   // read pass
+   nitre_lane_array #(.LANES(LANES)) u_lanes (
+     .clk            (clk),
++    .norm_load      (start),
++    .norm_code      (norm_code),
+     .app_rdata      (app_rdata),
+     .app_load       (app_load),
+     .lane_load      (lane_load),
+@@ -209,6 +212,8 @@
+     .clk             (clk),
+     .rst             (rst),
+     .scan_en         (scan_en),
++    .norm_load       (start),
++    .norm_code       (norm_code),
+     .cns_rdata       (cns_rdata),
+     .stage_load      (stage_load),
+     .old_load        (old_load),
+diff -ruN a/rtl/nitre_decoder.sv b/rtl/nitre_decoder.sv
+--- a/rtl/nitre_decoder.sv
++++ b/rtl/nitre_decoder.sv
+@@ -77,6 +77,7 @@
+   logic [17:0]  iteration_limits;
+   logic [1:0]   highest_level;
+   logic         reestimate_enable;
++  logic [5:0]   norm_codes;
+ 
+   nitre_config u_config (
+     .clk               (clk),
+@@ -92,12 +93,14 @@
+     .table_entries     (table_entries),
+     .iteration_limits  (iteration_limits),
+     .highest_level     (highest_level),
+-    .reestimate_enable (reestimate_enable)
++    .reestimate_enable (reestimate_enable),
++    .norm_codes        (norm_codes)
+   );
+ 
+   // slots
+   logic        core_start;
+   logic [5:0]  core_iter_limit;
++  logic [1:0]  core_norm_code;
+   logic        core_busy;
+   logic        core_done;
+   logic        core_converged;
+@@ -128,6 +131,7 @@
+     .plane_page             (plane_page),
+     .table_entries          (table_entries),
+     .iteration_limits       (iteration_limits),
++    .norm_codes             (norm_codes),
+     .highest_level          (highest_level),
+     .reestimate_enable      (reestimate_enable),
+     .slot_free              (slot_free),
+@@ -139,6 +143,7 @@
+     .slot_reestimate        (slot_reestimate),
+     .core_start             (core_start),
+     .core_iter_limit        (core_iter_limit),
++    .core_norm_code         (core_norm_code),
+     .core_busy              (core_busy),
+     .core_done              (core_done),
+     .core_converged         (core_converged),
+@@ -283,6 +288,7 @@
+     .scan_en           (scan_en),
+     .start             (core_start),
+     .iter_limit        (core_iter_limit),
++    .norm_code         (core_norm_code),
+     .busy              (core_busy),
+     .done              (core_done),
+     .converged         (core_converged),
+diff -ruN a/rtl/nitre_lane.sv b/rtl/nitre_lane.sv
+--- a/rtl/nitre_lane.sv
++++ b/rtl/nitre_lane.sv
+@@ -4,6 +4,9 @@
+ ) (
+   input  logic                 clk,
+ 
++  // normalization code of the attempt (normalization ECO)
++  input  logic [1:0]           norm_code,
++
+   // old message of row group old_group
+   input  logic                 old_enable,
+   input  logic [GROUP_BITS-1:0] old_group,
+@@ -24,20 +27,23 @@
+   output logic [14:0]          track_next
+ );
+ 
+-  function automatic logic [3:0] normalize(input logic [3:0] magnitude);
+-    return magnitude - {2'b00, magnitude[3:2]};
+-  endfunction
+-
+   // old message, signed
+   logic [14:0] old_state;
+   logic        old_sign;
++  logic [3:0]  old_selected;
+   logic [3:0]  old_magnitude;
+   logic [4:0]  old_message;
+   logic [4:0]  r_old;
+ 
+   assign old_state = old_states[15*old_group +: 15];
+   assign old_sign = old_sign_bits[old_group];
+-  assign old_magnitude = normalize(old_state[13:8] == old_position ? old_state[7:4] : old_state[3:0]);
++  assign old_selected = old_state[13:8] == old_position ? old_state[7:4] : old_state[3:0];
++
++  nitre_normalize u_normalize (
++    .magnitude  (old_selected),
++    .code       (norm_code),
++    .normalized (old_magnitude)
++  );
+ 
+   always_comb begin
+     if (old_zero) begin
+diff -ruN a/rtl/nitre_lane_array.sv b/rtl/nitre_lane_array.sv
+--- a/rtl/nitre_lane_array.sv
++++ b/rtl/nitre_lane_array.sv
+@@ -5,6 +5,11 @@
+ ) (
+   input  logic                  clk,
+ 
++  // normalization code of the attempt, taken by the copies in the cycle of
++  // norm_load (normalization ECO)
++  input  logic                  norm_load,
++  input  logic [1:0]            norm_code,
++
+   // forward rotate, one row group a cycle
+   input  logic [511:0]          app_rdata,
+   input  logic                  app_load,
+@@ -55,6 +60,24 @@
+     end
+   end
+ 
++  // copies of the attempt's normalization code beside each group of eight
++  // lanes, on the ungated clock with a load enable; all load in one cycle
++  // from the one per-attempt register
++  localparam int CODE_COPIES = (LANES + 7) / 8;
++  logic [1:0] lane_code [CODE_COPIES];
++
++  for (genvar copy = 0; copy < CODE_COPIES; copy++) begin : g_code
++    logic [1:0] code_q;
++
++    always_ff @(posedge clk) begin
++      if (norm_load) begin
++        code_q <= norm_code;
++      end
++    end
++
++    assign lane_code[copy] = code_q;
++  end
++
+   // lane i serves rows i + LANES * group
+   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+     logic [15*GROUPS-1:0] states;
+@@ -70,6 +93,7 @@
+ 
+     nitre_lane #(.GROUPS(GROUPS)) u_lane (
+       .clk            (clk),
++      .norm_code      (lane_code[lane / 8]),
+       .old_enable     (old_enable),
+       .old_group      (old_group),
+       .old_position   (old_position),
+diff -ruN a/rtl/nitre_normalize.sv b/rtl/nitre_normalize.sv
+--- a/rtl/nitre_normalize.sv
++++ b/rtl/nitre_normalize.sv
+@@ -0,0 +1,35 @@
++// Normalization of a check-message magnitude by the code of the attempt's
++// read level (normalization ECO): every code rounds its factor times the
++// magnitude up.
++//   code 0: 3/4, m - (m >> 2)
++//   code 1: 7/8, m - (m >> 3)
++//   code 2: 5/8, m - ((3m) >> 3)
++//   code 3: 1/2, m - (m >> 1)
++// The module is kept through synthesis, so its input, the selected 4-bit
++// magnitude, is the boundary of the patch in the routed database.
++module nitre_normalize (
++  input  logic [3:0] magnitude,
++  input  logic [1:0] code,
++  output logic [3:0] normalized
++);
++
++  // 3m; its low three bits fall below the shift
++  /* verilator lint_off UNUSEDSIGNAL */
++  logic [5:0] triple;
++  /* verilator lint_on UNUSEDSIGNAL */
++  logic [3:0] cut;
++
++  assign triple = {2'b00, magnitude} + {1'b0, magnitude, 1'b0};
++
++  always_comb begin
++    case (code)
++      2'd0:    cut = {2'b00, magnitude[3:2]};
++      2'd1:    cut = {3'b000, magnitude[3]};
++      2'd2:    cut = {1'b0, triple[5:3]};
++      default: cut = {1'b0, magnitude[3:1]};
++    endcase
++  end
++
++  assign normalized = magnitude - cut;
++
++endmodule
+diff -ruN a/rtl/nitre_slot_scheduler.sv b/rtl/nitre_slot_scheduler.sv
+--- a/rtl/nitre_slot_scheduler.sv
++++ b/rtl/nitre_slot_scheduler.sv
+@@ -11,6 +11,7 @@
+ 
+   input  logic [279:0] table_entries,
+   input  logic [17:0]  iteration_limits,
++  input  logic [5:0]   norm_codes,
+   input  logic [1:0]   highest_level,
+   input  logic         reestimate_enable,
+ 
+@@ -24,6 +25,7 @@
+ 
+   output logic         core_start,
+   output logic [5:0]   core_iter_limit,
++  output logic [1:0]   core_norm_code,
+   input  logic         core_busy,
+   input  logic         core_done,
+   input  logic         core_converged,
+@@ -66,6 +68,7 @@
+   logic [1:0]  page [2];
+   logic [69:0] copy_table [2];
+   logic [17:0] copy_limits [2];
++  logic [5:0]  copy_codes [2];
+   logic [1:0]  copy_highest [2];
+ 
+   logic        decoder_active;
+@@ -121,6 +124,7 @@
+     logic [1:0]  page_q;
+     logic [69:0] table_q;
+     logic [17:0] limits_q;
++    logic [5:0]  codes_q;
+     logic [1:0]  highest_q;
+     logic        reestimate_q;
+     logic [38:0] result_q;
+@@ -180,6 +184,7 @@
+       page_q <= plane_page;
+       table_q <= table_entries[70 * plane_page +: 70];
+       limits_q <= iteration_limits;
++      codes_q <= norm_codes;
+       highest_q <= highest_level;
+       reestimate_q <= reestimate_enable;
+     end
+@@ -203,6 +208,7 @@
+     assign page[s] = page_q;
+     assign copy_table[s] = table_q;
+     assign copy_limits[s] = limits_q;
++    assign copy_codes[s] = codes_q;
+     assign copy_highest[s] = highest_q;
+ 
+     assign slot_free[s] = state_q == FREE;
+@@ -240,14 +246,19 @@
+   end
+ 
+   logic [17:0] start_limits;
++  logic [5:0]  start_codes;
+   logic [1:0]  start_level;
+ 
+   assign start_limits = copy_limits[start_pick];
++  assign start_codes = copy_codes[start_pick];
+   assign start_level = level[start_pick];
+ 
+   always_ff @(posedge clk) begin
+     if (start_now) begin
+       core_iter_limit <= (start_level == 2'd2) ? start_limits[17:12] : (start_level == 2'd1) ? start_limits[11:6] : start_limits[5:0];
++      // the attempt's normalization code, registered once per attempt; the
++      // copies beside the lanes and rows load from it with core_start
++      core_norm_code <= (start_level == 2'd2) ? start_codes[5:4] : (start_level == 2'd1) ? start_codes[3:2] : start_codes[1:0];
+       init_slot <= start_pick;
+       init_level <= start_level;
+     end
