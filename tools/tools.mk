@@ -17,5 +17,5 @@ EQUIVALENCE = tools/equivalence.sh
 # synthesis with the modules of FLOW_KEEP_MODULES kept: tools/synth_keep.tcl OUT_DIR SDC FILES
 SYNTHESIZE_KEEP = $(SYNTH_TOOL) tools/synth_keep.tcl
 
-# one module built for least area: tools/synth_area.tcl OUT.v TOP FILES
-SYNTHESIZE_AREA = $(SYNTH_TOOL) tools/synth_area.tcl
+# one module built alone, for its constraints or least area: tools/synth_module.tcl OUT.v TOP SDC|- FILES
+SYNTHESIZE_MODULE = $(SYNTH_TOOL) tools/synth_module.tcl

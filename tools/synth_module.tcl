@@ -1,8 +1,8 @@
-# usage: gatesyn tools/synth_area.tcl OUT.v TOP FILE...
-# One module built for the least area, with no clock, from the thresholds and cells that
-# tools/synth.tcl allows (FLOW_KIT, FLOW_SYNTH_DONT_USE)
-lassign $argv out_file top
-set sources [lrange $argv 2 end]
+# usage: gatesyn tools/synth_module.tcl OUT.v TOP SDC FILE...
+# One module built alone, from the thresholds and cells that tools/synth.tcl allows (FLOW_KIT,
+# FLOW_SYNTH_DONT_USE): for its constraints where SDC names a file, else for the least area
+lassign $argv out_file top sdc_file
+set sources [lrange $argv 3 end]
 set lib_dir $env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 foreach vt {RVT LVT SLVT} {
@@ -23,7 +23,13 @@ if {[info exists env(FLOW_SYNTH_DONT_USE)]} {
 set_dont_use $barred
 
 read_rtl -top $top $sources
-synthesize -goal area
+if {$sdc_file ne "-"} {
+  read_sdc $sdc_file
+  synthesize
+} else {
+  synthesize -goal area
+}
 file mkdir [file dirname $out_file]
 report_cell_usage > [file rootname $out_file]_cells.txt
+report_checks -path_count 4 > [file rootname $out_file]_paths.txt
 write_netlist $out_file
