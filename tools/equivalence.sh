@@ -32,7 +32,7 @@ lib_args=$(for lib in $libs; do printf -- '--lib %s ' "$lib"; done)
 
 # the same port goes from a copy of the netlist, where it became a wire
 sed -e 's/^\( *\)output \[8:0\] scan_out;/\1wire [8:0] scan_out;/' \
-    -e '/^module nitre_ldpc/,/);/{/^ *scan_out,$/d}' "$root/$netlist" > "$work/in/net.v"
+    -e '/^module nitre_ldpc/,/);/{/^ *scan_out,$/d;s/, *scan_out);/);/}' "$root/$netlist" > "$work/in/net.v"
 grep -q 'wire \[8:0\] scan_out;' "$work/in/net.v"
 cp -r "$root/$stages" "$work/in/stages"
 
