@@ -134,7 +134,7 @@ kit-reports: place kit
 
 .PHONY: ci ci-flow flow-checks equivalence early check-floorplan check-floorplan-test
 
-ci: model-check bench-check bench-check-1200 probe-check four-state four-state-1200 process-check ci-flow ci-grade
+ci: model-check bench-check bench-check-1200 probe-check four-state four-state-1200 process-check ci-flow ci-grade ci-grade-eco
 
 # the 1,200 MHz grade's placement: its early sign-off, and the floorplan and scan check
 .PHONY: ci-grade
@@ -288,7 +288,7 @@ SIGNOFF_ECO_RUN ?= $(SIGNOFF_OUT)/nitre_ldpc-eco
 signoff: gds eco
 	$(MAKE) -k signoff-parts
 
-signoff-parts: signoff-frozen signoff-eco signoff-checks eco-checks signoff-grade
+signoff-parts: signoff-frozen signoff-eco signoff-checks eco-checks signoff-grade signoff-grade-eco
 # one part at a time, also under -j: two sign-off runs side by side exhaust the memory
 .NOTPARALLEL: signoff-parts release-parts
 
@@ -308,7 +308,7 @@ SIGNOFF_RELEASE_OUT ?= $(SIGNOFF_OUT)/release
 release: gds eco
 	$(MAKE) -k release-parts
 
-release-parts: release-frozen release-eco release-grade
+release-parts: release-frozen release-eco release-grade release-grade-eco
 
 release-frozen: signoff-inputs
 	signoff run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_RELEASE_OUT)/nitre_ldpc
@@ -535,6 +535,9 @@ picture-units: $(if $(filter $(FINAL).def,$(PICTURE_DEF)),finish)
 # kit-update ECO on the frozen routed database, and its own checks
 include eco/eco.mk
 include eco/checks.mk
+
+# normalization ECO on the 1,200 MHz grade
+include eco/norm/norm.mk
 
 # hand-off views of both databases
 include views/views.mk

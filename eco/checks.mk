@@ -8,6 +8,8 @@ ECO_DIR = $(patsubst %/final/nitre_ldpc,%,$(ECO_DB))
 ECO_REPLACED ?= $(ECO_DIR)/replaced.txt
 ECO_CHANGE_REPORT ?= $(ECO_DIR)/change_report.txt
 ECO_LIMIT ?= 15
+# more options of the change report, such as a functional ECO's plan
+ECO_CHANGE_ARGS ?=
 ECO_SCAN_CHAINS ?= $(FLOW_BUILD)/scan_chains.txt
 ECO_SCAN_KEPT ?= $(FLOW_BUILD)/scan_kept.txt
 ECO_CHECKS_BUILD ?= build/eco_checks
@@ -23,7 +25,7 @@ eco-banned: kit
 
 eco-changes: kit
 	python3 scripts/eco_changes.py $(FROZEN_FINAL).def $(ECO_DB).def $(ECO_REPLACED) $(BANNED) \
-	  $(ECO_CHANGE_REPORT) --limit $(ECO_LIMIT)
+	  $(ECO_CHANGE_REPORT) --limit $(ECO_LIMIT) $(ECO_CHANGE_ARGS)
 
 eco-floorplan:
 	CHECK_DEF=$(ECO_DB).def CHECK_KEPT=$(ECO_SCAN_KEPT) CHECK_ROUTED=1 \

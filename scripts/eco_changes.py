@@ -1,6 +1,10 @@
 """Count what an ECO changed against the frozen layout, and write the change report.
 
 usage: python3 eco_changes.py FROZEN.def ECO.def REPLACED BANNED_LIST REPORT [--limit PCT] [--lef FILE ...]
+       [--patch PLAN] [--area-limit UM2]
+
+With --patch, the cells that the plan of a functional ECO adds are counted apart from those that
+repair added, and --area-limit bounds the net added standard-cell area.
 """
 import argparse
 import collections
@@ -44,6 +48,8 @@ def main():
     parser.add_argument("report")
     parser.add_argument("--limit", type=float, default=15.0)
     parser.add_argument("--lef", action="append")
+    parser.add_argument("--patch")
+    parser.add_argument("--area-limit", type=float)
     options = parser.parse_args()
 
     try:
@@ -54,6 +60,10 @@ def main():
         eco = eco_def.read_def(options.eco, skip=physical)
         errors = []
         entries = read_replaced(options.replaced, errors)
+        planned = set()
+        if options.patch:
+            with open(options.patch) as handle:
+                planned = {line.split()[1] for line in handle if line.startswith("inst ")}
         kinds = {master: library.kind(master)
                  for layout in (frozen, eco) for master, _, _ in layout["components"].values()}
     except (OSError, eco_def.DefError) as error:
@@ -174,6 +184,11 @@ def main():
     frozen_area = sum(library.area(record[0]) for record in frozen_cells.values())
     eco_area = sum(library.area(record[0]) for record in eco_cells.values())
 
+    net_area = eco_area - frozen_area
+    if options.area_limit is not None and net_area > options.area_limit:
+        errors.append(f"net added standard-cell area {net_area:+,.3f} um2, over the {options.area_limit:g} um2 limit")
+    added_patch = [line for line in changes["added"] if line.split()[0] in planned]
+
     passed = not errors
     summary = [
         "ECO change report",
@@ -203,6 +218,11 @@ def main():
     ]
     for kind in ("added", "removed", "resized", "moved"):
         summary.append(f"{'  ' + kind:44s}{len(changes[kind]):>10,}")
+        if kind == "added" and options.patch:
+            summary.append(f"{'    by the patch':44s}{len(added_patch):>10,}")
+            summary.append(f"{'    by repair':44s}{len(changes['added']) - len(added_patch):>10,}")
+    if options.area_limit is not None:
+        summary.append(f"{'  net added area (um2, limit ' + format(options.area_limit, 'g') + ')':44s}{net_area:>+10,.3f}")
     summary += [
         f"{'  changed cells (each counted once)':44s}{len(changed):>10,}   {share:.2f}%",
         "",

@@ -8,10 +8,11 @@ name = "nitre_ldpc_1200-eco"
 # the patched design description: the patched RTL and bench, the grade's periods
 design = "designs/nitre_ldpc_1200_eco.json"
 
-# The patched RTL synthesized with the grade's settings, the normalizer kept as a module, is the
-# synthesized netlist that equivalence compares the ECO's final netlist with.
+# The patched RTL synthesized with the grade's settings, the normalizer kept as a module and the
+# netlist written flat, is the synthesized netlist that equivalence compares the ECO's final
+# netlist with.
 [files]
-synth = "build/grade-eco/synth/nitre_ldpc.v"
+synth = "build/grade-eco/synth/nitre_ldpc_flat.v"
 def = "build/grade-eco/final/nitre_ldpc.def"
 gds = "build/grade-eco/final/nitre_ldpc.gds"
 

@@ -24,16 +24,18 @@ diff -ruN a/rtl/nitre_check_state.sv b/rtl/nitre_check_state.sv
    // memory word to rows: row 16k+j at bits [16j+14:16j]
    logic [239:0] rdata_rows;
  
-@@ -114,14 +115,39 @@
-     assign cns_wdata[16*row +: 16] = {1'b0, final_state[15*(16*cns_word+row) +: 15]};
+@@ -88,6 +89,39 @@
+     assign old_state[240*word +: 240] = rows;
    end
  
-+  // copies of the attempt's normalization code beside each group of 16
-+  // rows, on the ungated clock with a load enable; all load in one cycle
-+  // from the one per-attempt register
-+  logic [1:0] row_code [4];
++  // Both minima of each lane are normalized on their way into the final state,
++  // so the state and the check-node memory hold normalized minima and every old
++  // and new message of the attempt takes them as they are. The old-message and
++  // new-message paths had too little slack for a normalizer behind their index
++  // compare.
++  logic [1:0] lane_code [(LANES + 7) / 8];
 +
-+  for (genvar copy = 0; copy < 4; copy++) begin : g_code
++  for (genvar copy = 0; copy < (LANES + 7) / 8; copy++) begin : g_code
 +    logic [1:0] code_q;
 +
 +    always_ff @(posedge clk) begin
@@ -42,26 +44,41 @@ diff -ruN a/rtl/nitre_check_state.sv b/rtl/nitre_check_state.sv
 +      end
 +    end
 +
-+    assign row_code[copy] = code_q;
++    assign lane_code[copy] = code_q;
 +  end
 +
-   // new messages, signed
-   for (genvar row = 0; row < 64; row++) begin : g_new
-     logic [14:0] state;
-+    logic [3:0]  selected;
-     logic [3:0]  magnitude;
++  logic [15*LANES-1:0] track_normalized;
++
++  for (genvar lane = 0; lane < LANES; lane++) begin : g_track
++    for (genvar minimum = 0; minimum < 2; minimum++) begin : g_minimum
++      nitre_normalize u_normalize (
++        .magnitude  (track_next[15*lane+4*minimum +: 4]),
++        .code       (lane_code[lane / 8]),
++        .normalized (track_normalized[15*lane+4*minimum +: 4])
++      );
++    end
++
++    assign track_normalized[15*lane+8 +: 7] = track_next[15*lane+8 +: 7];
++  end
++
+   // final state, one row group at a time
+   logic [959:0] final_state;
+ 
+@@ -104,7 +138,7 @@
+     );
+ 
+     always_ff @(posedge group_clk) begin
+-      rows <= track_next;
++      rows <= track_normalized;
+     end
+ 
+     assign final_state[15*LANES*group +: 15*LANES] = rows;
+@@ -121,7 +155,7 @@
      logic [4:0]  message;
  
      assign state = final_state[15*row +: 15];
 -    assign magnitude = normalize(state[13:8] == new_position ? state[7:4] : state[3:0]);
-+    assign selected = state[13:8] == new_position ? state[7:4] : state[3:0];
-+
-+    nitre_normalize u_normalize (
-+      .magnitude  (selected),
-+      .code       (row_code[row / 16]),
-+      .normalized (magnitude)
-+    );
-+
++    assign magnitude = state[13:8] == new_position ? state[7:4] : state[3:0];
      assign message = state[14] ^ q_signs[row] ? 5'd0 - {1'b0, magnitude} : {1'b0, magnitude};
  
      always_ff @(posedge clk) begin
@@ -142,16 +159,7 @@ diff -ruN a/rtl/nitre_core.sv b/rtl/nitre_core.sv
    output logic         busy,
    output logic         done,
    output logic         converged,
-@@ -172,6 +173,8 @@
-   // read pass
-   nitre_lane_array #(.LANES(LANES)) u_lanes (
-     .clk            (clk),
-+    .norm_load      (start),
-+    .norm_code      (norm_code),
-     .app_rdata      (app_rdata),
-     .app_load       (app_load),
-     .lane_load      (lane_load),
-@@ -209,6 +212,8 @@
+@@ -209,6 +210,8 @@
      .clk             (clk),
      .rst             (rst),
      .scan_en         (scan_en),
@@ -214,17 +222,7 @@ diff -ruN a/rtl/nitre_decoder.sv b/rtl/nitre_decoder.sv
 diff -ruN a/rtl/nitre_lane.sv b/rtl/nitre_lane.sv
 --- a/rtl/nitre_lane.sv
 +++ b/rtl/nitre_lane.sv
-@@ -4,6 +4,9 @@
- ) (
-   input  logic                 clk,
- 
-+  // normalization code of the attempt (normalization ECO)
-+  input  logic [1:0]           norm_code,
-+
-   // old message of row group old_group
-   input  logic                 old_enable,
-   input  logic [GROUP_BITS-1:0] old_group,
-@@ -24,20 +27,23 @@
+@@ -24,10 +24,6 @@
    output logic [14:0]          track_next
  );
  
@@ -235,72 +233,16 @@ diff -ruN a/rtl/nitre_lane.sv b/rtl/nitre_lane.sv
    // old message, signed
    logic [14:0] old_state;
    logic        old_sign;
-+  logic [3:0]  old_selected;
-   logic [3:0]  old_magnitude;
-   logic [4:0]  old_message;
-   logic [4:0]  r_old;
+@@ -37,7 +33,8 @@
  
    assign old_state = old_states[15*old_group +: 15];
    assign old_sign = old_sign_bits[old_group];
 -  assign old_magnitude = normalize(old_state[13:8] == old_position ? old_state[7:4] : old_state[3:0]);
-+  assign old_selected = old_state[13:8] == old_position ? old_state[7:4] : old_state[3:0];
-+
-+  nitre_normalize u_normalize (
-+    .magnitude  (old_selected),
-+    .code       (norm_code),
-+    .normalized (old_magnitude)
-+  );
++  // the check-node state holds minima already normalized
++  assign old_magnitude = old_state[13:8] == old_position ? old_state[7:4] : old_state[3:0];
  
    always_comb begin
      if (old_zero) begin
-diff -ruN a/rtl/nitre_lane_array.sv b/rtl/nitre_lane_array.sv
---- a/rtl/nitre_lane_array.sv
-+++ b/rtl/nitre_lane_array.sv
-@@ -5,6 +5,11 @@
- ) (
-   input  logic                  clk,
- 
-+  // normalization code of the attempt, taken by the copies in the cycle of
-+  // norm_load (normalization ECO)
-+  input  logic                  norm_load,
-+  input  logic [1:0]            norm_code,
-+
-   // forward rotate, one row group a cycle
-   input  logic [511:0]          app_rdata,
-   input  logic                  app_load,
-@@ -55,6 +60,24 @@
-     end
-   end
- 
-+  // copies of the attempt's normalization code beside each group of eight
-+  // lanes, on the ungated clock with a load enable; all load in one cycle
-+  // from the one per-attempt register
-+  localparam int CODE_COPIES = (LANES + 7) / 8;
-+  logic [1:0] lane_code [CODE_COPIES];
-+
-+  for (genvar copy = 0; copy < CODE_COPIES; copy++) begin : g_code
-+    logic [1:0] code_q;
-+
-+    always_ff @(posedge clk) begin
-+      if (norm_load) begin
-+        code_q <= norm_code;
-+      end
-+    end
-+
-+    assign lane_code[copy] = code_q;
-+  end
-+
-   // lane i serves rows i + LANES * group
-   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-     logic [15*GROUPS-1:0] states;
-@@ -70,6 +93,7 @@
- 
-     nitre_lane #(.GROUPS(GROUPS)) u_lane (
-       .clk            (clk),
-+      .norm_code      (lane_code[lane / 8]),
-       .old_enable     (old_enable),
-       .old_group      (old_group),
-       .old_position   (old_position),
 diff -ruN a/rtl/nitre_normalize.sv b/rtl/nitre_normalize.sv
 --- a/rtl/nitre_normalize.sv
 +++ b/rtl/nitre_normalize.sv
@@ -312,8 +254,8 @@ diff -ruN a/rtl/nitre_normalize.sv b/rtl/nitre_normalize.sv
 +//   code 1: 7/8, m - (m >> 3)
 +//   code 2: 5/8, m - ((3m) >> 3)
 +//   code 3: 1/2, m - (m >> 1)
-+// The module is kept through synthesis, so its input, the selected 4-bit
-+// magnitude, is the boundary of the patch in the routed database.
++// The module is kept through synthesis, so its input, a minimum of the min
++// tracker, is the boundary of the patch in the routed database.
 +module nitre_normalize (
 +  input  logic [3:0] magnitude,
 +  input  logic [1:0] code,

@@ -1,0 +1,319 @@
+# The patch on the grade's final database: the plan of compose.py applied, new cells placed in
+# free sites near their cones with every unchanged cell fixed, new registers on their clock's
+# nearest leaf and in the nearest scan chain. Wires of the touched nets are taken out for the route.
+source [file dirname [info script]]/../setup.tcl
+source [file dirname [info script]]/settings.tcl
+set plan_dir $::env(NORM_PLAN)
+read_db $eco_start/$design.odb
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDefUnits]
+
+# fill goes, the rest stays where it is
+set fill_count 0
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $fill_masters [[$inst getMaster] getName]] >= 0} {
+    odb::dbInst_destroy $inst
+    incr fill_count
+  }
+}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "FIXED"} {
+    $inst setPlacementStatus FIRM
+  }
+}
+puts "patch: $fill_count fill cells removed, every other cell fixed in place"
+
+proc net_named {name} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block $name]
+  }
+  lappend ::touched $net
+  return $net
+}
+
+set touched {}
+set clocks {}
+set counts [dict create inst 0 connect 0 reconnect 0 remove 0 place 0]
+set handle [open $plan_dir/patch.txt]
+while {[gets $handle line] >= 0} {
+  set words [split $line " "]
+  set kind [lindex $words 0]
+  dict incr counts $kind
+  switch $kind {
+    inst {
+      lassign $words - name master_name
+      set master [$db findMaster $master_name]
+      if {$master eq "NULL"} {
+        error "patch: no cell $master_name"
+      }
+      odb::dbInst_create $block $master $name
+    }
+    connect - reconnect {
+      lassign $words - name pin net_name
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        error "patch: no instance $name"
+      }
+      set iterm [$inst findITerm $pin]
+      if {$iterm eq "NULL"} {
+        error "patch: $name has no pin $pin"
+      }
+      if {[$iterm getNet] ne "NULL"} {
+        lappend touched [$iterm getNet]
+        $iterm disconnect
+      }
+      $iterm connect [net_named $net_name]
+    }
+    clock {
+      lappend clocks [lrange $words 1 2]
+    }
+    remove {
+      set inst [$block findInst [lindex $words 1]]
+      if {$inst eq "NULL"} {
+        error "patch: no instance [lindex $words 1] to remove"
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+          lappend touched [$iterm getNet]
+        }
+      }
+      odb::dbInst_destroy $inst
+    }
+    place {
+      lassign $words - name x y
+      set inst [$block findInst $name]
+      $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      $inst setPlacementStatus PLACED
+    }
+    default {
+      error "patch: unknown line '$line'"
+    }
+  }
+}
+close $handle
+puts "patch: $counts"
+
+# new cells into free sites; fixed cells stay
+detailed_placement
+check_placement -verbose
+set moved 0
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# clock leaves: each new register joins the leaf net, under its clock's source, whose driver is
+# nearest
+proc leaf_nets {source_net} {
+  set leaves {}
+  set queue [list $source_net]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      set name [$master getName]
+      if {[regexp {^(BUF|CKINV|INV|HB)} $name] && ![$master isSequential]} {
+        set output [[$iterm getInst] findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      } elseif {[$master isSequential] && ![string match ICG* $name] && [[$iterm getMTerm] getName] eq "CLK"} {
+        incr sinks
+      }
+    }
+    if {$sinks} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+set leaf_report {}
+foreach entry $clocks {
+  lassign $entry name source
+  set inst [$block findInst $name]
+  if {[$block findBTerm $source] ne "NULL"} {
+    set root [[$block findBTerm $source] getNet]
+  } else {
+    set gate [$block findInst $source]
+    if {$gate eq "NULL"} {
+      error "patch: clock source $source of $name is not in the database"
+    }
+    set root [[$gate findITerm GCLK] getNet]
+  }
+  if {![info exists leaves($source)]} {
+    set leaves($source) [leaf_nets $root]
+  }
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_distance 0
+  foreach net $leaves($source) {
+    set driver [driver_of $net]
+    if {$driver eq ""} continue
+    lassign [$driver getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "patch: no clock leaf under $source for $name"
+  }
+  [$inst findITerm CLK] connect $best
+  lappend touched $best
+  lappend leaf_report "$name [$best getName] [[driver_of $best] getName] [format %.1f [expr {double($best_distance) / $dbu}]]"
+}
+set handle [open $plan_dir/clock_leaves.txt w]
+puts $handle [join $leaf_report \n]
+close $handle
+puts "patch: [llength $clocks] new registers on their clock leaves"
+
+# scan: each new register goes into the chain of the nearest scan flop, right behind it
+set chain_of [dict create]
+set next_of [dict create]
+set chain_lines {}
+set handle [open $eco_start/../scan_chains.txt]
+while {[gets $handle line] >= 0} {
+  lappend chain_lines $line
+}
+close $handle
+
+proc scan_flops {block} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc scan_load {net} {
+  # the flop whose SI this net reaches, through buffers
+  set queue [list $net]
+  while {[llength $queue]} {
+    set current [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return [list $inst $iterm]
+      }
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return ""
+}
+
+foreach line $chain_lines {
+  set port [lindex $line 1]
+  set net [[$block findBTerm "scan_in\[$port\]"] getNet]
+  while 1 {
+    set found [scan_load $net]
+    if {$found eq ""} break
+    lassign $found inst iterm
+    dict set chain_of [$inst getName] $port
+    set net [[$inst findITerm QN] getNet]
+  }
+}
+set added_to [dict create]
+foreach entry $clocks {
+  set name [lindex $entry 0]
+  set inst [$block findInst $name]
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_distance 0
+  foreach flop [scan_flops $block] {
+    set flop_name [$flop getName]
+    if {$flop_name eq $name || ![dict exists $chain_of $flop_name]} continue
+    if {[dict get $chain_of $flop_name] >= $decoder_chains} continue
+    lassign [$flop getLocation] flop_x flop_y
+    set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $flop
+      set best_distance $distance
+    }
+  }
+  # behind the chosen flop: its scan output net now feeds the new register, whose output takes
+  # over the next link
+  set out_net [[$best findITerm QN] getNet]
+  set next [scan_load $out_net]
+  # scan enable from the chosen flop's own branch of the scan_en tree, whose nets are held
+  set enable_net [[$best findITerm SE] getNet]
+  set held [$enable_net isDoNotTouch]
+  $enable_net setDoNotTouch 0
+  [$inst findITerm SE] connect $enable_net
+  $enable_net setDoNotTouch $held
+  lappend touched $enable_net
+  [$inst findITerm SI] connect $out_net
+  set port [dict get $chain_of [$best getName]]
+  dict set chain_of $name $port
+  dict incr added_to $port
+  if {$next ne ""} {
+    lassign $next next_inst next_iterm
+    set next_net [$next_iterm getNet]
+    $next_iterm disconnect
+    $next_iterm connect [[$inst findITerm QN] getNet]
+    lappend touched $next_net
+  } else {
+    # the chosen flop was the last: the scan output port moves to the new register
+    set output [$block findBTerm "scan_out\[$port\]"]
+    $output connect [[$inst findITerm QN] getNet]
+  }
+  lappend touched $out_net [[$inst findITerm QN] getNet]
+}
+set handle [open $eco_dir/scan_chains.txt w]
+foreach line $chain_lines {
+  set port [lindex $line 1]
+  set count [lindex $line 3]
+  if {[dict exists $added_to $port]} {
+    set count [expr {$count + [dict get $added_to $port]}]
+  }
+  puts $handle [lreplace $line 3 3 $count]
+}
+close $handle
+puts "patch: new registers stitched into chains $added_to"
+
+# the router takes the touched nets anew
+set rerouted 0
+foreach net [lsort -unique $touched] {
+  if {[catch {$net getName}]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+set empty 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    odb::dbNet_destroy $net
+    incr empty
+  }
+}
+puts "patch: wires of $rerouted touched nets taken out, $empty empty nets removed"
+eco_save patch
