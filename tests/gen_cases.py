@@ -86,8 +86,8 @@ class Library:
     def codeword(self, number):
         return self.entries[number][0]
 
-    def write(self, path, header=HEADER):
-        lines = [header]
+    def write(self, path):
+        lines = [HEADER]
         for number, (codeword, planes) in enumerate(self.entries):
             name = [n for n, i in self.names.items() if i == number][0]
             lines.append("// %d %s" % (number, name))
@@ -198,9 +198,9 @@ class Script:
         self.decodes += 1
         self.iterations += fields["iterations"]
 
-    def write(self, path, header=HEADER):
+    def write(self, path):
         self.record(END, 0)
-        lines = [header]
+        lines = [HEADER]
         for kind, payload in self.records:
             lines.append("%x%016x" % (kind, payload))
         path.write_text("\n".join(lines) + "\n")

@@ -234,14 +234,23 @@ def resets_run(library):
     return script
 
 
+def own_header(path):
+    """The case writer heads its files as its own; these name this generator."""
+    lines = path.read_text().split("\n")
+    lines[0] = HEADER
+    path.write_text("\n".join(lines))
+
+
 def main():
     library = cases.Library()
     scripts = [codes_run(library), steps_run(library), resets_run(library)]
     RECORDER.close()
-    library.write(CASES / "norm_codewords.hex", HEADER)
+    library.write(CASES / "norm_codewords.hex")
+    own_header(CASES / "norm_codewords.hex")
     print("norm_codewords.hex: %d codewords" % len(library.entries))
     for script in scripts:
-        words = script.write(CASES / (script.name + ".hex"), HEADER)
+        words = script.write(CASES / (script.name + ".hex"))
+        own_header(CASES / (script.name + ".hex"))
         print("%s.hex: %d words, %d segments, %d decodes, %d iterations"
               % (script.name, words, script.segments, script.decodes, script.iterations))
     for code, missing in enumerate(RECORDER.missing()):
