@@ -20,7 +20,7 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
 
 set kinds {old *u_lanes.g_lane*u_lane.r_old* new *u_check_state.r_new* final-state *u_check_state.g_final*rows*}
 set handle [open $::env(CHECK_REPORT) w]
-puts $handle "# message register endpoints at $::env(CHECK_CORNER): $::env(CHECK_DB)"
+puts $handle "# endpoints that the normalization ECO changes, at $::env(CHECK_CORNER): $::env(CHECK_DB)"
 set status 0
 foreach {kind pattern} $kinds {
   set pins [get_pins -hierarchical $pattern/D]

@@ -17,10 +17,43 @@ def = "build/grade-eco/final/nitre_ldpc.def"
 gds = "build/grade-eco/final/nitre_ldpc.gds"
 
 # Against the grade's final database: ports, pins and outline unchanged, and the clock tree but
-# for the leaves that the new registers join.
+# for the 28 new registers, each a new sink on the leaf nearest it under its own clock source
+# (the master codes under the policy gate, the slot copies under their copy gates, the
+# per-attempt code and its copies on dec_clk; build/grade-eco/patch/clock_leaves.txt).
 [frozen]
 start = "build/grade/flow/final/nitre_ldpc.def"
 keep = ["ports", "pins", "outline", "clock_tree"]
+reason = "the normalization codes add 28 registers, which join existing clock leaves"
+except = [
+  "u_decoder.u_config.norm[0][0]$_SDFFE_PP0P_",
+  "u_decoder.u_config.norm[0][1]$_SDFFE_PP0P_",
+  "u_decoder.u_config.norm[1][0]$_SDFFE_PP0P_",
+  "u_decoder.u_config.norm[1][1]$_SDFFE_PP0P_",
+  "u_decoder.u_config.norm[2][0]$_SDFFE_PP0P_",
+  "u_decoder.u_config.norm[2][1]$_SDFFE_PP0P_",
+  "u_decoder.u_core.u_check_state.g_code[0].code_q[0]$_DFFE_PP_",
+  "u_decoder.u_core.u_check_state.g_code[0].code_q[1]$_DFFE_PP_",
+  "u_decoder.u_core.u_check_state.g_code[1].code_q[0]$_DFFE_PP_",
+  "u_decoder.u_core.u_check_state.g_code[1].code_q[1]$_DFFE_PP_",
+  "u_decoder.u_core.u_check_state.g_code[2].code_q[0]$_DFFE_PP_",
+  "u_decoder.u_core.u_check_state.g_code[2].code_q[1]$_DFFE_PP_",
+  "u_decoder.u_core.u_check_state.g_code[3].code_q[0]$_DFFE_PP_",
+  "u_decoder.u_core.u_check_state.g_code[3].code_q[1]$_DFFE_PP_",
+  "u_decoder.u_scheduler.core_norm_code[0]$_DFFE_PP_",
+  "u_decoder.u_scheduler.core_norm_code[1]$_DFFE_PP_",
+  "u_decoder.u_scheduler.g_slot[0].codes_q[0]$_DFF_P_",
+  "u_decoder.u_scheduler.g_slot[0].codes_q[1]$_DFF_P_",
+  "u_decoder.u_scheduler.g_slot[0].codes_q[2]$_DFF_P_",
+  "u_decoder.u_scheduler.g_slot[0].codes_q[3]$_DFF_P_",
+  "u_decoder.u_scheduler.g_slot[0].codes_q[4]$_DFF_P_",
+  "u_decoder.u_scheduler.g_slot[0].codes_q[5]$_DFF_P_",
+  "u_decoder.u_scheduler.g_slot[1].codes_q[0]$_DFF_P_",
+  "u_decoder.u_scheduler.g_slot[1].codes_q[1]$_DFF_P_",
+  "u_decoder.u_scheduler.g_slot[1].codes_q[2]$_DFF_P_",
+  "u_decoder.u_scheduler.g_slot[1].codes_q[3]$_DFF_P_",
+  "u_decoder.u_scheduler.g_slot[1].codes_q[4]$_DFF_P_",
+  "u_decoder.u_scheduler.g_slot[1].codes_q[5]$_DFF_P_",
+]
 
 # the committed hand-off abstract and timing models of this database (make views-copy-1200-eco)
 [[rebuilt]]

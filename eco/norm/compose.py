@@ -13,7 +13,10 @@ usage: compose.py FINAL.v FINAL.def PATCHED.v NORMALIZER.v OUT_DIR
 """
 import collections
 import itertools
+import json
+import os
 import re
+import subprocess
 import sys
 from pathlib import Path
 
@@ -115,6 +118,129 @@ def normalizer_sites(patched, library):
         assert found, f"normalizer {site} does not compute the normalization"
         sites[site] = {"cells": inside, "roles": found, "inputs": inputs, "outputs": outputs}
     return sites
+
+
+EQUIVALENCE_LIBS = [group for vt in ("RVT", "LVT", "SLVT") for group in
+                    [f"asap7sc7p5t_{g}_{vt}_SS_nldm_2*.lib.gz" for g in ("AO", "INVBUF", "OA", "SIMPLE")]]
+
+
+def write_cones(netlist, library, roots, flipped, names, path):
+    """The logic behind ROOTS as a netlist of its own: outputs o0, o1 ... (the complement where
+    FLIPPED says so), inputs at registers, clock gates, macros and ports, named by NAMES, which
+    both netlists share (scan_en is held at 0)."""
+    cells, stack, seen = [], list(roots), set()
+    inputs = {}
+    while stack:
+        net = stack.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        if net.startswith("1'b"):
+            continue
+        driver = netlist.driver.get(net)
+        if driver is None:
+            raise RuntimeError(f"net {net} has no driver")
+        if driver[0] == "port" or netlist.is_cut(driver[0]):
+            if driver[0] == "port":
+                key = "port:" + driver[1]
+            elif library.is_cell(netlist.cells[driver[0]]) and netlist.cells[driver[0]].startswith("ICG"):
+                key = "gate:" + driver[0]
+            elif library.is_cell(netlist.cells[driver[0]]):
+                key = "reg:" + driver[0]
+            else:
+                key = f"box:{driver[0]}:{driver[1]}:{driver[2]}"
+            inverted = driver[0] != "port" and driver[1].startswith("QN")
+            inputs[net] = (names.setdefault(key, f"i{len(names)}"), inverted)
+            continue
+        instance = driver[0]
+        cells.append(instance)
+        cell = netlist.cells[instance]
+        inputs_of = ["A"] if cell == "assign" else library.inputs[cell]
+        for pin in inputs_of:
+            stack.extend(netlist.connections[instance].get(pin, []))
+    local = {}
+
+    def wire(net):
+        if net.startswith("1'b"):
+            return net
+        if net not in local:
+            local[net] = f"n{len(local)}"
+        return local[net]
+
+    body = []
+    for net, (name, inverted) in sorted(inputs.items()):
+        if name == names.get("port:scan_en"):
+            body.append(f"  assign {wire(net)} = 1'b0;")
+        elif inverted:
+            body.append(f"  INVx1_ASAP7_75t_L x{len(body)} (.A({name}), .Y({wire(net)}));")
+        else:
+            body.append(f"  assign {wire(net)} = {name};")
+    for index, instance in enumerate(dict.fromkeys(cells)):
+        cell = netlist.cells[instance]
+        if cell == "assign":
+            body.append(f"  assign {wire(netlist.connections[instance]['Y'][0])} = {wire(netlist.connections[instance]['A'][0])};")
+            continue
+        pins = ", ".join(f".{pin}({wire(nets[0])})" for pin, nets in netlist.connections[instance].items()
+                         if nets and (pin in library.inputs[cell] or pin in library.outputs[cell]))
+        body.append(f"  {cell} c{index} ({pins});")
+    for index, (root, flip) in enumerate(zip(roots, flipped)):
+        if flip:
+            body.append(f"  INVx1_ASAP7_75t_L y{index} (.A({wire(root)}), .Y(o{index}));")
+        else:
+            body.append(f"  assign o{index} = {wire(root)};")
+    ports = sorted(set(name for name, _ in inputs.values()))
+    outputs = [f"o{index}" for index in range(len(roots))]
+    lines = [f"module boundary({', '.join(ports + outputs)});"]
+    lines += [f"  input {name};" for name in ports]
+    lines += [f"  output {name};" for name in outputs]
+    lines += [f"  wire {name};" for name in local.values()]
+    lines += body + ["endmodule", ""]
+    Path(path).write_text("\n".join(lines))
+    return ports
+
+
+def prove_boundary(pairs, patched, final, library, work, say):
+    """Each pair (patched net, routed net, complement) proved equal by the equivalence checker
+    over the logic behind both, from registers, clock gates, macros and ports; returns the
+    refuted pairs."""
+    work = Path(work).resolve()
+    (work / "in").mkdir(parents=True, exist_ok=True)
+    names = {}
+    golden_ports = write_cones(patched, library, [p for p, _, _ in pairs], [False] * len(pairs), names,
+                               work / "in" / "golden.v")
+    candidate_ports = write_cones(final, library, [r for _, r, _ in pairs], [f for _, _, f in pairs], names,
+                                  work / "in" / "candidate.v")
+    # inputs that only one side reads are added to the other, unread
+    for side, ports, other in (("golden", golden_ports, candidate_ports), ("candidate", candidate_ports, golden_ports)):
+        missing = sorted(set(other) - set(ports))
+        if missing:
+            path = work / "in" / f"{side}.v"
+            text = path.read_text()
+            header, rest = text.split(");", 1)
+            text = header + ", " + ", ".join(missing) + ");" + "".join(f"\n  input {name};" for name in missing) + rest
+            path.write_text(text)
+    libs = [str(sorted(nl.LIB_DIR.glob(pattern))[0]) for pattern in EQUIVALENCE_LIBS]
+    command = ["eqcheck", "in/golden.v", "in/candidate.v", "--top", "boundary", "--report", "report.json",
+               "--log", "eqcheck.log", "--threads", os.environ.get("FLOW_THREADS", "4"), "--wall", "900"]
+    for lib in libs:
+        command += ["--lib", lib]
+    result = subprocess.run(command, cwd=work, capture_output=True, text=True)
+    (work / "result.txt").write_text(result.stdout + result.stderr)
+    if result.returncode == 0:
+        return set()
+    if result.returncode != 1:
+        raise RuntimeError(f"the boundary proof ended with exit {result.returncode} (see {work}/result.txt)")
+    report = json.loads((work / "report.json").read_text())
+    failing = set()
+    for entry in report.get("diagnosis", {}).get("failing", []) + report.get("comparison", {}).get("differences", []):
+        name = entry.get("golden") or entry.get("candidate") or ""
+        if re.fullmatch(r"o\d+", name):
+            failing.add(int(name[1:]))
+    if not failing:
+        raise RuntimeError(f"the boundary proof found a difference but named no output (see {work}/report.json)")
+    for index in sorted(failing)[:10]:
+        say(f"  refuted: {pairs[index][0]} against {pairs[index][1]}{' (complement)' if pairs[index][2] else ''}")
+    return {pairs[index] for index in failing}
 
 
 def apply(netlist, edits):
@@ -271,6 +397,8 @@ def main():
                     place[instance] = tuple(np.mean(points, axis=0))
         return place
 
+    used_pairs = []
+
     def resolve(plan, homes):
         """The edits with each boundary placeholder on an equal net of the final netlist: the one
         whose driver is nearest the new cell, each added load counting as 2 um more, and through
@@ -288,6 +416,7 @@ def main():
                     distance = abs(place[0] - home[0]) + abs(place[1] - home[1]) if place and home else 0.0
                     return (distance + 2.0 * added_loads[option[0]], option[0])
                 net, flipped = min(options, key=cost) if homes is not None else options[0]
+                used_pairs.append((edit[3][1:], net, flipped))
                 added_loads[net] += 1
                 if flipped:
                     if net not in extra:
@@ -301,184 +430,198 @@ def main():
                 resolved.append(edit)
         return resolved
 
-    allowed = set(sites) if normalizer is not None else set()
-    for attempt in range(4):
-        edits = []
-        inverters = {}
+    # Patched nets whose routed match the proof refuted: they are copied when planning runs again.
+    rejected = set()
+    for proof_round in range(1, 7):
+        allowed = set(sites) if normalizer is not None else set()
+        for attempt in range(4):
+            edits = []
+            inverters = {}
 
-        def inverter_of(net):
-            if net not in inverters:
-                name = "norm_inverter_" + net
-                inverters[net] = "norm_inverted_" + net
-                edits.extend([("inst", name, INVERTER), ("connect", name, "A", net),
-                              ("connect", name, "Y", inverters[net])])
-            return inverters[net]
+            def inverter_of(net):
+                if net not in inverters:
+                    name = "norm_inverter_" + net
+                    inverters[net] = "norm_inverted_" + net
+                    edits.extend([("inst", name, INVERTER), ("connect", name, "A", net),
+                                  ("connect", name, "Y", inverters[net])])
+                return inverters[net]
 
-        # the patched netlist's nets in the edited one: boundary nets of the final netlist, new ones
-        boundary = {}
-        candidates = {}
+            # the patched netlist's nets in the edited one: boundary nets of the final netlist, new ones
+            boundary = {}
+            candidates = {}
 
-        def mapped(net):
-            return boundary.get(net, "norm_" + net)
+            def mapped(net):
+                return boundary.get(net, "norm_" + net)
 
-        def normalizer_cells(site, roles):
-            prefix = f"norm_{site}.u_normalize."
-            for instance, pins in normalizer.connections.items():
-                edits.append(("inst", prefix + instance, normalizer.cells[instance]))
-                for pin, nets in pins.items():
-                    net = roles.get(nets[0], prefix + nets[0])
-                    edits.append(("connect", prefix + instance, pin, net))
+            def normalizer_cells(site, roles):
+                prefix = f"norm_{site}.u_normalize."
+                for instance, pins in normalizer.connections.items():
+                    edits.append(("inst", prefix + instance, normalizer.cells[instance]))
+                    for pin, nets in pins.items():
+                        net = roles.get(nets[0], prefix + nets[0])
+                        edits.append(("connect", prefix + instance, pin, net))
 
-        # 1. At each normalizer whose selected magnitude and 3/4 result the final netlist has, the
-        # new normalizer takes the magnitude and drives the loads of the 3/4 result.
-        substituted = []
-        roots = []
-        for site, info in sorted(sites.items()):
-            if site not in allowed:
-                continue
-            roles = {role: net for net, role in info["roles"].items()}
-            near = locations.get(final.driver.get(boundary.get(roles["magnitude[0]"], ""), ("", ""))[0])
-            magnitude_bits = [as_bits(patched_sim.value(roles[f"magnitude[{k}]"]), WIDTH) for k in range(4)]
-            magnitude = sum(bits << k for k, bits in enumerate(magnitude_bits))
-            three_quarters = magnitude - (magnitude >> 2)
-            inputs = [lookup(patched_sim.value(roles[f"magnitude[{k}]"]), near) for k in range(4)]
-            results = []
-            for k in range(4):
-                value = as_value((three_quarters >> k) & 1)
-                nets = [(net, False) for net in by_value.get(value, [])] + \
-                       [(net, True) for net in by_value.get(~value & mask, [])]
-                results.append(nets)
-            if not all(inputs) or not all(results):
-                continue
-            substituted.append(site)
-            port_nets = {}
-            for k, (net, flipped) in enumerate(inputs):
-                port_nets[f"magnitude[{k}]"] = inverter_of(net) if flipped else net
-            for j in range(2):
-                port_nets[f"code[{j}]"] = mapped(roles[f"code[{j}]"])
-                roots.append(roles[f"code[{j}]"])
-            for k in range(4):
-                port_nets[f"normalized[{k}]"] = f"norm_{site}.normalized[{k}]"
-            normalizer_cells(site, port_nets)
-            # the nets of the 3/4 result give their loads to the new result; copies behind buffers
-            # and inverters follow their source
-            members = {net for k in range(4) for net, _ in results[k]}
-            for k in range(4):
-                new_net = f"norm_{site}.normalized[{k}]"
-                for net, flipped in results[k]:
-                    driver = final.driver[net]
-                    if driver[0] != "port" and re.match(r"(BUF|INV|HB)", final.cells[driver[0]]) and \
-                            final.connections[driver[0]]["A"][0] in members:
-                        continue
-                    source = inverter_of(new_net) if flipped else new_net
-                    for load in final.loads.get(net, []):
-                        if load[0] == "port":
-                            fail(f"3/4 result {net} of {site} drives a port")
-                        edits.append(("reconnect", load[0], load[1], source))
-        say(f"substituted: {len(substituted)} of {len(sites)} normalizers take the selected magnitude and "
-            f"drive the loads of the 3/4 result")
+            # 1. At each normalizer whose selected magnitude and 3/4 result the final netlist has, the
+            # new normalizer takes the magnitude and drives the loads of the 3/4 result.
+            substituted = []
+            roots = []
+            for site, info in sorted(sites.items()):
+                if site not in allowed:
+                    continue
+                roles = {role: net for net, role in info["roles"].items()}
+                near = locations.get(final.driver.get(boundary.get(roles["magnitude[0]"], ""), ("", ""))[0])
+                magnitude_bits = [as_bits(patched_sim.value(roles[f"magnitude[{k}]"]), WIDTH) for k in range(4)]
+                magnitude = sum(bits << k for k, bits in enumerate(magnitude_bits))
+                three_quarters = magnitude - (magnitude >> 2)
+                inputs = [lookup(patched_sim.value(roles[f"magnitude[{k}]"]), near) for k in range(4)]
+                results = []
+                for k in range(4):
+                    value = as_value((three_quarters >> k) & 1)
+                    nets = [(net, False) for net in by_value.get(value, [])] + \
+                           [(net, True) for net in by_value.get(~value & mask, [])]
+                    results.append(nets)
+                if not all(inputs) or not all(results):
+                    continue
+                substituted.append(site)
+                port_nets = {}
+                for k, (net, flipped) in enumerate(inputs):
+                    port_nets[f"magnitude[{k}]"] = inverter_of(net) if flipped else net
+                for j in range(2):
+                    port_nets[f"code[{j}]"] = mapped(roles[f"code[{j}]"])
+                    roots.append(roles[f"code[{j}]"])
+                for k in range(4):
+                    port_nets[f"normalized[{k}]"] = f"norm_{site}.normalized[{k}]"
+                normalizer_cells(site, port_nets)
+                # the nets of the 3/4 result give their loads to the new result; copies behind buffers
+                # and inverters follow their source
+                members = {net for k in range(4) for net, _ in results[k]}
+                for k in range(4):
+                    new_net = f"norm_{site}.normalized[{k}]"
+                    for net, flipped in results[k]:
+                        driver = final.driver[net]
+                        if driver[0] != "port" and re.match(r"(BUF|INV|HB)", final.cells[driver[0]]) and \
+                                final.connections[driver[0]]["A"][0] in members:
+                            continue
+                        source = inverter_of(new_net) if flipped else new_net
+                        for load in final.loads.get(net, []):
+                            if load[0] == "port":
+                                fail(f"3/4 result {net} of {site} drives a port")
+                            edits.append(("reconnect", load[0], load[1], source))
+            say(f"substituted: {len(substituted)} of {len(sites)} normalizers take the selected magnitude and "
+                f"drive the loads of the 3/4 result")
 
-        # 2. What then still differs is copied from the patched netlist, backwards to nets that the
-        # final netlist has: first the new registers and the codes of the substituted normalizers,
-        # then the sinks that still differ.
-        copied = {}
-        copied_cells = []
-        used_sites = []
+            # 2. What then still differs is copied from the patched netlist, backwards to nets that the
+            # final netlist has: first the new registers and the codes of the substituted normalizers,
+            # then the sinks that still differ.
+            copied = {}
+            copied_cells = []
+            used_sites = []
 
-        def copy_backwards(starts):
-            for key, net in starts:
-                near = locations.get(key[0]) if key[0] not in (None, "port") else None
-                stack = [net]
-                while stack:
-                    current = stack.pop()
-                    if current in boundary or current in copied:
-                        continue
-                    driver = patched.driver.get(current)
-                    if driver is None:
-                        fail(f"net {current} of the patched netlist has no driver")
-                    if driver[0] != "port" and driver[0] in new_registers:
-                        copied[current] = driver[0]
-                        continue
-                    value = patched_sim.value(current)
-                    if value not in (0, mask) and (value in by_value or (~value & mask) in by_value):
-                        # each load takes its own equal net later, by place and load
-                        if value in by_value:
-                            candidates[current] = [(net, False) for net in by_value[value]]
-                        else:
-                            candidates[current] = [(net, True) for net in by_value[~value & mask]]
-                        boundary[current] = "@" + current
-                        continue
-                    if driver[0] == "port" or patched.is_cut(driver[0]):
-                        fail(f"net {current} reaches {driver[0]} with no equal net in the final netlist")
-                    instance = driver[0]
-                    copied[current] = instance
-                    site = instance.split(".u_normalize.")[0] if ".u_normalize." in instance else None
-                    if site in sites and normalizer is not None:
-                        if site in substituted:
-                            fail(f"normalizer {site} is substituted and copied")
-                        if site not in used_sites:
-                            used_sites.append(site)
-                            stack.extend(sites[site]["inputs"])
-                        continue
-                    if instance not in copied_cells:
-                        copied_cells.append(instance)
-                    for pin in library.inputs[patched.cells[instance]]:
-                        stack.extend(patched.connections[instance].get(pin, []))
+            def copy_backwards(starts):
+                for key, net in starts:
+                    near = locations.get(key[0]) if key[0] not in (None, "port") else None
+                    stack = [net]
+                    while stack:
+                        current = stack.pop()
+                        if current in boundary or current in copied:
+                            continue
+                        driver = patched.driver.get(current)
+                        if driver is None:
+                            fail(f"net {current} of the patched netlist has no driver")
+                        if driver[0] != "port" and driver[0] in new_registers:
+                            copied[current] = driver[0]
+                            continue
+                        value = patched_sim.value(current)
+                        if value not in (0, mask) and (value in by_value or (~value & mask) in by_value):
+                            # each load takes its own equal net later, by place and load
+                            # nets of the same function first, their complements only where none is
+                            options = [(net, False) for net in by_value.get(value, [])] or \
+                                      [(net, True) for net in by_value.get(~value & mask, [])]
+                            if options and current not in rejected:
+                                candidates[current] = options
+                                boundary[current] = "@" + current
+                                continue
+                        if driver[0] == "port" or patched.is_cut(driver[0]):
+                            fail(f"net {current} reaches {driver[0]} with no equal net in the final netlist")
+                        instance = driver[0]
+                        copied[current] = instance
+                        site = instance.split(".u_normalize.")[0] if ".u_normalize." in instance else None
+                        if site in sites and normalizer is not None:
+                            if site in substituted:
+                                fail(f"normalizer {site} is substituted and copied")
+                            if site not in used_sites:
+                                used_sites.append(site)
+                                stack.extend(sites[site]["inputs"])
+                            continue
+                        if instance not in copied_cells:
+                            copied_cells.append(instance)
+                        for pin in library.inputs[patched.cells[instance]]:
+                            stack.extend(patched.connections[instance].get(pin, []))
 
-        def emit(first_cell, first_site, registers_too):
-            for site in used_sites[first_site:]:
-                roles = {net: mapped(net) for net in sites[site]["inputs"] + sites[site]["outputs"]}
-                normalizer_cells(site, {role: roles[net] for net, role in sites[site]["roles"].items()})
-            for instance in copied_cells[first_cell:] + (new_registers if registers_too else []):
-                cell = patched.cells[instance]
-                name = instance if instance in new_registers else "norm_" + instance
-                if instance in new_registers:
-                    base, vt = cell.split("_ASAP7_75t_")
-                    cell = f"{SCAN_TWIN[base]}_ASAP7_75t_{vt}"
-                edits.append(("inst", name, cell))
-                for pin, nets in patched.connections[instance].items():
-                    if pin == "CLK" and instance in new_registers:
-                        clock = patched.driver.get(nets[0])
-                        edits.append(("clock", name, clock[1] if clock[0] == "port" else clock[0]))
-                        continue
-                    edits.append(("connect", name, pin, mapped(nets[0])))
+            def emit(first_cell, first_site, registers_too):
+                for site in used_sites[first_site:]:
+                    roles = {net: mapped(net) for net in sites[site]["inputs"] + sites[site]["outputs"]}
+                    normalizer_cells(site, {role: roles[net] for net, role in sites[site]["roles"].items()})
+                for instance in copied_cells[first_cell:] + (new_registers if registers_too else []):
+                    cell = patched.cells[instance]
+                    name = instance if instance in new_registers else "norm_" + instance
+                    if instance in new_registers:
+                        base, vt = cell.split("_ASAP7_75t_")
+                        cell = f"{SCAN_TWIN[base]}_ASAP7_75t_{vt}"
+                    edits.append(("inst", name, cell))
+                    for pin, nets in patched.connections[instance].items():
+                        if pin == "CLK" and instance in new_registers:
+                            clock = patched.driver.get(nets[0])
+                            edits.append(("clock", name, clock[1] if clock[0] == "port" else clock[0]))
+                            continue
+                        edits.append(("connect", name, pin, mapped(nets[0])))
 
-        def edited_netlist():
-            edited = nl.Netlist.__new__(nl.Netlist)
-            edited.__dict__.update(final.__dict__)
-            edited.cells = dict(final.cells)
-            edited.connections = {name: dict(pins) for name, pins in final.connections.items()}
-            apply(edited, [e for e in resolve(edits, None) if e[0] != "clock"])
-            return edited
+            def edited_netlist():
+                edited = nl.Netlist.__new__(nl.Netlist)
+                edited.__dict__.update(final.__dict__)
+                edited.cells = dict(final.cells)
+                edited.connections = {name: dict(pins) for name, pins in final.connections.items()}
+                apply(edited, [e for e in resolve(edits, None) if e[0] != "clock"])
+                return edited
 
-        register_targets = [(key, net) for key, net in targets if key[0] in new_registers]
-        copy_backwards(register_targets + [((None, None), net) for net in roots])
-        emit(0, 0, True)
-        edited = edited_netlist()
-        edited_sim = nl.Simulation(edited, WIDTH, SEED, FIXED)
-        edited_sinks = sinks(edited)
-        remaining = [(key, net) for key, net in targets if key[0] not in new_registers and
-                     patched_sim.value(net) != edited_sim.value(edited_sinks[key])]
-        say(f"after substitution and the new registers: {len(remaining)} sinks still differ")
-        failed = {site_of(key[0], key[1]) for key, _ in remaining} & set(substituted)
-        if not failed:
+            register_targets = [(key, net) for key, net in targets if key[0] in new_registers]
+            copy_backwards(register_targets + [((None, None), net) for net in roots])
+            emit(0, 0, True)
+            edited = edited_netlist()
+            edited_sim = nl.Simulation(edited, WIDTH, SEED, FIXED)
+            edited_sinks = sinks(edited)
+            remaining = [(key, net) for key, net in targets if key[0] not in new_registers and
+                         patched_sim.value(net) != edited_sim.value(edited_sinks[key])]
+            say(f"after substitution and the new registers: {len(remaining)} sinks still differ")
+            failed = {site_of(key[0], key[1]) for key, _ in remaining} & set(substituted)
+            if not failed:
+                break
+            say(f"  {len(failed)} substituted normalizers leave their registers wrong: copied instead")
+            allowed -= failed
+        first_cell, first_site = len(copied_cells), len(used_sites)
+        copy_backwards(remaining)
+        emit(first_cell, first_site, False)
+        for key, net in remaining:
+            if key[0] == "port" or "[" in key[1]:
+                fail(f"{key[0]}/{key[1]} changed function")
+            edits.append(("reconnect", key[0], key[1], mapped(net)))
+        say(f"copied: {len(copied_cells)} cells and {len(used_sites)} normalizers of the patched netlist, "
+            f"{len(new_registers)} new registers, {len(boundary)} boundary nets, {len(inverters)} new inverters")
+
+        # 3. Boundary nets by the places of their new loads; then the edited netlist must give every
+        # sink of the patched one
+        homes = settle(edits, edited_netlist())
+        used_pairs.clear()
+        edits = resolve(edits, homes)
+        pairs = sorted(set(used_pairs))
+        refuted = prove_boundary(pairs, patched, final, library, out / "boundary", say)
+        if not refuted:
+            say(f"boundary: all {len(pairs)} pairs of a patched net and a routed net proved equal (round {proof_round})")
             break
-        say(f"  {len(failed)} substituted normalizers leave their registers wrong: copied instead")
-        allowed -= failed
-    first_cell, first_site = len(copied_cells), len(used_sites)
-    copy_backwards(remaining)
-    emit(first_cell, first_site, False)
-    for key, net in remaining:
-        if key[0] == "port" or "[" in key[1]:
-            fail(f"{key[0]}/{key[1]} changed function")
-        edits.append(("reconnect", key[0], key[1], mapped(net)))
-    say(f"copied: {len(copied_cells)} cells and {len(used_sites)} normalizers of the patched netlist, "
-        f"{len(new_registers)} new registers, {len(boundary)} boundary nets, {len(inverters)} new inverters")
-
-    # 3. Boundary nets by the places of their new loads; then the edited netlist must give every
-    # sink of the patched one
-    homes = settle(edits, edited_netlist())
-    edits = resolve(edits, homes)
+        say(f"boundary: {len(refuted)} of {len(pairs)} pairs refuted in round {proof_round}; planned again without them")
+        rejected |= {pair[0] for pair in refuted}
+    else:
+        fail("boundary pairs still refuted after six rounds")
     edited = edited_netlist()
     edited_sim = nl.Simulation(edited, WIDTH, SEED, FIXED)
     edited_sinks = sinks(edited)

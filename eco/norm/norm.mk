@@ -47,7 +47,7 @@ norm-compose: norm-synth norm-normalizer gds-1200
 	    $(NORM_SYNTH)/nitre_ldpc_flat.v $(NORM_PATCH)/normalizer.v $(NORM_PATCH)
 
 # the layout stages run with the grade's settings, from its final database
-NORM_COMMON = eco/setup.tcl eco/settings.tcl eco/norm/settings.tcl flow/setup.tcl flow/settings.tcl flow/levels/nitre_ldpc_1200.tcl
+NORM_COMMON = flow/scan.tcl eco/setup.tcl eco/settings.tcl eco/norm/settings.tcl flow/setup.tcl flow/settings.tcl flow/levels/nitre_ldpc_1200.tcl
 NORM_ENV = env ECO_START=build/grade/flow/final ECO_BUILD=$(NORM_BUILD) NORM_PLAN=$(NORM_PATCH) ECO_FINAL=$(NORM_BUILD)/final
 NORM_LAYOUT = $(MAKE) LEVEL=nitre_ldpc_1200 norm-layout-stage
 norm-patch: norm-compose

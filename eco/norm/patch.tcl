@@ -8,6 +8,7 @@ read_db $eco_start/$design.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDefUnits]
+set grade_cells [norm_grade_cells]
 
 # fill goes, the rest stays where it is
 set fill_count 0
@@ -17,12 +18,7 @@ foreach inst [$block getInsts] {
     incr fill_count
   }
 }
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ne "FIXED"} {
-    $inst setPlacementStatus FIRM
-  }
-}
-puts "patch: $fill_count fill cells removed, every other cell fixed in place"
+puts "patch: $fill_count fill cells removed"
 
 proc net_named {name} {
   set net [$::block findNet $name]
@@ -95,15 +91,8 @@ while {[gets $handle line] >= 0} {
 close $handle
 puts "patch: $counts"
 
-# new cells into free sites; fixed cells stay
-detailed_placement
-check_placement -verbose
-set moved 0
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "FIRM"} {
-    $inst setPlacementStatus PLACED
-  }
-}
+# new cells into free sites, every other cell where it is
+norm_place_new $grade_cells
 
 # clock leaves: each new register joins the leaf net, under its clock's source, whose driver is
 # nearest
@@ -184,7 +173,10 @@ puts $handle [join $leaf_report \n]
 close $handle
 puts "patch: [llength $clocks] new registers on their clock leaves"
 
-# scan: each new register goes into the chain of the nearest scan flop, right behind it
+# scan: each new register goes into the chain of the nearest scan flop, right behind it (the
+# flow's scan procedures, no scan step)
+set scan_step none
+source [file dirname [info script]]/../../flow/scan.tcl
 set chain_of [dict create]
 set next_of [dict create]
 set chain_lines {}
@@ -193,16 +185,6 @@ while {[gets $handle line] >= 0} {
   lappend chain_lines $line
 }
 close $handle
-
-proc scan_flops {block} {
-  set found {}
-  foreach inst [$block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} {
-      lappend found $inst
-    }
-  }
-  return $found
-}
 
 proc scan_load {net} {
   # the flop whose SI this net reaches, through buffers
@@ -235,6 +217,24 @@ foreach line $chain_lines {
     set net [[$inst findITerm QN] getNet]
   }
 }
+# Each new scan link goes through a hold buffer beside the flop it enters: the new registers sit
+# on other clock leaves than their chain neighbours, and the routed repair had left one such link
+# 5 ps short of hold at FF as sign-off times it.
+set hold_master [$db findMaster $norm_scan_hold_buffer]
+set hold_count 0
+proc scan_link {source_net sink_iterm sink_inst} {
+  global block hold_master hold_count touched
+  set buffer [odb::dbInst_create $block $hold_master "norm_scan_hold_$hold_count"]
+  set net [odb::dbNet_create $block "norm_scan_hold_net_$hold_count"]
+  incr hold_count
+  [$buffer findITerm A] connect $source_net
+  [$buffer findITerm Y] connect $net
+  $sink_iterm connect $net
+  lassign [$sink_inst getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend touched $net $source_net
+}
 set added_to [dict create]
 foreach entry $clocks {
   set name [lindex $entry 0]
@@ -264,7 +264,7 @@ foreach entry $clocks {
   [$inst findITerm SE] connect $enable_net
   $enable_net setDoNotTouch $held
   lappend touched $enable_net
-  [$inst findITerm SI] connect $out_net
+  scan_link $out_net [$inst findITerm SI] $inst
   set port [dict get $chain_of [$best getName]]
   dict set chain_of $name $port
   dict incr added_to $port
@@ -272,7 +272,7 @@ foreach entry $clocks {
     lassign $next next_inst next_iterm
     set next_net [$next_iterm getNet]
     $next_iterm disconnect
-    $next_iterm connect [[$inst findITerm QN] getNet]
+    scan_link [[$inst findITerm QN] getNet] $next_iterm $next_inst
     lappend touched $next_net
   } else {
     # the chosen flop was the last: the scan output port moves to the new register

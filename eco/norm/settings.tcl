@@ -1,3 +1,6 @@
+# hold buffer on each scan link into and out of a new register
+set norm_scan_hold_buffer HB1xp67_ASAP7_75t_L
+
 # hold margin of the routed repair, as the grade's own repair after global routing took
 # (flow/levels/nitre_ldpc_1200.tcl)
 set norm_hold_margin 10
@@ -24,7 +27,7 @@ proc norm_grade_cells {} {
     } elseif {[string match "END COMPONENTS*" $line]} {
       break
     } elseif {$in_components && [regexp {^\s*- (\S+) } $line -> name]} {
-      dict set cells [string map {\\ {}} $name] 1
+      dict set cells $name 1
     }
   }
   close $handle
@@ -39,18 +42,21 @@ proc norm_hold_grade {cells held} {
   }
 }
 
-# new cells and buffers into free sites, every cell of the grade where it is
+# new cells and buffers into free sites, every cell of the grade where it is and with its own
+# placement status afterwards
 proc norm_place_new {cells} {
+  set status [dict create]
   foreach inst [$::block getInsts] {
-    if {[dict exists $cells [$inst getName]] && [$inst getPlacementStatus] ne "FIXED"} {
+    if {[dict exists $cells [$inst getName]]} {
+      dict set status [$inst getName] [$inst getPlacementStatus]
       $inst setPlacementStatus FIRM
     }
   }
   detailed_placement
   check_placement -verbose
   foreach inst [$::block getInsts] {
-    if {[$inst getPlacementStatus] eq "FIRM"} {
-      $inst setPlacementStatus PLACED
+    if {[dict exists $status [$inst getName]]} {
+      $inst setPlacementStatus [dict get $status [$inst getName]]
     }
   }
 }
