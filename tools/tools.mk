@@ -19,3 +19,6 @@ SYNTHESIZE_KEEP = $(SYNTH_TOOL) tools/synth_keep.tcl
 
 # one module built alone, for its constraints or least area: tools/synth_module.tcl OUT.v TOP SDC|- FILES
 SYNTHESIZE_MODULE = $(SYNTH_TOOL) tools/synth_module.tcl
+
+# equivalence of two netlists of logic alone (top boundary): tools/boundary_equivalence.sh WORK_DIR
+BOUNDARY_EQUIVALENCE = tools/boundary_equivalence.sh
