@@ -120,9 +120,6 @@ def normalizer_sites(patched, library):
     return sites
 
 
-EQUIVALENCE_LIBS = [group for vt in ("RVT", "LVT", "SLVT") for group in
-                    [f"asap7sc7p5t_{g}_{vt}_SS_nldm_2*.lib.gz" for g in ("AO", "INVBUF", "OA", "SIMPLE")]]
-
 
 def write_cones(netlist, library, roots, flipped, names, path):
     """The logic behind ROOTS as a netlist of its own: outputs o0, o1 ... (the complement where
@@ -219,12 +216,11 @@ def prove_boundary(pairs, patched, final, library, work, say):
             header, rest = text.split(");", 1)
             text = header + ", " + ", ".join(missing) + ");" + "".join(f"\n  input {name};" for name in missing) + rest
             path.write_text(text)
-    libs = [str(sorted(nl.LIB_DIR.glob(pattern))[0]) for pattern in EQUIVALENCE_LIBS]
-    command = ["eqcheck", "in/golden.v", "in/candidate.v", "--top", "boundary", "--report", "report.json",
-               "--log", "eqcheck.log", "--threads", os.environ.get("FLOW_THREADS", "4"), "--wall", "900"]
-    for lib in libs:
-        command += ["--lib", lib]
-    result = subprocess.run(command, cwd=work, capture_output=True, text=True)
+    # the checker's command, from the environment (NORM_PROVE), takes the folder
+    command = os.environ.get("NORM_PROVE")
+    if not command:
+        raise RuntimeError("NORM_PROVE names no equivalence command")
+    result = subprocess.run(command.split() + [str(work)], capture_output=True, text=True)
     (work / "result.txt").write_text(result.stdout + result.stderr)
     if result.returncode == 0:
         return set()

@@ -42,8 +42,8 @@ norm-normalizer: norm-src kit
 # the plan of the patch: the grade's final netlist against the patched synthesized netlist
 norm-compose: norm-synth norm-normalizer gds-1200
 	$(NORM_STAGE) norm_compose $(NORM_PATCH)/patch.txt \
-	  "$(NORM_SYNTH)/nitre_ldpc_flat.v $(NORM_PATCH)/normalizer.v build/grade/flow/final/nitre_ldpc.v build/grade/flow/final/nitre_ldpc.def eco/norm/compose.py eco/norm/netlist.py" -- \
-	  python3 eco/norm/compose.py build/grade/flow/final/nitre_ldpc.v build/grade/flow/final/nitre_ldpc.def \
+	  "$(NORM_SYNTH)/nitre_ldpc_flat.v $(NORM_PATCH)/normalizer.v build/grade/flow/final/nitre_ldpc.v build/grade/flow/final/nitre_ldpc.def eco/norm/compose.py eco/norm/netlist.py $(BOUNDARY_EQUIVALENCE)" -- \
+	  env NORM_PROVE=$(BOUNDARY_EQUIVALENCE) python3 eco/norm/compose.py build/grade/flow/final/nitre_ldpc.v build/grade/flow/final/nitre_ldpc.def \
 	    $(NORM_SYNTH)/nitre_ldpc_flat.v $(NORM_PATCH)/normalizer.v $(NORM_PATCH)
 
 # the layout stages run with the grade's settings, from its final database
