@@ -115,9 +115,13 @@ NORM_ECO_CHECKS = $(MAKE) LEVEL=nitre_ldpc_1200 ECO_FINAL=$(NORM_FINAL) FROZEN_F
   ECO_SCAN_CHAINS=$(NORM_BUILD)/scan_chains.txt ECO_SCAN_KEPT=build/grade/flow/scan_kept.txt \
   ECO_CHECKS_BUILD=$(NORM_CHECKS_BUILD) ECO_LIMIT=8 ECO_REPLACED=$(NORM_CHECKS_BUILD)/no_replacements.txt \
   ECO_CHANGE_REPORT=$(NORM_BUILD)/change_report.txt ECO_CHANGE_ARGS="--patch $(NORM_PATCH)/patch.txt --area-limit 240"
-.PHONY: norm-checks norm-changes norm-four-state norm-equivalence norm-feed-points
-norm-checks: norm-changes norm-four-state norm-feed-points norm-equivalence norm-lef-pins norm-lef-pins-test
-	$(NORM_ECO_CHECKS) eco-banned eco-floorplan eco-scan-shift eco-clock-report eco-slvt-share
+NORM_LAYOUT_CHECKS = norm-banned norm-floorplan norm-scan-shift norm-clock-report norm-slvt-share
+.PHONY: norm-checks norm-changes norm-four-state norm-equivalence norm-feed-points $(NORM_LAYOUT_CHECKS)
+norm-checks: norm-changes norm-four-state norm-feed-points norm-equivalence norm-lef-pins norm-lef-pins-test \
+  $(NORM_LAYOUT_CHECKS)
+
+$(NORM_LAYOUT_CHECKS): norm-%: norm-finish
+	$(NORM_ECO_CHECKS) eco-$*
 
 norm-changes: norm-finish kit
 	mkdir -p $(NORM_CHECKS_BUILD)

@@ -20,10 +20,27 @@ foreach inst [$block getInsts] {
 }
 puts "patch: $fill_count fill cells removed"
 
+# Names as the database keeps them, with the brackets of the RTL's names escaped, so that DEF,
+# netlist and parasitics agree on new cells and nets
+proc db_name {name} {
+  return [regsub -all {([][])} $name {\\\1}]
+}
+
+proc inst_named {name} {
+  set inst [$::block findInst [db_name $name]]
+  if {$inst eq "NULL"} {
+    set inst [$::block findInst $name]
+  }
+  return $inst
+}
+
 proc net_named {name} {
-  set net [$::block findNet $name]
+  set net [$::block findNet [db_name $name]]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create $::block $name]
+    set net [$::block findNet $name]
+  }
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block [db_name $name]]
   }
   lappend ::touched $net
   return $net
@@ -44,11 +61,11 @@ while {[gets $handle line] >= 0} {
       if {$master eq "NULL"} {
         error "patch: no cell $master_name"
       }
-      odb::dbInst_create $block $master $name
+      odb::dbInst_create $block $master [db_name $name]
     }
     connect - reconnect {
       lassign $words - name pin net_name
-      set inst [$block findInst $name]
+      set inst [inst_named $name]
       if {$inst eq "NULL"} {
         error "patch: no instance $name"
       }
@@ -66,7 +83,7 @@ while {[gets $handle line] >= 0} {
       lappend clocks [lrange $words 1 2]
     }
     remove {
-      set inst [$block findInst [lindex $words 1]]
+      set inst [inst_named [lindex $words 1]]
       if {$inst eq "NULL"} {
         error "patch: no instance [lindex $words 1] to remove"
       }
@@ -79,7 +96,7 @@ while {[gets $handle line] >= 0} {
     }
     place {
       lassign $words - name x y
-      set inst [$block findInst $name]
+      set inst [inst_named $name]
       $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
       $inst setPlacementStatus PLACED
     }
@@ -135,11 +152,11 @@ proc driver_of {net} {
 set leaf_report {}
 foreach entry $clocks {
   lassign $entry name source
-  set inst [$block findInst $name]
+  set inst [inst_named $name]
   if {[$block findBTerm $source] ne "NULL"} {
     set root [[$block findBTerm $source] getNet]
   } else {
-    set gate [$block findInst $source]
+    set gate [inst_named $source]
     if {$gate eq "NULL"} {
       error "patch: clock source $source of $name is not in the database"
     }
@@ -237,8 +254,9 @@ proc scan_link {source_net sink_iterm sink_inst} {
 }
 set added_to [dict create]
 foreach entry $clocks {
-  set name [lindex $entry 0]
-  set inst [$block findInst $name]
+  set name [inst_named [lindex $entry 0]]
+  set inst $name
+  set name [$inst getName]
   lassign [$inst getLocation] x y
   set best ""
   set best_distance 0
@@ -288,7 +306,10 @@ foreach line $chain_lines {
   if {[dict exists $added_to $port]} {
     set count [expr {$count + [dict get $added_to $port]}]
   }
-  puts $handle [lreplace $line 3 3 $count]
+  # the names keep the escapes of the chain list
+  set words [split $line " "]
+  lset words 3 $count
+  puts $handle [join $words " "]
 }
 close $handle
 puts "patch: new registers stitched into chains $added_to"
