@@ -117,7 +117,7 @@ NORM_ECO_CHECKS = $(MAKE) LEVEL=nitre_ldpc_1200 ECO_FINAL=$(NORM_FINAL) FROZEN_F
   ECO_CHANGE_REPORT=$(NORM_BUILD)/change_report.txt ECO_CHANGE_ARGS="--patch $(NORM_PATCH)/patch.txt --area-limit 240"
 NORM_LAYOUT_CHECKS = norm-banned norm-floorplan norm-scan-shift norm-clock-report norm-slvt-share
 .PHONY: norm-checks norm-changes norm-four-state norm-equivalence norm-feed-points $(NORM_LAYOUT_CHECKS)
-norm-checks: norm-changes norm-four-state norm-feed-points norm-equivalence norm-lef-pins norm-lef-pins-test \
+norm-checks: norm-changes norm-changes-test norm-four-state norm-feed-points norm-equivalence norm-lef-pins norm-lef-pins-test \
   $(NORM_LAYOUT_CHECKS)
 
 $(NORM_LAYOUT_CHECKS): norm-%: norm-finish
@@ -158,7 +158,7 @@ release-grade-eco: norm-inputs
 # CI: the patched RTL's design, bench, coverage and mutants, its four-state reset, and its
 # synthesis proved equal to it; nothing here needs a routed database
 .PHONY: ci-grade-eco norm-synth-equivalence
-ci-grade-eco: kit
+ci-grade-eco: kit norm-src
 	signoff run $(NORM_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-bench-1200-eco
 	$(MAKE) norm-four-state
 	$(MAKE) norm-synth-equivalence
@@ -174,3 +174,13 @@ norm-lef-pins: norm-views
 norm-lef-pins-test:
 	! python3 scripts/compare_lef_pins.py views/grade/nitre_ldpc.lef views/eco/nitre_ldpc.lef > $(NORM_BUILD)/lef_pins_test.log
 	grep "^FAIL size" $(NORM_BUILD)/lef_pins_test.log
+
+# the change report must fail where the net added area passes a smaller limit (100 um2)
+.PHONY: norm-changes-test
+norm-changes-test: norm-finish kit
+	mkdir -p $(NORM_CHECKS_BUILD)
+	: > $(NORM_CHECKS_BUILD)/no_replacements.txt
+	! python3 scripts/eco_changes.py build/grade/flow/final/nitre_ldpc.def $(NORM_FINAL).def $(NORM_CHECKS_BUILD)/no_replacements.txt \
+	  $(KIT_DIR)/dont_use.txt $(NORM_CHECKS_BUILD)/area_test_report.txt --limit 100 --patch $(NORM_PATCH)/patch.txt \
+	  --area-limit 100 > $(NORM_CHECKS_BUILD)/area_test.log 2>&1
+	grep "^FAIL net added standard-cell area .* over the 100 um2 limit" $(NORM_CHECKS_BUILD)/area_test.log
