@@ -416,7 +416,7 @@ and G4 are done ahead of the grade's layout and are covered by the runs in
        port budgets of the scan ports and of mode shift. Each level names
        its own design description, modes (with its periods as variables)
        and feed points: ``signoff/nitre_ldpc.level.toml`` for both 1.0
-       databases, ``signoff/nitre_ldpc_1200.toml`` for the grade.
+       databases, ``signoff/nitre_ldpc_1200.level.toml`` for the grade and its normalization ECO.
      - Sign-off ``lock``, ``design``, ``bench``, ``sdc``, ``constrained``,
        ``clocks`` and ``exceptions`` on both 1.0 configurations, and the
        grade's bench run; ``runs/grade_settings.rst``.
@@ -573,3 +573,91 @@ before the grade's release. Each is worked below; the runs are in
      - The outline passed only the own utilization check.
      - The grade's locked limits hold the die area at most 56,300 um2.
      - Sign-off ``goals`` on the grade.
+
+Review of the normalization ECO plan
+------------------------------------
+
+The plan for release 1.2, a normalization code for each read level added to
+the 1,200 MHz grade as a functional ECO on its routed database
+(``nitre_ldpc_1200-eco``), was checked by a reviewer who had no part in it,
+with the requirements and the plan only. Figures in the failing cases are the
+reviewer's arithmetic; figures in the other columns come from the ECO's runs
+in ``runs/grade_eco.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - Code 2 written as (m >> 1) + (m >> 3) gives 0 0 1 1 2 2 3 3 5 5 6 6 7
+       7 8 8: every magnitude up to 7 equals code 3's, and codes 0 and 1
+       round up while 2 and 3 round down. A model written from the same
+       shifts agrees with the RTL, so no test would show it.
+     - Serious
+     - Every code rounds up (code 2 is m - ((3m) >> 3), code 3 is
+       m - (m >> 1)), so the codes are ordered for every m. The interface
+       lists all 16 magnitudes of each code, and the model's four tables are
+       typed from that table, not from shifts.
+     - ``make model-check`` (the model's tables against the interface's
+       table, seen to fail on code 2 as (m >> 1) + (m >> 3)); the patched
+       bench's ``norm_codes`` run, which fails on that code 2.
+   * - N2
+     - Copying the whole fan-in cones of the message registers from a fresh
+       synthesis removes and re-adds the index compare, minimum select and
+       sign logic, about 3,950 to 4,450 changes against a budget of 3,994,
+       and the cones lose the sizing and hold buffers of closure.
+     - Serious
+     - The normalizer is a module of its own through synthesis. The patch
+       is copied from the patched synthesis backwards only to the nets that
+       the routed database has, each match found by its values over random
+       register states and proved by the equivalence checker; removed gates
+       are counted; setup is repaired on placement estimates and setup and
+       hold on extraction, with the grade's cells held. The budget is 8%
+       (6,390), counting added, removed, resized and moved cells apart. The
+       ECO misses it (``runs/grade_eco.rst``).
+     - ``make norm-changes`` (the change report); sign-off ``slack``,
+       ``equiv`` and ``frozen`` on ``nitre_ldpc_1200-eco``.
+   * - N3
+     - A code copy beside a lane group may sit behind the lanes' clock gate,
+       which is off while the code loads during initialization, so the load
+       is lost; if one row's old and new messages used different copies,
+       R_old would no longer remove R_new.
+     - Serious
+     - Every new register has the clock that the patched netlist gives it:
+       the master codes the policy gate, the slot copies the slot's copy
+       gate, the per-attempt register and its copies the ungated
+       ``dec_clk`` with a load enable. All copies load in the cycle after
+       the attempt starts, from the one per-attempt register. Each new
+       register joins the nearest leaf under its own clock source.
+     - The patched bench's ``norm_steps`` run (a code that changes between
+       the attempts of one codeword); sign-off ``gatesim`` on the ECO netlist
+       and ``slack`` hold at FF.
+   * - N4
+     - 240 um2 of net added area leaves the design at 52.5%; normalizing
+       both minima in parallel (192 normalizers, 300 to 440 um2) reads 52.7
+       to 52.9%.
+     - Minor
+     - Net added area at most 240 um2, removed gates and repair included.
+       The grade's slack decided the place of the normalizer (the
+       specification's Normalization ECO section): it sits on both minima
+       of each lane's min tracker, 64 normalizers, so the check-node state
+       holds normalized minima and the message paths select them as they
+       are. The parallel form was costed at 384 to 505 um2 and not chosen.
+     - ``make norm-changes`` (net added area) and ``make norm-checks``
+       (utilization below 52.5%).
+   * - N5
+     - The locked bench never writes 0x120 to 0x122, so it runs code 0 only;
+       N1, N3, a wrong slot copy and any fault in codes 1 to 3 pass it.
+     - Minor
+     - The ECO's configuration runs a patched bench: the nine locked runs
+       unchanged and three more (every code at every level, codes that
+       change between attempts, writes between hard and soft plane, each
+       reset alone in mid-decode with an access right after it, magnitudes
+       0 to 15 under every code).
+     - Sign-off ``bench``, ``coverage`` and ``mutants`` on
+       ``nitre_ldpc_1200-eco``.

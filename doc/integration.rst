@@ -430,10 +430,62 @@ change: the VDD bump at x = 275, y = 175 um would stand above the
 process-monitor keep-out, so it moves down half a pitch, to y = 150 um,
 25 um from its neighbours. Its three feed points on the M9 straps are at
 x = 272.16, 277.56 and 282.96 um, y = 150 um. The full lists are in
-``signoff/nitre_ldpc_1200.toml``; ``make feed-points-1200`` holds them to
+``signoff/nitre_ldpc_1200.level.toml``; ``make feed-points-1200`` holds them to
 the grade's grid and fails on any point over the keep-out. The static drop
 with these feed points is 2.07% on VDD and 1.47% on VSS (estimate; sign-off ``ir``, record run
 of 09178f8), as with the bump over the keep-out: the worst point lies
 elsewhere. The 1.0 databases keep their feed points, in which the bump
 at x = 275, y = 175 um stands above the keep-out; the package design must
 confirm that bump for them.
+
+Normalization ECO on the grade
+------------------------------
+
+``nitre_ldpc_1200-eco`` is the 1,200 MHz grade with a normalization code for
+each read level (registers ``0x120`` to ``0x122``, see the interface),
+patched into the grade's routed database. It replaces the grade where a
+controller sets the codes; with every code at 0 it decodes exactly as the
+grade does.
+
+What is the same as the grade:
+
+- pins (names, layers, shapes and positions), outline, core, rows, the
+  keep-out and the nine SRAMs with their places and orientations;
+- the power grid and the feed points (``signoff/nitre_ldpc_1200.level.toml``);
+- the clocks, modes and constraints, and the hand-off SDC's port budgets;
+- the scan ports and the scan protocol; the chains keep their ports and
+  order, with the ECO's new registers inserted where the chain lists in
+  ``build/grade-eco/scan_chains.txt`` say.
+
+What differs:
+
+- the three registers at ``0x120`` to ``0x122`` and the normalization codes
+  in each slot's copy;
+- the netlist, the placement near the min trackers and the message
+  registers, and the wires of the nets that the patch touched, so the
+  ECO's SPEF and timing models are its own and must not be mixed with the
+  grade's;
+- its Liberty at SS, TT and FF, characterized from its own database with
+  the grade's constraints (``views/grade-eco``).
+
+``make norm-views`` writes the same set of views as for the other databases
+under ``build/grade-eco/views/grade-eco``; ``make norm-views-copy`` copies
+its LEF and Liberty into ``views/grade-eco``, and the configuration holds
+them to the ones just built. ``make norm-lef-pins`` compares its LEF with the
+grade's: the same size and the same 178 pins, shape for shape.
+
+=========================================== ======================
+Figure                                      Normalization ECO
+=========================================== ======================
+Worst port slack, setup at SS, ``func``     +97.1 ps (``scan_out[6]``)
+Worst port slack, hold at FF, ``func``      +13.8 ps (``scan_in[4]``)
+Largest port slack difference, hand-off     0.00 ps
+against the project's constraints, every
+mode and corner
+=========================================== ======================
+
+These figures come from ``make norm-views-sdc-check`` on the ECO database
+that ``make norm-eco`` builds from commit 11f11d0, in the development
+checkout; clock ports and ``scan_en`` are left out of the worst figures.
+The grade's own figures on the same check are +90.4 ps (``scan_in[0]``) and
++9.8 ps (``scan_in[1]``).

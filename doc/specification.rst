@@ -37,7 +37,9 @@ Quantity                         Format
 Channel LLR (table entry)        5-bit signed, -15 to +15
 APP LLR and Q = APP - R          8-bit signed, saturating at +-127
 Check-message magnitude          4 bits, the minima of min(abs(Q), 15)
-Normalization                    3/4, as m - (m >> 2) on both minima
+Normalization                    3/4, as m - (m >> 2) on both minima; in
+                                 the normalization ECO a code for each
+                                 read level (see below)
 Check-node state of a row        min1 (4), min2 (4), index (6), sign (1)
 ================================ =========================================
 
@@ -496,6 +498,82 @@ global-route estimate of the 204 scan inputs under 50 ps erred up to
 endpoints rest on the repair on extracted wires. The SRAM clock buffers
 are chosen against the mean arrival of every register clock pin of their
 clock. There is no RTL change in the grade.
+
+Normalization ECO
+-----------------
+
+Release 1.2 adds a normalization code for each read level to the 1,200 MHz
+grade (registers ``0x120`` to ``0x122`` and the table of the four codes in
+the interface), as a functional ECO on the grade's routed database
+(``nitre_ldpc_1200-eco``). The RTL and bench changes are patches in
+``eco/norm``, applied to a copy of ``rtl/`` and ``tb/`` in the build folder,
+so the released sources stay as they are.
+
+The master codes sit beside the iteration limits under the policy gate, a
+slot copies them with the limits when its hard plane completes, and the
+code of the attempt's level is registered with the iteration limit when the
+attempt starts. Four copies of that register, one for each group of eight
+lanes, load in the next cycle on the ungated ``dec_clk`` with a load
+enable, long before the first message of the attempt is formed.
+
+The normalizer does not sit behind the index compare of the message paths.
+On the grade's routed database at SS those endpoints had the least slack of
+the paths that the change could touch:
+
+================================== ========= ========= ===================
+Endpoints (extracted, SS)          Worst     Median    Normalizer behind
+================================== ========= ========= ===================
+Old messages (``r_old``, 160)      +44.1 ps  +92.4 ps  index compare
+New messages (``r_new``, 320)      +51.5 ps  +114.5 ps index compare
+Final state (``g_final``, 960)     +82.5 ps  +151.2 ps min tracker
+Old state from memory (960)        +463.5 ps +492.2 ps memory read
+================================== ========= ========= ===================
+
+A normalizer built for the shortest path from the magnitude takes about
+120 ps, and the patched synthesis's about 240 ps, so behind the index
+compare the message paths missed by up to 520 ps on placement estimates.
+Normalizing both minima in parallel with the compare (192 normalizers, 2.0
+to 2.6 um2 each, 384 to 505 um2) would pass the area budget. The
+normalizer therefore takes both minima of each lane's min tracker on their
+way into the final state: 64 normalizers, each with the code copy of its
+group of eight lanes. The final state and the check-node memory hold
+normalized minima, the old and new messages select them as they are, and
+an old message is still exactly the new message of the iteration before.
+The first iteration of each attempt takes the old messages as zero, so a
+state left by an attempt with another code is never read.
+
+The patched RTL is synthesized with the grade's settings, the normalizer
+kept as a module of its own. ``eco/norm/compose.py`` compares the grade's
+final netlist with the patched netlist over random values of every
+register, macro output and input, with ``scan_en`` low, and finds the
+sinks whose function changed. From each it copies the patched logic
+backwards until it reaches a net whose function (or its complement) the
+routed database has, so that everything before the minima, the index
+compare and the minimum select stay as routed. Each normalizer is taken
+from a build of the module alone for the shortest path from the magnitude
+(``eco/norm/normalizer.sdc``). The gates of the routed database that then
+drive nothing are removed. Every such match is proved by the equivalence
+checker on the logic behind both nets before any layout step (matches that
+it refutes are copied instead), and the edited netlist is compared with the
+patched one on 4,096 random values.
+
+Two groups of sinks change without belonging to the function: the
+sequencer's ``read_column`` and ``read_shift`` registers read the code
+tables at indices past their ends, where both syntheses fill in values of
+their own, so their cones are taken from the patched synthesis as well,
+which the equivalence with the synthesized netlist needs.
+
+The layout stages start from the grade's final database. New cells are
+placed at the mean of the cells on their nets and put into free sites with
+every other cell fixed. New registers join the nearest leaf under their
+own clock source and the scan chain of the nearest flop, behind it. Setup
+and slew are repaired on placement estimates with every cell of the grade
+held (the repair sizes the new cells, may make them SLVT and adds buffers).
+Every signal net is then routed anew: with the grade's wires kept, the
+router did not close on the touched nets. Setup is repaired again on
+extracted wires in rounds that route the changed nets, and the routed
+repair mends hold. Each new scan link passes a hold buffer. The figures of the ECO are in
+``runs/grade_eco.rst``.
 
 Kit update
 ----------

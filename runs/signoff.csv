@@ -50,3 +50,20 @@ nitre_ldpc_1200,setup_slack_ns,0.039739
 nitre_ldpc_1200,synth_cells,71256
 nitre_ldpc_1200,timed_endpoints,63254
 nitre_ldpc_1200,wire_length_um,642559
+nitre_ldpc_1200-eco,bench_hard2_cycles,2134
+nitre_ldpc_1200-eco,bench_init_cycles,144
+nitre_ldpc_1200-eco,bench_iteration_cycles,1088
+nitre_ldpc_1200-eco,bench_layer_loop_cycles,9
+nitre_ldpc_1200-eco,cell_area_um2,11299.8
+nitre_ldpc_1200-eco,core_area_um2,54195.6
+nitre_ldpc_1200-eco,die_area_um2,56267.1
+nitre_ldpc_1200-eco,excepted_endpoints,708
+nitre_ldpc_1200-eco,exceptions,14
+nitre_ldpc_1200-eco,hold_slack_ns,0.008285
+nitre_ldpc_1200-eco,max_delays_ns,1.466
+nitre_ldpc_1200-eco,period_ns,0.833
+nitre_ldpc_1200-eco,power_mw,111.375
+nitre_ldpc_1200-eco,setup_slack_ns,0.033602
+nitre_ldpc_1200-eco,synth_cells,72878
+nitre_ldpc_1200-eco,timed_endpoints,63366
+nitre_ldpc_1200-eco,wire_length_um,675098

@@ -10,13 +10,16 @@ nine SRAMs, handed off as three databases of one RTL:
 - frozen: 1.0 GHz decoder clock, 800 MHz fabric clock, the original kit;
 - ECO: the frozen database taken through the late kit update as an ECO;
 - 1,200 MHz grade (`nitre_ldpc_1200`): `dec_clk` at 0.833 ns, built on the
-  updated kit from synthesis on, on its own outline.
+  updated kit from synthesis on, on its own outline;
+- normalization ECO on the grade (`nitre_ldpc_1200-eco`): a normalization
+  code for each read level (registers `0x120` to `0x122`), patched into the
+  grade's routed database by the scripted stages of `eco/norm`.
 
-<img src="runs/grade_09178f8.png" width="360" alt="1,200 MHz grade, cells coloured by unit">
+<img src="runs/grade_eco_11f11d0.png" width="360" alt="Normalization ECO on the 1,200 MHz grade, cells coloured by unit">
 
-The 1,200 MHz grade, cells coloured by unit (database of 09178f8, byte for
-byte that of 80b585f). The 1.0 databases are drawn in
-`runs/frozen_3b2e534.png` and `runs/eco_218b5cb.png`.
+The normalization ECO, cells coloured by unit (database that `make norm-eco`
+builds from 11f11d0). The grade is drawn in `runs/grade_09178f8.png`, the
+1.0 databases in `runs/frozen_3b2e534.png` and `runs/eco_218b5cb.png`.
 
 ## Targets
 
@@ -29,27 +32,31 @@ and are estimates. Source R11 is release 1.1: `make release` (`signoff run
 found every recorded figure unchanged (`runs/release_1_1.rst`). C names the
 project's own check of the same database in that `make signoff`, except
 where another run is named. The frozen and ECO databases are byte for byte
-release 1.0's (`make rebuild-check` in the same clone).
+release 1.0's (`make rebuild-check` in the same clone). Source N is the
+sign-off run of `nitre_ldpc_1200-eco` with `--record` in the development
+checkout, on the database that `make norm-eco` builds from 11f11d0
+(`runs/grade_eco.rst`); C in that column is the ECO's own checks (`make
+norm-checks`) on the same database.
 
-| Target | Required | Frozen | ECO | 1,200 MHz grade |
-|---|---|---|---|---|
-| Setup at SS, both modes | `dec_clk` 1.000 ns (grade 0.833), `fab_clk` 1.250 ns | +105.0 ps, write-path sum (R11) | +60.0 ps, free-entry search (R11) | +39.7 ps, finish-pass popcount (R11) |
-| Hold at SS, TT, FF | 10 ps uncertainty | +14.5 ps at FF, into an APP bank (R11) | +7.4 ps at FF, `s_axis_tdata[8]` (R11) | +8.2 ps at FF, `scan_in[1]` to its first SI (R11) |
-| Scan shift mode | both clocks at 10 ns | setup +355 ps (R11) | +349 ps (R11) | setup +316.6 ps, output FIFO read (R11) |
-| Crossings, resets, port budgets | 0.8 / 1.0 ns (grade 0.8 / 0.8 ns), 500 / 625 / 560 ps | pass (R11) | pass (R11) | pass (R11) |
-| Utilization, routed | 52% | 51.7% (C) | 52.4% (C) | 52.1% (C) |
-| Die area | at most 56,800 um2 (grade 56,300) | 56,519 um2 (R11) | same outline | 56,267 um2, 289.440 x 194.400 um (R11) |
-| SLVT share | at most 28% of cells | 3.7% (C) | 4.0% (C) | 0.0% (C) |
-| Static IR drop | at most 3% per rail | 1.68% VDD, 1.34% VSS (R11) | 1.77%, 1.35% (R11) | 2.07% VDD, 1.47% VSS (R11, feed points off the keep-out) |
-| Power, TT, workload | none | 91.3 mW (R11) | 93.0 mW (R11) | 110.3 mW (76.8 mW SRAMs) (R11) |
-| Cells, placed | ceiling 100,000 | 82,319 (R11) | 86,529 (R11) | 79,876 (R11) |
-| Hold buffers by class: scan / SRAM / ports / other | none | 7,200 / 2,104 / 47 / 509 (own count, `runs/grade_first_pass.rst`) | not counted | 574 / 1,392 / 0 / 1,108 (C) |
-| Kit-update ECO | no banned cell, at most 15% changed | none | 0 banned, 10.39% (C) | 0 banned (C) |
-| DRC, LVS | none, pass | 0, pass (R11) | 0, pass (R11) | 0, pass (R11) |
-| Iteration / init / sustained hard reads | 1,250 / 216 / 2,750 (grade 2,304) cycles | 1,162 / 216 / 2,101 (R11) | same RTL | 1,162 / 216 / 2,134 (R11) |
-| Coverage, mutants | 90%; 85% of 30, 70% of 20 | 98.7% / 98.4%; 29 of 30, 18 of 20 (R11) | same | same RTL and bench |
-| Hand-off views | GDS, netlist, SPEF, SDC, LEF, Liberty SS/TT/FF | `rebuilt` passes (R11) | same | `rebuilt` passes (R11) |
-| Verdict | SIGNOFF PASS | PASS at `--release` (R11, 30 passed) | PASS at `--release` (R11, 31 passed) | PASS at `--release` (R11, 30 passed) |
+| Target | Required | Frozen | ECO | 1,200 MHz grade | Normalization ECO on the grade |
+|---|---|---|---|---|---|
+| Setup at SS, both modes | `dec_clk` 1.000 ns (grade 0.833), `fab_clk` 1.250 ns | +105.0 ps, write-path sum (R11) | +60.0 ps, free-entry search (R11) | +39.7 ps, finish-pass popcount (R11) | +33.6 ps, sequencer code-table read (N) |
+| Hold at SS, TT, FF | 10 ps uncertainty | +14.5 ps at FF, into an APP bank (R11) | +7.4 ps at FF, `s_axis_tdata[8]` (R11) | +8.2 ps at FF, `scan_in[1]` to its first SI (R11) | +8.3 ps at FF, lane Q into a layer buffer (N) |
+| Scan shift mode | both clocks at 10 ns | setup +355 ps (R11) | +349 ps (R11) | setup +316.6 ps, output FIFO read (R11) | setup +271.6 ps, output FIFO read (N) |
+| Crossings, resets, port budgets | 0.8 / 1.0 ns (grade 0.8 / 0.8 ns), 500 / 625 / 560 ps | pass (R11) | pass (R11) | pass (R11) | pass (N) |
+| Utilization, routed | 52% | 51.7% (C) | 52.4% (C) | 52.1% (C) | 52.4% (C; below 52.5%) |
+| Die area | at most 56,800 um2 (grade 56,300) | 56,519 um2 (R11) | same outline | 56,267 um2, 289.440 x 194.400 um (R11) | 56,267 um2, the grade's outline (N) |
+| SLVT share | at most 28% of cells | 3.7% (C) | 4.0% (C) | 0.0% (C) | 3.2% (C) |
+| Static IR drop | at most 3% per rail | 1.68% VDD, 1.34% VSS (R11) | 1.77%, 1.35% (R11) | 2.07% VDD, 1.47% VSS (R11, feed points off the keep-out) | 2.14% VDD, 1.48% VSS (N) |
+| Power, TT, workload | none | 91.3 mW (R11) | 93.0 mW (R11) | 110.3 mW (76.8 mW SRAMs) (R11) | 111.4 mW (76.9 mW SRAMs) (N) |
+| Cells, placed | ceiling 100,000 | 82,319 (R11) | 86,529 (R11) | 79,876 (R11) | 82,572 (N) |
+| Hold buffers by class: scan / SRAM / ports / other | none | 7,200 / 2,104 / 47 / 509 (own count, `runs/grade_first_pass.rst`) | not counted | 574 / 1,392 / 0 / 1,108 (C) | not counted |
+| ECO changes | no banned cell; at most 15% changed (normalization ECO 8%, 240 um2) | none | 0 banned, 10.39% (C) | 0 banned (C) | 0 banned; 7,737 changed (9.69%, past 8%) and +204.8 um2 (C) |
+| DRC, LVS | none, pass | 0, pass (R11) | 0, pass (R11) | 0, pass (R11) | 0, pass (N) |
+| Iteration / init / sustained hard reads | 1,250 / 216 / 2,750 (grade 2,304) cycles | 1,162 / 216 / 2,101 (R11) | same RTL | 1,162 / 216 / 2,134 (R11) | 1,162 / 216 / 2,134 (N) |
+| Coverage, mutants | 90%; 85% of 30, 70% of 20 | 98.7% / 98.4%; 29 of 30, 18 of 20 (R11) | same | same RTL and bench | 99.1% / 98.8%; 29 of 30, 18 of 20 (N, patched RTL and bench) |
+| Hand-off views | GDS, netlist, SPEF, SDC, LEF, Liberty SS/TT/FF | `rebuilt` passes (R11) | same | `rebuilt` passes (R11) | `rebuilt` passes (N) |
+| Verdict | SIGNOFF PASS | PASS at `--release` (R11, 30 passed) | PASS at `--release` (R11, 31 passed) | PASS at `--release` (R11, 30 passed) | PASS (N, 30 passed), not yet at `--release` |
 
 ## Releases
 
@@ -61,6 +68,11 @@ release 1.0's (`make rebuild-check` in the same clone).
   built from a fresh clone of 06a1879 by one `make signoff` (exit 0) and
   SIGNOFF PASS at `--release` on all three configurations
   (`runs/release_1_1.rst`).
+
+- 1.2 (the normalization ECO) is not released: the ECO database is signed
+  off in the development checkout (below), but the release runs (`make
+  signoff` of all four databases from a fresh clone, `make release`, `make
+  rebuild-check` against release 1.1) have not been run.
 
 ## Closed
 
@@ -82,7 +94,16 @@ release 1.0's (`make rebuild-check` in the same clone).
 
 ## Open
 
-Each is a row in `signoff/pending`, with its figure and reason:
+- Release 1.2: the whole `make signoff` of the four databases from a fresh
+  clone, `make release` on the four configurations and `make
+  rebuild-check` against release 1.1 have not been run.
+
+Each of the following is a row in `signoff/pending`, with its figure and reason:
+
+- `norm-change-budget`: the normalization ECO changes 9.69% of the grade's
+  cells, past its 8% budget (`make norm-changes` fails).
+- `norm-touched-route`: the normalization ECO routes every net anew, not
+  the touched nets alone.
 
 - `grade-hold-estimate-ss`: at SS the global-route hold estimate of 204
   scan inputs errs past the repair's margin; judged at FF only.
@@ -122,15 +143,21 @@ also used. `build/` holds every result and may be a link to a cache folder.
   self-test, bench at both levels' periods with coverage and mutants,
   probes, four-state reset, make-process checks, and the flow through
   placement with its early sign-off and floorplan and scan checks for the
-  1.0 level and the grade.
-- `make signoff` rebuilds all three databases, the ECO's change report and
-  every hand-off view from the checkout, runs the three sign-off
+  1.0 level and the grade, and for the normalization ECO its patched
+  bench with coverage and mutants, its four-state reset and its synthesis
+  proved equal to the patched RTL.
+- `make signoff` rebuilds all four databases, both change reports and
+  every hand-off view from the checkout, runs the four sign-off
   configurations one at a time (`signoff/nitre_ldpc.toml`,
-  `nitre_ldpc-eco.toml`, `nitre_ldpc_1200.toml`) and every own check of
-  every level, and exits non-zero on any failure. `SIGNOFF_ARGS=--record`
-  records the figures in `runs/signoff.csv`.
-- `make release` runs `signoff run --release` on the three configurations,
+  `nitre_ldpc-eco.toml`, `nitre_ldpc_1200.toml`, `nitre_ldpc_1200-eco.toml`)
+  and every own check of every level, and exits non-zero on any failure.
+  `SIGNOFF_ARGS=--record` records the figures in `runs/signoff.csv`.
+- `make release` runs `signoff run --release` on the four configurations,
   each alone; record first, in a run of its own.
+- `make norm-eco` builds the normalization ECO from the grade's final
+  database (patched sources, synthesis, plan, patch, repair, route, finish,
+  GDS), `make norm-checks` runs its own checks and `make norm-views` its
+  views.
 - `make gds`, `make eco` and `make gds-1200` build one database each; any
   flow or check target takes the suffix `-1200` for the grade (`make
   signoff-1200`, `make level-checks-1200`, `make views-1200`,
@@ -140,13 +167,13 @@ also used. `build/` holds every result and may be a link to a cache folder.
 ## Repository
 
 | Folder | Contents |
-|---|---|
+|---|---|---|
 | `rtl/` | SystemVerilog RTL; `nitre_code_pkg.sv` is generated by `model/gen_code.py` |
 | `sim/`, `tb/`, `model/`, `tests/` | SRAM and clock-gate models, testbench and probes, reference model, test cases and test scripts |
 | `constraints/` | SDC by mode (`func`, `shift`), periods taken from each level |
 | `flow/` | Tcl flow by stage; `flow/levels/` holds the grade's settings |
-| `eco/` | the updated kit, the ECO stages and their checks |
-| `views/` | view scripts and checks; committed LEF and Liberty of each database (`views/frozen`, `views/eco`, `views/grade`, written by `make views-copy-*`) |
+| `eco/` | the updated kit, the ECO stages and their checks; `eco/norm/` the normalization ECO (RTL and bench patches, plan, stages) |
+| `views/` | view scripts and checks; committed LEF and Liberty of each database (`views/frozen`, `views/eco`, `views/grade`, `views/grade-eco`, written by `make views-copy-*` and `make norm-views-copy`) |
 | `tools/` | synthesis script, tool include, hooks, wrappers, tool versions |
 | `signoff/` | sign-off configurations, locked limits, pending list |
 | `scripts/` | the project's own checks |
