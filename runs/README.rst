@@ -20,7 +20,9 @@ f257f81 runs failed ``electrical`` on ports without a buffer. The "1200 trial" r
 trial of per-class hold margins after global routing on the development checkout, with the
 layout program's own timing at the end of the flow (no sign-off run); it was dropped.
 The three 06a1879 rows are release 1.1: ``make signoff`` with ``--record`` and then ``make
-release`` in one fresh clone, with equal figures in both runs of each configuration.
+release`` in one fresh clone, with equal figures in both runs of each configuration. The 11f11d0 row is the sign-off run of
+``signoff/nitre_ldpc_1200-eco.toml`` with ``--record`` on the normalization ECO database that
+``make norm-eco`` builds from that commit, in the development checkout.
 
 ================== ==================== ====== ============= ===== ==== ======== ======= ====== ======
 Run                Record               Stage  WNS dec / fab TNS   Hold Overflow DRC     Area   Cells
@@ -56,4 +58,5 @@ c5a38fd 1200       release_1_1.rst      routed 39.7 (worst)  0 / 0 8.2  0       
 06a1879 frozen     release_1_1.rst      routed 105.0 (worst) 0 / 0 14.5 n/a      0 / 0   11,022 82,319
 06a1879 ECO        release_1_1.rst      routed 60.0 (worst)  0 / 0 7.4  n/a      0 / 0   11,408 86,529
 06a1879 1200       release_1_1.rst      routed 39.7 (worst)  0 / 0 8.2  0        0 / 0   11,095 79,876
+11f11d0 1200 ECO   grade_eco.rst        routed 33.6 (worst)  0 / 0 8.3  0        0 / 0   11,300 82,572
 ================== ==================== ====== ============= ===== ==== ======== ======= ====== ======

@@ -113,3 +113,43 @@ Final state (``g_final``, 960)       +82.5 / +151.2    +15.9 / +93.3     +19.0 /
 
 The ECO database, cells coloured by unit: the normalizers and their copies sit in the
 check-node state and lane array columns between the APP banks and the check-node memory.
+
+Sign-off
+--------
+
+``signoff run signoff/nitre_ldpc_1200-eco.toml --record`` in the development checkout, on the
+database above (1,510 s, alone on the machine; an earlier run beside CI was ended by the
+kernel's out-of-memory killer)::
+
+    PASS  equiv        6 of 6 items passed
+    PASS  frozen       5 of 5 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF PASS nitre_ldpc_1200-eco: 30 passed; not applicable: antenna, levels, faults, record
+
+==================== ===================================== =====================================
+Mode, corner         Worst setup                           Worst hold
+==================== ===================================== =====================================
+func SS              +33.6 ps, ``read_index`` to           +28.0 ps, ``scan_in[4]`` to a lane's
+                     ``read_shift[3]`` (code table)        first SI
+func TT              +195.9 ps (output ``scan_out[6]``,    +18.3 ps, ``scan_in[4]``
+                     +220.0 ps into ``iteration_last``)
+func FF              +251.8 ps (output ``scan_out[6]``)    +8.3 ps, lane ``q_rows`` into
+                                                           ``u_layer_buf1`` (SRAM, estimate)
+shift SS / TT / FF   +271.6 / +410.4 / +488.9 ps           as func
+==================== ===================================== =====================================
+
+Static drop 2.14% on VDD and 1.48% on VSS, power 111.4 mW at TT on the workload (76.9 mW in the
+SRAMs), 82,572 placed cells, bench coverage 99.1% of lines and 98.8% of branches on the patched
+RTL, 29 of 30 and 18 of 20 mutants caught. The survivors are in the released SRAM enable logic
+(``nitre_core.sv`` line 319, ``nitre_decoder.sv`` lines 189 and 190), which the probe bench
+covers (``mutants-probe-only``). The earlier runs of the session failed ``equiv`` and
+``gatesim`` (the unproved match above), ``frozen`` (the 28 new clock sinks, now listed), ``lock``
+(the case generator had been edited, now restored) and ``parasitics`` (new names with unescaped
+brackets).
+
+Not run: ``make signoff`` of the four databases from a fresh clone, ``make release`` and ``make
+rebuild-check`` against release 1.1, so release 1.2 is not made.

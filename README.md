@@ -89,8 +89,11 @@ norm-checks`) on the same database.
   error of the global-route estimate by class; its SRAM clock buffers
   chosen against every register; its feed points off the keep-out.
 - Hand-off views of all three databases (`doc/integration.rst`).
-- CI: `.ci/run` with an empty HOME from a fresh clone of 10fa080 (the
-  release 1.1 record), 9 steps passed in 900 s.
+- The normalization ECO on the grade (`nitre_ldpc_1200-eco`): SIGNOFF PASS
+  (N), its own checks but the change budget, its views, and the equivalence
+  of its netlist with the patched RTL (`runs/grade_eco.rst`).
+- CI: `.ci/run` with an empty HOME from a fresh clone of b744a51, 10 steps
+  passed in 1,248 s (the normalization ECO's step added about 6 minutes).
 
 ## Open
 
