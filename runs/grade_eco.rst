@@ -151,5 +151,10 @@ covers (``mutants-probe-only``). The earlier runs of the session failed ``equiv`
 (the case generator had been edited, now restored) and ``parasitics`` (new names with unescaped
 brackets).
 
+``signoff run signoff/nitre_ldpc_1200-eco.toml --release`` on the same database right after it
+(1,380 s): ``SIGNOFF PASS nitre_ldpc_1200-eco: 31 passed; not applicable: antenna, levels,
+faults``, with ``record`` 19 of 19 against the figures just recorded; the own rows of
+``signoff/pending`` stayed in the file and nothing was refused.
+
 Not run: ``make signoff`` of the four databases from a fresh clone, ``make release`` and ``make
 rebuild-check`` against release 1.1, so release 1.2 is not made.

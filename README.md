@@ -56,7 +56,7 @@ norm-checks`) on the same database.
 | Iteration / init / sustained hard reads | 1,250 / 216 / 2,750 (grade 2,304) cycles | 1,162 / 216 / 2,101 (R11) | same RTL | 1,162 / 216 / 2,134 (R11) | 1,162 / 216 / 2,134 (N) |
 | Coverage, mutants | 90%; 85% of 30, 70% of 20 | 98.7% / 98.4%; 29 of 30, 18 of 20 (R11) | same | same RTL and bench | 99.1% / 98.8%; 29 of 30, 18 of 20 (N, patched RTL and bench) |
 | Hand-off views | GDS, netlist, SPEF, SDC, LEF, Liberty SS/TT/FF | `rebuilt` passes (R11) | same | `rebuilt` passes (R11) | `rebuilt` passes (N) |
-| Verdict | SIGNOFF PASS | PASS at `--release` (R11, 30 passed) | PASS at `--release` (R11, 31 passed) | PASS at `--release` (R11, 30 passed) | PASS (N, 30 passed), not yet at `--release` |
+| Verdict | SIGNOFF PASS | PASS at `--release` (R11, 30 passed) | PASS at `--release` (R11, 31 passed) | PASS at `--release` (R11, 30 passed) | PASS (N, 30 passed); PASS at `--release` on the same database (31 passed, record 19 of 19) |
 
 ## Releases
 
@@ -69,10 +69,11 @@ norm-checks`) on the same database.
   SIGNOFF PASS at `--release` on all three configurations
   (`runs/release_1_1.rst`).
 
-- 1.2 (the normalization ECO) is not released: the ECO database is signed
-  off in the development checkout (below), but the release runs (`make
-  signoff` of all four databases from a fresh clone, `make release`, `make
-  rebuild-check` against release 1.1) have not been run.
+- 1.2 (the normalization ECO) is not released: the ECO database passes
+  sign-off, also at `--release`, in the development checkout (below), but
+  the release runs from a fresh clone (`make signoff` of all four
+  databases, `make release`, `make rebuild-check` against release 1.1) have
+  not been run.
 
 ## Closed
 
