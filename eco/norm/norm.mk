@@ -147,7 +147,8 @@ signoff-grade-eco:
 norm-signoff-parts: norm-signoff norm-checks norm-views-sdc-check
 .NOTPARALLEL: norm-signoff-parts
 
-norm-inputs: norm-changes norm-views
+# the change report is a check (norm-checks), not an input: sign-off runs where it fails
+norm-inputs: norm-views
 
 norm-signoff: norm-inputs
 	signoff run $(NORM_SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/nitre_ldpc_1200-eco $(SIGNOFF_ARGS)
