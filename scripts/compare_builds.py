@@ -2,8 +2,9 @@
 
 usage: python3 scripts/compare_builds.py REFERENCE_BUILD BUILD [--out REPORT]
 
-For the frozen database (flow/) and the kit-update ECO (eco/) of each build folder: the
-synthesized netlist, and the final DEF, netlist and GDS. A GDS is compared twice: as written, and
+For the frozen database (flow/), the kit-update ECO (eco/) and the 1,200 MHz grade (grade/flow/)
+of each build folder: the synthesized netlists of the frozen database and the grade, and the final
+DEF, netlist and GDS of all three. A GDS is compared twice: as written, and
 with the write times in its library and cell headers (BGNLIB, BGNSTR) set to zero, since a GDS
 written with them differs from one build to the next. Prints one line a file and exits 1 when a
 file is missing, a GDS cannot be read, or any checksum differs (for a GDS: the one without times).
@@ -22,6 +23,10 @@ FILES = [
     "eco/final/nitre_ldpc.def",
     "eco/final/nitre_ldpc.v",
     "eco/final/nitre_ldpc.gds",
+    "grade/flow/synth/nitre_ldpc.v",
+    "grade/flow/final/nitre_ldpc.def",
+    "grade/flow/final/nitre_ldpc.v",
+    "grade/flow/final/nitre_ldpc.gds",
 ]
 BGNLIB, BGNSTR = 0x01, 0x05
 

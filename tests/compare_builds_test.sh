@@ -25,15 +25,17 @@ PY
 cmp -s "$work/a.gds" "$work/b.gds" && { echo "FAIL the two test GDS files carry no write times"; exit 1; }
 
 for build in ref good; do
-  for db in flow eco; do
+  for db in flow eco grade/flow; do
     mkdir -p "$work/$build/$db/final"
     printf 'DESIGN nitre_ldpc ;\nEND DESIGN\n' > "$work/$build/$db/final/nitre_ldpc.def"
     printf 'module nitre_ldpc ();\nendmodule\n' > "$work/$build/$db/final/nitre_ldpc.v"
   done
-  mkdir -p "$work/$build/flow/synth"
-  printf 'module nitre_ldpc ();\nendmodule\n' > "$work/$build/flow/synth/nitre_ldpc.v"
+  for db in flow grade/flow; do
+    mkdir -p "$work/$build/$db/synth"
+    printf 'module nitre_ldpc ();\nendmodule\n' > "$work/$build/$db/synth/nitre_ldpc.v"
+  done
 done
-for db in flow eco; do
+for db in flow eco grade/flow; do
   cp "$work/a.gds" "$work/ref/$db/final/nitre_ldpc.gds"
   cp "$work/b.gds" "$work/good/$db/final/nitre_ldpc.gds"
 done
@@ -71,4 +73,12 @@ expect FAIL gds_cut "FAIL eco/final/nitre_ldpc.gds: not a readable GDS"
 cp -r "$work/good" "$work/missing"
 rm "$work/missing/flow/synth/nitre_ldpc.v"
 expect FAIL missing "FAIL flow/synth/nitre_ldpc.v: missing"
+
+cp -r "$work/good" "$work/grade_changed"
+sed -i 's/END DESIGN/END DESIGN /' "$work/grade_changed/grade/flow/final/nitre_ldpc.def"
+expect FAIL grade_changed "FAIL grade/flow/final/nitre_ldpc.def"
+
+cp -r "$work/good" "$work/grade_missing"
+rm "$work/grade_missing/grade/flow/synth/nitre_ldpc.v"
+expect FAIL grade_missing "FAIL grade/flow/synth/nitre_ldpc.v: missing"
 exit $status
