@@ -26,7 +26,9 @@ index compare, timed on placement estimates (the patched synthesis's normalizer;
 onto the min trackers), and the route of the touched nets with the grade's wires kept, stopped
 with 374 router violations after 25 iterations (every net is now routed anew). The 11f11d0 row is the sign-off run of
 ``signoff/nitre_ldpc_1200-eco.toml`` with ``--record`` on the normalization ECO database that
-``make norm-eco`` builds from that commit, in the development checkout.
+``make norm-eco`` builds from that commit, in the development checkout. The four 77b5229 rows
+are release 1.2: ``make signoff`` with ``--record`` and then ``make release`` in one fresh
+clone, with equal figures in both runs of each configuration.
 
 ================== ==================== ====== ============= ===== ==== ======== ======= ====== ======
 Run                Record               Stage  WNS dec / fab TNS   Hold Overflow DRC     Area   Cells
@@ -65,4 +67,8 @@ c5a38fd 1200       release_1_1.rst      routed 39.7 (worst)  0 / 0 8.2  0       
 norm serial trial  grade_eco.rst        placed -520.1 worst  n/a   n/a  n/a      not run n/a    n/a
 norm route trial   grade_eco.rst        routed not timed     n/a   n/a  n/a      374 / - n/a    n/a
 11f11d0 1200 ECO   grade_eco.rst        routed 33.6 (worst)  0 / 0 8.3  0        0 / 0   11,300 82,572
+77b5229 frozen     release_1_2.rst      routed 105.0 (worst) 0 / 0 14.5 n/a      0 / 0   11,022 82,319
+77b5229 ECO        release_1_2.rst      routed 60.0 (worst)  0 / 0 7.4  n/a      0 / 0   11,408 86,529
+77b5229 1200       release_1_2.rst      routed 39.7 (worst)  0 / 0 8.2  0        0 / 0   11,095 79,876
+77b5229 1200 ECO   release_1_2.rst      routed 33.6 (worst)  0 / 0 8.3  0        0 / 0   11,300 82,572
 ================== ==================== ====== ============= ===== ==== ======== ======= ====== ======

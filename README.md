@@ -17,98 +17,91 @@ nine SRAMs, handed off as three databases of one RTL:
 
 <img src="runs/grade_eco_11f11d0.png" width="360" alt="Normalization ECO on the 1,200 MHz grade, cells coloured by unit">
 
-The normalization ECO, cells coloured by unit (database that `make norm-eco`
-builds from 11f11d0). The grade is drawn in `runs/grade_09178f8.png`, the
-1.0 databases in `runs/frozen_3b2e534.png` and `runs/eco_218b5cb.png`.
+The normalization ECO, cells coloured by unit (drawn from the database that
+`make norm-eco` builds from 11f11d0, byte for byte release 1.2's). The
+grade is drawn in `runs/grade_09178f8.png`, the 1.0 databases in
+`runs/frozen_3b2e534.png` and `runs/eco_218b5cb.png`.
 
 ## Targets
 
 Timing is the sign-off command's, on extracted parasitics with 5% derates;
 the ECO and the grade are extracted with the updated kit's raised
 capacitance. SRAM paths and the static drop rest on typical-only SRAM views
-and are estimates. Source R11 is release 1.1: `make release` (`signoff run
---release`, each configuration alone) in a fresh clone of 06a1879, after
+and are estimates. Source R12 is release 1.2: `make release` (`signoff run
+--release`, each configuration alone) in a fresh clone of 77b5229, after
 `make signoff SIGNOFF_ARGS=--record` in the same clone; its `record` check
-found every recorded figure unchanged (`runs/release_1_1.rst`). C names the
-project's own check of the same database in that `make signoff`, except
-where another run is named. The frozen and ECO databases are byte for byte
-release 1.0's (`make rebuild-check` in the same clone). Source N is the
-sign-off run of `nitre_ldpc_1200-eco` with `--record` in the development
-checkout, on the database that `make norm-eco` builds from 11f11d0
-(`runs/grade_eco.rst`); C in that column is the ECO's own checks (`make
-norm-checks`) on the same database.
+found every recorded figure unchanged (`runs/release_1_2.rst`). C names the
+project's own check of the same database in that `make signoff` (for the
+normalization ECO, `make norm-checks`), except where another run is named.
+The frozen, ECO and grade databases are byte for byte release 1.1's (`make
+rebuild-check` on the same build folder).
 
 | Target | Required | Frozen | ECO | 1,200 MHz grade | Normalization ECO on the grade |
 |---|---|---|---|---|---|
-| Setup at SS, both modes | `dec_clk` 1.000 ns (grade 0.833), `fab_clk` 1.250 ns | +105.0 ps, write-path sum (R11) | +60.0 ps, free-entry search (R11) | +39.7 ps, finish-pass popcount (R11) | +33.6 ps, sequencer code-table read (N) |
-| Hold at SS, TT, FF | 10 ps uncertainty | +14.5 ps at FF, into an APP bank (R11) | +7.4 ps at FF, `s_axis_tdata[8]` (R11) | +8.2 ps at FF, `scan_in[1]` to its first SI (R11) | +8.3 ps at FF, lane Q into a layer buffer (N) |
-| Scan shift mode | both clocks at 10 ns | setup +355 ps (R11) | +349 ps (R11) | setup +316.6 ps, output FIFO read (R11) | setup +271.6 ps, output FIFO read (N) |
-| Crossings, resets, port budgets | 0.8 / 1.0 ns (grade 0.8 / 0.8 ns), 500 / 625 / 560 ps | pass (R11) | pass (R11) | pass (R11) | pass (N) |
+| Setup at SS, both modes | `dec_clk` 1.000 ns (grade 0.833), `fab_clk` 1.250 ns | +105.0 ps, write-path sum (R12) | +60.0 ps, free-entry search (R12) | +39.7 ps, finish-pass popcount (R12) | +33.6 ps, sequencer code-table read (R12) |
+| Hold at SS, TT, FF | 10 ps uncertainty | +14.5 ps at FF, into an APP bank (R12) | +7.4 ps at FF, `s_axis_tdata[8]` (R12) | +8.2 ps at FF, `scan_in[1]` to its first SI (R12) | +8.3 ps at FF, lane Q into a layer buffer (R12) |
+| Scan shift mode | both clocks at 10 ns | setup +355 ps (R12) | +349 ps (R12) | setup +316.6 ps, output FIFO read (R12) | setup +271.6 ps, output FIFO read (R12) |
+| Crossings, resets, port budgets | 0.8 / 1.0 ns (grade 0.8 / 0.8 ns), 500 / 625 / 560 ps | pass (R12) | pass (R12) | pass (R12) | pass (R12) |
 | Utilization, routed | 52% | 51.7% (C) | 52.4% (C) | 52.1% (C) | 52.4% (C; below 52.5%) |
-| Die area | at most 56,800 um2 (grade 56,300) | 56,519 um2 (R11) | same outline | 56,267 um2, 289.440 x 194.400 um (R11) | 56,267 um2, the grade's outline (N) |
+| Die area | at most 56,800 um2 (grade 56,300) | 56,519 um2 (R12) | same outline | 56,267 um2, 289.440 x 194.400 um (R12) | 56,267 um2, the grade's outline (R12) |
 | SLVT share | at most 28% of cells | 3.7% (C) | 4.0% (C) | 0.0% (C) | 3.2% (C) |
-| Static IR drop | at most 3% per rail | 1.68% VDD, 1.34% VSS (R11) | 1.77%, 1.35% (R11) | 2.07% VDD, 1.47% VSS (R11, feed points off the keep-out) | 2.14% VDD, 1.48% VSS (N) |
-| Power, TT, workload | none | 91.3 mW (R11) | 93.0 mW (R11) | 110.3 mW (76.8 mW SRAMs) (R11) | 111.4 mW (76.9 mW SRAMs) (N) |
-| Cells, placed | ceiling 100,000 | 82,319 (R11) | 86,529 (R11) | 79,876 (R11) | 82,572 (N) |
+| Static IR drop | at most 3% per rail | 1.68% VDD, 1.34% VSS (R12) | 1.77%, 1.35% (R12) | 2.07% VDD, 1.47% VSS (R12, feed points off the keep-out) | 2.14% VDD, 1.48% VSS (R12) |
+| Power, TT, workload | none | 91.3 mW (R12) | 93.0 mW (R12) | 110.3 mW (76.8 mW SRAMs) (R12) | 111.4 mW (76.9 mW SRAMs) (R12) |
+| Cells, placed | ceiling 100,000 | 82,319 (R12) | 86,529 (R12) | 79,876 (R12) | 82,572 (R12) |
 | Hold buffers by class: scan / SRAM / ports / other | none | 7,200 / 2,104 / 47 / 509 (own count, `runs/grade_first_pass.rst`) | not counted | 574 / 1,392 / 0 / 1,108 (C) | not counted |
 | ECO changes | no banned cell; at most 15% changed (normalization ECO 8%, 240 um2) | none | 0 banned, 10.39% (C) | 0 banned (C) | 0 banned; 7,737 changed (9.69%, past 8%) and +204.8 um2 (C) |
-| DRC, LVS | none, pass | 0, pass (R11) | 0, pass (R11) | 0, pass (R11) | 0, pass (N) |
-| Iteration / init / sustained hard reads | 1,250 / 216 / 2,750 (grade 2,304) cycles | 1,162 / 216 / 2,101 (R11) | same RTL | 1,162 / 216 / 2,134 (R11) | 1,162 / 216 / 2,134 (N) |
-| Coverage, mutants | 90%; 85% of 30, 70% of 20 | 98.7% / 98.4%; 29 of 30, 18 of 20 (R11) | same | same RTL and bench | 99.1% / 98.8%; 29 of 30, 18 of 20 (N, patched RTL and bench) |
-| Hand-off views | GDS, netlist, SPEF, SDC, LEF, Liberty SS/TT/FF | `rebuilt` passes (R11) | same | `rebuilt` passes (R11) | `rebuilt` passes (N) |
-| Verdict | SIGNOFF PASS | PASS at `--release` (R11, 30 passed) | PASS at `--release` (R11, 31 passed) | PASS at `--release` (R11, 30 passed) | PASS (N, 30 passed); PASS at `--release` on the same database (31 passed, record 19 of 19) |
+| DRC, LVS | none, pass | 0, pass (R12) | 0, pass (R12) | 0, pass (R12) | 0, pass (R12) |
+| Iteration / init / sustained hard reads | 1,250 / 216 / 2,750 (grade 2,304) cycles | 1,162 / 216 / 2,101 (R12) | same RTL | 1,162 / 216 / 2,134 (R12) | 1,162 / 216 / 2,134 (R12) |
+| Coverage, mutants | 90%; 85% of 30, 70% of 20 | 98.7% / 98.4%; 29 of 30, 18 of 20 (R12) | same | same RTL and bench | 99.1% / 98.8%; 29 of 30, 18 of 20 (R12, patched RTL and bench) |
+| Hand-off views | GDS, netlist, SPEF, SDC, LEF, Liberty SS/TT/FF | `rebuilt` passes (R12) | same | `rebuilt` passes (R12) | `rebuilt` passes (R12) |
+| Verdict | SIGNOFF PASS | PASS at `--release` (R12, 30 passed) | PASS at `--release` (R12, 31 passed) | PASS at `--release` (R12, 30 passed) | PASS (R12, 30 passed); PASS at `--release` on the same database (31 passed, record 19 of 19) |
 
 ## Releases
 
 - 1.0, commit a984e08: the frozen and ECO databases, SIGNOFF PASS at
   `--release` on both configurations from a fresh clone of 218b5cb
   (`runs/release_1_0.rst`).
-- 1.1, the commit that records it (the one after 06a1879, which adds
-  `runs/release_1_1.rst`): the frozen, ECO and 1,200 MHz grade databases,
-  built from a fresh clone of 06a1879 by one `make signoff` (exit 0) and
-  SIGNOFF PASS at `--release` on all three configurations
-  (`runs/release_1_1.rst`).
-
-- 1.2 (the normalization ECO) is not released: the ECO database passes
-  sign-off, also at `--release`, in the development checkout (below), but
-  the release runs from a fresh clone (`make signoff` of all four
-  databases, `make release`, `make rebuild-check` against release 1.1) have
-  not been run.
+- 1.1, the commit after 06a1879 that adds `runs/release_1_1.rst`: the
+  frozen, ECO and 1,200 MHz grade databases, built from a fresh clone of
+  06a1879 by one `make signoff` (exit 0) and SIGNOFF PASS at `--release`
+  on all three configurations.
+- 1.2, the commit that adds `runs/release_1_2.rst`: the four databases,
+  built from a fresh clone of 77b5229 by one `make signoff`, SIGNOFF PASS
+  on all four configurations with `--record` and at `--release`; the first
+  three byte for byte release 1.1's. `make signoff` exits 2, on the
+  normalization ECO's change budget alone (9.69% of cells changed, over 8%).
 
 ## Closed
 
-- Release 1.1: one `make signoff` from a fresh clone of 06a1879 rebuilt
-  the three databases and their views, ran the three sign-off
-  configurations and every own check (exit 0, 9,044 s); `make release`
-  then passed on all three (`runs/release_1_1.rst`).
-- Release 1.0's frozen and ECO databases, rebuilt byte for byte in the same
-  clone (`make rebuild-check`: BUILDS EQUAL).
-- The 1,200 MHz grade: SIGNOFF PASS at `--release` (R11), inside its
-  locked die area; own checks pass
-  (`make level-checks-1200`), each seen to fail on a bad input.
-- The grade's hold margin after global routing, set from the measured
-  error of the global-route estimate by class; its SRAM clock buffers
-  chosen against every register; its feed points off the keep-out.
-- Hand-off views of all three databases (`doc/integration.rst`).
+- Release 1.2: one `make signoff` from a fresh clone of 77b5229 rebuilt
+  the four databases, both change reports and every view, ran the four
+  sign-off configurations (SIGNOFF PASS on each) and every own check (all
+  pass but the normalization ECO's change budget) in 9,265 s; `make
+  release` then passed on all four (`runs/release_1_2.rst`).
+- Release 1.1's frozen, ECO and grade databases rebuilt byte for byte in
+  the same clone (`make rebuild-check`: BUILDS EQUAL).
 - The normalization ECO on the grade (`nitre_ldpc_1200-eco`): SIGNOFF PASS
-  (N), its own checks but the change budget, its views, and the equivalence
-  of its netlist with the patched RTL (`runs/grade_eco.rst`).
+  at `--release` (R12), its own checks but the change budget, its views
+  (LEF pins equal to the grade's), and the equivalence of its netlist with
+  the patched RTL (`runs/grade_eco.rst`).
+- The 1,200 MHz grade: SIGNOFF PASS at `--release` (R12), inside its
+  locked die area; own checks pass (`make level-checks-1200`), each seen
+  to fail on a bad input (`make level-checks-test-1200`).
+- Hand-off views of all four databases (`doc/integration.rst`).
 - CI: `.ci/run` with an empty HOME from a fresh clone of b744a51, 10 steps
-  passed in 1,248 s (the normalization ECO's step added about 6 minutes).
+  passed in 1,248 s.
 
 ## Open
 
-- Release 1.2: the whole `make signoff` of the four databases from a fresh
-  clone, `make release` on the four configurations and `make
-  rebuild-check` against release 1.1 have not been run.
+- The normalization ECO's change budget: 7,737 cells changed, 9.69% of
+  the grade's 79,876, over the 8% budget (6,390); `make norm-changes`
+  fails, so `make signoff` exits non-zero.
 
 Each of the following is a row in `signoff/pending`, with its figure and reason:
 
-- `norm-change-budget`: the normalization ECO changes 9.69% of the grade's
-  cells, past its 8% budget (`make norm-changes` fails).
+- `norm-change-budget`: the change budget above, with its breakdown.
 - `norm-touched-route`: the normalization ECO routes every net anew, not
   the touched nets alone.
-
 - `grade-hold-estimate-ss`: at SS the global-route hold estimate of 204
   scan inputs errs past the repair's margin; judged at FF only.
 - `eco-hold-margin`: the ECO's hold (+7.4 ps) and utilization margins are
@@ -116,8 +109,8 @@ Each of the following is a row in `signoff/pending`, with its figure and reason:
 - `sram-typical-views`: SRAM paths and drops rest on typical-only views.
 - `sram-clock-offset`: in the 1.0 databases the SRAM clock pins arrive up
   to 79 ps after the registers (the grade's lie within them).
-- `rtl-random-points`: sign-off's `rtl` leaves 35 to 40 compare points to
-  random cycles; the own equivalence job proves the outputs.
+- `rtl-random-points`: sign-off's `rtl` leaves 9 to 40 compare points to
+  random cycles; the own equivalence jobs prove the outputs.
 - `equiv-unknown-reads`: equivalence takes vector reads past their ends as
   free; bench evidence only.
 - `equiv-final-deep-fault`: the own equivalence job's test finds an output
@@ -171,7 +164,7 @@ also used. `build/` holds every result and may be a link to a cache folder.
 ## Repository
 
 | Folder | Contents |
-|---|---|---|
+|---|---|
 | `rtl/` | SystemVerilog RTL; `nitre_code_pkg.sv` is generated by `model/gen_code.py` |
 | `sim/`, `tb/`, `model/`, `tests/` | SRAM and clock-gate models, testbench and probes, reference model, test cases and test scripts |
 | `constraints/` | SDC by mode (`func`, `shift`), periods taken from each level |
