@@ -156,5 +156,6 @@ brackets).
 faults``, with ``record`` 19 of 19 against the figures just recorded; the own rows of
 ``signoff/pending`` stayed in the file and nothing was refused.
 
-Not run: ``make signoff`` of the four databases from a fresh clone, ``make release`` and ``make
-rebuild-check`` against release 1.1, so release 1.2 is not made.
+Release 1.2 rebuilt this database from a fresh clone of 77b5229 (final DEF, netlist and SPEF
+equal to the development checkout's) and passed sign-off on it with ``--record`` and at
+``--release`` (``runs/release_1_2.rst``).

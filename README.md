@@ -20,7 +20,8 @@ nine SRAMs, handed off as three databases of one RTL:
 The normalization ECO, cells coloured by unit (drawn from the database that
 `make norm-eco` builds from 11f11d0, byte for byte release 1.2's). The
 grade is drawn in `runs/grade_09178f8.png`, the 1.0 databases in
-`runs/frozen_3b2e534.png` and `runs/eco_218b5cb.png`.
+`runs/frozen_3b2e534.png` and `runs/eco_218b5cb.png`. Every figure below
+comes from release 1.2's runs on commit 77b5229 (recorded in f0af19f).
 
 ## Targets
 
@@ -88,8 +89,8 @@ rebuild-check` on the same build folder).
   locked die area; own checks pass (`make level-checks-1200`), each seen
   to fail on a bad input (`make level-checks-test-1200`).
 - Hand-off views of all four databases (`doc/integration.rst`).
-- CI: `.ci/run` with an empty HOME from a fresh clone of b744a51, 10 steps
-  passed in 1,248 s.
+- CI: `.ci/run` with an empty HOME from a fresh clone of a650a39, 10 steps
+  passed in 1,314 s.
 
 ## Open
 
