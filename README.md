@@ -20,8 +20,9 @@ nine SRAMs, handed off as three databases of one RTL:
 The normalization ECO, cells coloured by unit (drawn from the database that
 `make norm-eco` builds from 11f11d0, byte for byte release 1.2's). The
 grade is drawn in `runs/grade_09178f8.png`, the 1.0 databases in
-`runs/frozen_3b2e534.png` and `runs/eco_218b5cb.png`. Every figure below
-comes from release 1.2's runs on commit 77b5229 (recorded in f0af19f).
+`runs/frozen_3b2e534.png` and `runs/eco_218b5cb.png`. The figures below
+come from release 1.2's runs on commit 77b5229 (recorded in f0af19f), except
+where another run is named.
 
 ## Targets
 
