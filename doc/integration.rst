@@ -119,7 +119,9 @@ The sender keeps at most two codewords in the block. It sends a
 codeword's hard plane only while fewer than two of its codewords wait for
 their status beat, and a soft plane only when the block asks for it on
 ``sr_``. Packets that break these rules are dropped and reported with a
-status-only packet, so the input never stalls on them.
+status-only packet, so the input never stalls on them. A request names a
+codeword by its tag and page type, so the sender keeps no two codewords
+with the same tag and page type in the block.
 
 Floorplan and pins
 ------------------

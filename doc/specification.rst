@@ -182,8 +182,10 @@ behind a soft plane.
 After the last attempt of a codeword, the finish pass reads the
 decided-data memory and the slot's read bins, streams 128 data beats and a
 status beat, and counts read bin against decision for all 9,216 bits of a
-converged decode. The re-estimated master table of that page type and
-read level is written before the status beat is sent. The finish pass
+converged decode. The re-estimated entries of that page type and read
+level are held until the last bin is done and then written to the master
+table in one cycle, before the status beat is sent, so a slot's copy holds
+all of an update or none of it. The finish pass
 overlaps the next codeword's initialization. The next decode's first
 write to the decided-data memory waits until the finish pass has read all
 144 words, so output back-pressure delays the next codeword and never

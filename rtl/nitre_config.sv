@@ -9,8 +9,9 @@ module nitre_config (
 
   input  logic         update_valid,
   input  logic [1:0]   update_page,
-  input  logic [3:0]   update_entry,
-  input  logic [4:0]   update_value,
+  input  logic [1:0]   update_level,
+  input  logic [7:0]   update_mask,
+  input  logic [39:0]  update_values,
 
   output logic [279:0] table_entries,
   output logic [17:0]  iteration_limits,
@@ -57,13 +58,17 @@ module nitre_config (
 
     for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
       localparam logic [4:0] RESET_LLR = (e % 2 == 1) ? 5'b11001 : 5'b00111;
+      // entries 0 and 1 hold level 0, 2 to 5 level 1, 6 to 13 level 2
+      localparam logic [1:0] LEVEL = (e < 2) ? 2'd0 : (e < 6) ? 2'd1 : 2'd2;
+      localparam int         BIN = (e < 2) ? e : (e < 6) ? e - 2 : e - 6;
       logic       by_config;
       logic       by_update;
       logic [4:0] entry;
 
-      // a configuration write wins over a re-estimation write in the same cycle
+      // a configuration write wins over a re-estimation write in the same
+      // cycle; a re-estimation writes all entries of its level in one cycle
       assign by_config = config_table && config_page == p && config_entry == e;
-      assign by_update = update_valid && update_page == p && update_entry == e;
+      assign by_update = update_valid && update_page == p && update_level == LEVEL && update_mask[BIN];
 
       always_ff @(posedge page_clk) begin
         if (rst) begin
@@ -71,7 +76,7 @@ module nitre_config (
         end else if (by_config) begin
           entry <= config_llr;
         end else if (by_update) begin
-          entry <= update_value;
+          entry <= update_values[5 * BIN +: 5];
         end
       end
 

@@ -51,6 +51,7 @@ module nitre_decoder #(
     .slot_free      (slot_free),
     .slot_waiting   (slot_waiting),
     .slot_tag       (slot_tag),
+    .slot_page      (slot_page),
     .slot_level     (slot_level),
     .bins_write     (parser_write),
     .bins_address   (parser_address),
@@ -71,8 +72,9 @@ module nitre_decoder #(
   // master registers
   logic         update_valid;
   logic [1:0]   update_page;
-  logic [3:0]   update_entry;
-  logic [4:0]   update_value;
+  logic [1:0]   update_level;
+  logic [7:0]   update_mask;
+  logic [39:0]  update_values;
   logic [279:0] table_entries;
   logic [17:0]  iteration_limits;
   logic [1:0]   highest_level;
@@ -87,8 +89,9 @@ module nitre_decoder #(
     .config_value      (config_value),
     .update_valid      (update_valid),
     .update_page       (update_page),
-    .update_entry      (update_entry),
-    .update_value      (update_value),
+    .update_level      (update_level),
+    .update_mask       (update_mask),
+    .update_values     (update_values),
     .table_entries     (table_entries),
     .iteration_limits  (iteration_limits),
     .highest_level     (highest_level),
@@ -264,8 +267,9 @@ module nitre_decoder #(
     .fin_release     (finish_release),
     .update_valid    (update_valid),
     .update_page     (update_page),
-    .update_entry    (update_entry),
-    .update_value    (update_value),
+    .update_level    (update_level),
+    .update_mask     (update_mask),
+    .update_values   (update_values),
     .event_valid     (event_valid),
     .event_fields    (event_fields),
     .event_pop       (event_pop),

@@ -23,6 +23,8 @@ module nitre_fabric_output (
   logic [7:0]  beat_count_next;
   logic        padding;
   logic        reset_status_owed;
+  logic        reset_status_held;
+  logic        reset_status_leaves;
   logic        beat_valid;
   logic        beat_ready;
   logic [64:0] beat;
@@ -63,12 +65,23 @@ module nitre_fabric_output (
       beat_count <= '0;
       padding <= 1'b0;
       reset_status_owed <= 1'b0;
+      reset_status_held <= 1'b0;
     end else begin
       beat_count <= beat_count_next;
       padding <= (padding || hold_entry) && beat_count_next != 8'd0;
-      reset_status_owed <= hold_entry || (reset_status_owed && !(accept && !padding));
+      // a decoder reset owes a flag unless one is owed or held in the output
+      // stage and has not moved on the port: resets that follow each other
+      // before the flag has left give one flag
+      reset_status_owed <= (hold_entry && !(reset_status_held && !reset_status_leaves))
+                           || (reset_status_owed && !(accept && !padding));
+      reset_status_held <= (reset_status_owed && accept && !padding)
+                           || (reset_status_held && !reset_status_leaves);
     end
   end
+
+  // the flag moves on the port: the only status beat with event 2
+  assign reset_status_leaves = m_axis_tvalid && m_axis_tready && m_axis_tlast
+                               && m_axis_tdata[27:24] == RESET_STATUS[27:24];
 
   nitre_skid_buffer #(
     .WIDTH     (65),

@@ -26,8 +26,9 @@ module nitre_finish_pass (
 
   output logic         update_valid,
   output logic [1:0]   update_page,
-  output logic [3:0]   update_entry,
-  output logic [4:0]   update_value,
+  output logic [1:0]   update_level,
+  output logic [7:0]   update_mask,
+  output logic [39:0]  update_values,
 
   input  logic         event_valid,
   input  logic [19:0]  event_fields,
@@ -198,8 +199,9 @@ module nitre_finish_pass (
     .counts      (counts),
     .write_valid (update_valid),
     .write_page  (update_page),
-    .write_entry (update_entry),
-    .write_value (update_value),
+    .write_level  (update_level),
+    .write_mask   (update_mask),
+    .write_values (update_values),
     .busy        (update_busy)
   );
 

@@ -10,6 +10,7 @@ module nitre_packet_parser (
   input  logic [1:0]   slot_free,
   input  logic [1:0]   slot_waiting,
   input  logic [23:0]  slot_tag,
+  input  logic [3:0]   slot_page,
   input  logic [3:0]   slot_level,
 
   output logic [1:0]   bins_write,
@@ -94,7 +95,9 @@ module nitre_packet_parser (
   assign free = slot_free & ~completed;
 
   for (genvar s = 0; s < 2; s++) begin : g_match
-    assign slot_match[s] = slot_waiting[s] && !completed[s] && slot_tag[12 * s +: 12] == header_tag && slot_level[2 * s +: 2] == header_plane;
+    // a soft plane goes to the slot that waits for its tag, page type and plane
+    assign slot_match[s] = slot_waiting[s] && !completed[s] && slot_tag[12 * s +: 12] == header_tag
+                           && slot_page[2 * s +: 2] == header_page && slot_level[2 * s +: 2] == header_plane;
   end
 
   assign free_pick = !free[0];

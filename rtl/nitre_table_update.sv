@@ -7,10 +7,12 @@ module nitre_table_update (
   input  logic [1:0]   page,
   input  logic [223:0] counts,
 
+  // the level's new entries, written to the master table in one cycle
   output logic         write_valid,
   output logic [1:0]   write_page,
-  output logic [3:0]   write_entry,
-  output logic [4:0]   write_value,
+  output logic [1:0]   write_level,
+  output logic [7:0]   write_mask,
+  output logic [39:0]  write_values,
   output logic         busy
 );
 
@@ -20,7 +22,8 @@ module nitre_table_update (
     SETTLE,
     TOTAL,
     BINS,
-    DRAIN
+    DRAIN,
+    COMMIT
   } state_t;
 
   // base-2 logarithm in eighths: leading one position, then the three bits below it
@@ -46,10 +49,8 @@ module nitre_table_update (
   logic [13:0] selected_ones;
   logic        bin_valid;
   logic [2:0] last_bin;
-  logic [3:0] base;
 
   assign last_bin = (level == 2'd2) ? 3'd7 : (level == 2'd1) ? 3'd3 : 3'd1;
-  assign base = (level == 2'd2) ? 4'd6 : (level == 2'd1) ? 4'd2 : 4'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -82,10 +83,13 @@ module nitre_table_update (
             state <= DRAIN;
           end
         end
-        default: begin
-          if (!selected_valid && !bin_valid && !write_valid) begin
-            state <= IDLE;
+        DRAIN: begin
+          if (!selected_valid && !bin_valid) begin
+            state <= COMMIT;
           end
+        end
+        default: begin
+          state <= IDLE;
         end
       endcase
     end
@@ -166,19 +170,32 @@ module nitre_table_update (
   assign scaled = 7'(ratio >>> 3);
   assign clamped = (scaled > 7'sd15) ? 5'sd15 : (scaled < -7'sd15) ? -5'sd15 : 5'(scaled);
 
+  // the entries of one update are held and written together, so that a
+  // slot's copy of the page type, taken in any one cycle, holds all of the
+  // update or none of it
+  logic bin_write;
+
+  assign bin_write = bin_valid && qualified && bin_used;
+
   always_ff @(posedge clk) begin
-    if (rst) begin
-      write_valid <= 1'b0;
-    end else begin
-      write_valid <= bin_valid && qualified && bin_used;
+    if (state == IDLE) begin
+      write_mask <= 8'd0;
+    end else if (bin_write) begin
+      write_mask[bin] <= 1'b1;
     end
   end
 
-  always_ff @(posedge clk) begin
-    write_page <= page;
-    write_entry <= base + {1'b0, bin};
-    write_value <= clamped;
+  for (genvar b = 0; b < 8; b++) begin : g_held
+    always_ff @(posedge clk) begin
+      if (bin_write && bin == b) begin
+        write_values[5 * b +: 5] <= clamped;
+      end
+    end
   end
+
+  assign write_valid = state == COMMIT && |write_mask;
+  assign write_page = page;
+  assign write_level = level;
 
   assign busy = state != IDLE;
 

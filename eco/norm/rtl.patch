@@ -85,7 +85,7 @@ diff -ruN a/rtl/nitre_check_state.sv b/rtl/nitre_check_state.sv
 diff -ruN a/rtl/nitre_config.sv b/rtl/nitre_config.sv
 --- a/rtl/nitre_config.sv
 +++ b/rtl/nitre_config.sv
-@@ -15,7 +15,8 @@
+@@ -16,7 +16,8 @@
    output logic [279:0] table_entries,
    output logic [17:0]  iteration_limits,
    output logic [1:0]   highest_level,
@@ -95,7 +95,7 @@ diff -ruN a/rtl/nitre_config.sv b/rtl/nitre_config.sv
  );
  
    localparam int PAGES = 4;
-@@ -28,6 +29,7 @@
+@@ -29,6 +30,7 @@
    logic       config_table;
    logic       config_limit;
    logic       config_policy;
@@ -103,7 +103,7 @@ diff -ruN a/rtl/nitre_config.sv b/rtl/nitre_config.sv
    logic [4:0] config_llr;
  
    assign config_page = config_address[5:4];
-@@ -36,6 +38,7 @@
+@@ -37,6 +39,7 @@
    assign config_table = config_valid && config_address[11:6] == 6'd0 && config_entry < 4'd14;
    assign config_limit = config_valid && config_address[11:2] == 10'h040 && config_level != 2'd3;
    assign config_policy = config_valid && config_address == 12'h110;
@@ -111,7 +111,7 @@ diff -ruN a/rtl/nitre_config.sv b/rtl/nitre_config.sv
  
    // -16 has no place in the symmetric LLR range, so it is stored as -15
    assign config_llr = (config_value[4:0] == 5'b10000) ? 5'b10001 : config_value[4:0];
-@@ -83,9 +86,10 @@
+@@ -88,9 +91,10 @@
    logic       policy_write;
    logic       policy_clk;
    logic [5:0] limit [3];
@@ -123,7 +123,7 @@ diff -ruN a/rtl/nitre_config.sv b/rtl/nitre_config.sv
    assign config_iterations = (config_value[5:0] == 6'd0) ? 6'd1 : config_value[5:0];
  
    nitre_clock_gate u_policy_gate (
-@@ -103,6 +107,9 @@
+@@ -108,6 +112,9 @@
        limit[2] <= 6'd20;
        highest_level <= 2'd2;
        reestimate_enable <= 1'b1;
@@ -133,7 +133,7 @@ diff -ruN a/rtl/nitre_config.sv b/rtl/nitre_config.sv
      end else begin
        if (config_limit) begin
          limit[config_level] <= config_iterations;
-@@ -111,9 +118,14 @@
+@@ -116,9 +123,14 @@
          highest_level <= (config_value[1:0] == 2'd3) ? 2'd2 : config_value[1:0];
          reestimate_enable <= config_value[2];
        end
@@ -171,7 +171,7 @@ diff -ruN a/rtl/nitre_core.sv b/rtl/nitre_core.sv
 diff -ruN a/rtl/nitre_decoder.sv b/rtl/nitre_decoder.sv
 --- a/rtl/nitre_decoder.sv
 +++ b/rtl/nitre_decoder.sv
-@@ -77,6 +77,7 @@
+@@ -79,6 +79,7 @@
    logic [17:0]  iteration_limits;
    logic [1:0]   highest_level;
    logic         reestimate_enable;
@@ -179,7 +179,7 @@ diff -ruN a/rtl/nitre_decoder.sv b/rtl/nitre_decoder.sv
  
    nitre_config u_config (
      .clk               (clk),
-@@ -92,12 +93,14 @@
+@@ -95,12 +96,14 @@
      .table_entries     (table_entries),
      .iteration_limits  (iteration_limits),
      .highest_level     (highest_level),
@@ -195,7 +195,7 @@ diff -ruN a/rtl/nitre_decoder.sv b/rtl/nitre_decoder.sv
    logic        core_busy;
    logic        core_done;
    logic        core_converged;
-@@ -128,6 +131,7 @@
+@@ -131,6 +134,7 @@
      .plane_page             (plane_page),
      .table_entries          (table_entries),
      .iteration_limits       (iteration_limits),
@@ -203,7 +203,7 @@ diff -ruN a/rtl/nitre_decoder.sv b/rtl/nitre_decoder.sv
      .highest_level          (highest_level),
      .reestimate_enable      (reestimate_enable),
      .slot_free              (slot_free),
-@@ -139,6 +143,7 @@
+@@ -142,6 +146,7 @@
      .slot_reestimate        (slot_reestimate),
      .core_start             (core_start),
      .core_iter_limit        (core_iter_limit),
@@ -211,7 +211,7 @@ diff -ruN a/rtl/nitre_decoder.sv b/rtl/nitre_decoder.sv
      .core_busy              (core_busy),
      .core_done              (core_done),
      .core_converged         (core_converged),
-@@ -283,6 +288,7 @@
+@@ -287,6 +292,7 @@
      .scan_en           (scan_en),
      .start             (core_start),
      .iter_limit        (core_iter_limit),
