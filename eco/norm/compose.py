@@ -426,8 +426,10 @@ def main():
                 resolved.append(edit)
         return resolved
 
-    # Patched nets whose routed match the proof refuted: they are copied when planning runs again.
+    # A routed net that the proof refuted only looked equal on the random values, so it is no
+    # candidate in later rounds. A patched net refuted in two rounds is copied instead.
     rejected = set()
+    refutations = collections.Counter()
     for proof_round in range(1, 7):
         allowed = set(sites) if normalizer is not None else set()
         for attempt in range(4):
@@ -615,7 +617,13 @@ def main():
             say(f"boundary: all {len(pairs)} pairs of a patched net and a routed net proved equal (round {proof_round})")
             break
         say(f"boundary: {len(refuted)} of {len(pairs)} pairs refuted in round {proof_round}; planned again without them")
-        rejected |= {pair[0] for pair in refuted}
+        refuted_routed = {pair[1] for pair in refuted}
+        for value in list(by_value):
+            by_value[value] = [net for net in by_value[value] if net not in refuted_routed]
+            if not by_value[value]:
+                del by_value[value]
+        refutations.update({pair[0] for pair in refuted})
+        rejected |= {net for net, count in refutations.items() if count >= 2}
     else:
         fail("boundary pairs still refuted after six rounds")
     edited = edited_netlist()
