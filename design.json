@@ -88,7 +88,10 @@
       "+test=errors +seed=6",
       "+test=dec_reset +seed=7",
       "+test=fab_reset +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
-      "+test=convergence +seed=9"
+      "+test=convergence +seed=9",
+      "+test=table_copy +seed=10",
+      "+test=reset_flags +seed=11",
+      "+test=soft_pages +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

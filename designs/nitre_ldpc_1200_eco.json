@@ -92,7 +92,10 @@
       "+test=convergence +seed=9",
       "+test=norm_codes +seed=10",
       "+test=norm_steps +seed=11",
-      "+test=norm_resets +seed=12 +verilator+rand+reset+2 +verilator+seed+12"
+      "+test=norm_resets +seed=12 +verilator+rand+reset+2 +verilator+seed+12",
+      "+test=table_copy +seed=13",
+      "+test=reset_flags +seed=14",
+      "+test=soft_pages +seed=15"
     ]
   },
   "spec": "doc/interface.rst",

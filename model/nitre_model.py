@@ -552,7 +552,7 @@ class Block:
         plane = plane_fields["level"]
         if plane == 3:
             return [self.status_only(EVENT_MALFORMED)]
-        number = self.taking_slot(tag, plane)
+        number = self.taking_slot(tag, page, plane)
         if number is None:
             event = EVENT_NO_FREE_SLOT if plane == 0 else EVENT_NO_SLOT_WAITS
             return [self.status_only(event, tag, page, plane)]
@@ -579,11 +579,13 @@ class Block:
             elif ADDRESS_NORMALIZATION <= address < ADDRESS_NORMALIZATION + 3:
                 self.codes[address - ADDRESS_NORMALIZATION] = value & 3
 
-    def taking_slot(self, tag, plane):
+    # a soft plane goes to the slot that waits for its tag, page type and plane
+    def taking_slot(self, tag, page, plane):
         for number, slot in enumerate(self.slots):
             if plane == 0 and slot is None:
                 return number
-            if plane != 0 and slot is not None and slot.waiting_level == plane and slot.tag == tag:
+            if (plane != 0 and slot is not None and slot.waiting_level == plane and slot.tag == tag
+                    and slot.page == page):
                 return number
         return None
 

@@ -358,6 +358,31 @@ class BlockTest(unittest.TestCase):
                          [("packet", [model.status_word(8, 1, 1, status_only=True,
                                                         event=model.EVENT_BEFORE_RESTART)])])
 
+    # two codewords of one tag on pages 1 and 2 wait for their first soft reads, answered in the other
+    # order, and a soft plane of page 3 finds no slot
+    def test_soft_page(self):
+        raw_ber = 0.016
+        table = model.soft_table(raw_ber)
+        pair = model.search(model.converges_at(1), raw_ber, table, 2, (1, 10, 10), seeds=40)
+        block = model.Block()
+        writes = model.table_writes(1, table) + model.table_writes(2, table) + [(0x100, 1), (model.ADDRESS_POLICY, 1)]
+        block.send(model.config_packet(writes, restart=True))
+        self.assertEqual(block.send(model.plane_packet(0x321, 1, 0, pair[0].planes[0])),
+                         [("request", model.request_word(0x321, 1, 1))])
+        self.assertEqual(block.send(model.plane_packet(0x321, 2, 0, pair[1].planes[0])),
+                         [("request", model.request_word(0x321, 2, 1))])
+        self.assertEqual(block.send(model.plane_packet(0x321, 3, 1, pair[0].planes[1])),
+                         [("packet", [model.status_word(0x321, 3, 1, status_only=True,
+                                                        event=model.EVENT_NO_SLOT_WAITS)])])
+        second_page = 1 if planted("soft_page") else 2
+        words = block.send(model.plane_packet(0x321, second_page, 1, pair[1].planes[1]))[0][1]
+        self.assertEqual(words[:model.DATA_COLUMNS], pair[1].data)
+        self.assertEqual(model.status_fields(words[-1])["page"], 2)
+        words = block.send(model.plane_packet(0x321, 1, 1, pair[0].planes[1]))[0][1]
+        self.assertEqual(words[:model.DATA_COLUMNS], pair[0].data)
+        self.assertEqual(model.status_fields(words[-1])["page"], 1)
+        self.assertEqual(block.slots, [None, None])
+
     def test_normalization_codes(self):
         raw_ber = 0.016
         table = model.soft_table(raw_ber)

@@ -29,6 +29,7 @@ module nitre_ldpc_tb;
   localparam logic [3:0] RECORD_REQUEST = 4'd5;
   localparam logic [3:0] RECORD_DECODED = 4'd6;
   localparam logic [3:0] RECORD_STATUS = 4'd8;
+  localparam logic [3:0] RECORD_EITHER = 4'd9;
 
   localparam int WAIT_NOW = 0;
   localparam int WAIT_SLOT = 1;
@@ -149,6 +150,8 @@ module nitre_ldpc_tb;
   int max_iteration_cycles = 0;
   int max_layer_loop_cycles = 0;
   realtime status_times [$];
+  int other_outcomes = 0;
+  int wrong_outcomes = 0;
 
   // a run ends at its twentieth error, so that a broken design fails in seconds
   function automatic void fail(string message);
@@ -240,17 +243,25 @@ module nitre_ldpc_tb;
              segment_start.size(), codewords);
   endfunction
 
-  // codewords in the block
+  // codewords in the block, named by tag and page type
   class Expected;
     int tag;
+    int key;
     int library_number;
     bit has_result;
     logic [63:0] status;
     logic [63:0] data [DATA_BEATS];
+    bit has_other;
+    logic [63:0] other_status;
+    logic [63:0] other_data [DATA_BEATS];
     logic [15:0] requests [$];
     realtime last_plane_time;
     bit alone;
   endclass
+
+  function automatic int codeword_key(int tag, int page);
+    return (page << 12) | tag;
+  endfunction
 
   Expected in_flight [int];
   int requests_seen [int];
@@ -274,8 +285,10 @@ module nitre_ldpc_tb;
   typedef struct {
     int length;
     int tag;
+    int key;
     bit tracked;
     bit flash;
+    bit held;
     int epoch;
     logic [63:0] header;
     bit headed;
@@ -295,6 +308,11 @@ module nitre_ldpc_tb;
   answer_t flash_queue [$];
   bit flash_hold = 1'b0;
   bit request_hold = 1'b0;
+
+  // the last beat of a held plane is shown this many cycles after the 128th data beat of the next
+  // decoded packet
+  int show_delay = 0;
+  longint data_end_cycle = -1;
 
   // reset state seen at the ports
   bit fabric_stop_pending = 1'b0;
@@ -346,14 +364,20 @@ module nitre_ldpc_tb;
     send_packets.push_back(info);
   endfunction
 
-  function automatic void queue_plane(int tag, int page, int plane, int number, bit tracked, bit flash);
+  function automatic void queue_plane(int tag, int page, int plane, int number, bit tracked, bit flash,
+                                      bit held = 1'b0);
     packet_t info;
+    int key;
+    key = codeword_key(tag, page);
     info.length = PLANE_BEATS + 1;
     info.tag = tag;
+    info.key = key;
     info.tracked = tracked;
     info.flash = flash;
+    info.held = held;
     info.header = plane_header(tag, page, plane);
     info.headed = 1'b1;
+    if (held) data_end_cycle = -1;
     send_beats.push_back({1'b1, 1'b0, info.header});
     for (int column = 0; column < PLANE_BEATS; column++) begin
       send_beats.push_back({1'b0, column == PLANE_BEATS - 1, library_column(number, plane, column)});
@@ -361,14 +385,16 @@ module nitre_ldpc_tb;
     push_packet(info);
     if (tracked) begin
       Expected entry;
-      if (in_flight.exists(tag)) fail($sformatf("case reuses tag %03h while it is in the block", tag));
+      if (in_flight.exists(key)) fail($sformatf("case reuses tag %03h page %0d while it is in the block", tag, page));
       foreach (in_flight[other]) in_flight[other].alone = 1'b0;
       entry = new();
       entry.alone = in_flight.num() == 0;
       entry.tag = tag;
+      entry.key = key;
       entry.library_number = number;
       entry.has_result = 1'b0;
-      in_flight[tag] = entry;
+      entry.has_other = 1'b0;
+      in_flight[key] = entry;
       requests_seen[tag] = 0;
       soft_planes_sent[tag] = 0;
     end
@@ -391,10 +417,15 @@ module nitre_ldpc_tb;
 
   // bookkeeping when a reset is asserted
   function automatic void forget_expected(bit keep_stale);
-    stale_decoded.delete();
-    stale_status.delete();
+    // a decoder reset before the last one's flag has left keeps what that reset may still let out,
+    // since the two give one flag
+    if (!(keep_stale && reset_flag_due)) begin
+      stale_decoded.delete();
+      stale_status.delete();
+      stale_packets = 0;
+    end
     if (keep_stale) begin
-      foreach (in_flight[tag]) if (in_flight[tag].has_result) stale_decoded.push_back(in_flight[tag]);
+      foreach (in_flight[key]) if (in_flight[key].has_result) stale_decoded.push_back(in_flight[key]);
       foreach (expected_status[k]) stale_status.push_back(expected_status[k]);
     end
     in_flight.delete();
@@ -402,7 +433,6 @@ module nitre_ldpc_tb;
     requests_seen.delete();
     soft_planes_sent.delete();
     flash_queue.delete();
-    stale_packets = 0;
   endfunction
 
   function automatic void assert_decoder_reset();
@@ -483,8 +513,8 @@ module nitre_ldpc_tb;
     void'(send_packets.pop_front());
     beats_sent = 0;
     if (info.epoch != epoch) return;
-    if ((info.tracked || info.flash) && in_flight.exists(info.tag)) begin
-      in_flight[info.tag].last_plane_time = $realtime;
+    if ((info.tracked || info.flash) && in_flight.exists(info.key)) begin
+      in_flight[info.key].last_plane_time = $realtime;
       if (info.flash) soft_planes_sent[info.tag] = soft_planes_sent[info.tag] + 1;
     end
   endfunction
@@ -501,12 +531,22 @@ module nitre_ldpc_tb;
     if (!outcome[64]) expected_status.push_front(outcome[63:0]);
   endfunction
 
+  function automatic bit holding_last_beat();
+    if (send_packets.size() == 0 || !send_packets[0].held) return 1'b0;
+    if (beats_sent != send_packets[0].length - 1) return 1'b0;
+    return data_end_cycle < 0 || fab_cycle < data_end_cycle + show_delay;
+  endfunction
+
   task automatic drive_input(bit moved);
     if (!fab_rst_n) begin
       s_axis_tvalid <= 1'b0;
       return;
     end
     if (s_axis_tvalid && !moved) return;
+    if (holding_last_beat()) begin
+      s_axis_tvalid <= 1'b0;
+      return;
+    end
     if (send_beats.size() == 0 || chance(gap_percent)) begin
       s_axis_tvalid <= 1'b0;
       return;
@@ -566,10 +606,30 @@ module nitre_ldpc_tb;
     return last_sink_stall > start;
   endfunction
 
+  function automatic bit same_packet(logic [63:0] status, logic [63:0] expected_status,
+                                     logic [63:0] expected_data [DATA_BEATS]);
+    if (status !== expected_status) return 1'b0;
+    for (int k = 0; k < DATA_BEATS; k++) if (packet_beats[k] !== expected_data[k]) return 1'b0;
+    return 1'b1;
+  endfunction
+
   function automatic void compare_decoded(Expected entry, logic [63:0] status);
     logic [63:0] columns [NUM_COLUMNS];
     int mismatches;
     int first;
+
+    // a codeword with two legal outcomes is then checked against the one that it sent
+    if (entry.has_other) begin
+      if (same_packet(status, entry.other_status, entry.other_data)) begin
+        entry.status = entry.other_status;
+        entry.data = entry.other_data;
+        other_outcomes++;
+      end else if (!same_packet(status, entry.status, entry.data)) begin
+        wrong_outcomes++;
+        fail($sformatf("tag %03h: decoded packet matches neither of its two legal outcomes", entry.tag));
+      end
+    end
+
     // the cycle fields too, since the schedule fixes every layer at 68 cycles and the loop at 9
     if (status !== entry.status) begin
       fail($sformatf("tag %03h status %s, expected %s", entry.tag, describe(status), describe(entry.status)));
@@ -634,7 +694,7 @@ module nitre_ldpc_tb;
 
   function automatic void decoded_packet();
     logic [63:0] status;
-    int tag;
+    int key;
     status = packet_beats[DATA_BEATS];
     if (status[27:24] == 4'd1) begin
       aborted_packet(status);
@@ -644,13 +704,13 @@ module nitre_ldpc_tb;
       fail($sformatf("129-beat packet ends with %s", describe(status)));
       return;
     end
-    tag = int'(status[11:0]);
+    key = int'(status[13:0]);
     decoded_count++;
 
     if (reset_flag_due) begin
       int found;
       found = -1;
-      foreach (stale_decoded[n]) if (stale_decoded[n].tag == tag) found = n;
+      foreach (stale_decoded[n]) if (stale_decoded[n].key == key) found = n;
       stale_packets++;
       if (stale_packets > 1) fail("more than one packet closed between a decoder reset and its reset flag");
       if (found < 0) begin
@@ -662,18 +722,18 @@ module nitre_ldpc_tb;
       return;
     end
 
-    if (!in_flight.exists(tag)) begin
+    if (!in_flight.exists(key)) begin
       fail($sformatf("decoded packet for a codeword not in the block: %s", describe(status)));
       return;
     end
-    if (!in_flight[tag].has_result) begin
+    if (!in_flight[key].has_result) begin
       fail($sformatf("decoded packet before the model finished: %s", describe(status)));
-      in_flight.delete(tag);
+      in_flight.delete(key);
       return;
     end
     if (verbose) $display("%t decoded %s", $realtime, describe(status));
-    compare_decoded(in_flight[tag], status);
-    in_flight.delete(tag);
+    compare_decoded(in_flight[key], status);
+    in_flight.delete(key);
     status_times.push_back($realtime);
   endfunction
 
@@ -716,6 +776,7 @@ module nitre_ldpc_tb;
     int beats;
     packet_beats.push_back(data);
     beats = packet_beats.size();
+    if (beats == DATA_BEATS && !last) data_end_cycle = fab_cycle;
     if (beats == 10 && chance(sink_stall_percent)) begin
       sink_stall_left = sink_stall_cycles / 2 + random_below(sink_stall_cycles / 2 + 1);
     end
@@ -743,23 +804,25 @@ module nitre_ldpc_tb;
   // soft-read requests and the flash sequencer
   function automatic void request_taken(logic [15:0] word);
     int tag;
+    int key;
     int level;
     tag = int'(word[11:0]);
+    key = int'(word[13:0]);
     level = int'(word[15:14]);
     if (level == 0 || level == 3) fail($sformatf("request %04h names level %0d", word, level));
     if (decoder_stop_pending || reset_flag_due) return;
-    if (!in_flight.exists(tag)) begin
+    if (!in_flight.exists(key)) begin
       fail($sformatf("request %04h for a codeword not in the block", word));
       return;
     end
-    if (in_flight[tag].requests.size() == 0) begin
+    if (in_flight[key].requests.size() == 0) begin
       fail($sformatf("request %04h that the model does not make", word));
       return;
     end
-    if (in_flight[tag].requests[0] !== word) begin
-      fail($sformatf("request %04h, expected %04h", word, in_flight[tag].requests[0]));
+    if (in_flight[key].requests[0] !== word) begin
+      fail($sformatf("request %04h, expected %04h", word, in_flight[key].requests[0]));
     end
-    void'(in_flight[tag].requests.pop_front());
+    void'(in_flight[key].requests.pop_front());
     requests_seen[tag] = requests_seen[tag] + 1;
     flash_queue.push_back('{tag: tag, level: level, page: int'(word[13:12]), due: fab_cycle + random_below(flash_delay + 1)});
   endfunction
@@ -775,10 +838,12 @@ module nitre_ldpc_tb;
 
   function automatic void answer_requests();
     answer_t answer;
+    int key;
     if (flash_hold || flash_queue.size() == 0 || flash_queue[0].due > fab_cycle) return;
     answer = flash_queue.pop_front();
-    if (!in_flight.exists(answer.tag)) return;
-    queue_plane(answer.tag, answer.page, answer.level, in_flight[answer.tag].library_number, 1'b0, 1'b1);
+    key = codeword_key(answer.tag, answer.page);
+    if (!in_flight.exists(key)) return;
+    queue_plane(answer.tag, answer.page, answer.level, in_flight[key].library_number, 1'b0, 1'b1);
   endfunction
 
   // port rules
@@ -963,29 +1028,39 @@ module nitre_ldpc_tb;
     while (1) begin
       logic [3:0] kind;
       logic [63:0] payload;
-      int tag;
+      int key;
       kind = record_kind(position);
       payload = record_payload(position);
-      tag = int'(payload[11:0]);
-      if (kind != RECORD_REQUEST && kind != RECORD_DECODED && kind != RECORD_STATUS) return position;
+      key = int'(payload[13:0]);
+      if (kind != RECORD_REQUEST && kind != RECORD_DECODED && kind != RECORD_EITHER && kind != RECORD_STATUS) begin
+        return position;
+      end
       if (kind == RECORD_STATUS) begin
         expected_status.push_back(payload);
         position++;
         continue;
       end
-      if (!in_flight.exists(tag)) begin
-        fail($sformatf("case record %0d expects tag %03h, which is not in the block", position, tag));
-        position += kind == RECORD_DECODED ? DATA_BEATS + 1 : 1;
+      if (!in_flight.exists(key)) begin
+        fail($sformatf("case record %0d expects tag %03h page %0d, which is not in the block", position, payload[11:0],
+                       payload[13:12]));
+        position += kind == RECORD_REQUEST ? 1 : DATA_BEATS + 1;
         continue;
       end
       if (kind == RECORD_REQUEST) begin
-        in_flight[tag].requests.push_back(payload[15:0]);
+        in_flight[key].requests.push_back(payload[15:0]);
         position++;
         continue;
       end
-      in_flight[tag].status = payload;
-      for (int k = 0; k < DATA_BEATS; k++) in_flight[tag].data[k] = record_payload(position + 1 + k);
-      in_flight[tag].has_result = 1'b1;
+      if (kind == RECORD_EITHER) begin
+        in_flight[key].other_status = payload;
+        for (int k = 0; k < DATA_BEATS; k++) in_flight[key].other_data[k] = record_payload(position + 1 + k);
+        in_flight[key].has_other = 1'b1;
+        position += DATA_BEATS + 1;
+        continue;
+      end
+      in_flight[key].status = payload;
+      for (int k = 0; k < DATA_BEATS; k++) in_flight[key].data[k] = record_payload(position + 1 + k);
+      in_flight[key].has_result = 1'b1;
       position += DATA_BEATS + 1;
     end
   endfunction
@@ -1025,7 +1100,7 @@ module nitre_ldpc_tb;
       case (kind)
         RECORD_PLANE: begin
           queue_plane(int'(payload[11:0]), int'(payload[13:12]), int'(payload[17:16]), int'(payload[31:20]),
-                      payload[18], 1'b0);
+                      payload[18], 1'b0, payload[19]);
           position++;
         end
         RECORD_RAW: begin
@@ -1251,8 +1326,13 @@ module nitre_ldpc_tb;
     else decoder_reset_point(segment, offset, held);
   endtask
 
+  function automatic bit plane_sent(int tag);
+    foreach (in_flight[key]) if (in_flight[key].tag == tag && in_flight[key].last_plane_time > 0.0) return 1'b1;
+    return 1'b0;
+  endfunction
+
   task automatic wait_plane_sent(int tag, int owner);
-    while (!(epoch == owner && in_flight.exists(tag) && in_flight[tag].last_plane_time > 0.0)) @(posedge fab_clk);
+    while (!(epoch == owner && plane_sent(tag))) @(posedge fab_clk);
   endtask
 
   task automatic start_segment(int number, output int owner);
@@ -1321,6 +1401,71 @@ module nitre_ldpc_tb;
                      first_cycle_transfers, count));
     end
   endfunction
+
+  // The last beat of the held plane is shown 0 to 14 cycles after the 128th data beat of the codeword
+  // whose table update it races, and every delay must give one of the two legal outcomes. A fabric
+  // cycle is 1.25 to 1.5 decoder cycles, so one sweep can step over the cycle in which the update is
+  // written. Each of the four sweeps starts 61 idle fabric cycles later than the one before, which
+  // moves the phase of the clocks by about 0.3 decoder cycles at 1.0 ns and 0.6 at 0.833 ns.
+  task automatic test_table_copy();
+    power_up();
+    for (int sweep = 0; sweep < 4; sweep++) begin
+      settle(61 * sweep);
+      for (int delay = 0; delay < 15; delay++) begin
+        int others;
+        int wrong;
+        string share;
+        others = other_outcomes;
+        wrong = wrong_outcomes;
+        show_delay = delay;
+        run_segment(0);
+        share = wrong_outcomes > wrong ? "only part" : other_outcomes > others ? "none" : "all";
+        $display("%t sweep %0d, show delay %0d: the copy holds %s of the update", $realtime, sweep, delay, share);
+      end
+    end
+  endtask
+
+  // pairs of decoder resets while m_axis_tready is low, the second before the flag of the first has
+  // left, with the flag on the port or behind a held data beat
+  task automatic test_reset_flags();
+    int owner;
+    int spacings [] = '{8, 16, 32};
+    int first_lengths [] = '{16, 26, 21, 18};
+    int second_lengths [] = '{26, 16, 18, 23};
+    power_up();
+    foreach (spacings[n]) begin
+      for (int held = 0; held < 2; held++) begin
+        for (int choice = 2 * held; choice < 2 * held + 2; choice++) begin
+          int flags;
+          start_segment(0, owner);
+          sink_hold = 1'b1;
+          wait_plane_sent(12'h710, owner);
+          if (held) while (!m_axis_tvalid) @(posedge fab_clk);
+          else settle(100);
+          flags = reset_flag_count;
+          #(0.37 * fab_period);
+          decoder_reset(real'(first_lengths[choice]) * fab_period);
+          settle(spacings[n]);
+          #(0.37 * fab_period);
+          decoder_reset(real'(second_lengths[choice]) * fab_period);
+          settle(300);
+          sink_hold = 1'b0;
+
+          // a second flag follows the first one back to back, after the bench is already quiet
+          wait_quiet();
+          settle(20);
+          if (reset_flag_count - flags != 1) begin
+            string place;
+            place = held ? "behind a held beat" : "on the port";
+            fail($sformatf("%0d reset flags for two decoder resets %0d cycles apart, flag %s, expected one",
+                           reset_flag_count - flags, spacings[n], place));
+          end
+        end
+      end
+    end
+    start_segment(0, owner);
+    wait_quiet();
+  endtask
 
   task automatic test_backpressure();
     sink_stall_percent = 100;
@@ -1398,6 +1543,18 @@ module nitre_ldpc_tb;
         ready_percent = 90;
         watchdog_ns = 100.0e3;
       end
+      "table_copy": begin
+        load_cases("table_copy");
+        watchdog_ns = 600.0e3;
+      end
+      "reset_flags": begin
+        load_cases("resets");
+        watchdog_ns = 200.0e3;
+      end
+      "soft_pages": begin
+        load_cases("soft_pages");
+        watchdog_ns = 100.0e3;
+      end
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -1416,6 +1573,8 @@ module nitre_ldpc_tb;
       "dec_reset": test_decoder_reset();
       "fab_reset": test_fabric_reset();
       "backpressure": test_backpressure();
+      "table_copy": test_table_copy();
+      "reset_flags": test_reset_flags();
       default: test_script();
     endcase
     settle(300);

@@ -1,15 +1,15 @@
 --- a/tb/nitre_ldpc_tb.sv
 +++ b/tb/nitre_ldpc_tb.sv
-@@ -149,6 +149,8 @@
-   int max_iteration_cycles = 0;
-   int max_layer_loop_cycles = 0;
+@@ -152,6 +152,8 @@
    realtime status_times [$];
+   int other_outcomes = 0;
+   int wrong_outcomes = 0;
 +  int scripted_resets = 0;
 +  int busy_resets = 0;
  
    // a run ends at its twentieth error, so that a broken design fails in seconds
    function automatic void fail(string message);
-@@ -210,10 +212,10 @@
+@@ -213,10 +215,10 @@
      return 1'b1;
    endfunction
  
@@ -22,7 +22,7 @@
      $readmemh({"tests/cases/", name, ".hex"}, script);
      position = 0;
      while (record_kind(position) != RECORD_END && position < SCRIPT_WORDS - 1) begin
-@@ -1010,6 +1012,16 @@
+@@ -1085,6 +1087,16 @@
      while (epoch == owner && send_packets.size() != 0) @(posedge fab_clk);
    endtask
  
@@ -39,7 +39,7 @@
    task automatic run_segment(int number);
      int position;
      int owner;
-@@ -1037,12 +1049,14 @@
+@@ -1112,12 +1124,14 @@
              CONTROL_DECODER_RESET: begin
                wait_for_sender(owner);
                #(0.37 * fab_period);
@@ -54,9 +54,9 @@
                fabric_reset(minimum_reset, 1'b0);
                owner = epoch;
              end
-@@ -1322,6 +1336,17 @@
-     end
-   endfunction
+@@ -1467,6 +1481,17 @@
+     wait_quiet();
+   endtask
  
 +  // every scripted reset must cut a decode, and the restart configuration must move in the first
 +  // cycle of s_axis_tready after it
@@ -72,8 +72,8 @@
    task automatic test_backpressure();
      sink_stall_percent = 100;
      sink_stall_cycles = 5000;
-@@ -1398,6 +1423,24 @@
-         ready_percent = 90;
+@@ -1555,6 +1580,24 @@
+         load_cases("soft_pages");
          watchdog_ns = 100.0e3;
        end
 +      "norm_codes": begin
@@ -97,10 +97,10 @@
        default: begin
          fail($sformatf("unknown test %s", test_name));
          finish_run();
-@@ -1416,6 +1459,7 @@
-       "dec_reset": test_decoder_reset();
-       "fab_reset": test_fabric_reset();
+@@ -1575,6 +1618,7 @@
        "backpressure": test_backpressure();
+       "table_copy": test_table_copy();
+       "reset_flags": test_reset_flags();
 +      "norm_resets": test_norm_resets();
        default: test_script();
      endcase
