@@ -89,17 +89,17 @@ PYTHON_EXE ?= python3
 
 cts: place
 	FLOW_SDC=constraints/func.sdc \
-	$(STAGE) cts $(FLOW_BUILD)/cts.odb "$(STAMPS)/place flow/cts.tcl flow/scan.tcl $(FLOW_COMMON) constraints/func.sdc" -- \
+	$(STAGE) cts $(FLOW_BUILD)/cts.odb "$(STAMPS)/place flow/cts.tcl flow/sram_clock.tcl flow/scan.tcl $(FLOW_COMMON) constraints/func.sdc" -- \
 	  $(PNR) flow/cts.tcl
 
 grt: cts
 	FLOW_STEP=global FLOW_SDC=constraints/func.sdc \
-	$(STAGE) grt $(FLOW_BUILD)/grt.odb "$(STAMPS)/cts flow/route.tcl $(FLOW_COMMON) constraints/func.sdc" -- \
+	$(STAGE) grt $(FLOW_BUILD)/grt.odb "$(STAMPS)/cts flow/route.tcl flow/sram_clock.tcl $(FLOW_COMMON) constraints/func.sdc" -- \
 	  $(PNR) flow/route.tcl
 
 route: grt
 	FLOW_STEP=detail FLOW_SDC=constraints/func.sdc \
-	$(STAGE) route $(FLOW_BUILD)/route.odb "$(STAMPS)/grt flow/route.tcl $(FLOW_COMMON) $(wildcard $(FLOW_HOOKS)/detail_route_*.tcl)" -- \
+	$(STAGE) route $(FLOW_BUILD)/route.odb "$(STAMPS)/grt flow/route.tcl flow/sram_clock.tcl $(FLOW_COMMON) $(wildcard $(FLOW_HOOKS)/detail_route_*.tcl)" -- \
 	  $(PNR) flow/route.tcl
 
 finish: route

@@ -448,8 +448,14 @@ The clock tree is built as at 1.0 GHz. Each SRAM clock pin then gets a
 buffer whose feed (the nearest register leaf's branch, or the net one
 buffer above it) and size are chosen so that its arrival comes nearest the
 mean register arrival of its clock, because a copy of the leaf buffer on
-the branch arrives later than the leaf. The clock report fails an SRAM
-whose clock pin arrives outside the register arrivals at SS or FF.
+the branch arrives later than the leaf. The size is chosen again on the
+global route's estimate. Both estimates missed the extracted arrival at
+an SRAM clock pin by up to 10 ps, against a range of register arrivals of
+about 21 ps, so after detailed routing an SRAM whose clock pin lies
+outside that range on extraction gets the size nearest the mean, and the
+nets of the changed cells are routed again before the repair on extracted
+wires. The clock report fails an SRAM whose clock pin arrives outside the
+register arrivals at SS or FF.
 
 Hold is planned against the measured error of the estimates. After the
 tree, each scan chain keeps its flops but orders them by clock leaf, so
@@ -477,7 +483,8 @@ stitch from each scan-in port, are left
 to the repair on extracted wires, which sees them as sign-off does.
 The repair after global routing works on the global-route estimate, whose
 error was measured the same way (the final placement routed globally
-again):
+again) on the route of commit 80b585f and on the current route, that of
+the RTL with the one-cycle table update (``runs/port_faults.rst``):
 
 =================== ========= ========= ============= =================
 Endpoints below 50  Count     Mean      99th          Largest error
@@ -487,16 +494,22 @@ All                 25,215    +0.0 ps   +5.2 ps       +18.8 ps
 Scan inputs (SI)    14,674    +0.0 ps   +3.6 ps       +14.8 ps
 SRAM inputs         1,692     +0.5 ps   +9.5 ps       +18.8 ps
 Other               8,849     -0.0 ps   +4.3 ps       +8.8 ps
+Current: all        25,033    +0.2 ps   +9.6 ps       +26.3 ps
+Current: SI         14,643    +0.0 ps   +3.6 ps       +15.0 ps
+Current: SRAM       1,697     -0.1 ps   +16.7 ps      +26.3 ps
+Current: other      8,693     +0.5 ps   +10.6 ps      +14.5 ps
 =================== ========= ========= ============= =================
 
-The repair takes one margin for all endpoints, so the SRAM inputs set it:
-10 ps (``route_hold_margin``). A smaller margin for the other classes,
+The repair takes one margin for all endpoints, so the SRAM inputs set it.
+On the current RTL their error grew with the error of the SRAM clock
+arrivals, and the margin (``route_hold_margin``) is 20 ps, against 10 ps
+before. A smaller margin for the other classes,
 with the SRAM inputs kept at 10 ps by a larger hold uncertainty on their
 clock pins, made the repair insert 352 more hold buffers and was dropped
 (``runs/grade_release.rst``). ``make hold-error-1200`` fails where any
 class's 99th percentile at FF lies past that margin. At SS the
-global-route estimate of the 204 scan inputs under 50 ps erred up to
-+16.7 ps at the 99th percentile; SS is reported and not judged, and those
+global-route estimate of the scan inputs under 50 ps
+erred up to +16.7 ps at the 99th percentile on 80b585f; SS is reported and not judged, and those
 endpoints rest on the repair on extracted wires. The SRAM clock buffers
 are chosen against the mean arrival of every register clock pin of their
 clock. There is no RTL change in the grade.

@@ -1,5 +1,6 @@
 set timing_corners [list SS FF]
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/sram_clock.tcl
 load_stage place
 read_constraints 1
 set_wire_values
@@ -139,51 +140,9 @@ estimate_parasitics -placement
 # mean register arrival of its clock at SS and FF together. The feed is the leaf's branch or the
 # net one buffer above it, since a copy on the branch, placed at the macro, cannot arrive earlier
 # than the leaf.
-proc late_arrival {pin corner} {
-  sta::redirect_string_begin
-  report_arrival -scene $corner -digits 3 $pin
-  set text [sta::redirect_string_end]
-  if {![regexp {\^\) r [-\d.]+:([-\d.]+)} $text -> late]} {
-    error "cts: no rising arrival at [get_full_name $pin] at $corner"
-  }
-  return $late
-}
-
-proc sram_offset {clock_pin clock} {
-  global register_mean timing_corners
-  set worst 0.0
-  foreach corner $timing_corners {
-    set offset [expr {[late_arrival $clock_pin $corner] - $register_mean($clock,$corner)}]
-    if {abs($offset) > abs($worst)} {
-      set worst $offset
-    }
-  }
-  return $worst
-}
-
 if {$sram_clock_sizing} {
-  # the mean over every register clock pin of the clock (SRAMs and clock gates left out)
-  foreach clock {dec_clk fab_clk} {
-    set pins {}
-    foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
-      set ref [get_property [get_cells -of_objects $pin] ref_name]
-      if {[string match fakeram* $ref] || [string match ICG* $ref]} continue
-      lappend pins $pin
-    }
-    foreach corner $timing_corners {
-      set total 0.0
-      foreach pin $pins {
-        set total [expr {$total + [late_arrival $pin $corner]}]
-      }
-      set register_mean($clock,$corner) [expr {$total / [llength $pins]}]
-      puts [format "cts: mean register arrival of %s at %s %.1f ps over %d clock pins" \
-        $clock $corner $register_mean($clock,$corner) [llength $pins]]
-    }
-  }
+  measure_register_means
   foreach {copy inst} $sram_copies_made {
-    set clock_pin [get_pins [$inst getName]/$sram_clock_pin]
-    set clock [get_full_name [lindex [get_property $clock_pin clocks] 0]]
-    regexp {_ASAP7_75t_\w+$} [[$copy getMaster] getName] suffix
     set branch [[$copy findITerm A] getNet]
     set feeds [list $branch]
     foreach iterm [$branch getITerms] {
@@ -194,30 +153,7 @@ if {$sram_clock_sizing} {
         }
       }
     }
-    set best ""
-    foreach feed $feeds {
-      [$copy findITerm A] disconnect
-      [$copy findITerm A] connect $feed
-      estimate_parasitics -placement
-      foreach size $sram_clock_buffers {
-        set master [[ord::get_db] findMaster $size$suffix]
-        if {$master eq "NULL"} continue
-        $copy swapMaster $master
-        set offset [sram_offset $clock_pin $clock]
-        if {$best eq "" || abs($offset) < abs($best_offset)} {
-          set best $master
-          set best_feed $feed
-          set best_offset $offset
-        }
-      }
-    }
-    [$copy findITerm A] disconnect
-    [$copy findITerm A] connect $best_feed
-    $copy swapMaster $best
-    estimate_parasitics -placement
-    set best_offset [sram_offset $clock_pin $clock]
-    puts [format "cts: %s clock buffer %s on %s, %+.1f ps from the mean register arrival of %s at the worse corner" \
-      [$inst getName] [$best getName] [$best_feed getName] $best_offset $clock]
+    size_sram_clock_buffer $copy $inst $feeds placement
   }
 }
 report_clock_skew

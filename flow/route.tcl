@@ -1,5 +1,6 @@
 set timing_corners [list SS FF]
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/sram_clock.tcl
 set step $::env(FLOW_STEP)
 file mkdir $build_dir/reports
 
@@ -26,6 +27,21 @@ if {$step eq "global"} {
   estimate_parasitics -global_routing
   report_timing_summary
 
+  # The SRAM clock buffers are sized again on the global route, whose estimate at the SRAM clock
+  # pins comes closer to extraction than the placement estimate of the clock tree step (which
+  # put one SRAM 7 ps later than the routed clock pin). Feeds stay as the tree step left them.
+  if {$sram_clock_sizing} {
+    measure_register_means
+    foreach copy [[ord::get_db_block] getInsts] {
+      if {![string match sram_clkbuf_* [$copy getName]]} continue
+      foreach iterm [[[$copy findITerm Y] getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+          size_sram_clock_buffer $copy [$iterm getInst] [list [[$copy findITerm A] getNet]] global_routing
+        }
+      }
+    }
+  }
+
   # Routed wires load the nets more than their global routes, so the limits keep a margin.
   global_route -start_incremental
   repair_design -slew_margin $limit_margin -cap_margin $limit_margin
@@ -50,6 +66,18 @@ if {$step eq "detail"} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
 
   detailed_route -output_drc $build_dir/reports/route_drc.rpt -droute_end_iter $detail_route_end -verbose 1
+
+  # The estimates before routing missed the SRAM clock pins by up to 10 ps, against a register
+  # range of about 21 ps, so an SRAM outside it is sized again on extraction before the routed
+  # repair, which then repairs hold into the SRAMs on the new clock.
+  if {$sram_clock_within_skew} {
+    extract_parasitics -ext_model_file $rcx_rules
+    write_spef $build_dir/reports/sram_clock.spef
+    read_spef $build_dir/reports/sram_clock.spef
+    if {[resize_outlying_sram_clock_buffers]} {
+      detailed_route -output_drc $build_dir/reports/route_drc.rpt -droute_end_iter $detail_route_end -verbose 1
+    }
+  }
   run_hook detail_route_end
   save_stage route
 }

@@ -29,11 +29,9 @@ set hold_margin 10
 # the nets of the data ports are held once the ports are buffered.
 set keep_port_buffers 1
 
-# The repair after global routing works on the global-route estimate, which erred less than the
-# placement estimate on the same route (make hold-error-1200 on 80b585f, FF, endpoints under
-# 50 ps): 99% within +3.6 ps on scan inputs, +4.3 on other endpoints and +9.5 on SRAM inputs
-# (largest +18.8). The repair takes one margin for every endpoint, so the SRAM inputs set it. Scan
-# and other endpoints at 5 ps with the SRAM inputs at 10 (a hold uncertainty on the SRAM clock
-# pins) made that repair insert 1,588 hold buffers, against 1,236 at 10 ps for all and 1,168 at
-# 5 ps for all (runs/grade_release.rst), so the classes share the SRAM inputs' margin.
-set route_hold_margin 10
+# The repair after global routing works on the global-route estimate, and takes one margin for
+# every endpoint, so the class with the largest error sets it: the SRAM inputs, whose clock pins
+# the estimate misses by up to 10 ps (their buffers are sized again on the extracted route). On
+# the grade of the RTL with the one-cycle table update (make hold-error-1200, FF, endpoints under
+# 50 ps) 99% of their estimates lay within +16.5 ps at a margin of 10 ps and +18.2 ps at 17 ps.
+set route_hold_margin 20
