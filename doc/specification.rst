@@ -494,16 +494,19 @@ All                 25,215    +0.0 ps   +5.2 ps       +18.8 ps
 Scan inputs (SI)    14,674    +0.0 ps   +3.6 ps       +14.8 ps
 SRAM inputs         1,692     +0.5 ps   +9.5 ps       +18.8 ps
 Other               8,849     -0.0 ps   +4.3 ps       +8.8 ps
-Current: all        25,033    +0.2 ps   +9.6 ps       +26.3 ps
-Current: SI         14,643    +0.0 ps   +3.6 ps       +15.0 ps
-Current: SRAM       1,697     -0.1 ps   +16.7 ps      +26.3 ps
-Current: other      8,693     +0.5 ps   +10.6 ps      +14.5 ps
+Current: all        25,021    +0.2 ps   +9.6 ps       +31.5 ps
+Current: SI         14,657    +0.0 ps   +3.6 ps       +17.1 ps
+Current: SRAM       1,685     -0.1 ps   +16.1 ps      +31.5 ps
+Current: other      8,679     +0.5 ps   +10.6 ps      +16.2 ps
 =================== ========= ========= ============= =================
 
-The repair takes one margin for all endpoints, so the SRAM inputs set it.
-On the current RTL their error grew with the error of the SRAM clock
-arrivals, and the margin (``route_hold_margin``) is 20 ps, against 10 ps
-before. A smaller margin for the other classes,
+The repair takes one margin for all endpoints (``route_hold_margin``, 10
+ps), so the SRAM inputs set it. On the current route their error grew
+with the error of the SRAM clock arrivals and lies past that margin, as
+does that of the other endpoints, so ``make hold-error-1200`` fails. A
+margin of 20 ps covered them (+16.7 ps at that margin), but its further
+hold buffers took the normalization ECO past its utilization bound, and
+those endpoints rest on the repair on extracted wires. A smaller margin for the other classes,
 with the SRAM inputs kept at 10 ps by a larger hold uncertainty on their
 clock pins, made the repair insert 352 more hold buffers and was dropped
 (``runs/grade_release.rst``). ``make hold-error-1200`` fails where any

@@ -32,6 +32,8 @@ set keep_port_buffers 1
 # The repair after global routing works on the global-route estimate, and takes one margin for
 # every endpoint, so the class with the largest error sets it: the SRAM inputs, whose clock pins
 # the estimate misses by up to 10 ps (their buffers are sized again on the extracted route). On
-# the grade of the RTL with the one-cycle table update (make hold-error-1200, FF, endpoints under
-# 50 ps) 99% of their estimates lay within +16.5 ps at a margin of 10 ps and +18.2 ps at 17 ps.
-set route_hold_margin 20
+# the current RTL 99% of their estimates lay within +16.5 ps at FF (make hold-error-1200, which
+# then fails). A margin of 20 ps covered them (+16.7 ps), but its 24 um2 of further hold buffers
+# took the normalization ECO to 52.53% utilization, past its 52.5% bound, so the margin stays at
+# 10 ps and those endpoints rest on the repair on extracted wires.
+set route_hold_margin 10
