@@ -91,7 +91,8 @@
       "+test=convergence +seed=9",
       "+test=table_copy +seed=10",
       "+test=reset_flags +seed=11",
-      "+test=soft_pages +seed=12"
+      "+test=soft_pages +seed=12",
+      "+test=level_updates +seed=13"
     ]
   },
   "spec": "doc/interface.rst",

@@ -95,7 +95,8 @@
       "+test=norm_resets +seed=12 +verilator+rand+reset+2 +verilator+seed+12",
       "+test=table_copy +seed=13",
       "+test=reset_flags +seed=14",
-      "+test=soft_pages +seed=15"
+      "+test=soft_pages +seed=15",
+      "+test=level_updates +seed=16"
     ]
   },
   "spec": "doc/interface.rst",

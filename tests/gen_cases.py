@@ -770,6 +770,50 @@ def soft_pages(library):
     return script
 
 
+def level_updates(library):
+    soft = model.soft_table(SOFT_BER)
+    steps = (6, 6, 10)
+    page = 1
+    base = model.LEVEL_BASE[1]
+    script = Script("level_updates", library)
+    script.segment()
+
+    # the level-1 entries start away from their estimates and from the level-0 entries, so that an update
+    # that reaches the wrong level changes a later level-1 decode
+    start = list(soft)
+    start[base:base + 4] = [4, -4, 3, -3]
+    script.config(tables([page], start) + limits(*steps) + [policy(2, True)], restart=True)
+
+    # a level-0 update, checked by a level-1 decode that the level-0 values in bins 0 and 1 would change
+    before = list(script.block.tables[page])
+    update = updating(library, "level0_update", 0, 0.002, before, steps, 1500)
+    script.plane(0xA00, page, 0, update, QUIET)
+    after = list(script.block.tables[page])
+    crossed = [after[:base + b] + [after[b]] + after[base + b + 1:] for b in range(2) if after[base + b] != after[b]]
+    if not crossed:
+        raise RuntimeError("the level-0 update matches the level-1 entries")
+    for seed in range(1520, 1520 + 4000):
+        codeword = model.make_codeword(seed, SOFT_BER)
+        attempts = model.attempts(codeword.planes, after, steps)
+        if len(attempts) != 2 or not attempts[-1].converged or not faithful(codeword, attempts):
+            continue
+        if model.reestimate(after, 1, codeword.planes, attempts[-1].decisions)[base] == after[base]:
+            continue
+        wanted = results(codeword.planes, after, steps)
+        if all(results(codeword.planes, table, steps) != wanted for table in crossed):
+            library.add("level1_update", codeword.codeword, codeword.planes)
+            break
+    else:
+        raise RuntimeError("no level-1 decode tells the level-0 update apart")
+
+    # that decode converges at level 1 and moves entry 2 with the rest of its level
+    script.plane(0xA01, page, 0, "level1_update", QUIET)
+    later = list(script.block.tables[page])
+    check = probe(library, "level1_check", 1, after, later, steps, 1560)
+    script.plane(0xA02, page, 0, check, QUIET)
+    return script
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--workload", type=int, default=24, help="codewords in the workload run")
@@ -778,7 +822,8 @@ def main():
     library = Library()
     scripts = [workload(library, arguments.workload), escalate(library), configuration(library),
                guards(library), backpressure(library), errors(library), resets(library),
-               convergence(library), table_copy(library), soft_pages(library)]
+               convergence(library), table_copy(library), soft_pages(library),
+               level_updates(library)]
     CASES.mkdir(parents=True, exist_ok=True)
     library.write(CASES / "codewords.hex")
     print("codewords.hex: %d codewords" % len(library.entries))

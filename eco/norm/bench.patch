@@ -72,8 +72,8 @@
    task automatic test_backpressure();
      sink_stall_percent = 100;
      sink_stall_cycles = 5000;
-@@ -1555,6 +1580,24 @@
-         load_cases("soft_pages");
+@@ -1562,6 +1587,24 @@
+         flash_delay = 300;
          watchdog_ns = 100.0e3;
        end
 +      "norm_codes": begin
@@ -97,7 +97,7 @@
        default: begin
          fail($sformatf("unknown test %s", test_name));
          finish_run();
-@@ -1575,6 +1618,7 @@
+@@ -1582,6 +1625,7 @@
        "backpressure": test_backpressure();
        "table_copy": test_table_copy();
        "reset_flags": test_reset_flags();
