@@ -91,8 +91,7 @@
       "+test=convergence +seed=9",
       "+test=table_copy +seed=10",
       "+test=reset_flags +seed=11",
-      "+test=soft_pages +seed=12",
-      "+test=level_updates +seed=13"
+      "+test=soft_pages +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

@@ -92,11 +92,7 @@
       "+test=convergence +seed=9",
       "+test=norm_codes +seed=10",
       "+test=norm_steps +seed=11",
-      "+test=norm_resets +seed=12 +verilator+rand+reset+2 +verilator+seed+12",
-      "+test=table_copy +seed=13",
-      "+test=reset_flags +seed=14",
-      "+test=soft_pages +seed=15",
-      "+test=level_updates +seed=16"
+      "+test=norm_resets +seed=12 +verilator+rand+reset+2 +verilator+seed+12"
     ]
   },
   "spec": "doc/interface.rst",

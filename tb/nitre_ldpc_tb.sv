@@ -1553,14 +1553,10 @@ module nitre_ldpc_tb;
       end
       "soft_pages": begin
         load_cases("soft_pages");
-        watchdog_ns = 100.0e3;
-      end
-      "level_updates": begin
-        load_cases("level_updates");
         gap_percent = 10;
         ready_percent = 90;
         flash_delay = 300;
-        watchdog_ns = 100.0e3;
+        watchdog_ns = 200.0e3;
       end
       default: begin
         fail($sformatf("unknown test %s", test_name));

@@ -770,12 +770,12 @@ def soft_pages(library):
     return script
 
 
-def level_updates(library):
+# a second segment of the soft_pages run, since sign-off's bench holds twelve runs at most
+def level_updates(library, script):
     soft = model.soft_table(SOFT_BER)
     steps = (6, 6, 10)
     page = 1
     base = model.LEVEL_BASE[1]
-    script = Script("level_updates", library)
     script.segment()
 
     # the level-1 entries start away from their estimates and from the level-0 entries, so that an update
@@ -811,7 +811,6 @@ def level_updates(library):
     later = list(script.block.tables[page])
     check = probe(library, "level1_check", 1, after, later, steps, 1560)
     script.plane(0xA02, page, 0, check, QUIET)
-    return script
 
 
 def main():
@@ -822,8 +821,8 @@ def main():
     library = Library()
     scripts = [workload(library, arguments.workload), escalate(library), configuration(library),
                guards(library), backpressure(library), errors(library), resets(library),
-               convergence(library), table_copy(library), soft_pages(library),
-               level_updates(library)]
+               convergence(library), table_copy(library), soft_pages(library)]
+    level_updates(library, scripts[-1])
     CASES.mkdir(parents=True, exist_ok=True)
     library.write(CASES / "codewords.hex")
     print("codewords.hex: %d codewords" % len(library.entries))

@@ -72,9 +72,9 @@
    task automatic test_backpressure();
      sink_stall_percent = 100;
      sink_stall_cycles = 5000;
-@@ -1562,6 +1587,24 @@
+@@ -1558,6 +1583,24 @@
          flash_delay = 300;
-         watchdog_ns = 100.0e3;
+         watchdog_ns = 200.0e3;
        end
 +      "norm_codes": begin
 +        load_cases("norm_codes", "norm_codewords");
@@ -97,7 +97,7 @@
        default: begin
          fail($sformatf("unknown test %s", test_name));
          finish_run();
-@@ -1582,6 +1625,7 @@
+@@ -1578,6 +1621,7 @@
        "backpressure": test_backpressure();
        "table_copy": test_table_copy();
        "reset_flags": test_reset_flags();

@@ -117,7 +117,7 @@ NORM_ECO_CHECKS = $(MAKE) LEVEL=nitre_ldpc_1200 ECO_FINAL=$(NORM_FINAL) FROZEN_F
   ECO_CHANGE_REPORT=$(NORM_BUILD)/change_report.txt ECO_CHANGE_ARGS="--patch $(NORM_PATCH)/patch.txt --area-limit 240"
 NORM_LAYOUT_CHECKS = norm-banned norm-floorplan norm-scan-shift norm-clock-report norm-slvt-share
 .PHONY: norm-checks norm-changes norm-four-state norm-equivalence norm-feed-points $(NORM_LAYOUT_CHECKS)
-norm-checks: norm-changes norm-changes-test norm-four-state norm-feed-points norm-equivalence norm-lef-pins norm-lef-pins-test \
+norm-checks: norm-changes norm-changes-test norm-port-bench norm-four-state norm-feed-points norm-equivalence norm-lef-pins norm-lef-pins-test \
   $(NORM_LAYOUT_CHECKS)
 
 $(NORM_LAYOUT_CHECKS): norm-%: norm-finish
@@ -161,6 +161,7 @@ release-grade-eco: norm-inputs
 .PHONY: ci-grade-eco norm-synth-equivalence
 ci-grade-eco: kit norm-src
 	signoff run $(NORM_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-bench-1200-eco
+	$(MAKE) norm-port-bench
 	$(MAKE) norm-four-state
 	$(MAKE) norm-synth-equivalence
 
@@ -185,3 +186,10 @@ norm-changes-test: norm-finish kit
 	  $(KIT_DIR)/dont_use.txt $(NORM_CHECKS_BUILD)/area_test_report.txt --limit 100 --patch $(NORM_PATCH)/patch.txt \
 	  --area-limit 100 > $(NORM_CHECKS_BUILD)/area_test.log 2>&1
 	grep "^FAIL net added standard-cell area .* over the 100 um2 limit" $(NORM_CHECKS_BUILD)/area_test.log
+
+# Sign-off's bench holds twelve runs at most, and the ECO's description has twelve, so the runs of
+# the port faults (table_copy, reset_flags, soft_pages) run on the patched RTL and bench here.
+NORM_PORT_RUNS = "+test=table_copy +seed=13" "+test=reset_flags +seed=14" "+test=soft_pages +seed=15"
+.PHONY: norm-port-bench
+norm-port-bench: norm-src
+	DESIGN_JSON=$(NORM_JSON) RTL_DIR=. tests/bench.sh norm_ports $(NORM_PORT_RUNS)
