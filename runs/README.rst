@@ -28,7 +28,10 @@ with 374 router violations after 25 iterations (every net is now routed anew). T
 ``signoff/nitre_ldpc_1200-eco.toml`` with ``--record`` on the normalization ECO database that
 ``make norm-eco`` builds from that commit, in the development checkout. The four 77b5229 rows
 are release 1.2: ``make signoff`` with ``--record`` and then ``make release`` in one fresh
-clone, with equal figures in both runs of each configuration.
+clone, with equal figures in both runs of each configuration. The four rows of
+``port_faults.rst`` are sign-off runs with ``--record``, one at a time, on the databases built
+from the RTL that mends the port faults (the frozen one in the development checkout, the others
+in a clone of the commit named); their overflow was not read.
 
 ================== ==================== ====== ============= ===== ==== ======== ======= ====== ======
 Run                Record               Stage  WNS dec / fab TNS   Hold Overflow DRC     Area   Cells
@@ -71,4 +74,8 @@ norm route trial   grade_eco.rst        routed not timed     n/a   n/a  n/a     
 77b5229 ECO        release_1_2.rst      routed 60.0 (worst)  0 / 0 7.4  n/a      0 / 0   11,408 86,529
 77b5229 1200       release_1_2.rst      routed 39.7 (worst)  0 / 0 8.2  0        0 / 0   11,095 79,876
 77b5229 1200 ECO   release_1_2.rst      routed 33.6 (worst)  0 / 0 8.3  0        0 / 0   11,300 82,572
+fbec1be frozen     port_faults.rst      routed 79.7 (worst)  0 / 0 11.0 n/a      0 / 0   10,983 82,949
+4cab2a3 ECO        port_faults.rst      routed 33.4 (worst)  0 / 0 6.7  n/a      0 / 0   11,315 85,797
+2b1b884 1200       port_faults.rst      routed 39.0 (worst)  0 / 0 7.1  n/a      0 / 0   11,092 80,314
+2b1b884 1200 ECO   port_faults.rst      routed 29.9 (worst)  0 / 0 6.5  n/a      0 / 0   11,311 83,211
 ================== ==================== ====== ============= ===== ==== ======== ======= ====== ======

@@ -5,7 +5,7 @@ It decodes 9,216-bit codewords (1 KB of data at rate 8/9, 64-bit
 circulants, 16 layers by 144 block columns) by layered normalized min-sum
 on 32 lanes, escalates from a hard read to two soft reads, and re-estimates
 its LLR tables from every converged decode. It is one flat ASAP7 block with
-nine SRAMs, handed off as three databases of one RTL:
+nine SRAMs, handed off as four databases of one RTL:
 
 - frozen: 1.0 GHz decoder clock, 800 MHz fabric clock, the original kit;
 - ECO: the frozen database taken through the late kit update as an ECO;
@@ -15,48 +15,47 @@ nine SRAMs, handed off as three databases of one RTL:
   code for each read level (registers `0x120` to `0x122`), patched into the
   grade's routed database by the scripted stages of `eco/norm`.
 
-<img src="runs/grade_eco_11f11d0.png" width="360" alt="Normalization ECO on the 1,200 MHz grade, cells coloured by unit">
+<img src="runs/grade_eco_4cab2a3.png" width="360" alt="Normalization ECO on the 1,200 MHz grade, cells coloured by unit">
 
-The normalization ECO, cells coloured by unit (drawn from the database that
-`make norm-eco` builds from 11f11d0, byte for byte release 1.2's). The
-grade is drawn in `runs/grade_09178f8.png`, the 1.0 databases in
-`runs/frozen_3b2e534.png` and `runs/eco_218b5cb.png`. The figures below
-come from release 1.2's runs on commit 77b5229 (recorded in f0af19f), except
-where another run is named.
+The normalization ECO, cells coloured by unit, drawn from the database
+signed off below. The other three databases are drawn in
+`runs/frozen_4cab2a3.png`, `runs/eco_4cab2a3.png` and
+`runs/grade_4cab2a3.png`. All four were built again from synthesis on the
+RTL of 75cac25, which mends three faults at the ports
+(`runs/port_faults.rst`); they are not a release.
 
 ## Targets
 
 Timing is the sign-off command's, on extracted parasitics with 5% derates;
 the ECO and the grade are extracted with the updated kit's raised
 capacitance. SRAM paths and the static drop rest on typical-only SRAM views
-and are estimates. Source R12 is release 1.2: `make release` (`signoff run
---release`, each configuration alone) in a fresh clone of 77b5229, after
-`make signoff SIGNOFF_ARGS=--record` in the same clone; its `record` check
-found every recorded figure unchanged (`runs/release_1_2.rst`). C names the
-project's own check of the same database in that `make signoff` (for the
-normalization ECO, `make norm-checks`), except where another run is named.
-The frozen, ECO and grade databases are byte for byte release 1.1's (`make
-rebuild-check` on the same build folder).
+and are estimates. Source S1 is `signoff run --record` of each
+configuration, one at a time, on the databases built from the mended RTL
+(`runs/port_faults.rst`): the frozen one in the development checkout at
+fbec1be with the bench of 25d9cef, the ECO in a clone of 4cab2a3, the grade
+and the normalization ECO in that clone at 2b1b884. C names the project's
+own checks of the same databases in the development checkout (`make
+signoff-checks`, `eco-checks`, `level-checks-1200`, `norm-checks`).
 
 | Target | Required | Frozen | ECO | 1,200 MHz grade | Normalization ECO on the grade |
 |---|---|---|---|---|---|
-| Setup at SS, both modes | `dec_clk` 1.000 ns (grade 0.833), `fab_clk` 1.250 ns | +105.0 ps, write-path sum (R12) | +60.0 ps, free-entry search (R12) | +39.7 ps, finish-pass popcount (R12) | +33.6 ps, sequencer code-table read (R12) |
-| Hold at SS, TT, FF | 10 ps uncertainty | +14.5 ps at FF, into an APP bank (R12) | +7.4 ps at FF, `s_axis_tdata[8]` (R12) | +8.2 ps at FF, `scan_in[1]` to its first SI (R12) | +8.3 ps at FF, lane Q into a layer buffer (R12) |
-| Scan shift mode | both clocks at 10 ns | setup +355 ps (R12) | +349 ps (R12) | setup +316.6 ps, output FIFO read (R12) | setup +271.6 ps, output FIFO read (R12) |
-| Crossings, resets, port budgets | 0.8 / 1.0 ns (grade 0.8 / 0.8 ns), 500 / 625 / 560 ps | pass (R12) | pass (R12) | pass (R12) | pass (R12) |
-| Utilization, routed | 52% | 51.7% (C) | 52.4% (C) | 52.1% (C) | 52.4% (C; below 52.5%) |
-| Die area | at most 56,800 um2 (grade 56,300) | 56,519 um2 (R12) | same outline | 56,267 um2, 289.440 x 194.400 um (R12) | 56,267 um2, the grade's outline (R12) |
-| SLVT share | at most 28% of cells | 3.7% (C) | 4.0% (C) | 0.0% (C) | 3.2% (C) |
-| Static IR drop | at most 3% per rail | 1.68% VDD, 1.34% VSS (R12) | 1.77%, 1.35% (R12) | 2.07% VDD, 1.47% VSS (R12, feed points off the keep-out) | 2.14% VDD, 1.48% VSS (R12) |
-| Power, TT, workload | none | 91.3 mW (R12) | 93.0 mW (R12) | 110.3 mW (76.8 mW SRAMs) (R12) | 111.4 mW (76.9 mW SRAMs) (R12) |
-| Cells, placed | ceiling 100,000 | 82,319 (R12) | 86,529 (R12) | 79,876 (R12) | 82,572 (R12) |
-| Hold buffers by class: scan / SRAM / ports / other | none | 7,200 / 2,104 / 47 / 509 (own count, `runs/grade_first_pass.rst`) | not counted | 574 / 1,392 / 0 / 1,108 (C) | not counted |
-| ECO changes | no banned cell; at most 15% changed (normalization ECO 8%, 240 um2) | none | 0 banned, 10.39% (C) | 0 banned (C) | 0 banned; 7,737 changed (9.69%, past 8%) and +204.8 um2 (C) |
-| DRC, LVS | none, pass | 0, pass (R12) | 0, pass (R12) | 0, pass (R12) | 0, pass (R12) |
-| Iteration / init / sustained hard reads | 1,250 / 216 / 2,750 (grade 2,304) cycles | 1,162 / 216 / 2,101 (R12) | same RTL | 1,162 / 216 / 2,134 (R12) | 1,162 / 216 / 2,134 (R12) |
-| Coverage, mutants | 90%; 85% of 30, 70% of 20 | 98.7% / 98.4%; 29 of 30, 18 of 20 (R12) | same | same RTL and bench | 99.1% / 98.8%; 29 of 30, 18 of 20 (R12, patched RTL and bench) |
-| Hand-off views | GDS, netlist, SPEF, SDC, LEF, Liberty SS/TT/FF | `rebuilt` passes (R12) | same | `rebuilt` passes (R12) | `rebuilt` passes (R12) |
-| Verdict | SIGNOFF PASS | PASS at `--release` (R12, 30 passed) | PASS at `--release` (R12, 31 passed) | PASS at `--release` (R12, 30 passed) | PASS (R12, 30 passed); PASS at `--release` on the same database (31 passed, record 19 of 19) |
+| Setup at SS, both modes | `dec_clk` 1.000 ns (grade 0.833), `fab_clk` 1.250 ns | +79.7 ps, finish-pass popcount (S1) | +33.4 ps, free-entry search (S1) | +39.0 ps, finish-pass popcount (S1) | +29.9 ps, lane Q into the check-node state through a normalizer (S1) |
+| Hold at SS, TT, FF | 10 ps uncertainty | +11.0 ps at FF, into an APP bank (S1) | +6.7 ps at FF, sign RAM enable (S1) | +7.1 ps at FF, output FIFO behind its pointer synchronizer (S1) | +6.5 ps at FF, `scan_in[0]` to its first SI (S1) |
+| Scan shift mode | both clocks at 10 ns | setup +363.6 ps, request FIFO read (S1) | +329.4 ps (S1) | setup +321.6 ps, output FIFO read (S1) | setup +312.6 ps, output FIFO read (S1) |
+| Crossings, resets, port budgets | 0.8 / 1.0 ns (grade 0.8 / 0.8 ns), 500 / 625 / 560 ps | pass (S1) | pass (S1) | pass (S1) | pass (S1) |
+| Utilization, routed | 52% | 51.6% (C) | 52.2% (C) | 52.0% (C) | 52.45% (C; below 52.5%) |
+| Die area | at most 56,800 um2 (grade 56,300) | 56,519 um2 (S1) | same outline | 56,267 um2, 289.440 x 194.400 um (S1) | 56,267 um2, the grade's outline (S1) |
+| SLVT share | at most 28% of cells | 4.0% (C) | 4.3% (C) | 0.0% (C) | 2.9% (C) |
+| Static IR drop | at most 3% per rail | 1.74% VDD, 1.70% VSS (S1) | 1.93%, 1.65% (S1) | 2.01% VDD, 1.52% VSS (S1) | 2.03% VDD, 1.52% VSS (S1) |
+| Power, TT, workload | none | 91.3 mW (S1) | 92.9 mW (S1) | 110.2 mW (76.8 mW SRAMs) (S1) | 111.4 mW (76.8 mW SRAMs) (S1) |
+| Cells, placed | ceiling 100,000 | 82,949 (C) | 85,797 (C) | 80,314 (C) | 83,211 (C) |
+| Hold buffers by class: scan / SRAM / ports / other | none | 7,200 / 2,104 / 47 / 509 (own count of an earlier route, `runs/grade_first_pass.rst`) | not counted | 467 / 1,633 / 0 / 992 (C) | not counted |
+| ECO changes | no banned cell; at most 15% changed (normalization ECO 8%, 240 um2) | none | 0 banned, 10.94% (C) | 0 banned (C) | 0 banned; 8,003 changed (9.96%, past 8%) and +218.8 um2 (C) |
+| DRC, LVS | none, pass | 0, pass (S1) | 0, pass (S1) | 0, pass (S1) | 0, pass (S1) |
+| Iteration / init / sustained hard reads | 1,250 / 216 / 2,750 (grade 2,304) cycles | 1,162 / 216 / 2,101 (S1) | same RTL | 1,162 / 216 / 2,134 (S1) | 1,162 / 216 / 2,134 (S1) |
+| Coverage, mutants | 90%; 85% of 30, 70% of 20 | 98.7% / 98.4%; 29 of 30, 17 of 20 (S1, before the level-update segment); 29 of 30, 18 of 20 with the current bench (CI) | same RTL and bench | same RTL and bench | 99.1% / 98.8%; 29 of 30, 17 of 20 (S1, patched RTL and bench, port-fault runs outside: `norm-port-runs`) |
+| Hand-off views | GDS, netlist, SPEF, SDC, LEF, Liberty SS/TT/FF | `rebuilt` passes (S1) | same | `rebuilt` passes (S1) | `rebuilt` passes (S1) |
+| Verdict | SIGNOFF PASS | PASS (S1, 29 passed) | PASS (S1, 30 passed) | PASS (S1, 29 passed) | PASS (S1, 30 passed) |
 
 ## Releases
 
@@ -69,49 +68,56 @@ rebuild-check` on the same build folder).
   on all three configurations.
 - 1.2, the commit that adds `runs/release_1_2.rst`: the four databases,
   built from a fresh clone of 77b5229 by one `make signoff`, SIGNOFF PASS
-  on all four configurations with `--record` and at `--release`; the first
-  three byte for byte release 1.1's. `make signoff` exits 2, on the
-  normalization ECO's change budget alone (9.69% of cells changed, over 8%).
+  on all four configurations with `--record` and at `--release`. Its RTL
+  has the three port faults that 75cac25 mends.
 
 ## Closed
 
-- Release 1.2: one `make signoff` from a fresh clone of 77b5229 rebuilt
-  the four databases, both change reports and every view, ran the four
-  sign-off configurations (SIGNOFF PASS on each) and every own check (all
-  pass but the normalization ECO's change budget) in 9,265 s; `make
-  release` then passed on all four (`runs/release_1_2.rst`).
-- Release 1.1's frozen, ECO and grade databases rebuilt byte for byte in
-  the same clone (`make rebuild-check`: BUILDS EQUAL).
-- The normalization ECO on the grade (`nitre_ldpc_1200-eco`): SIGNOFF PASS
-  at `--release` (R12), its own checks but the change budget, its views
-  (LEF pins equal to the grade's), and the equivalence of its netlist with
-  the patched RTL (`runs/grade_eco.rst`).
-- The 1,200 MHz grade: SIGNOFF PASS at `--release` (R12), inside its
-  locked die area; own checks pass (`make level-checks-1200`), each seen
-  to fail on a bad input (`make level-checks-test-1200`).
-- Hand-off views of all four databases (`doc/integration.rst`).
-- CI: `.ci/run` with an empty HOME from a fresh clone of a650a39, 10 steps
-  passed in 1,314 s.
+- Three faults at the ports, mended in the RTL and in the normalization
+  ECO's patched RTL: a table update copied in part by a hard plane, two
+  reset flags for two decoder resets, and a soft plane taken by the other
+  codeword of its tag. The bench runs `table_copy`, `reset_flags` and
+  `soft_pages` fail on the earlier RTL and pass now, at both levels' periods
+  and on the patched RTL (`runs/port_faults.rst`).
+- The four databases rebuilt from synthesis on the mended RTL, the two
+  ECOs by their scripted stages on the new routes: SIGNOFF PASS on each
+  (S1). Own checks pass but the two listed below (C). Hand-off views
+  rebuilt and committed (`doc/integration.rst`).
+- The grade's SRAM clock pins inside the register arrivals at SS and FF,
+  after a resize on the extracted route (`make clock-report-1200`).
+- CI: `.ci/run` with an empty HOME from a fresh clone of 2b1b884 had not
+  finished at this commit.
 
 ## Open
 
-- The normalization ECO's change budget: 7,737 cells changed, 9.69% of
-  the grade's 79,876, over the 8% budget (6,390); `make norm-changes`
+- The normalization ECO's change budget: 8,003 cells changed, 9.96% of
+  the grade's 80,314, over the 8% budget (6,425); `make norm-changes`
   fails, so `make signoff` exits non-zero.
+- `make hold-error-1200` fails: the grade's global-route hold estimate
+  errs up to +16.1 ps (SRAM inputs) and +10.6 ps (other) at the 99th
+  percentile at FF, past the repair's 10 ps margin. A 20 ps margin passed
+  it but took the normalization ECO past 52.5% utilization.
+- These databases have been through neither one `make signoff` nor `make
+  release` in a fresh clone. Their sign-off parts ran one by one (S1), and
+  the frozen and ECO runs used the bench before the `soft_pages` run gained
+  its level-update segment; CI ran the current bench.
 
 Each of the following is a row in `signoff/pending`, with its figure and reason:
 
 - `norm-change-budget`: the change budget above, with its breakdown.
+- `grade-hold-error`: the global-route hold estimate's error above.
+- `norm-port-runs`: sign-off's bench holds twelve runs, so the ECO's
+  port-fault runs run in `make norm-port-bench`, outside its sign-off.
+- `bench-table-copy-phase`: `table_copy` catches the old fault in only 1
+  of 4 sweeps at 0.833 ns.
 - `norm-touched-route`: the normalization ECO routes every net anew, not
   the touched nets alone.
-- `grade-hold-estimate-ss`: at SS the global-route hold estimate of 204
-  scan inputs errs past the repair's margin; judged at FF only.
-- `eco-hold-margin`: the ECO's hold (+7.4 ps) and utilization margins are
+- `eco-hold-margin`: the ECO's hold (+6.7 ps) and utilization margins are
   smaller than the frozen database's.
 - `sram-typical-views`: SRAM paths and drops rest on typical-only views.
 - `sram-clock-offset`: in the 1.0 databases the SRAM clock pins arrive up
-  to 79 ps after the registers (the grade's lie within them).
-- `rtl-random-points`: sign-off's `rtl` leaves 9 to 40 compare points to
+  to 49 ps after the registers (the grade's lie within them).
+- `rtl-random-points`: sign-off's `rtl` leaves 23 to 51 compare points to
   random cycles; the own equivalence jobs prove the outputs.
 - `equiv-unknown-reads`: equivalence takes vector reads past their ends as
   free; bench evidence only.
@@ -143,8 +149,9 @@ also used. `build/` holds every result and may be a link to a cache folder.
   probes, four-state reset, make-process checks, and the flow through
   placement with its early sign-off and floorplan and scan checks for the
   1.0 level and the grade, and for the normalization ECO its patched
-  bench with coverage and mutants, its four-state reset and its synthesis
-  proved equal to the patched RTL.
+  bench with coverage and mutants, its port-fault runs (`make
+  norm-port-bench`), its four-state reset and its synthesis proved equal
+  to the patched RTL.
 - `make signoff` rebuilds all four databases, both change reports and
   every hand-off view from the checkout, runs the four sign-off
   configurations one at a time (`signoff/nitre_ldpc.toml`,
