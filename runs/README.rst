@@ -31,7 +31,13 @@ are release 1.2: ``make signoff`` with ``--record`` and then ``make release`` in
 clone, with equal figures in both runs of each configuration. The four rows of
 ``port_faults.rst`` are sign-off runs with ``--record``, one at a time, on the databases built
 from the RTL that mends the port faults (the frozen one in the development checkout, the others
-in a clone of the commit named); their overflow was not read.
+in a clone of the commit named); their overflow was not read. The four grade rows before them
+are layout runs in the development checkout on that RTL, with the layout program's own timing at
+the end of the route (no sign-off run): the first build (its clock report failed an SRAM), the
+SRAM clock buffers sized again on the global route with a 17 ps global-route hold margin (another
+SRAM failed), the resize on the extracted route added at 17 ps and at 20 ps
+(``make hold-error-1200`` failed at 17 ps and passed at 20 ps, which took the normalization ECO
+past 52.5% utilization).
 
 ================== ==================== ====== ============= ===== ==== ======== ======= ====== ======
 Run                Record               Stage  WNS dec / fab TNS   Hold Overflow DRC     Area   Cells
@@ -74,6 +80,10 @@ norm route trial   grade_eco.rst        routed not timed     n/a   n/a  n/a     
 77b5229 ECO        release_1_2.rst      routed 60.0 (worst)  0 / 0 7.4  n/a      0 / 0   11,408 86,529
 77b5229 1200       release_1_2.rst      routed 39.7 (worst)  0 / 0 8.2  0        0 / 0   11,095 79,876
 77b5229 1200 ECO   release_1_2.rst      routed 33.6 (worst)  0 / 0 8.3  0        0 / 0   11,300 82,572
+75cac25 1200 flow  port_faults.rst      routed 41.5 (flow)   n/a   5.4  n/a      not run n/a    n/a
+1200 GR sizing     port_faults.rst      routed 26.4 (flow)   n/a   6.6  n/a      not run n/a    n/a
+1200 margin 17     port_faults.rst      routed 26.0 (flow)   n/a   6.4  n/a      not run n/a    n/a
+1200 margin 20     port_faults.rst      routed 25.7 (flow)   n/a   7.1  n/a      not run n/a    n/a
 fbec1be frozen     port_faults.rst      routed 79.7 (worst)  0 / 0 11.0 n/a      0 / 0   10,983 82,949
 4cab2a3 ECO        port_faults.rst      routed 33.4 (worst)  0 / 0 6.7  n/a      0 / 0   11,315 85,797
 2b1b884 1200       port_faults.rst      routed 39.0 (worst)  0 / 0 7.1  n/a      0 / 0   11,092 80,314
