@@ -118,6 +118,7 @@ NORM_ECO_CHECKS = $(MAKE) LEVEL=nitre_ldpc_1200 ECO_FINAL=$(NORM_FINAL) FROZEN_F
 NORM_LAYOUT_CHECKS = norm-banned norm-floorplan norm-scan-shift norm-clock-report norm-slvt-share
 .PHONY: norm-checks norm-changes norm-four-state norm-equivalence norm-feed-points $(NORM_LAYOUT_CHECKS)
 norm-checks: norm-changes norm-changes-test norm-port-bench norm-four-state norm-feed-points norm-equivalence norm-lef-pins norm-lef-pins-test \
+  norm-past-tables norm-past-tables-test \
   $(NORM_LAYOUT_CHECKS)
 
 $(NORM_LAYOUT_CHECKS): norm-%: norm-finish
@@ -193,3 +194,18 @@ NORM_PORT_RUNS = "+test=table_copy +seed=13" "+test=reset_flags +seed=14" "+test
 .PHONY: norm-port-bench
 norm-port-bench: norm-src
 	DESIGN_JSON=$(NORM_JSON) RTL_DIR=. tests/bench.sh norm_ports $(NORM_PORT_RUNS)
+
+# The patched sequencer spells out the read-descriptor entries past the schedule's end as the
+# grade's netlist computes them (eco/norm/past_tables.py); they must still equal that netlist's,
+# and the check must fail when one entry differs.
+NORM_PAST_SEQUENCER = $(NORM_SRC)/rtl/nitre_layer_sequencer.sv
+.PHONY: norm-past-tables norm-past-tables-test
+norm-past-tables: norm-src gds-1200
+	python3 eco/norm/past_tables.py build/grade/flow/final/nitre_ldpc.v rtl/nitre_code_pkg.sv $(NORM_PAST_SEQUENCER)
+
+norm-past-tables-test: norm-src gds-1200
+	mkdir -p $(NORM_CHECKS_BUILD)
+	perl -0pe 's/(READ_COLUMN_PAST = \{\s*8.d)(\d+)/$$1.(($$2 + 1) % 256)/e' $(NORM_PAST_SEQUENCER) > $(NORM_CHECKS_BUILD)/past_tables_test.sv
+	! python3 eco/norm/past_tables.py build/grade/flow/final/nitre_ldpc.v rtl/nitre_code_pkg.sv $(NORM_CHECKS_BUILD)/past_tables_test.sv \
+	  > $(NORM_CHECKS_BUILD)/past_tables_test.log
+	grep "^FAIL READ_COLUMN_PAST entry 1023: patched sequencer" $(NORM_CHECKS_BUILD)/past_tables_test.log

@@ -243,6 +243,91 @@ diff -ruN a/rtl/nitre_lane.sv b/rtl/nitre_lane.sv
  
    always_comb begin
      if (old_zero) begin
+diff -ruN a/rtl/nitre_layer_sequencer.sv b/rtl/nitre_layer_sequencer.sv
+--- a/rtl/nitre_layer_sequencer.sv
++++ b/rtl/nitre_layer_sequencer.sv
+@@ -161,9 +161,79 @@
+   logic [7:0] read_column;
+   logic [5:0] read_shift;
+ 
++  // The index reaches 1,023 but the tables end at NUM_CIRCULANTS - 1. The entries past the end,
++  // which the design never reads, are those of the grade's netlist (eco/norm/past_tables.py), so
++  // that this copy synthesizes to the same read descriptors and the ECO keeps those cells.
++  localparam logic [8*(1024 - NUM_CIRCULANTS)-1:0] READ_COLUMN_PAST = {
++    8'd4, 8'd3, 8'd143, 8'd126, 8'd120, 8'd119, 8'd112, 8'd110, 8'd106, 8'd103, 8'd97, 8'd95, 8'd89, 8'd87, 8'd81, 8'd79,
++    8'd74, 8'd69, 8'd64, 8'd60, 8'd59, 8'd54, 8'd48, 8'd46, 8'd40, 8'd35, 8'd29, 8'd142, 8'd34, 8'd5, 8'd26, 8'd21,
++    8'd15, 8'd14, 8'd8, 8'd2, 8'd142, 8'd125, 8'd123, 8'd115, 8'd107, 8'd105, 8'd100, 8'd98, 8'd93, 8'd88, 8'd85, 8'd80,
++    8'd77, 8'd68, 8'd67, 8'd61, 8'd57, 8'd52, 8'd49, 8'd45, 8'd41, 8'd39, 8'd34, 8'd28, 8'd141, 8'd116, 8'd72, 8'd17,
++    8'd136, 8'd60, 8'd121, 8'd116, 8'd99, 8'd34, 8'd221, 8'd90, 8'd91, 8'd78, 8'd75, 8'd67, 8'd65, 8'd125, 8'd58, 8'd53,
++    8'd50, 8'd107, 8'd41, 8'd36, 8'd135, 8'd48, 8'd110, 8'd106, 8'd89, 8'd29, 8'd154, 8'd14, 8'd33, 8'd22, 8'd18, 8'd10,
++    8'd128, 8'd60, 8'd121, 8'd116, 8'd107, 8'd34, 8'd93, 8'd90, 8'd91, 8'd78, 8'd75, 8'd67, 8'd73, 8'd125, 8'd58, 8'd53,
++    8'd58, 8'd107, 8'd41, 8'd36, 8'd143, 8'd48, 8'd110, 8'd106, 8'd81, 8'd29, 8'd26, 8'd14, 8'd33, 8'd22, 8'd146, 8'd10,
++    8'd104, 8'd68, 8'd47, 8'd30, 8'd21, 8'd19, 8'd13, 8'd11, 8'd7, 8'd1, 8'd139, 8'd122, 8'd118, 8'd108, 8'd104, 8'd98,
++    8'd93, 8'd91, 8'd86, 8'd79, 8'd76, 8'd73, 8'd68, 8'd64, 8'd62, 8'd55, 8'd52, 8'd47, 8'd40, 8'd38, 8'd35, 8'd30,
++    8'd138, 8'd127, 8'd113, 8'd100, 8'd45, 8'd9, 8'd27, 8'd20, 8'd16, 8'd12, 8'd4, 8'd0, 8'd138, 8'd127, 8'd121, 8'd113,
++    8'd107, 8'd100, 8'd97, 8'd94, 8'd90, 8'd81, 8'd78, 8'd72, 8'd70, 8'd63, 8'd56, 8'd51, 8'd45, 8'd41, 8'd37, 8'd33,
++    8'd136, 8'd188, 8'd121, 8'd116, 8'd99, 8'd98, 8'd93, 8'd90, 8'd91, 8'd14, 8'd75, 8'd67, 8'd65, 8'd61, 8'd186, 8'd53,
++    8'd58, 8'd107, 8'd41, 8'd36, 8'd143, 8'd112, 8'd110, 8'd106, 8'd81, 8'd93, 8'd26, 8'd14, 8'd33, 8'd86, 8'd18, 8'd10,
++    8'd128, 8'd60, 8'd121, 8'd116, 8'd107, 8'd98, 8'd93, 8'd90, 8'd91, 8'd14, 8'd75, 8'd67, 8'd65, 8'd61, 8'd58, 8'd53,
++    8'd58, 8'd107, 8'd41, 8'd36, 8'd143, 8'd112, 8'd110, 8'd106, 8'd89, 8'd93, 8'd26, 8'd14, 8'd41, 8'd86, 8'd18, 8'd10,
++    8'd50, 8'd44, 8'd135, 8'd123, 8'd87, 8'd65, 8'd59, 8'd38, 8'd33, 8'd25, 8'd10, 8'd2, 8'd42, 8'd31, 8'd22, 8'd16,
++    8'd14, 8'd4, 8'd135, 8'd123, 8'd117, 8'd110, 8'd106, 8'd96, 8'd88, 8'd87, 8'd83, 8'd76, 8'd75, 8'd71, 8'd65, 8'd61,
++    8'd59, 8'd53, 8'd51, 8'd46, 8'd40, 8'd38, 8'd33, 8'd134, 8'd125, 8'd113, 8'd102, 8'd92, 8'd28, 8'd20, 8'd25, 8'd18,
++    8'd15, 8'd10, 8'd7, 8'd2, 8'd134, 8'd125, 8'd115, 8'd113, 8'd111, 8'd105, 8'd102, 8'd99, 8'd92, 8'd91, 8'd84, 8'd80,
++    8'd136, 8'd124, 8'd121, 8'd116, 8'd99, 8'd34, 8'd93, 8'd90, 8'd83, 8'd142, 8'd75, 8'd67, 8'd65, 8'd61, 8'd58, 8'd53,
++    8'd58, 8'd43, 8'd41, 8'd36, 8'd135, 8'd48, 8'd238, 8'd106, 8'd89, 8'd93, 8'd26, 8'd14, 8'd33, 8'd86, 8'd18, 8'd10,
++    8'd136, 8'd124, 8'd121, 8'd116, 8'd107, 8'd34, 8'd93, 8'd90, 8'd83, 8'd142, 8'd75, 8'd67, 8'd73, 8'd125, 8'd58, 8'd53,
++    8'd50, 8'd43, 8'd41, 8'd36, 8'd135, 8'd48, 8'd110, 8'd106, 8'd81, 8'd93, 8'd26, 8'd14, 8'd41, 8'd86, 8'd18, 8'd10,
++    8'd94, 8'd89, 8'd80, 8'd78, 8'd75, 8'd64, 8'd62, 8'd59, 8'd52, 8'd51, 8'd45, 8'd42, 8'd36, 8'd32, 8'd28, 8'd23,
++    8'd131, 8'd119, 8'd85, 8'd69, 8'd21, 8'd18, 8'd15, 8'd11, 8'd6, 8'd1, 8'd131, 8'd123, 8'd111, 8'd110, 8'd105, 8'd100,
++    8'd96, 8'd95, 8'd88, 8'd85, 8'd83, 8'd79, 8'd69, 8'd67, 8'd60, 8'd48, 8'd44, 8'd39, 8'd37, 8'd34, 8'd29, 8'd130,
++    8'd124, 8'd119, 8'd71, 8'd57, 8'd53, 8'd19, 8'd27, 8'd16, 8'd12, 8'd7, 8'd5, 8'd0, 8'd130, 8'd119, 8'd118, 8'd104,
++    8'd128, 8'd124, 8'd121, 8'd116, 8'd99, 8'd98, 8'd93, 8'd90, 8'd83, 8'd14, 8'd75, 8'd67, 8'd65, 8'd61, 8'd58, 8'd53,
++    8'd58, 8'd107, 8'd41, 8'd36, 8'd143, 8'd48, 8'd110, 8'd106, 8'd81, 8'd29, 8'd26, 8'd14, 8'd33, 8'd22, 8'd146, 8'd10
++  };
++  localparam logic [6*(1024 - NUM_CIRCULANTS)-1:0] READ_SHIFT_PAST = {
++    6'd4, 6'd50, 6'd0, 6'd5, 6'd13, 6'd39, 6'd2, 6'd43, 6'd42, 6'd44, 6'd15, 6'd57, 6'd51, 6'd5, 6'd17, 6'd56,
++    6'd49, 6'd15, 6'd53, 6'd0, 6'd47, 6'd7, 6'd26, 6'd10, 6'd39, 6'd38, 6'd2, 6'd0, 6'd18, 6'd12, 6'd46, 6'd7,
++    6'd38, 6'd19, 6'd22, 6'd8, 6'd0, 6'd48, 6'd22, 6'd25, 6'd7, 6'd42, 6'd20, 6'd47, 6'd6, 6'd18, 6'd55, 6'd62,
++    6'd11, 6'd36, 6'd39, 6'd29, 6'd39, 6'd37, 6'd21, 6'd56, 6'd40, 6'd50, 6'd10, 6'd33, 6'd0, 6'd14, 6'd23, 6'd19,
++    6'd39, 6'd2, 6'd22, 6'd13, 6'd34, 6'd50, 6'd10, 6'd46, 6'd63, 6'd6, 6'd56, 6'd55, 6'd57, 6'd5, 6'd1, 6'd12,
++    6'd55, 6'd37, 6'd61, 6'd54, 6'd0, 6'd4, 6'd50, 6'd60, 6'd23, 6'd23, 6'd30, 6'd57, 6'd58, 6'd35, 6'd6, 6'd40,
++    6'd39, 6'd2, 6'd22, 6'd13, 6'd34, 6'd50, 6'd10, 6'd46, 6'd63, 6'd6, 6'd56, 6'd55, 6'd57, 6'd5, 6'd1, 6'd12,
++    6'd55, 6'd37, 6'd61, 6'd54, 6'd0, 6'd4, 6'd50, 6'd60, 6'd23, 6'd23, 6'd30, 6'd57, 6'd58, 6'd35, 6'd6, 6'd40,
++    6'd10, 6'd20, 6'd63, 6'd22, 6'd36, 6'd62, 6'd19, 6'd24, 6'd31, 6'd34, 6'd0, 6'd38, 6'd6, 6'd30, 6'd62, 6'd50,
++    6'd28, 6'd53, 6'd45, 6'd24, 6'd59, 6'd12, 6'd31, 6'd37, 6'd5, 6'd28, 6'd60, 6'd39, 6'd4, 6'd56, 6'd15, 6'd42,
++    6'd0, 6'd63, 6'd50, 6'd16, 6'd54, 6'd40, 6'd33, 6'd41, 6'd32, 6'd31, 6'd25, 6'd58, 6'd0, 6'd54, 6'd9, 6'd56,
++    6'd8, 6'd23, 6'd3, 6'd13, 6'd56, 6'd9, 6'd4, 6'd30, 6'd22, 6'd15, 6'd56, 6'd59, 6'd34, 6'd58, 6'd27, 6'd39,
++    6'd39, 6'd2, 6'd22, 6'd13, 6'd34, 6'd50, 6'd10, 6'd46, 6'd63, 6'd6, 6'd56, 6'd55, 6'd57, 6'd5, 6'd1, 6'd12,
++    6'd55, 6'd37, 6'd61, 6'd54, 6'd0, 6'd4, 6'd50, 6'd60, 6'd23, 6'd23, 6'd30, 6'd57, 6'd58, 6'd35, 6'd6, 6'd40,
++    6'd39, 6'd2, 6'd22, 6'd13, 6'd34, 6'd50, 6'd10, 6'd46, 6'd63, 6'd6, 6'd56, 6'd55, 6'd57, 6'd5, 6'd1, 6'd12,
++    6'd55, 6'd37, 6'd61, 6'd54, 6'd0, 6'd4, 6'd50, 6'd60, 6'd23, 6'd23, 6'd30, 6'd57, 6'd58, 6'd35, 6'd6, 6'd40,
++    6'd44, 6'd28, 6'd0, 6'd58, 6'd58, 6'd42, 6'd48, 6'd4, 6'd53, 6'd23, 6'd6, 6'd37, 6'd6, 6'd8, 6'd14, 6'd61,
++    6'd37, 6'd16, 6'd0, 6'd40, 6'd28, 6'd5, 6'd32, 6'd1, 6'd28, 6'd55, 6'd39, 6'd22, 6'd49, 6'd47, 6'd46, 6'd38,
++    6'd8, 6'd22, 6'd14, 6'd25, 6'd21, 6'd7, 6'd39, 6'd0, 6'd54, 6'd6, 6'd49, 6'd9, 6'd54, 6'd46, 6'd42, 6'd11,
++    6'd17, 6'd51, 6'd55, 6'd52, 6'd0, 6'd23, 6'd57, 6'd1, 6'd30, 6'd40, 6'd50, 6'd27, 6'd19, 6'd11, 6'd56, 6'd58,
++    6'd39, 6'd2, 6'd22, 6'd13, 6'd34, 6'd50, 6'd10, 6'd46, 6'd63, 6'd6, 6'd56, 6'd55, 6'd57, 6'd5, 6'd1, 6'd12,
++    6'd55, 6'd37, 6'd61, 6'd54, 6'd0, 6'd4, 6'd50, 6'd60, 6'd23, 6'd23, 6'd30, 6'd57, 6'd58, 6'd35, 6'd6, 6'd40,
++    6'd39, 6'd2, 6'd22, 6'd13, 6'd34, 6'd50, 6'd10, 6'd46, 6'd63, 6'd6, 6'd56, 6'd55, 6'd57, 6'd5, 6'd1, 6'd12,
++    6'd55, 6'd37, 6'd61, 6'd54, 6'd0, 6'd4, 6'd50, 6'd60, 6'd23, 6'd23, 6'd30, 6'd57, 6'd58, 6'd35, 6'd6, 6'd40,
++    6'd34, 6'd60, 6'd25, 6'd38, 6'd17, 6'd6, 6'd28, 6'd15, 6'd13, 6'd4, 6'd61, 6'd49, 6'd41, 6'd31, 6'd51, 6'd29,
++    6'd0, 6'd43, 6'd17, 6'd14, 6'd18, 6'd55, 6'd33, 6'd39, 6'd48, 6'd17, 6'd0, 6'd2, 6'd31, 6'd20, 6'd3, 6'd49,
++    6'd21, 6'd21, 6'd0, 6'd29, 6'd40, 6'd14, 6'd10, 6'd47, 6'd37, 6'd5, 6'd3, 6'd53, 6'd25, 6'd25, 6'd44, 6'd0,
++    6'd4, 6'd5, 6'd44, 6'd53, 6'd26, 6'd46, 6'd39, 6'd47, 6'd54, 6'd25, 6'd17, 6'd8, 6'd0, 6'd29, 6'd26, 6'd13,
++    6'd39, 6'd2, 6'd22, 6'd13, 6'd34, 6'd50, 6'd10, 6'd46, 6'd63, 6'd6, 6'd56, 6'd55, 6'd57, 6'd5, 6'd1, 6'd12,
++    6'd55, 6'd37, 6'd61, 6'd54, 6'd0, 6'd4, 6'd50, 6'd60, 6'd23, 6'd23, 6'd30, 6'd57, 6'd58, 6'd35, 6'd6, 6'd40
++  };
++  localparam logic [8*1024-1:0] READ_COLUMN_ALL = {READ_COLUMN_PAST, READ_COLUMN};
++  localparam logic [6*1024-1:0] READ_SHIFT_ALL = {READ_SHIFT_PAST, READ_SHIFT};
++
+   always_ff @(posedge clk) begin
+-    read_column <= READ_COLUMN[8*read_index +: 8];
+-    read_shift <= READ_SHIFT[6*read_index +: 6];
++    read_column <= READ_COLUMN_ALL[8*read_index +: 8];
++    read_shift <= READ_SHIFT_ALL[6*read_index +: 6];
+   end
+ 
+   // write descriptor
 diff -ruN a/rtl/nitre_normalize.sv b/rtl/nitre_normalize.sv
 --- a/rtl/nitre_normalize.sv
 +++ b/rtl/nitre_normalize.sv
