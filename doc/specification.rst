@@ -575,11 +575,13 @@ checker on the logic behind both nets before any layout step (matches that
 it refutes are copied instead), and the edited netlist is compared with the
 patched one on 4,096 random values.
 
-Two groups of sinks change without belonging to the function: the
-sequencer's ``read_column`` and ``read_shift`` registers read the code
-tables at indices past their ends, where both syntheses fill in values of
-their own, so their cones are taken from the patched synthesis as well,
-which the equivalence with the synthesized netlist needs.
+The sequencer's ``read_column`` and ``read_shift`` registers read the code
+tables at a 10-bit index, and the tables end at entry 543. The entries past
+the end, which the design never reads, are unknown in the RTL, and each
+synthesis fills them in as it likes. The patched sequencer spells them out
+as the grade's netlist computes them (``eco/norm/past_tables.py``, checked
+against that netlist by ``make norm-past-tables``), so the two netlists
+agree there and the ECO keeps the grade's cells for both registers.
 
 The layout stages start from the grade's final database. New cells are
 placed at the mean of the cells on their nets and put into free sites with
@@ -591,7 +593,7 @@ Every signal net is then routed anew: with the grade's wires kept, the
 router did not close on the touched nets. Setup is repaired again on
 extracted wires in rounds that route the changed nets, and the routed
 repair mends hold. Each new scan link passes a hold buffer. The figures of the ECO are in
-``runs/grade_eco.rst``.
+``runs/grade_eco.rst`` and, since the read-table entries, ``runs/norm_changes.rst``.
 
 Kit update
 ----------

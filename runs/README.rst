@@ -37,7 +37,10 @@ the end of the route (no sign-off run): the first build (its clock report failed
 SRAM clock buffers sized again on the global route with a 17 ps global-route hold margin (another
 SRAM failed), the resize on the extracted route added at 17 ps and at 20 ps
 (``make hold-error-1200`` failed at 17 ps and passed at 20 ps, which took the normalization ECO
-past 52.5% utilization).
+past 52.5% utilization). The two rows of ``norm_changes.rst`` are sign-off runs of
+``signoff/nitre_ldpc_1200-eco.toml`` with ``--record`` in a clone of the commit named, with the
+port-fault runs as an extra bench: on the database of 2b1b884 (its figures were replaced by the
+next run's), and on the database rebuilt at cb02eae with the read-table entries spelled out.
 
 ================== ==================== ====== ============= ===== ==== ======== ======= ====== ======
 Run                Record               Stage  WNS dec / fab TNS   Hold Overflow DRC     Area   Cells
@@ -88,4 +91,6 @@ fbec1be frozen     port_faults.rst      routed 79.7 (worst)  0 / 0 11.0 n/a     
 4cab2a3 ECO        port_faults.rst      routed 33.4 (worst)  0 / 0 6.7  n/a      0 / 0   11,315 85,797
 2b1b884 1200       port_faults.rst      routed 39.0 (worst)  0 / 0 7.1  n/a      0 / 0   11,092 80,314
 2b1b884 1200 ECO   port_faults.rst      routed 29.9 (worst)  0 / 0 6.5  n/a      0 / 0   11,311 83,211
+447d401 1200 ECO   norm_changes.rst     routed 29.9 (worst)  0 / 0 6.5  n/a      0 / 0   11,311 83,211
+cb02eae 1200 ECO   norm_changes.rst     routed 26.8 (worst)  0 / 0 9.0  n/a      0 / 0   11,310 83,151
 ================== ==================== ====== ============= ===== ==== ======== ======= ====== ======

@@ -37,7 +37,9 @@ The plan of the patch
 and the patched synthesis: 512 final-state bits, 256 new-message and 128 old-message bits, the
 36 inputs of the 28 new registers and the policy gate's enable, and 14 bits of the sequencer's
 code-table registers (``read_column``, ``read_shift``), which read their tables past the end and
-so differ between two syntheses in states that the design never reaches. The substitution of the
+so differ between two syntheses in states that the design never reaches (since cb02eae the
+patched sequencer spells those entries out as the grade's netlist has them, and the ECO keeps
+those cones: ``runs/norm_changes.rst``). The substitution of the
 3/4 result (keeping the released sign logic) failed on all 49 normalizers where it was tried,
 because the released message logic reads the magnitude beyond the 3/4 result.
 

@@ -54,16 +54,16 @@ nitre_ldpc_1200-eco,bench_hard2_cycles,2134
 nitre_ldpc_1200-eco,bench_init_cycles,144
 nitre_ldpc_1200-eco,bench_iteration_cycles,1088
 nitre_ldpc_1200-eco,bench_layer_loop_cycles,9
-nitre_ldpc_1200-eco,cell_area_um2,11311.1
+nitre_ldpc_1200-eco,cell_area_um2,11309.6
 nitre_ldpc_1200-eco,core_area_um2,54195.6
 nitre_ldpc_1200-eco,die_area_um2,56267.1
 nitre_ldpc_1200-eco,excepted_endpoints,708
 nitre_ldpc_1200-eco,exceptions,14
-nitre_ldpc_1200-eco,hold_slack_ns,0.006541
+nitre_ldpc_1200-eco,hold_slack_ns,0.008975
 nitre_ldpc_1200-eco,max_delays_ns,1.466
 nitre_ldpc_1200-eco,period_ns,0.833
-nitre_ldpc_1200-eco,power_mw,111.366
-nitre_ldpc_1200-eco,setup_slack_ns,0.029876
-nitre_ldpc_1200-eco,synth_cells,73049
+nitre_ldpc_1200-eco,power_mw,111.175
+nitre_ldpc_1200-eco,setup_slack_ns,0.026795
+nitre_ldpc_1200-eco,synth_cells,73032
 nitre_ldpc_1200-eco,timed_endpoints,63514
-nitre_ldpc_1200-eco,wire_length_um,681706
+nitre_ldpc_1200-eco,wire_length_um,676305

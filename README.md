@@ -15,14 +15,16 @@ nine SRAMs, handed off as four databases of one RTL:
   code for each read level (registers `0x120` to `0x122`), patched into the
   grade's routed database by the scripted stages of `eco/norm`.
 
-<img src="runs/grade_eco_4cab2a3.png" width="360" alt="Normalization ECO on the 1,200 MHz grade, cells coloured by unit">
+<img src="runs/grade_eco_cb02eae.png" width="360" alt="Normalization ECO on the 1,200 MHz grade, cells coloured by unit">
 
 The normalization ECO, cells coloured by unit, drawn from the database
-signed off below. The other three databases are drawn in
-`runs/frozen_4cab2a3.png`, `runs/eco_4cab2a3.png` and
+signed off below (`runs/norm_changes.rst`). The other three databases are
+drawn in `runs/frozen_4cab2a3.png`, `runs/eco_4cab2a3.png` and
 `runs/grade_4cab2a3.png`. All four were built again from synthesis on the
 RTL of 75cac25, which mends three faults at the ports
-(`runs/port_faults.rst`); they are not a release.
+(`runs/port_faults.rst`); the normalization ECO again at cb02eae, whose
+patched sequencer keeps the grade's read-table cells. They are not a
+release.
 
 ## Targets
 
@@ -33,29 +35,30 @@ and are estimates. Source S1 is `signoff run --record` of each
 configuration, one at a time, on the databases built from the mended RTL
 (`runs/port_faults.rst`): the frozen one in the development checkout at
 fbec1be with the bench of 25d9cef, the ECO in a clone of 4cab2a3, the grade
-and the normalization ECO in that clone at 2b1b884. C names the project's
-own checks of the same databases in the development checkout (`make
+in that clone at 2b1b884. Source S2 is the same for the normalization ECO as
+rebuilt at cb02eae, in a clone of that commit (`runs/norm_changes.rst`). C
+names the project's own checks of the same databases in the development checkout (`make
 signoff-checks`, `eco-checks`, `level-checks-1200`, `norm-checks`).
 
 | Target | Required | Frozen | ECO | 1,200 MHz grade | Normalization ECO on the grade |
 |---|---|---|---|---|---|
-| Setup at SS, both modes | `dec_clk` 1.000 ns (grade 0.833), `fab_clk` 1.250 ns | +79.7 ps, finish-pass popcount (S1) | +33.4 ps, free-entry search (S1) | +39.0 ps, finish-pass popcount (S1) | +29.9 ps, lane Q into the check-node state through a normalizer (S1) |
-| Hold at SS, TT, FF | 10 ps uncertainty | +11.0 ps at FF, into an APP bank (S1) | +6.7 ps at FF, sign RAM enable (S1) | +7.1 ps at FF, output FIFO behind its pointer synchronizer (S1) | +6.5 ps at FF, `scan_in[0]` to its first SI (S1) |
-| Scan shift mode | both clocks at 10 ns | setup +363.6 ps, request FIFO read (S1) | +329.4 ps (S1) | setup +321.6 ps, output FIFO read (S1) | setup +312.6 ps, output FIFO read (S1) |
-| Crossings, resets, port budgets | 0.8 / 1.0 ns (grade 0.8 / 0.8 ns), 500 / 625 / 560 ps | pass (S1) | pass (S1) | pass (S1) | pass (S1) |
+| Setup at SS, both modes | `dec_clk` 1.000 ns (grade 0.833), `fab_clk` 1.250 ns | +79.7 ps, finish-pass popcount (S1) | +33.4 ps, free-entry search (S1) | +39.0 ps, finish-pass popcount (S1) | +26.8 ps, lane Q into a final-state row through a normalizer (S2) |
+| Hold at SS, TT, FF | 10 ps uncertainty | +11.0 ps at FF, into an APP bank (S1) | +6.7 ps at FF, sign RAM enable (S1) | +7.1 ps at FF, output FIFO behind its pointer synchronizer (S1) | +9.0 ps at FF, `scan_in[0]` into the parser's beat register (S2) |
+| Scan shift mode | both clocks at 10 ns | setup +363.6 ps, request FIFO read (S1) | +329.4 ps (S1) | setup +321.6 ps, output FIFO read (S1) | setup +285.9 ps, output FIFO read (S2) |
+| Crossings, resets, port budgets | 0.8 / 1.0 ns (grade 0.8 / 0.8 ns), 500 / 625 / 560 ps | pass (S1) | pass (S1) | pass (S1) | pass (S2) |
 | Utilization, routed | 52% | 51.6% (C) | 52.2% (C) | 52.0% (C) | 52.45% (C; below 52.5%) |
-| Die area | at most 56,800 um2 (grade 56,300) | 56,519 um2 (S1) | same outline | 56,267 um2, 289.440 x 194.400 um (S1) | 56,267 um2, the grade's outline (S1) |
-| SLVT share | at most 28% of cells | 4.0% (C) | 4.3% (C) | 0.0% (C) | 2.9% (C) |
-| Static IR drop | at most 3% per rail | 1.74% VDD, 1.70% VSS (S1) | 1.93%, 1.65% (S1) | 2.01% VDD, 1.52% VSS (S1) | 2.03% VDD, 1.52% VSS (S1) |
-| Power, TT, workload | none | 91.3 mW (S1) | 92.9 mW (S1) | 110.2 mW (76.8 mW SRAMs) (S1) | 111.4 mW (76.8 mW SRAMs) (S1) |
-| Cells, placed | ceiling 100,000 | 82,949 (C) | 85,797 (C) | 80,314 (C) | 83,211 (C) |
+| Die area | at most 56,800 um2 (grade 56,300) | 56,519 um2 (S1) | same outline | 56,267 um2, 289.440 x 194.400 um (S1) | 56,267 um2, the grade's outline (S2) |
+| SLVT share | at most 28% of cells | 4.0% (C) | 4.3% (C) | 0.0% (C) | 2.6% (C) |
+| Static IR drop | at most 3% per rail | 1.74% VDD, 1.70% VSS (S1) | 1.93%, 1.65% (S1) | 2.01% VDD, 1.52% VSS (S1) | 2.03% VDD, 1.53% VSS (S2) |
+| Power, TT, workload | none | 91.3 mW (S1) | 92.9 mW (S1) | 110.2 mW (76.8 mW SRAMs) (S1) | 111.2 mW (76.8 mW SRAMs) (S2) |
+| Cells, placed | ceiling 100,000 | 82,949 (C) | 85,797 (C) | 80,314 (C) | 83,151 (C) |
 | Hold buffers by class: scan / SRAM / ports / other | none | 7,200 / 2,104 / 47 / 509 (own count of an earlier route, `runs/grade_first_pass.rst`) | not counted | 467 / 1,633 / 0 / 992 (C) | not counted |
-| ECO changes | no banned cell; at most 15% changed (normalization ECO 8%, 240 um2) | none | 0 banned, 10.94% (C) | 0 banned (C) | 0 banned; 8,003 changed (9.96%, past 8%) and +218.8 um2 (C) |
-| DRC, LVS | none, pass | 0, pass (S1) | 0, pass (S1) | 0, pass (S1) | 0, pass (S1) |
-| Iteration / init / sustained hard reads | 1,250 / 216 / 2,750 (grade 2,304) cycles | 1,162 / 216 / 2,101 (S1) | same RTL | 1,162 / 216 / 2,134 (S1) | 1,162 / 216 / 2,134 (S1) |
-| Coverage, mutants | 90%; 85% of 30, 70% of 20 | 98.7% / 98.4%; 29 of 30, 17 of 20 (S1, before the level-update segment); 29 of 30, 18 of 20 with the current bench (CI) | same RTL and bench | same RTL and bench | 99.1% / 98.8%; 29 of 30, 17 of 20 (S1, patched RTL and bench, port-fault runs outside: `norm-port-runs`) |
-| Hand-off views | GDS, netlist, SPEF, SDC, LEF, Liberty SS/TT/FF | `rebuilt` passes (S1) | same | `rebuilt` passes (S1) | `rebuilt` passes (S1) |
-| Verdict | SIGNOFF PASS | PASS (S1, 29 passed) | PASS (S1, 30 passed) | PASS (S1, 29 passed) | PASS (S1, 30 passed) |
+| ECO changes | no banned cell; at most 15% changed (normalization ECO 8%, 240 um2) | none | 0 banned, 10.94% (C) | 0 banned (C) | 0 banned; 5,796 changed (7.22%) and +217.2 um2 (C) |
+| DRC, LVS | none, pass | 0, pass (S1) | 0, pass (S1) | 0, pass (S1) | 0, pass (S2) |
+| Iteration / init / sustained hard reads | 1,250 / 216 / 2,750 (grade 2,304) cycles | 1,162 / 216 / 2,101 (S1) | same RTL | 1,162 / 216 / 2,134 (S1) | 1,162 / 216 / 2,134 (S2) |
+| Coverage, mutants | 90%; 85% of 30, 70% of 20 | 98.7% / 98.4%; 29 of 30, 17 of 20 (S1, before the level-update segment); 29 of 30, 18 of 20 with the current bench (CI) | same RTL and bench | same RTL and bench | 99.1% / 98.8%; 29 of 30, 18 of 20 (S2, patched RTL and bench, port-fault runs as an extra bench; 17 of 20 by its own bench: `norm-port-runs`) |
+| Hand-off views | GDS, netlist, SPEF, SDC, LEF, Liberty SS/TT/FF | `rebuilt` passes (S1) | same | `rebuilt` passes (S1) | `rebuilt` passes (S2) |
+| Verdict | SIGNOFF PASS | PASS (S1, 29 passed) | PASS (S1, 30 passed) | PASS (S1, 29 passed) | PASS (S2, 30 passed) |
 
 ## Releases
 
@@ -81,8 +84,18 @@ signoff-checks`, `eco-checks`, `level-checks-1200`, `norm-checks`).
   and on the patched RTL (`runs/port_faults.rst`).
 - The four databases rebuilt from synthesis on the mended RTL, the two
   ECOs by their scripted stages on the new routes: SIGNOFF PASS on each
-  (S1). Own checks pass but the two listed below (C). Hand-off views
+  (S1). Own checks pass but the one listed below (C). Hand-off views
   rebuilt and committed (`doc/integration.rst`).
+- The normalization ECO within its 8% change budget: the patched sequencer
+  spells out the read-table entries past the schedule's end as the grade's
+  netlist has them, so the ECO keeps those cells; 5,796 cells changed
+  (7.22%, budget 6,425), `make norm-changes` and every other `norm-checks`
+  target pass (C), SIGNOFF PASS (S2, `runs/norm_changes.rst`).
+- The interface chapter states what a decoder reset does to reports and
+  output beats, the order of reports, when the input stalls, the latency of
+  a status beat and of a request, the 16-lane cycle counts and that value
+  bits above a register are ignored (7c9a5ef; the figures were measured in
+  simulation, see its commit message).
 - The grade's SRAM clock pins inside the register arrivals at SS and FF,
   after a resize on the extracted route (`make clock-report-1200`).
 - CI: `.ci/run` with an empty HOME from a fresh clone of 2b1b884, 10 steps
@@ -91,13 +104,11 @@ signoff-checks`, `eco-checks`, `level-checks-1200`, `norm-checks`).
 
 ## Open
 
-- The normalization ECO's change budget: 8,003 cells changed, 9.96% of
-  the grade's 80,314, over the 8% budget (6,425); `make norm-changes`
-  fails, so `make signoff` exits non-zero.
-- `make hold-error-1200` fails: the grade's global-route hold estimate
-  errs up to +16.1 ps (SRAM inputs) and +10.6 ps (other) at the 99th
-  percentile at FF, past the repair's 10 ps margin. A 20 ps margin passed
-  it but took the normalization ECO past 52.5% utilization.
+- `make hold-error-1200` fails, so `make signoff` exits non-zero: the
+  grade's global-route hold estimate errs up to +16.1 ps (SRAM inputs) and
+  +10.6 ps (other) at the 99th percentile at FF, past the repair's 10 ps
+  margin. A 20 ps margin passed it but took the normalization ECO past
+  52.5% utilization.
 - These databases have been through neither one `make signoff` nor `make
   release` in a fresh clone. Their sign-off parts ran one by one (S1), and
   the frozen and ECO runs used the bench before the `soft_pages` run gained
@@ -105,10 +116,10 @@ signoff-checks`, `eco-checks`, `level-checks-1200`, `norm-checks`).
 
 Each of the following is a row in `signoff/pending`, with its figure and reason:
 
-- `norm-change-budget`: the change budget above, with its breakdown.
 - `grade-hold-error`: the global-route hold estimate's error above.
 - `norm-port-runs`: sign-off's bench holds twelve runs, so the ECO's
-  port-fault runs run in `make norm-port-bench`, outside its sign-off.
+  port-fault runs are an extra bench, which counts for coverage and
+  mutants but not in the bench and gate-level checks or at a release.
 - `bench-table-copy-phase`: `table_copy` catches the old fault in only 1
   of 4 sweeps at 0.833 ns.
 - `norm-touched-route`: the normalization ECO routes every net anew, not
@@ -118,7 +129,7 @@ Each of the following is a row in `signoff/pending`, with its figure and reason:
 - `sram-typical-views`: SRAM paths and drops rest on typical-only views.
 - `sram-clock-offset`: in the 1.0 databases the SRAM clock pins arrive up
   to 49 ps after the registers (the grade's lie within them).
-- `rtl-random-points`: sign-off's `rtl` leaves 23 to 51 compare points to
+- `rtl-random-points`: sign-off's `rtl` leaves 23 to 44 compare points to
   random cycles; the own equivalence jobs prove the outputs.
 - `equiv-unknown-reads`: equivalence takes vector reads past their ends as
   free; bench evidence only.
