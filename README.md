@@ -98,9 +98,10 @@ signoff-checks`, `eco-checks`, `level-checks-1200`, `norm-checks`).
   simulation, see its commit message).
 - The grade's SRAM clock pins inside the register arrivals at SS and FF,
   after a resize on the extracted route (`make clock-report-1200`).
-- CI: `.ci/run` with an empty HOME from a fresh clone of 2b1b884, 10 steps
-  passed in 1,596 s; its bench run of the 1.0 configuration counts 29 of 30
-  and 18 of 20 mutants, and `make norm-port-bench` passed inside it.
+- CI: `.ci/run` with an empty HOME from a fresh clone of 6c73d73, 10 steps
+  passed in 1,501 s; its bench runs count 29 of 30 and 18 of 20 mutants on
+  the 1.0 configuration and on the normalization ECO's (port-fault runs as
+  its extra bench), and `make norm-port-bench` passed inside it.
 
 ## Open
 
