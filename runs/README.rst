@@ -40,7 +40,8 @@ SRAM failed), the resize on the extracted route added at 17 ps and at 20 ps
 past 52.5% utilization). The two rows of ``norm_changes.rst`` are sign-off runs of
 ``signoff/nitre_ldpc_1200-eco.toml`` with ``--record`` in a clone of the commit named, with the
 port-fault runs as an extra bench: on the database of 2b1b884 (its figures were replaced by the
-next run's), and on the database rebuilt at cb02eae with the read-table entries spelled out.
+next run's), and on the database rebuilt at cb02eae with the read-table entries spelled out. The four 6c73d73 rows are ``make signoff`` with ``--record`` in one fresh
+clone (``fresh_signoff.rst``); each equals the sign-off run of its database above.
 
 ================== ==================== ====== ============= ===== ==== ======== ======= ====== ======
 Run                Record               Stage  WNS dec / fab TNS   Hold Overflow DRC     Area   Cells
@@ -93,4 +94,8 @@ fbec1be frozen     port_faults.rst      routed 79.7 (worst)  0 / 0 11.0 n/a     
 2b1b884 1200 ECO   port_faults.rst      routed 29.9 (worst)  0 / 0 6.5  n/a      0 / 0   11,311 83,211
 447d401 1200 ECO   norm_changes.rst     routed 29.9 (worst)  0 / 0 6.5  n/a      0 / 0   11,311 83,211
 cb02eae 1200 ECO   norm_changes.rst     routed 26.8 (worst)  0 / 0 9.0  n/a      0 / 0   11,310 83,151
+6c73d73 frozen     fresh_signoff.rst    routed 79.7 (worst)  0 / 0 11.0 n/a      0 / 0   10,983 82,949
+6c73d73 ECO        fresh_signoff.rst    routed 33.4 (worst)  0 / 0 6.7  n/a      0 / 0   11,315 85,797
+6c73d73 1200       fresh_signoff.rst    routed 39.0 (worst)  0 / 0 7.1  n/a      0 / 0   11,092 80,314
+6c73d73 1200 ECO   fresh_signoff.rst    routed 26.8 (worst)  0 / 0 9.0  n/a      0 / 0   11,310 83,151
 ================== ==================== ====== ============= ===== ==== ======== ======= ====== ======

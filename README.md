@@ -91,6 +91,11 @@ signoff-checks`, `eco-checks`, `level-checks-1200`, `norm-checks`).
   netlist has them, so the ECO keeps those cells; 5,796 cells changed
   (7.22%, budget 6,425), `make norm-changes` and every other `norm-checks`
   target pass (C), SIGNOFF PASS (S2, `runs/norm_changes.rst`).
+- One `make signoff SIGNOFF_ARGS=--record` in a fresh clone of 6c73d73
+  built all four databases and signed them off: SIGNOFF PASS on each, with
+  the same figures as S1 and S2; every own check passed but hold-error
+  (exit 2, 3 h 15 min); `make rebuild-check` against the development build:
+  BUILDS EQUAL (`runs/fresh_signoff.rst`).
 - The interface chapter states what a decoder reset does to reports and
   output beats, the order of reports, when the input stalls, the latency of
   a status beat and of a request, the 16-lane cycle counts and that value
@@ -110,10 +115,10 @@ signoff-checks`, `eco-checks`, `level-checks-1200`, `norm-checks`).
   +10.6 ps (other) at the 99th percentile at FF, past the repair's 10 ps
   margin. A 20 ps margin passed it but took the normalization ECO past
   52.5% utilization.
-- These databases have been through neither one `make signoff` nor `make
-  release` in a fresh clone. Their sign-off parts ran one by one (S1), and
-  the frozen and ECO runs used the bench before the `soft_pages` run gained
-  its level-update segment; CI ran the current bench.
+- These databases have not been through `make release`. One `make signoff`
+  in a fresh clone of 6c73d73 ran the current bench; the S1 runs of the
+  frozen and ECO databases used the bench before the `soft_pages` run gained
+  its level-update segment.
 
 Each of the following is a row in `signoff/pending`, with its figure and reason:
 
