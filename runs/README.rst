@@ -41,7 +41,8 @@ past 52.5% utilization). The two rows of ``norm_changes.rst`` are sign-off runs 
 ``signoff/nitre_ldpc_1200-eco.toml`` with ``--record`` in a clone of the commit named, with the
 port-fault runs as an extra bench: on the database of 2b1b884 (its figures were replaced by the
 next run's), and on the database rebuilt at cb02eae with the read-table entries spelled out. The four 6c73d73 rows are ``make signoff`` with ``--record`` in one fresh
-clone (``fresh_signoff.rst``); each equals the sign-off run of its database above.
+clone (``fresh_signoff.rst``); each equals the sign-off run of its database above. The simulations behind the interface chapter's cycle, latency and stall statements
+are recorded in ``interface_checks.rst``; they are RTL runs with no layout, so they have no row.
 
 ================== ==================== ====== ============= ===== ==== ======== ======= ====== ======
 Run                Record               Stage  WNS dec / fab TNS   Hold Overflow DRC     Area   Cells

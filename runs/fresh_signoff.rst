@@ -40,4 +40,23 @@ Tests of the own checks that ``make signoff`` runs failed as they must: the ECO'
 100 um2 (``FAIL net added standard-cell area +217.242 um2``), the LEF-pin comparison against the
 1.0 ECO's LEF, and one altered read-table entry (``FAIL READ_COLUMN_PAST entry 1023``).
 
+Excerpt of the log, the verdicts and the slack, mutants, DRC and drop checks of each run::
+
+    PASS  slack        42 of 42 items passed            (each of the four runs)
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    SIGNOFF PASS nitre_ldpc: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS nitre_ldpc-eco: 30 passed; not applicable: antenna, levels, faults, record
+    SIGNOFF PASS nitre_ldpc_1200: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    FAIL SRAM inputs: 99% of the global-route estimates lie up to +16.1 ps above extraction, over the 10.0 ps margin of the repair
+    FAIL other: 99% of the global-route estimates lie up to +10.6 ps above extraction, over the 10.0 ps margin of the repair
+    SIGNOFF PASS nitre_ldpc_1200-eco: 30 passed; not applicable: antenna, levels, faults, record
+
+The databases are those drawn in ``runs/frozen_4cab2a3.png``, ``runs/eco_4cab2a3.png``,
+``runs/grade_4cab2a3.png`` (equal builds) and ``runs/grade_eco_cb02eae.png``:
+
+.. image:: grade_eco_cb02eae.png
+   :width: 480
+
 Not run: ``make release`` on these databases.

@@ -100,7 +100,7 @@ signoff-checks`, `eco-checks`, `level-checks-1200`, `norm-checks`).
   output beats, the order of reports, when the input stalls, the latency of
   a status beat and of a request, the 16-lane cycle counts and that value
   bits above a register are ignored (7c9a5ef; the figures were measured in
-  simulation, see its commit message).
+  simulation, `runs/interface_checks.rst`).
 - The grade's SRAM clock pins inside the register arrivals at SS and FF,
   after a resize on the extracted route (`make clock-report-1200`).
 - CI: `.ci/run` with an empty HOME from a fresh clone of 6c73d73, 10 steps
