@@ -103,8 +103,8 @@ signoff-checks`, `eco-checks`, `level-checks-1200`, `norm-checks`).
   simulation, `runs/interface_checks.rst`).
 - The grade's SRAM clock pins inside the register arrivals at SS and FF,
   after a resize on the extracted route (`make clock-report-1200`).
-- CI: `.ci/run` with an empty HOME from a fresh clone of 6c73d73, 10 steps
-  passed in 1,501 s; its bench runs count 29 of 30 and 18 of 20 mutants on
+- CI: `.ci/run` with an empty HOME from a fresh clone of 779b35b, 10 steps
+  passed in 1,650 s (and of 6c73d73 in 1,501 s); its bench runs count 29 of 30 and 18 of 20 mutants on
   the 1.0 configuration and on the normalization ECO's (port-fault runs as
   its extra bench), and `make norm-port-bench` passed inside it.
 
