@@ -46,7 +46,7 @@ help:
 	@echo "eco: kit eco eco-swap eco-trial eco-checks eco-checks-test eco-equivalence-test"
 	@echo "views: views views-check views-sdc-check"
 	@echo "levels: any target with the suffix -1200 (make gds-1200), signoff-1200 level-signoff level-checks level-checks-test ci-grade"
-	@echo "checks: ci-flow constraints-check constraints-check-test flow-checks equivalence equivalence-final equivalence-final-test early check-floorplan check-floorplan-test process-check rebuild-check"
+	@echo "checks: ci-flow reset-entry-bench constraints-check constraints-check-test flow-checks equivalence equivalence-final equivalence-final-test early check-floorplan check-floorplan-test process-check rebuild-check"
 	@echo "sign-off: signoff signoff-checks check-final scan-shift scan-shift-test clock-report clock-report-test slvt-share slvt-share-test feed-points feed-points-test picture-units hold-buffers hold-buffers-test hold-error"
 
 # flow stages; each reruns only when the contents of its inputs change
@@ -134,7 +134,7 @@ kit-reports: place kit
 
 .PHONY: ci ci-flow flow-checks equivalence early check-floorplan check-floorplan-test
 
-ci: model-check bench-check bench-check-1200 probe-check four-state four-state-1200 process-check ci-flow ci-grade ci-grade-eco
+ci: model-check bench-check bench-check-1200 reset-entry-bench probe-check four-state four-state-1200 process-check ci-flow ci-grade ci-grade-eco
 
 # the 1,200 MHz grade's placement: its early sign-off, and the floorplan and scan check
 .PHONY: ci-grade
@@ -171,6 +171,12 @@ four-state:
 # the same check at the periods of the 1,200 MHz grade's design description
 four-state-1200:
 	DESIGN_JSON=designs/nitre_ldpc_1200.json tools/four_state_reset.sh
+
+# pairs of decoder resets on an idle block, at the periods of both design descriptions
+.PHONY: reset-entry-bench
+reset-entry-bench:
+	DESIGN_JSON=design.json tests/bench.sh reset_entry "+test=reset_entry +seed=16"
+	DESIGN_JSON=designs/nitre_ldpc_1200.json tests/bench.sh reset_entry_1200 "+test=reset_entry +seed=17"
 
 ci-flow: gplace
 	$(MAKE) constraints-check
@@ -335,7 +341,7 @@ rebuild-check:
 	python3 scripts/compare_builds.py $(REFERENCE_BUILD) $(dir $(FLOW_BUILD)) --out $(dir $(FLOW_BUILD))rebuild_check.txt
 
 # the project's own checks of the frozen database, and the hand-off SDC and RTL equivalence of both
-signoff-checks: four-state check-final scan-shift clock-report slvt-share feed-points views-sdc-check equivalence-final
+signoff-checks: four-state reset-entry-bench check-final scan-shift clock-report slvt-share feed-points views-sdc-check equivalence-final
 
 # the [power] sources must be the M9 straps under the bumps of this grid and outline
 feed-points: finish

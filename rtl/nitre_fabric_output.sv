@@ -69,10 +69,11 @@ module nitre_fabric_output (
     end else begin
       beat_count <= beat_count_next;
       padding <= (padding || hold_entry) && beat_count_next != 8'd0;
-      // a decoder reset owes a flag unless one is owed or held in the output
+      // a decoder reset owes a flag unless one is owed, or held in the output
       // stage and has not moved on the port: resets that follow each other
       // before the flag has left give one flag
-      reset_status_owed <= (hold_entry && !(reset_status_held && !reset_status_leaves))
+      reset_status_owed <= (hold_entry && !reset_status_owed
+                            && !(reset_status_held && !reset_status_leaves))
                            || (reset_status_owed && !(accept && !padding));
       reset_status_held <= (reset_status_owed && accept && !padding)
                            || (reset_status_held && !reset_status_leaves);

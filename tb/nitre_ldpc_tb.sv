@@ -1467,6 +1467,46 @@ module nitre_ldpc_tb;
     wait_quiet();
   endtask
 
+  // a random point in a fabric cycle, clear of both edges
+  function automatic real random_offset();
+    return (0.02 + 0.96 * real'(random_below(1000)) / 1000.0) * fab_period;
+  endfunction
+
+  // Pairs of decoder resets on an idle block with m_axis_tready low. The second falls 0 to 15 cycles
+  // after the first rises, at a random point in the cycle, so that some pairs are seen in the cycle
+  // in which the first flag enters the output stage. Every pair must give one flag.
+  task automatic test_reset_entry();
+    int owner;
+    power_up();
+    for (int pair = 0; pair < 64; pair++) begin
+      int spacing;
+      int flags;
+      real offset;
+      spacing = pair % 16;
+      start_segment(RESTART_SEGMENT, owner);
+      wait_quiet();
+      sink_hold = 1'b1;
+      settle(2);
+      flags = reset_flag_count;
+      #(random_offset());
+      decoder_reset(18.0 * fab_period);
+      settle(spacing);
+      offset = random_offset();
+      #(offset);
+      decoder_reset(17.0 * fab_period);
+      settle(300);
+      sink_hold = 1'b0;
+      wait_quiet();
+      settle(20);
+      if (reset_flag_count - flags != 1) begin
+        fail($sformatf("%0d reset flags for two decoder resets, the second %0d fab_clk edges and %0.3f ns after the first rose, expected one",
+                       reset_flag_count - flags, spacing, offset));
+      end
+    end
+    start_segment(0, owner);
+    wait_quiet();
+  endtask
+
   task automatic test_backpressure();
     sink_stall_percent = 100;
     sink_stall_cycles = 5000;
@@ -1551,6 +1591,10 @@ module nitre_ldpc_tb;
         load_cases("resets");
         watchdog_ns = 200.0e3;
       end
+      "reset_entry": begin
+        load_cases("resets");
+        watchdog_ns = 100.0e3;
+      end
       "soft_pages": begin
         load_cases("soft_pages");
         gap_percent = 10;
@@ -1578,6 +1622,7 @@ module nitre_ldpc_tb;
       "backpressure": test_backpressure();
       "table_copy": test_table_copy();
       "reset_flags": test_reset_flags();
+      "reset_entry": test_reset_entry();
       default: test_script();
     endcase
     settle(300);

@@ -54,7 +54,7 @@
                fabric_reset(minimum_reset, 1'b0);
                owner = epoch;
              end
-@@ -1467,6 +1481,17 @@
+@@ -1507,6 +1521,17 @@
      wait_quiet();
    endtask
  
@@ -72,7 +72,7 @@
    task automatic test_backpressure();
      sink_stall_percent = 100;
      sink_stall_cycles = 5000;
-@@ -1558,6 +1583,24 @@
+@@ -1602,6 +1627,24 @@
          flash_delay = 300;
          watchdog_ns = 200.0e3;
        end
@@ -97,10 +97,10 @@
        default: begin
          fail($sformatf("unknown test %s", test_name));
          finish_run();
-@@ -1578,6 +1621,7 @@
-       "backpressure": test_backpressure();
+@@ -1623,6 +1666,7 @@
        "table_copy": test_table_copy();
        "reset_flags": test_reset_flags();
+       "reset_entry": test_reset_entry();
 +      "norm_resets": test_norm_resets();
        default: test_script();
      endcase

@@ -117,7 +117,7 @@ NORM_ECO_CHECKS = $(MAKE) LEVEL=nitre_ldpc_1200 ECO_FINAL=$(NORM_FINAL) FROZEN_F
   ECO_CHANGE_REPORT=$(NORM_BUILD)/change_report.txt ECO_CHANGE_ARGS="--patch $(NORM_PATCH)/patch.txt --area-limit 240"
 NORM_LAYOUT_CHECKS = norm-banned norm-floorplan norm-scan-shift norm-clock-report norm-slvt-share
 .PHONY: norm-checks norm-changes norm-four-state norm-equivalence norm-feed-points $(NORM_LAYOUT_CHECKS)
-norm-checks: norm-changes norm-changes-test norm-port-bench norm-four-state norm-feed-points norm-equivalence norm-lef-pins norm-lef-pins-test \
+norm-checks: norm-changes norm-changes-test norm-port-bench norm-reset-entry-bench norm-four-state norm-feed-points norm-equivalence norm-lef-pins norm-lef-pins-test \
   norm-past-tables norm-past-tables-test \
   $(NORM_LAYOUT_CHECKS)
 
@@ -163,6 +163,7 @@ release-grade-eco: norm-inputs
 ci-grade-eco: kit norm-src
 	signoff run $(NORM_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-bench-1200-eco
 	$(MAKE) norm-port-bench
+	$(MAKE) norm-reset-entry-bench
 	$(MAKE) norm-four-state
 	$(MAKE) norm-synth-equivalence
 
@@ -194,6 +195,11 @@ NORM_PORT_RUNS = "+test=table_copy +seed=13" "+test=reset_flags +seed=14" "+test
 .PHONY: norm-port-bench
 norm-port-bench: norm-src
 	DESIGN_JSON=$(NORM_JSON) RTL_DIR=. tests/bench.sh norm_ports $(NORM_PORT_RUNS)
+
+# the decoder-reset pairs of make reset-entry-bench on the patched RTL and bench
+.PHONY: norm-reset-entry-bench
+norm-reset-entry-bench: norm-src
+	DESIGN_JSON=$(NORM_JSON) RTL_DIR=. tests/bench.sh reset_entry_norm "+test=reset_entry +seed=18"
 
 # The patched sequencer spells out the read-descriptor entries past the schedule's end as the
 # grade's netlist computes them (eco/norm/past_tables.py); they must still equal that netlist's,
