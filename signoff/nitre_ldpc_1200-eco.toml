@@ -9,15 +9,17 @@ name = "nitre_ldpc_1200-eco"
 design = "designs/nitre_ldpc_1200_eco.json"
 
 # Sign-off's bench holds twelve runs at most, and the patched description has twelve. The runs of
-# the port faults on the patched RTL and bench (those of make norm-port-bench) count here for
-# coverage and mutants; the bench and gate-level checks and a release do not run them.
+# the port faults and the decoder-reset pairs on the patched RTL and bench (those of make
+# norm-port-bench and norm-reset-entry-bench) count here for coverage and mutants; the bench and
+# gate-level checks and a release do not run them.
 [[extra_bench]]
 top = "nitre_ldpc_tb"
 files = ["sim/nitre_sram_model.sv", "sim/fakeram7_256x256.sv", "sim/fakeram7_64x256.sv", "sim/fakeram_256x128.sv",
          "sim/fakeram_256x64.sv", "sim/ICGx1_ASAP7_75t_R.sv", "build/grade-eco/src/tb/nitre_ldpc_tb.sv"]
 defines = { FAB_PERIOD_NS = "1.25" }
 timescale = "1ns/1ps"
-plusargs = ["+test=table_copy +seed=13", "+test=reset_flags +seed=14", "+test=soft_pages +seed=15"]
+plusargs = ["+test=table_copy +seed=13", "+test=reset_flags +seed=14", "+test=soft_pages +seed=15",
+            "+test=reset_entry +seed=18"]
 
 # The patched RTL synthesized with the grade's settings, the normalizer kept as a module and the
 # netlist written flat, is the synthesized netlist that equivalence compares the ECO's final
