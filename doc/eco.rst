@@ -12,7 +12,7 @@ Replacements
 ------------
 
 The table below is printed by ``eco/replacement_table.py`` from the final netlist of the
-frozen route (83,075 cells, 37,500 of them banned) and the SS Liberty of the kit at RVT. The
+frozen database (83,027 cells, 37,038 of them banned) and the SS Liberty of the kit at RVT. The
 script checks every replacement, alternatives included, against the Liberty function of the
 banned cell over its whole truth table before it prints. Width and area are the change per
 instance, and the input capacitance is the change of the largest load that one input of the
@@ -24,44 +24,43 @@ stand for the outputs of the extra cells, which take the banned instance's name 
 =============== ====== ======================================================================= ========== ============== ====== ===========
 Banned cell     Count  Replacement                                                             Width (um) Input cap (fF) Stages Added (um2)
 =============== ====== ======================================================================= ========== ============== ====== ===========
-``OAI22xp33``   11,558 OAI22xp5(A1=A1,A2=A2,B1=B1,B2=B2)                                       +0.000     +0.124         1      0.0
-``INVxp33``     5,490  INVxp67(A=A)                                                            +0.000     +0.154         1      0.0
-``NOR2xp33``    3,796  AOI21xp5(A1=A,A2=A,B=B)                                                 +0.054     +0.624         1      55.3
-``NAND2xp33``   2,419  NAND2xp5(A=A,B=B)                                                       +0.000     +0.163         1      0.0
-``AOI22xp33``   2,366  AOI22xp5(A1=A1,A2=A2,B1=B1,B2=B2)                                       +0.000     +0.147         1      0.0
-``AOI221xp5``   1,870  AOI21xp5(A1=A1,A2=A2,B=a) + AO21x1(A1=B1,A2=B2,B=C)                     +0.216     +0.047         1 to 2 109.1
-``FAx1``        1,840  AOI22xp5(A1=A,A2=B,B1=CI,B2=a) + XOR2xp5(A=A,B=B) + XNOR2xp5(A=a,B=CI)  +0.540     -0.415         1 to 2 268.3
-``AOI21xp33``   1,497  AOI21xp5(A1=A1,A2=A2,B=B)                                               +0.000     +0.099         1      0.0
-``OAI221xp5``   1,062  OAI21xp5(A1=A1,A2=A2,B=a) + OA21x2(A1=B1,A2=B2,B=C)                     +0.270     +0.065         1 to 2 77.4
-``OAI21xp33``   782    OAI21xp5(A1=A1,A2=A2,B=B)                                               +0.000     +0.147         1      0.0
-``NOR3xp33``    693    NOR4xp25(A=A,B=B,C=C,D=C)                                               +0.054     +0.397         1      10.1
-``NAND3xp33``   643    NAND4xp25(A=A,B=B,C=C,D=C)                                              +0.054     +0.395         1      9.4
-``OAI32xp33``   502    OAI22xp5(A1=A1,A2=a,B1=B1,B2=B2) + OR2x2(A=A2,B=A3)                     +0.270     +0.061         1 to 2 36.6
-``OAI322xp33``  481    OAI21xp5(A1=C1,A2=C2,B=a) + OA33x2(A1=A1,A2=A2,A3=A3,B1=B1,B2=B2,B3=B2) +0.324     +0.524         1 to 2 42.1
-``AOI211xp5``   360    AOI21xp5(A1=A1,A2=A2,B=a) + OR2x2(A=B,B=C)                              +0.270     +0.006         1 to 2 26.2
-``AOI322xp5``   351    AOI21xp5(A1=C1,A2=C2,B=a) + AO32x1(A1=A1,A2=A2,A3=A3,B1=B1,B2=B2)       +0.216     -0.015         1 to 2 20.5
-``MAJIxp5``     340    OAI21xp5(A1=A,A2=B,B=a) + AO21x1(A1=A,A2=B,B=C)                         +0.216     +0.032         2      19.8
-``OAI31xp33``   269    OAI21xp5(A1=A1,A2=a,B=B) + OR2x2(A=A2,B=A3)                             +0.270     +0.055         1 to 2 19.6
-``OAI211xp5``   221    OAI21xp5(A1=A1,A2=A2,B=a) + AND2x2(A=B,B=C)                             +0.270     +0.062         1 to 2 16.1
-``O2A1O1Ixp33`` 215    AOI21xp5(A1=a,A2=B,B=C) + OR2x2(A=A1,B=A2)                              +0.270     +0.001         1 to 2 15.7
-``AOI31xp33``   149    AOI21xp5(A1=A1,A2=a,B=B) + AND2x2(A=A2,B=A3)                            +0.270     +0.054         1 to 2 10.9
-``A2O1A1Ixp33`` 148    OAI21xp5(A1=a,A2=B,B=C) + AND2x2(A=A1,B=A2)                             +0.270     +0.016         1 to 2 10.8
-``AOI321xp33``  73     AOI21xp5(A1=a,A2=a,B=C) + AO32x1(A1=A1,A2=A2,A3=A3,B1=B1,B2=B2)         +0.270     +0.013         1 to 2 5.3
-``OAI33xp33``   69     OAI21xp5(A1=A1,A2=a,B=b) + OR2x2(A=A2,B=A3) + OR3x1(A=B1,B=B2,C=B3)     +0.486     +0.080         1 to 2 9.1
-``OAI311xp33``  67     NAND4xp25(A=a,B=B1,C=C1,D=C1) + OR3x1(A=A1,B=A2,C=A3)                   +0.270     +0.363         1 to 2 4.9
-``MAJx2``       61     OA21x2(A1=A,A2=B,B=a) + AO21x1(A1=A,A2=B,B=C)                           +0.216     +0.025         2      3.6
-``AOI32xp33``   38     AOI22xp5(A1=A1,A2=a,B1=B1,B2=B2) + AND2x2(A=A2,B=A3)                    +0.270     +0.085         1 to 2 2.8
-``OAI321xp33``  36     NAND2xp5(A=a,B=C) + OA33x2(A1=A1,A2=A2,A3=A3,B1=B1,B2=B2,B3=B2)         +0.324     +0.530         1 to 2 3.1
-``AOI311xp33``  27     NOR4xp25(A=a,B=B,C=C,D=C) + AND3x1(A=A1,B=A2,C=A3)                      +0.270     +0.369         1 to 2 2.0
-``OAI331xp33``  24     NAND2xp5(A=a,B=C1) + OA33x2(A1=A1,A2=A2,A3=A3,B1=B1,B2=B2,B3=B3)        +0.270     -0.020         1 to 2 1.7
-``AOI221x1``    22     AOI21x1(A1=A1,A2=A2,B=a) + AO21x2(A1=B1,A2=B2,B=C)                      +0.054     +0.207         1 to 2 0.3
-``AOI33xp33``   11     AOI21xp5(A1=A1,A2=a,B=b) + AND2x2(A=A2,B=A3) + AND3x1(A=B1,B=B2,C=B3)   +0.486     +0.082         1 to 2 1.4
-``AOI331xp33``  6      AOI21xp5(A1=a,A2=a,B=C1) + AO33x2(A1=A1,A2=A2,A3=A3,B1=B1,B2=B2,B3=B3)  +0.324     -0.049         1 to 2 0.5
+``OAI22xp33``   10,854 OAI22xp5(A1=A1,A2=A2,B1=B1,B2=B2)                                       +0.000     +0.124         1      0.0
+``INVxp33``     5,553  INVxp67(A=A)                                                            +0.000     +0.154         1      0.0
+``NOR2xp33``    4,131  AOI21xp5(A1=A,A2=A,B=B)                                                 +0.054     +0.624         1      60.2
+``NAND2xp33``   2,378  NAND2xp5(A=A,B=B)                                                       +0.000     +0.163         1      0.0
+``AOI22xp33``   2,260  AOI22xp5(A1=A1,A2=A2,B1=B1,B2=B2)                                       +0.000     +0.147         1      0.0
+``FAx1``        1,815  AOI22xp5(A1=A,A2=B,B1=CI,B2=a) + XOR2xp5(A=A,B=B) + XNOR2xp5(A=a,B=CI)  +0.540     -0.415         1 to 2 264.6
+``AOI221xp5``   1,642  AOI21xp5(A1=A1,A2=A2,B=a) + AO21x1(A1=B1,A2=B2,B=C)                     +0.216     +0.047         1 to 2 95.8
+``AOI21xp33``   1,478  AOI21xp5(A1=A1,A2=A2,B=B)                                               +0.000     +0.099         1      0.0
+``OAI221xp5``   1,154  OAI21xp5(A1=A1,A2=A2,B=a) + OA21x2(A1=B1,A2=B2,B=C)                     +0.270     +0.065         1 to 2 84.1
+``OAI21xp33``   787    OAI21xp5(A1=A1,A2=A2,B=B)                                               +0.000     +0.147         1      0.0
+``NOR3xp33``    723    NOR4xp25(A=A,B=B,C=C,D=C)                                               +0.054     +0.397         1      10.5
+``NAND3xp33``   652    NAND4xp25(A=A,B=B,C=C,D=C)                                              +0.054     +0.395         1      9.5
+``OAI32xp33``   650    OAI22xp5(A1=A1,A2=a,B1=B1,B2=B2) + OR2x2(A=A2,B=A3)                     +0.270     +0.061         1 to 2 47.4
+``OAI322xp33``  477    OAI21xp5(A1=C1,A2=C2,B=a) + OA33x2(A1=A1,A2=A2,A3=A3,B1=B1,B2=B2,B3=B2) +0.324     +0.524         1 to 2 41.7
+``AOI211xp5``   359    AOI21xp5(A1=A1,A2=A2,B=a) + OR2x2(A=B,B=C)                              +0.270     +0.006         1 to 2 26.2
+``AOI322xp5``   352    AOI21xp5(A1=C1,A2=C2,B=a) + AO32x1(A1=A1,A2=A2,A3=A3,B1=B1,B2=B2)       +0.216     -0.015         1 to 2 20.5
+``MAJIxp5``     316    OAI21xp5(A1=A,A2=B,B=a) + AO21x1(A1=A,A2=B,B=C)                         +0.216     +0.032         2      18.4
+``OAI31xp33``   268    OAI21xp5(A1=A1,A2=a,B=B) + OR2x2(A=A2,B=A3)                             +0.270     +0.055         1 to 2 19.5
+``OAI211xp5``   234    OAI21xp5(A1=A1,A2=A2,B=a) + AND2x2(A=B,B=C)                             +0.270     +0.062         1 to 2 17.1
+``O2A1O1Ixp33`` 219    AOI21xp5(A1=a,A2=B,B=C) + OR2x2(A=A1,B=A2)                              +0.270     +0.001         1 to 2 16.0
+``AOI31xp33``   157    AOI21xp5(A1=A1,A2=a,B=B) + AND2x2(A=A2,B=A3)                            +0.270     +0.054         1 to 2 11.4
+``A2O1A1Ixp33`` 142    OAI21xp5(A1=a,A2=B,B=C) + AND2x2(A=A1,B=A2)                             +0.270     +0.016         1 to 2 10.4
+``OAI311xp33``  75     NAND4xp25(A=a,B=B1,C=C1,D=C1) + OR3x1(A=A1,B=A2,C=A3)                   +0.270     +0.363         1 to 2 5.5
+``AOI321xp33``  65     AOI21xp5(A1=a,A2=a,B=C) + AO32x1(A1=A1,A2=A2,A3=A3,B1=B1,B2=B2)         +0.270     +0.013         1 to 2 4.7
+``MAJx2``       62     OA21x2(A1=A,A2=B,B=a) + AO21x1(A1=A,A2=B,B=C)                           +0.216     +0.025         2      3.6
+``AOI311xp33``  54     NOR4xp25(A=a,B=B,C=C,D=C) + AND3x1(A=A1,B=A2,C=A3)                      +0.270     +0.369         1 to 2 3.9
+``OAI321xp33``  45     NAND2xp5(A=a,B=C) + OA33x2(A1=A1,A2=A2,A3=A3,B1=B1,B2=B2,B3=B2)         +0.324     +0.530         1 to 2 3.9
+``AOI32xp33``   44     AOI22xp5(A1=A1,A2=a,B1=B1,B2=B2) + AND2x2(A=A2,B=A3)                    +0.270     +0.085         1 to 2 3.2
+``OAI331xp33``  26     NAND2xp5(A=a,B=C1) + OA33x2(A1=A1,A2=A2,A3=A3,B1=B1,B2=B2,B3=B3)        +0.270     -0.020         1 to 2 1.9
+``OAI33xp33``   23     OAI21xp5(A1=A1,A2=a,B=b) + OR2x2(A=A2,B=A3) + OR3x1(A=B1,B=B2,C=B3)     +0.486     +0.080         1 to 2 3.0
+``AOI331xp33``  16     AOI21xp5(A1=a,A2=a,B=C1) + AO33x2(A1=A1,A2=A2,A3=A3,B1=B1,B2=B2,B3=B3)  +0.324     -0.049         1 to 2 1.4
+``AOI221x1``    8      AOI21x1(A1=A1,A2=A2,B=a) + AO21x2(A1=B1,A2=B2,B=C)                      +0.054     +0.207         1 to 2 0.1
+``OAI332xp33``  6      OAI21xp5(A1=C1,A2=C2,B=a) + OA33x2(A1=A1,A2=A2,A3=A3,B1=B1,B2=B2,B3=B3) +0.270     -0.005         1 to 2 0.4
+``AOI33xp33``   5      AOI21xp5(A1=A1,A2=a,B=b) + AND2x2(A=A2,B=A3) + AND3x1(A=B1,B=B2,C=B3)   +0.486     +0.082         1 to 2 0.7
 ``AOI332xp33``  5      AOI21xp5(A1=C1,A2=C2,B=a) + AO33x2(A1=A1,A2=A2,A3=A3,B1=B1,B2=B2,B3=B3) +0.270     -0.057         1 to 2 0.4
-``OAI332xp33``  5      OAI21xp5(A1=C1,A2=C2,B=a) + OA33x2(A1=A1,A2=A2,A3=A3,B1=B1,B2=B2,B3=B3) +0.270     -0.005         1 to 2 0.4
 ``O2A1O1Ixp5``  3      AOI21xp5(A1=a,A2=B,B=C) + OR2x2(A=A1,B=A2)                              +0.162     -0.310         1 to 2 0.1
-``AOI222xp33``  1      AOI21xp5(A1=A1,A2=A2,B=a) + AO22x1(A1=B1,A2=B2,B1=C1,B2=C2)             +0.216     +0.007         1 to 2 0.1
-Total           37,500                                                                                                          783.5
+Total           37,038                                                                                                          786.3
 =============== ====== ======================================================================= ========== ============== ====== ===========
 
 Area is the binding limit, so each replacement is the least-area allowed form:
@@ -89,14 +88,16 @@ and ``NOR3x1``, ``NOR2(B, AO21(A1, A2, C))`` for ``AOI211``, ``NAND2(B, OA21(A1,
 for ``OAI211``, ``NOR2(C, AO22(...))`` for ``AOI221`` and ``NAND2(C, OA22(...))`` for
 ``OAI221``.
 
-The replacements add 783.5 um2 of cell area on route 10 and 786.7 um2 on the rebuilt frozen
-database, 1.46 points of utilization. The frozen flow lays the frozen database out at 51.7 %
-to stay inside the target's precision, and the locked die-area ceiling keeps it at 51.5 % or
-above, so the ECO must take back at least 0.5 points (about 300 um2) from the frozen cells to
-read below 52.5 %. Downsizing cells with large slack recovers little (45 um2, see Area). The
-rest comes from buffers that the frozen flow put in and that the ECO no longer needs: hold
-buffers padded to the frozen flow's 20 ps placement margin, and setup repair buffers on paths
-with ample slack (see Area).
+The replacements add 786.3 um2 of cell area, 1.46 points of utilization. The frozen flow sizes
+its core for 51.75 % (``layout_utilization``), the lower half of the 52 % target, and the
+die-area limit of sign-off is set at the outline where the frozen design reads about 51.5 %, so
+the die cannot grow to take the replacements. The frozen database reads 51.6 % (``make
+check-final``), and the swap stage reports the swapped database at 53.07 %, 305 um2 above the
+52.5 % limit, so the ECO must take that much back from the frozen cells. Downsizing cells with
+large slack recovers little (2,358 cells for 39.1 um2 in the repair stage). The rest comes from
+buffers that the frozen flow put in and that the ECO no longer needs: hold buffers padded to
+the frozen flow's 20 ps placement margin, and setup repair buffers on paths with ample slack
+(see Area).
 
 Flow
 ----
@@ -185,16 +186,15 @@ candidate is left, and the nets they leave are routed again:
   the raised RC slows the padded paths further, so many buffers are spare. One goes only where
   the worst hold path through it keeps at least ``spare_hold_slack`` at SS and at FF once its
   own delay is taken off, and ``spare_macro_hold_extra`` more where that path ends at an SRAM
-  pin: on the first ECO database with buffer removal, sign-off read hold into the SRAMs about
-  4 ps below the layout program (+1.5 ps against +5.4 ps at FF), and elsewhere about 1.5 ps
-  below.
+  pin, because sign-off has read hold into the SRAMs about 4 ps below the layout program and
+  elsewhere about 1.5 ps below (``runs/eco_area.rst``).
 - Setup repair buffers of the frozen flow (``rebuffer*``) whose input and output nets have at
   most ``spare_buffer_fanout`` loads and no port, and whose output net spans at most
   ``spare_buffer_span`` (half the perimeter of the box round its pins' cells), where every
   path through them has at least ``spare_setup_slack`` at SS and the hold that remains without
-  them is as above. Without the span bound, removals left drivers with long wires: setup fell
-  to -87 ps before the repair, and the cells that the repair then sized up took hold into the
-  check-node state RAM down to +5.5 ps.
+  them is as above. Without the span bound, removals left drivers with long wires, and the
+  cells that the repair then sized up to mend setup cut the hold slack into an SRAM
+  (``runs/eco_area.rst``).
 
 Timing is updated after each removal, so buffers of one chain share the slack once. The
 merged net keeps only the driver's part of its extracted wires until it is routed again, so
@@ -210,8 +210,7 @@ counts as removed when its name is gone, resized when its master differs (a thre
 included), and moved when its origin or orientation differs, and every cell whose name the
 frozen database does not have counts as added. The banned instances and the cells that replace
 them (the banned name and the names with ``_eco_`` after it) are left out. The base is the
-frozen cell count without taps, endcaps and fill (83,075 on the frozen route), and the limit is
-15 % of it.
+frozen cell count without taps, endcaps and fill (83,027), and the limit is 15 % of it.
 
 Settings
 --------
@@ -244,11 +243,21 @@ Setting                      Value     Use
 Results
 -------
 
-On the reproduction of route 10 the ECO left no banned cell and met timing on the layout
-program's extraction, but ended at 53.35 % utilization (the run records "ECO trial" and "ECO
-route"). With the buffer removal above, the ECO of the rebuilt frozen database (ECO scripts of
-adb21e3) reads 52.40 % and changes 10.39 % of the frozen cells beyond the replacements (16
-added, 5,959 removed, 2,576 resized); the run record "ECO area recovery" gives the runs that set
-its margins. Its sign-off (configuration ``nitre_ldpc-eco``, the release run of 218b5cb) gives
-setup +60.0 ps at SS, hold +7.4 ps at FF (an input port's budget into its skid register), and
-a drop of 1.77 % on VDD and 1.35 % on VSS at 93.0 mW.
+``make eco-checks`` finds no banned cell in the ECO's netlist or layout and reads 52.3 %
+utilization. The change report that ``make eco-changes`` writes (``build/eco/change_report.txt``)
+counts 9,100 frozen cells changed beyond the replacements, 10.96 % of the base:
+
+========================== ======
+Change                     Cells
+========================== ======
+added                      28
+removed                    6,715
+resized                    2,356
+moved                      2
+changed, each counted once 9,100
+========================== ======
+
+In its two rounds the route stage removed 6,263 spare hold buffers (367.8 um2) and 470 spare
+setup repair buffers (27.7 um2). ``runs/eco_area.rst`` gives the runs that set the margins of the
+removal. The sign-off figures of the ECO (setup, hold, static drop and power) are in the
+README's table of targets.

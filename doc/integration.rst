@@ -5,9 +5,11 @@ Nitre-LDPC is placed four times on every flash channel of the controller,
 32 copies in all. Each copy is one flat ASAP7 block, ``nitre_ldpc``, with
 its own nine SRAMs. Its signal pins lie on M4 and M5 at three edges of the
 outline, and its supply pins are the M8 and M9 straps of its grid. The
-block is handed off as two databases: the frozen route and the kit-update
-ECO built on it. Both have the same pins, outline and macros, and each
-comes with its own full set of views (see Views).
+block is handed off as four databases: the frozen route and the kit-update
+ECO built on it, which make up the 1.0 GHz level, and the 1,200 MHz grade
+with the normalization ECO built on it. The two databases of a level have
+the same pins, outline and macros, and every database comes with its own
+full set of views (see Views).
 
 Instantiation
 -------------
@@ -135,20 +137,20 @@ pins on the south edge on M5.
 The keep-out is a square of 25 x 25 um at the north-east corner of the
 core. It holds no cell and no shape on M1 to M7, and the block's M8 and M9
 straps pass over it. The LEF carries it as an obstruction on each of M1 to
-M7, so the chip's router keeps out of it as well. The east pins end 2 um
-below it.
+M7, so the chip's router keeps out of it as well. The east pins stay at
+least 2 um below it.
 
 =========================== ==================================
 Figure                      Frozen and ECO databases
 =========================== ==================================
-Die (um)                    290.736 x 194.400
-Core (um)                   286.416 x 190.080 at (2.16, 2.16)
-Keep-out, from die origin   (263.576, 167.240) to
-(um)                        (288.576, 192.240)
+Die (um)                    291.168 x 194.400
+Core (um)                   286.848 x 190.080 at (2.16, 2.16)
+Keep-out, from die origin   (264.008, 167.240) to
+(um)                        (289.008, 192.240)
 =========================== ==================================
 
-The die and core are those of the frozen flow of commit ce5247f, and the
-ECO keeps them.
+The ECO keeps the die, core, keep-out, pins and macros of the frozen
+database (``make eco-changes`` compares the outline, pins and macros).
 
 Power
 -----
@@ -159,7 +161,7 @@ pitch of 5.4 um for each rail, with the ``VDD`` and ``VSS`` straps 2.7 um
 apart, and they are the block's supply pins. The chip connects its own
 grid to the M9 straps.
 
-The static drop was computed with the feed points below, which lie on
+Sign-off computes the static drop with the feed points below, which lie on
 the M9 straps under 16 um bumps. Each rail's bumps are 50 um apart, with
 the ``VSS`` columns 25 um from the ``VDD`` ones. The coordinates are from the die origin. They
 are printed from the final DEF by ``scripts/feed_points.py`` and stand as
@@ -171,16 +173,9 @@ when they no longer lie on the grid.
 For IR analysis the SRAMs draw 38 mW at 1.0 GHz (6 mW for each 256x256,
 4 mW for each 256x128 and 3 mW for each other macro). The static drop
 inside the block must stay within 3% of the supply on each rail, a share
-that the chip's own grid must leave free.
-
-=============== ========================== =====================================
-Database        Static IR drop, worst rail Run
-=============== ========================== =====================================
-Route 10        2.95% (estimate)           ``make signoff``, flow of b6a3cc8
-Frozen, final   1.68% (estimate)           sign-off ``ir``, flow of ce5247f
-ECO             1.77% (estimate)           sign-off ``ir`` of the ECO's
-                                           configuration, ECO of adb21e3
-=============== ========================== =====================================
+that the chip's own grid must leave free. The static drop of each
+database, an estimate (see Estimates), is in the README's table of
+targets.
 
 Test
 ----
@@ -191,18 +186,25 @@ netlist of each database shows the chains. Reset synchronizer flip-flops
 are outside the chains, and no chain ends on the first stage of a
 synchronizer.
 
-====== ========================= ========================== ======= ======================
-Chain  Scan in                   Scan out                   Clock   Flip-flops
-====== ========================= ========================== ======= ======================
-0      ``scan_in[0]``            ``scan_out[0]``            dec_clk 1,724
-1 to 7 ``scan_in[1]`` to ``[7]`` ``scan_out[1]`` to ``[7]`` dec_clk 1,725 each
-8      ``scan_in[8]``            ``scan_out[8]``            fab_clk 976
-====== ========================= ========================== ======= ======================
+===== ================ ================= ======= ==========
+Chain Scan in          Scan out          Clock   Flip-flops
+===== ================ ================= ======= ==========
+0     ``scan_in[0]``   ``scan_out[0]``   dec_clk 1,729
+1     ``scan_in[1]``   ``scan_out[1]``   dec_clk 1,729
+2     ``scan_in[2]``   ``scan_out[2]``   dec_clk 1,730
+3     ``scan_in[3]``   ``scan_out[3]``   dec_clk 1,729
+4     ``scan_in[4]``   ``scan_out[4]``   dec_clk 1,729
+5     ``scan_in[5]``   ``scan_out[5]``   dec_clk 1,730
+6     ``scan_in[6]``   ``scan_out[6]``   dec_clk 1,729
+7     ``scan_in[7]``   ``scan_out[7]``   dec_clk 1,730
+8     ``scan_in[8]``   ``scan_out[8]``   fab_clk 977
+===== ================ ================= ======= ==========
 
-The chain lengths are those of the frozen database of commit ce5247f and
-of route 10 alike, and the ECO keeps every flip-flop. They come from the
-scan-chain list of the database, which names every chain's first and last
-flip-flop, and the netlist gives the order in between.
+The lengths are printed by ``make check-final`` for the frozen database
+and by ``make eco-checks`` for the ECO, which keeps every flip-flop and
+every chain. They come from the scan-chain list of the database, which
+names every chain's first and last flip-flop, and the netlist gives the
+order in between.
 
 To shift, ``scan_en`` is held high and both clocks run at 10 ns. The
 tester drives the scan inputs and strobes the scan outputs 4 ns after the
@@ -211,8 +213,11 @@ the south edge. The resets are held high while shifting, because the scan
 multiplexers bypass the synchronous resets. The scan flip-flops of the kit
 have an inverted output only, so every stage of a chain inverts, and the
 pattern tools must take the cell order from the netlist. Clock gates are
-open while ``scan_en`` is high. The shift of all nine chains was
-simulated on the final netlist of route 10 (``make scan-shift``).
+open while ``scan_en`` is high. The shift of all nine chains is simulated
+on the final netlist of each database (``make scan-shift`` for the frozen
+database, ``make eco-checks`` for the ECO, ``make level-checks-1200`` for
+the grade and ``make norm-checks`` for its ECO), and it passes on all
+four.
 
 Views
 -----
@@ -261,7 +266,7 @@ fF. The driving cell names no library. ``make views-sdc-check`` loads
 each file without any helper and compares the worst setup and hold slack
 of every port, at SS, TT and FF in both modes, with a session that reads
 the project's constraints; it fails on a difference above 1 ps. On the
-frozen database of ce5247f the two agree to 0.00 ps in all six cases.
+frozen and the ECO databases the two agree to 0.00 ps in all six cases.
 
 The timing models are written one corner to a session, from that
 corner's ``func`` constraints without their driving cells. A driving cell would
@@ -277,21 +282,19 @@ only paths that stay inside it.
 =========================================== ====================== ======================
 Figure                                      Frozen                 ECO
 =========================================== ====================== ======================
-Worst port slack, setup at SS, ``func``     +123.9 ps              +79.9 ps
-                                            (``m_axis_tready``)    (``m_axis_tready``)
-Worst port slack, hold at FF, ``func``      +20.3 ps               +8.8 ps
-                                            (``scan_in[7]``)       (``s_axis_tdata[8]``)
+Worst port slack, setup at SS, ``func``     +174.8 ps              +151.1 ps
+                                            (``scan_in[6]``)       (``scan_out[7]``)
+Worst port slack, hold at FF, ``func``      +23.2 ps               +10.6 ps
+                                            (``m_axis_tready``)    (``s_axis_tdata[26]``)
 Largest port slack difference, hand-off     0.00 ps                0.00 ps
 against the project's constraints, every
 mode and corner
 =========================================== ====================== ======================
 
 These figures come from ``make views-sdc-check``, which keeps the slack of
-every port of both sessions under the database's build folder, on the
-databases that ``make signoff`` rebuilt from this checkout (the flow of
-commit ce5247f and the ECO of commit adb21e3). Clock ports and
-``scan_en``, which mode ``func`` holds at 0, are left out of the worst
-figures.
+every port of both sessions under the database's build folder
+(``sdc_check``). Clock ports and ``scan_en``, which mode ``func`` holds
+at 0, are left out of the worst figures.
 
 Estimates
 ---------
@@ -306,8 +309,10 @@ that passes through an SRAM at SS or FF is therefore an estimate:
 
 No path from an input port or to an output port passes an SRAM pin, so
 the port arcs of the timing models do not rest on the SRAM view. This was
-checked with OpenSTA on the database of route 10 in mode ``func`` at SS,
-for setup and hold.
+checked with OpenSTA on each of the four databases at SS, with the
+constraints from which its timing models are written (``scan_en`` free),
+for setup and hold and with unconstrained paths included. No make target
+runs this check.
 
 Kit-update ECO
 --------------
@@ -318,14 +323,18 @@ three input groups and every xp33 size) is replaced in place, and the
 changed nets are routed again. The wires are extracted with the raised
 capacitance of the update (12% more per unit length on M1 to M3 and 6% on
 M4 to M7, resistance unchanged), so the ECO's SPEF, timing models and
-port slacks are its own. To stay inside the utilization target, the ECO also removes hold
-buffers and setup repair buffers of the frozen flow where the timing on
-the raised RC no longer needs them, so hold margins are smaller than in
-the frozen database (worst +7.4 ps at FF, on the input budget of
-``s_axis_tdata[8]``, against +14.5 ps). Pins, outline and macros are those of the
-frozen database, so the two LEFs have the same size and pins. :doc:`eco`
-gives the replacements, and the change report that goes out with the
-ECO's views gives what the ECO changed.
+port slacks are its own. To stay inside the utilization target, the ECO
+also removes hold buffers and setup repair buffers of the frozen flow
+where the timing on the raised RC no longer needs them, so hold margins
+are smaller than in the frozen database. The worst port hold slack at FF
+falls from +23.2 ps to +10.6 ps (see Views), and the worst hold slack
+into the SRAMs at FF from +21.0 ps to +11.5 ps (the SRAM clock reports of
+``make clock-report`` and ``make eco-clock-report``). The worst hold
+slack of each database over all paths is in the README's table of
+targets. Pins, outline and macros are those of the frozen database, so
+the two LEFs have the same size and pins. :doc:`eco` gives the
+replacements, and the change report that goes out with the ECO's views
+gives what the ECO changed.
 
 Regenerating the views
 ----------------------
@@ -372,17 +381,24 @@ Keep-out, from die origin   (262.280, 167.240) to
 SRAM power for IR analysis  45.6 mW (1.2 times the 1.0 figures)
 =========================== ==================================
 
-The die is 1.296 um narrower than the 1.0 databases' (290.736 um); the
-height is the same. The pins keep the 1.0 sides and layers (west
-``s_axis_*`` on M4; east ``m_axis_*`` and ``sr_*`` on M4, below the
-keep-out; south clocks, resets and scan on M5), but their positions come
-from the pin placement on the grade's own placement. Comparing the two
-LEFs: the west edge keeps the 1.0 order, each pin within 15.7 um of its
-1.0 position; the east edge keeps its pins within 16.8 um but not their
-order; on the south edge ``scan_in[3]`` to ``scan_in[5]`` sit at the east
-end with ``scan_in[6]`` to ``scan_in[8]`` (at the west end in 1.0), and the
-``scan_out`` pins come in another order. Take every position from the
-grade's LEF. The SRAMs keep the 1.0 columns and orientations.
+The die is 1.728 um narrower than the 1.0 databases' (291.168 um), and
+the height is the same. The pins keep the 1.0 sides and layers (west
+``s_axis_*`` on M4, east ``m_axis_*`` and ``sr_*`` on M4 below the
+keep-out, south clocks, resets and scan on M5), but their positions come
+from the pin placement on the grade's own placement. The committed LEFs
+of the frozen database and of the grade compare as follows:
+
+- The west pins keep the 1.0 order and spacing, 49.248 um higher.
+- The east pins lie within 15.744 um of their 1.0 positions, in another
+  order.
+- On the south edge the clock pins lie within 1 um of their 1.0
+  positions. ``scan_in[1]`` and ``scan_in[2]`` sit at the west end with
+  ``scan_in[0]`` (at the east end in 1.0), the two resets move from about
+  x = 55 um to about x = 116 um, ``scan_en`` moves 6.3 um west, and the
+  ``scan_out`` pins come in another order.
+
+Every position must be taken from the grade's LEF. The SRAMs keep the 1.0
+columns and orientations.
 
 Views
 ~~~~~
@@ -395,17 +411,15 @@ LEF and Liberty are committed under ``views/grade``.
 =========================================== ======================
 Figure                                      1,200 MHz grade
 =========================================== ======================
-Worst port slack, setup at SS, ``func``     +90.5 ps (``scan_in[0]``)
-Worst port slack, hold at FF, ``func``      +9.8 ps (``scan_in[1]``)
+Worst port slack, setup at SS, ``func``     +83.6 ps (``scan_in[0]``)
+Worst port slack, hold at FF, ``func``      +15.0 ps (``s_axis_tdata[0]``)
 Largest port slack difference, hand-off     0.00 ps
 against the project's constraints, every
 mode and corner
 =========================================== ======================
 
-These figures come from ``make views-sdc-check-1200`` on the grade's
-database of commit 09178f8 (byte for byte that of 80b585f), in the
-development checkout; clock ports and ``scan_en`` are left out of the
-worst figures, as for 1.0.
+These figures come from ``make views-sdc-check-1200``. Clock ports and
+``scan_en`` are left out of the worst figures, as for 1.0.
 
 For the integrator, the grade differs from the 1.0 databases in these
 ways:
@@ -418,6 +432,9 @@ ways:
 - It has its own outline (above), grid on that outline, and feed points.
 - Its cells are LVT and RVT only (no SLVT); the SRAMs' clock buffers are
   sized to bring each SRAM clock pin within the register arrivals.
+- Its nine scan chains have the 1.0 lengths (see Test) but other members
+  and order, which its netlist and ``build/grade/flow/scan_chains.txt``
+  give.
 
 As for the 1.0 databases, the SRAMs have a typical view only: every
 SRAM path slack and the static drop of the grade are estimates (see
@@ -432,13 +449,14 @@ change: the VDD bump at x = 275, y = 175 um would stand above the
 process-monitor keep-out, so it moves down half a pitch, to y = 150 um,
 25 um from its neighbours. Its three feed points on the M9 straps are at
 x = 272.16, 277.56 and 282.96 um, y = 150 um. The full lists are in
-``signoff/nitre_ldpc_1200.level.toml``; ``make feed-points-1200`` holds them to
+``signoff/nitre_ldpc_1200.level.toml``, and ``make feed-points-1200`` holds them to
 the grade's grid and fails on any point over the keep-out. The static drop
-with these feed points is 2.07% on VDD and 1.47% on VSS (estimate; sign-off ``ir``, record run
-of 09178f8), as with the bump over the keep-out: the worst point lies
-elsewhere. The 1.0 databases keep their feed points, in which the bump
-at x = 275, y = 175 um stands above the keep-out; the package design must
-confirm that bump for them.
+of the grade with these feed points is in the README's table of targets.
+When the bump was moved on an earlier route of the grade, the drop did
+not change, because the worst points of both rails lie far from the
+north-east corner (``runs/grade_release.rst``). The 1.0 databases keep
+their feed points, in which the bump at x = 275, y = 175 um stands above
+the keep-out, and the package design must confirm that bump for them.
 
 Normalization ECO on the grade
 ------------------------------
@@ -457,7 +475,8 @@ What is the same as the grade:
 - the clocks, modes and constraints, and the hand-off SDC's port budgets;
 - the scan ports and the scan protocol; the chains keep their ports and
   order, with the ECO's new registers inserted where the chain lists in
-  ``build/grade-eco/scan_chains.txt`` say.
+  ``build/grade-eco/scan_chains.txt`` say, which makes chains 0, 1 and 4
+  1,740, 1,736 and 1,739 flip-flops long (``make norm-checks``).
 
 What differs:
 
@@ -468,7 +487,9 @@ What differs:
   ECO's SPEF and timing models are its own and must not be mixed with the
   grade's;
 - its Liberty at SS, TT and FF, characterized from its own database with
-  the grade's constraints (``views/grade-eco``).
+  the grade's constraints (``views/grade-eco``);
+- its cell mix: 1,696 of its 82,450 cells (2.1%) are SLVT, where the
+  grade has none (``make norm-checks``).
 
 ``make norm-views`` writes the same set of views as for the other databases
 under ``build/grade-eco/views/grade-eco``; ``make norm-views-copy`` copies
@@ -479,15 +500,13 @@ grade's: the same size and the same 178 pins, shape for shape.
 =========================================== ======================
 Figure                                      Normalization ECO
 =========================================== ======================
-Worst port slack, setup at SS, ``func``     +97.1 ps (``scan_out[6]``)
-Worst port slack, hold at FF, ``func``      +13.8 ps (``scan_in[4]``)
+Worst port slack, setup at SS, ``func``     +124.0 ps (``scan_in[1]``)
+Worst port slack, hold at FF, ``func``      +17.3 ps (``s_axis_tdata[0]``)
 Largest port slack difference, hand-off     0.00 ps
 against the project's constraints, every
 mode and corner
 =========================================== ======================
 
-These figures come from ``make norm-views-sdc-check`` on the ECO database
-that ``make norm-eco`` builds from commit 11f11d0, in the development
-checkout; clock ports and ``scan_en`` are left out of the worst figures.
-The grade's own figures on the same check are +90.4 ps (``scan_in[0]``) and
-+9.8 ps (``scan_in[1]``).
+These figures come from ``make norm-views-sdc-check``, and the grade's
+own are in its Views table above. Clock ports and ``scan_en`` are left
+out of the worst figures.

@@ -259,11 +259,11 @@ arrives with the registers around it plus one buffer stage into its 25 fF
 pin. The late offset against the mean register arrival is meant and needs
 no constraint. It lends setup time to the paths into the SRAM and takes it
 from the paths out of it, which keep ample slack. Its size is not designed,
-because each copy keeps the size of the leaf buffer it was taken from. On
-route 10 the offsets at SS are 5.5 to 24.8 ps, and 79.0 ps at the edge-sign
-memory, whose copy is a BUFx2 (run record "SRAM clock arrival on route 10").
-This holds for both databases of release 1.0. The 1,200 MHz grade chooses
-the feed and size of each SRAM clock buffer instead (Speed grade below).
+because each copy keeps the size of the leaf buffer it was taken from. At
+SS the offsets are +3.0 to +23.4 ps on the frozen database and +2.1 to
++23.2 ps on the ECO one (``make clock-report``), the largest at the sign
+RAM. The 1,200 MHz grade chooses the feed and size of each SRAM clock
+buffer instead (Speed grade below).
 
 ``fab_rst_n`` is the reset of the fabric and of the block's peers on both
 streams, and it resets the whole block. The decoder domain takes it through
@@ -385,7 +385,7 @@ workload's 2,101 cycles a codeword, one 32-lane decoder returns 1 KB every
 2.1 us (about 0.49 GB/s), so four decoders match one 2,000 MT/s byte-wide
 flash channel and thirty-two match the 15.75 GB/s of a PCIe Gen5 x4 link.
 The planned size is therefore the routed count of the frozen design,
-about 83,000 placed cells without taps (83,075 in route 10).
+about 83,000 placed cells without taps (83,027 on the frozen database).
 
 Speed grade
 -----------
@@ -401,7 +401,7 @@ bound at most 800 ps (table above).
 Synthesis maps to LVT alone, with the RTL's clock gates in RVT. The layout
 repairs may use RVT and LVT, and swap cells that have slack back to RVT.
 SLVT stays barred unless a cone fails, so the share of at most 28% is a
-reserve. On the first route the share was 0%.
+reserve. The grade's share is 0%.
 
 The outline is the grade's own. With 9,156 um2 of cells in the synthesized
 netlist, 1,077 um2 more for the scan flops, 13% growth to the routed
@@ -411,8 +411,7 @@ but once the chains were ordered by leaf and hold took its measured margin,
 the routed cells fell to 8.5% above the scan netlist and the same outline
 read 51.0%. The outline is therefore fixed from the route of the final
 flow: a core of 285.120 x 190.080 um in a die of 289.440 x 194.400 um,
-which read 52.0% on that route and reads 52.1% on the released database
-(own check in release 1.1's run). The height keeps the 2.16 um step of the macro
+which reads 52.1% on the grade's database. The height keeps the 2.16 um step of the macro
 columns. Exactly 3:2 at that height (a core 287.280 um wide) read 51.4%,
 and the next step down would give about 52.7%, so the die is 1.489:1.
 
@@ -459,63 +458,44 @@ register arrivals at SS or FF.
 
 Hold is planned against the measured error of the estimates. After the
 tree, each scan chain keeps its flops but orders them by clock leaf, so
-that a stitch from Q to SI stays under one leaf (13,845 of 14,766 stitches
-on the final route, against 5,965 in the placement order). A chain still
-ends on a flop that is neither a synchronizer's first stage nor a crossing.
-Hold is repaired on placement estimates to 10 ps and again on the extracted
-wires to 5 ps after detailed routing. The 10 ps is the 99th percentile of
-the estimate's error against extraction at FF, measured endpoint by
-endpoint (``make hold-error-1200``).
+that a stitch from Q to SI stays under one leaf (14,058 of 14,803
+stitches, against 6,313 in the placement order). A chain still ends on a
+flop that is neither a synchronizer's first stage nor a crossing. Hold is
+repaired on placement estimates to 10 ps, after global routing on the
+global-route estimate to 10 ps (``route_hold_margin``), and on the
+extracted wires to 5 ps after detailed routing. The error of each
+estimate against extraction at FF is measured endpoint by endpoint on the
+final database, with its placement routed globally again for the
+global-route estimate (``make hold-error-1200``):
 
-=================== ========= ========= ============= =================
-Endpoints below 50  Count     Mean      99th          Largest error
-ps of hold at FF                        percentile
-=================== ========= ========= ============= =================
-All                 25,215    +0.2 ps   +7.4 ps       +55.0 ps
-Scan inputs (SI)    14,674    +0.0 ps   +4.4 ps       +55.0 ps
-SRAM inputs         1,692     +0.5 ps   +21.9 ps      +32.5 ps
-Other               8,849     +0.3 ps   +6.9 ps       +18.8 ps
-=================== ========= ========= ============= =================
+=================== ========= ================= =================
+Endpoints below 50  Count     Placement         Global route
+ps of hold at FF              99th / largest    99th / largest
+=================== ========= ================= =================
+All                 25,338    +7.1 / +54.5 ps   +4.8 / +22.3 ps
+Scan inputs (SI)    14,649    +3.9 / +54.5 ps   +3.2 / +15.8 ps
+SRAM inputs         1,640     +20.7 / +32.9 ps  +11.0 / +22.3 ps
+Other               9,048     +6.3 / +19.6 ps   +4.4 / +11.2 ps
+=================== ========= ================= =================
 
-The figures are those of the route of commit 80b585f. The endpoints whose
-estimate errs by more than the margin, mostly SRAM inputs and the first
-stitch from each scan-in port, are left
-to the repair on extracted wires, which sees them as sign-off does.
-The repair after global routing works on the global-route estimate, whose
-error was measured the same way (the final placement routed globally
-again) on the route of commit 80b585f and on the current route, that of
-the RTL with the one-cycle table update (``runs/port_faults.rst``):
-
-=================== ========= ========= ============= =================
-Endpoints below 50  Count     Mean      99th          Largest error
-ps of hold at FF                        percentile
-=================== ========= ========= ============= =================
-All                 25,215    +0.0 ps   +5.2 ps       +18.8 ps
-Scan inputs (SI)    14,674    +0.0 ps   +3.6 ps       +14.8 ps
-SRAM inputs         1,692     +0.5 ps   +9.5 ps       +18.8 ps
-Other               8,849     -0.0 ps   +4.3 ps       +8.8 ps
-Current: all        25,021    +0.2 ps   +9.6 ps       +31.5 ps
-Current: SI         14,657    +0.0 ps   +3.6 ps       +17.1 ps
-Current: SRAM       1,685     -0.1 ps   +16.1 ps      +31.5 ps
-Current: other      8,679     +0.5 ps   +10.6 ps      +16.2 ps
-=================== ========= ========= ============= =================
-
-The repair takes one margin for all endpoints (``route_hold_margin``, 10
-ps), so the SRAM inputs set it. On the current route their error grew
-with the error of the SRAM clock arrivals and lies past that margin, as
-does that of the other endpoints, so ``make hold-error-1200`` fails. A
-margin of 20 ps covered them (+16.7 ps at that margin), but its further
-hold buffers took the normalization ECO past its utilization bound, and
-those endpoints rest on the repair on extracted wires. A smaller margin for the other classes,
-with the SRAM inputs kept at 10 ps by a larger hold uncertainty on their
-clock pins, made the repair insert 352 more hold buffers and was dropped
-(``runs/grade_release.rst``). ``make hold-error-1200`` fails where any
-class's 99th percentile at FF lies past that margin. At SS the
-global-route estimate of the scan inputs under 50 ps
-erred up to +16.7 ps at the 99th percentile on 80b585f; SS is reported and not judged, and those
-endpoints rest on the repair on extracted wires. The SRAM clock buffers
-are chosen against the mean arrival of every register clock pin of their
-clock. There is no RTL change in the grade.
+All includes the one output port. The endpoints whose placement estimate
+errs by more than the margin, mostly SRAM inputs and the first stitch from
+each scan-in port, are left to the later repairs. The repair after global
+routing takes one margin for all endpoints, so the SRAM inputs set it.
+Their error lies 1.0 ps past the margin at the 99th percentile, so ``make
+hold-error-1200`` fails. Those endpoints rest on the repair on extracted
+wires, which sees them as sign-off does. The margin stays at 10 ps because
+20 ps added enough hold buffers to take the normalization ECO past its
+utilization bound, and a smaller margin for the other classes, with the
+SRAM inputs kept at 10 ps by a larger hold uncertainty on their clock
+pins, made the repair insert 352 more hold buffers
+(``runs/port_faults.rst``, ``runs/grade_release.rst``). ``make
+hold-error-1200`` fails where any class's 99th percentile at FF lies past
+the margin. SS is reported and not judged: 267 endpoints lie below 50 ps
+there, and the global-route estimate errs up to +4.8 ps at the 99th
+percentile on the scan inputs and +20.9 ps on the six others. The SRAM
+clock buffers are chosen against the mean arrival of every register clock
+pin of their clock. There is no RTL change in the grade.
 
 Normalization ECO
 -----------------
@@ -592,8 +572,8 @@ held (the repair sizes the new cells, may make them SLVT and adds buffers).
 Every signal net is then routed anew: with the grade's wires kept, the
 router did not close on the touched nets. Setup is repaired again on
 extracted wires in rounds that route the changed nets, and the routed
-repair mends hold. Each new scan link passes a hold buffer. The figures of the ECO are in
-``runs/grade_eco.rst`` and, since the read-table entries, ``runs/norm_changes.rst``.
+repair mends hold. Each new scan link passes a hold buffer. The ECO's figures are in the
+README's table of targets and in ``runs/reset_entry.rst``.
 
 Kit update
 ----------
