@@ -618,10 +618,10 @@ in ``runs/grade_eco.rst``.
        register states and proved by the equivalence checker; removed gates
        are counted; setup is repaired on placement estimates and setup and
        hold on extraction, with the grade's cells held. The budget is 8%
-       (6,390), counting added, removed, resized and moved cells apart. The
+       (6,399), counting added, removed, resized and moved cells apart. The
        patched sequencer spells out the read-table entries past the
        schedule's end as the grade's netlist has them, so those cones stay;
-       the ECO then changes 7.22% (``runs/norm_changes.rst``).
+       the ECO changes 6.73% (``runs/reset_entry.rst``).
      - ``make norm-changes`` (the change report); sign-off ``slack``,
        ``equiv`` and ``frozen`` on ``nitre_ldpc_1200-eco``.
    * - N3

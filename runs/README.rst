@@ -42,7 +42,10 @@ past 52.5% utilization). The two rows of ``norm_changes.rst`` are sign-off runs 
 port-fault runs as an extra bench: on the database of 2b1b884 (its figures were replaced by the
 next run's), and on the database rebuilt at cb02eae with the read-table entries spelled out. The four 6c73d73 rows are ``make signoff`` with ``--record`` in one fresh
 clone (``fresh_signoff.rst``); each equals the sign-off run of its database above. The simulations behind the interface chapter's cycle, latency and stall statements
-are recorded in ``interface_checks.rst``; they are RTL runs with no layout, so they have no row.
+are recorded in ``interface_checks.rst``; they are RTL runs with no layout, so they have no row. The four 63e0a48 rows
+are sign-off runs with ``--record``, one at a time, in a clone of that commit on the databases
+built from the RTL of bdc630f in the development checkout (``reset_entry.rst``); their overflow
+was not read.
 
 ================== ==================== ====== ============= ===== ==== ======== ======= ====== ======
 Run                Record               Stage  WNS dec / fab TNS   Hold Overflow DRC     Area   Cells
@@ -99,4 +102,8 @@ cb02eae 1200 ECO   norm_changes.rst     routed 26.8 (worst)  0 / 0 9.0  n/a     
 6c73d73 ECO        fresh_signoff.rst    routed 33.4 (worst)  0 / 0 6.7  n/a      0 / 0   11,315 85,797
 6c73d73 1200       fresh_signoff.rst    routed 39.0 (worst)  0 / 0 7.1  n/a      0 / 0   11,092 80,314
 6c73d73 1200 ECO   fresh_signoff.rst    routed 26.8 (worst)  0 / 0 9.0  n/a      0 / 0   11,310 83,151
+63e0a48 frozen     reset_entry.rst      routed 77.0 (worst)  0 / 0 15.1 n/a      0 / 0   11,029 83,027
+63e0a48 ECO        reset_entry.rst      routed 46.6 (worst)  0 / 0 8.4  n/a      0 / 0   11,381 86,366
+63e0a48 1200       reset_entry.rst      routed 45.8 (worst)  0 / 0 11.7 n/a      0 / 0   11,132 79,994
+63e0a48 1200 ECO   reset_entry.rst      routed 29.7 (worst)  0 / 0 10.8 n/a      0 / 0   11,322 82,450
 ================== ==================== ====== ============= ===== ==== ======== ======= ====== ======
