@@ -22,7 +22,8 @@ signed off below. The other three are drawn in `runs/frozen_63e0a48.png`,
 `runs/eco_63e0a48.png` and `runs/grade_63e0a48.png`. All four are built
 from synthesis on the RTL of bdc630f, the two ECOs by their scripted
 stages on the frozen route and on the grade (`runs/reset_entry.rst`).
-They are not a release.
+Every ECO stage and patch in the tree runs on them. They are not a
+release.
 
 ## Targets
 
