@@ -116,12 +116,27 @@ and from a lane's Q into layer buffer 1 (normalization ECO). Coverage is 98.7% o
 of branches on the 1.0 RTL at both levels, 99.1% and 98.8% on the patched RTL; the normalization
 ECO's own bench alone counts 28 of 30 and 17 of 20 mutants (``norm-port-runs``).
 
+Rebuild from a fresh clone
+--------------------------
+
+A fresh clone of 79618e5 with an empty build folder built the four databases (``make gds``,
+``gds-1200``, ``eco``, ``norm-eco``, in 107 to 166 s each). ``make rebuild-check
+REFERENCE_BUILD=<the development checkout's build folder>``::
+
+    same flow/final/nitre_ldpc.def: 50fc58e9a9cad891639f71de98e0fd4f7fff5c84001c21d7018b9355440ee916
+    same eco/final/nitre_ldpc.def: 91dd7e72d72003cf225ab4ba160e2411a7d872b0e409e2a9f1a123e6dee53b0f
+    same grade/flow/final/nitre_ldpc.def: 7c977341a5533a23aceb891520abc6ec65a44ddb2bc534d8b68e7a91ef2cbfc5
+    BUILDS EQUAL
+
+with the synthesized and final netlists and the GDS of the three equal as well. The normalization
+ECO's final DEF, netlist and GDS, which that target does not compare, have equal SHA-256 sums.
+
 Not closed
 ----------
 
 - ``make hold-error-1200`` fails as above.
-- The databases went through neither one ``make signoff`` in a fresh clone nor ``make release``,
-  and ``make rebuild-check`` has no other build of this RTL to compare with.
+- The databases went through no ``make signoff`` in a fresh clone; the fresh clone above built
+  them but ran neither sign-off nor the own checks.
 - ``reset_entry`` is not run by sign-off's bench and gate-level checks (``reset-entry-run``).
 
 Layouts: ``frozen_63e0a48.png``, ``eco_63e0a48.png``, ``grade_63e0a48.png`` and

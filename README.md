@@ -112,8 +112,10 @@ bdc630f mend (`runs/port_faults.rst`, `runs/reset_entry.rst`).
   grade's global-route hold estimate of the SRAM inputs errs up to
   +11.0 ps at the 99th percentile at FF, 1.0 ps past the repair's 10 ps
   margin (other endpoints +4.4 ps, scan inputs +3.2 ps).
-- These databases have been through neither `make release` nor one `make
-  signoff` in a fresh clone.
+- These databases have not been through one `make signoff` in a fresh
+  clone. A fresh clone of 79618e5 rebuilt them, and `make rebuild-check`
+  against the development build found BUILDS EQUAL, with equal SHA-256
+  sums for the normalization ECO (`runs/reset_entry.rst`).
 
 Each of the following is a row in `signoff/pending`, with its figure and reason:
 
