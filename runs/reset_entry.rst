@@ -116,6 +116,21 @@ and from a lane's Q into layer buffer 1 (normalization ECO). Coverage is 98.7% o
 of branches on the 1.0 RTL at both levels, 99.1% and 98.8% on the patched RTL; the normalization
 ECO's own bench alone counts 28 of 30 and 17 of 20 mutants (``norm-port-runs``).
 
+Release bars
+------------
+
+``make release`` in the same clone at 5c5b63b (5,560 s, exit 0) ran ``signoff run --release`` on
+each configuration alone, on the same databases::
+
+    SIGNOFF PASS nitre_ldpc: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS nitre_ldpc-eco: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS nitre_ldpc_1200: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS nitre_ldpc_1200-eco: 31 passed; not applicable: antenna, levels, faults
+
+Each ``record`` check found its 19 figures equal to ``runs/signoff.csv``. At the release bars the
+extra benches do not count, so the normalization ECO's mutants are those of its own bench (28 of
+30, 17 of 20). No release is declared for these databases.
+
 Rebuild from a fresh clone
 --------------------------
 

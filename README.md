@@ -22,8 +22,8 @@ signed off below. The other three are drawn in `runs/frozen_63e0a48.png`,
 `runs/eco_63e0a48.png` and `runs/grade_63e0a48.png`. All four are built
 from synthesis on the RTL of bdc630f, the two ECOs by their scripted
 stages on the frozen route and on the grade (`runs/reset_entry.rst`).
-Every ECO stage and patch in the tree runs on them. They are not a
-release.
+Every ECO stage and patch in the tree runs on them. They pass the
+release bars (`make release`) but are not a release.
 
 ## Targets
 
@@ -81,6 +81,9 @@ bdc630f mend (`runs/port_faults.rst`, `runs/reset_entry.rst`).
   but the one listed below (C). The hand-off views are rebuilt and
   committed, and sign-off's `rebuilt` check holds them to the databases
   (`doc/integration.rst`).
+- `make release` on the same databases, in the sign-off clone at
+  5c5b63b: SIGNOFF PASS at `--release` on all four configurations, every
+  `record` check equal to `runs/signoff.csv` (`runs/reset_entry.rst`).
 - One reset flag for decoder resets that follow each other before the flag
   has left, including a reset seen in the cycle in which the flag enters
   the output stage. The bench run `reset_entry` (64 pairs of decoder resets
