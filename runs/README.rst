@@ -45,7 +45,8 @@ clone (``fresh_signoff.rst``); each equals the sign-off run of its database abov
 are recorded in ``interface_checks.rst``; they are RTL runs with no layout, so they have no row. The four 63e0a48 rows
 are sign-off runs with ``--record``, one at a time, in a clone of that commit on the databases
 built from the RTL of bdc630f in the development checkout (``reset_entry.rst``); their overflow
-was not read.
+was not read. The four 5c5b63b rows are ``make release`` in that clone on the same
+databases: SIGNOFF PASS at ``--release`` on each, every figure equal to its 63e0a48 row.
 
 ================== ==================== ====== ============= ===== ==== ======== ======= ====== ======
 Run                Record               Stage  WNS dec / fab TNS   Hold Overflow DRC     Area   Cells
@@ -106,4 +107,8 @@ cb02eae 1200 ECO   norm_changes.rst     routed 26.8 (worst)  0 / 0 9.0  n/a     
 63e0a48 ECO        reset_entry.rst      routed 46.6 (worst)  0 / 0 8.4  n/a      0 / 0   11,381 86,366
 63e0a48 1200       reset_entry.rst      routed 45.8 (worst)  0 / 0 11.7 n/a      0 / 0   11,132 79,994
 63e0a48 1200 ECO   reset_entry.rst      routed 29.7 (worst)  0 / 0 10.8 n/a      0 / 0   11,322 82,450
+5c5b63b frozen     reset_entry.rst      routed 77.0 (worst)  0 / 0 15.1 n/a      0 / 0   11,029 83,027
+5c5b63b ECO        reset_entry.rst      routed 46.6 (worst)  0 / 0 8.4  n/a      0 / 0   11,381 86,366
+5c5b63b 1200       reset_entry.rst      routed 45.8 (worst)  0 / 0 11.7 n/a      0 / 0   11,132 79,994
+5c5b63b 1200 ECO   reset_entry.rst      routed 29.7 (worst)  0 / 0 10.8 n/a      0 / 0   11,322 82,450
 ================== ==================== ====== ============= ===== ==== ======== ======= ====== ======
