@@ -129,6 +129,8 @@ Each of the following is a row in `signoff/pending`, with its figure and reason:
   bench and gate-level checks or at a release.
 - `bench-table-copy-phase`: `table_copy` catches the old fault in only 1
   of 4 sweeps at 0.833 ns.
+- `bench-reset-entry-window`: `reset_entry` hits the old fault's cycle 2
+  to 4 times in each run of 64 pairs.
 - `norm-touched-route`: the normalization ECO routes every net anew, not
   the touched nets alone.
 - `eco-hold-margin`: the ECO's hold (+8.4 ps) and utilization margins are
