@@ -103,8 +103,8 @@ bdc630f mend (`runs/port_faults.rst`, `runs/reset_entry.rst`).
   (figures measured in simulation, `runs/interface_checks.rst`).
 - The grade's SRAM clock pins lie inside the register arrivals at SS and
   FF (`make clock-report-1200`).
-- CI: `.ci/run` with an empty HOME from a fresh clone of 874d2ac, 11
-  steps passed in 1,796 s; its bench runs count 29 of 30 and 18 of 20
+- CI: `.ci/run` with an empty HOME from a fresh clone of ce59fe4, 11
+  steps passed in 1,935 s (and of 874d2ac in 1,796 s); its bench runs count 29 of 30 and 18 of 20
   mutants on the 1.0 configuration and on the normalization ECO's, and the
   `reset_entry`, port-fault and patched `reset_entry` runs passed inside
   it. Later commits change documents and run records only.
